@@ -1,0 +1,347 @@
+Canal-RMF interface
+===================
+
+This page specifies what you see at the ports and registers of rmf_top, fully
+enough to verify the block from. Number formats and the arithmetic behind the
+image are in :doc:`plan`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - clk_core
+     - in
+     - 1
+     -
+     - north
+     - core clock, 135 MHz
+   * - clk_reg
+     - in
+     - 1
+     -
+     - north
+     - register port clock, 25 MHz, asynchronous to clk_core
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - rst_reg_n
+     - in
+     - 1
+     - async
+     - north
+     - register port reset, active low
+   * - sp_valid
+     - in
+     - 1
+     - clk_core
+     - west
+     - spectral sample valid
+   * - sp_ready
+     - out
+     - 1
+     - clk_core
+     - west
+     - the block takes the sample
+   * - sp_sow
+     - in
+     - 1
+     - clk_core
+     - west
+     - start of window, with the window's first sample
+   * - sp_data
+     - in
+     - 32
+     - clk_core
+     - west
+     - I in [31:16], Q in [15:0], Q1.15 each
+   * - img_valid
+     - out
+     - 1
+     - clk_core
+     - east
+     - image word valid
+   * - img_ready
+     - in
+     - 1
+     - clk_core
+     - east
+     - the detector takes the word
+   * - img_sow
+     - out
+     - 1
+     - clk_core
+     - east
+     - first word of a window's first line
+   * - img_eol
+     - out
+     - 1
+     - clk_core
+     - east
+     - last word of every line
+   * - img_data
+     - out
+     - 32
+     - clk_core
+     - east
+     - beam 2k in [15:0], beam 2k+1 in [31:16], unsigned magnitudes
+   * - reg_req
+     - in
+     - 1
+     - clk_reg
+     - north
+     - request, four-phase
+   * - reg_we
+     - in
+     - 1
+     - clk_reg
+     - north
+     - 1 for a write
+   * - reg_addr
+     - in
+     - 8
+     - clk_reg
+     - north
+     - register address
+   * - reg_wdata
+     - in
+     - 32
+     - clk_reg
+     - north
+     - write data
+   * - reg_ack
+     - out
+     - 1
+     - clk_reg
+     - north
+     - acknowledge, four-phase
+   * - reg_rdata
+     - out
+     - 32
+     - clk_reg
+     - north
+     - read data, valid while reg_ack is high
+   * - scan_en
+     - in
+     - 1
+     -
+     - north
+     - scan shift enable, 0 in func mode
+   * - test_mode
+     - in
+     - 1
+     -
+     - north
+     - bypasses the reset synchronizers, 0 in func mode
+   * - scan_in
+     - in
+     - 20
+     -
+     - north
+     - scan chain inputs, 4 for each partition and 4 for the top
+   * - scan_out
+     - out
+     - 20
+     -
+     - north
+     - scan chain outputs, 0 in the RTL
+
+Spectral input
+--------------
+
+A sample moves in every clk_core cycle in which sp_valid and sp_ready are
+both high. sp_data and sp_sow must be stable while sp_valid is high and
+sp_ready low. A window is 2,048 samples in element-major order (sample n is
+element n >> 5, bin n & 31), and sp_sow is high on the first and low on the
+others. The rate is free: the block takes up to one sample a cycle into its
+8-sample FIFO and, in steady state, 2,048 samples in every 8,192 cycles.
+sp_ready drops only while both banks hold windows that have not yet been
+focused and the FIFO is full.
+
+.. list-table:: Error cases on the spectral input
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - sp_sow high on a sample of a window that is not complete
+     - The partial window is dropped. The sample starts a new window in the
+       same bank, which keeps the configuration sampled at the dropped
+       window's flag. STATUS.SOW_ERR is set.
+   * - a sample with sp_sow low while no window is filling (after reset, or
+       after the 2,048th sample of a window)
+     - The sample is taken and discarded. STATUS.NOSOW_ERR is set.
+
+Image output
+------------
+
+A word moves in every clk_core cycle in which img_valid and img_ready are
+both high. img_data, img_sow and img_eol are stable while img_valid is high
+and img_ready low. Each slice gives one line of 32 words, word k holding
+beams 2k and 2k+1. The lines of a window leave in slice order, lines of
+successive windows in window order. img_ready may stay low for any time. The
+block then stops focusing at the next slice boundary, loses no word, and
+finishes the running line as room appears in the 32-word line FIFO.
+
+Register port
+-------------
+
+The port is a four-phase request and acknowledge on clk_reg:
+
+1. The host sets reg_we, reg_addr and, for a write, reg_wdata, and raises
+   reg_req. It holds them until reg_ack is high.
+2. The block captures reg_we, reg_addr and reg_wdata in the first clk_reg
+   cycle in which it sees reg_req high while idle, performs the access in the
+   core and raises reg_ack. For a read, reg_rdata is valid while reg_ack is
+   high.
+3. The host drops reg_req. The block drops reg_ack after it has seen reg_req
+   low, and is idle again once the core has seen the request go.
+
+The inputs are sampled on rising clk_reg edges and have 18 ns of the 40 ns period
+outside the block, and outputs are valid 18 ns before the next rising edge. A
+full access takes about 12 clk_reg cycles. Only one access is outstanding at a
+time, so accesses cannot meet inside the port. An access and the core logic
+can meet on one register: see the notes under each register below.
+
+Registers
+---------
+
+Addresses are word addresses. Fields not listed read 0 and ignore writes. An
+address not in the table reads 0, ignores writes and sets STATUS.ADDR_ERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x524D4601
+     - identification word
+   * - 0x01
+     - CTRL
+     - RW
+     - 0x00000000
+     - [0] ENABLE: start focusing complete windows
+   * - 0x02
+     - STATUS
+     - RO, W1C
+     - 0x00000000
+     - [0] SOW_ERR, [1] NOSOW_ERR, [2] RANGE_ERR, [3] CFG_ERR, [4] ADDR_ERR,
+       all sticky, cleared by writing 1; [31:16] WINDOWS, read-only
+   * - 0x03
+     - PITCH2
+     - RW
+     - 0x000346DC
+     - [23:0] d^2/2, LSB 2^-36 m^2 (reset: d = 2.5 mm)
+   * - 0x04
+     - WAVENUM0
+     - RW
+     - 0x00320000
+     - [23:0] wavenumber of bin 0, LSB 2^-14 cycles/m (reset: 200)
+   * - 0x05
+     - WAVESTEP
+     - RW
+     - 0x00002000
+     - [23:0] wavenumber step per bin, LSB 2^-14 cycles/m (reset: 0.5)
+   * - 0x06
+     - RANGE_START
+     - RW
+     - 0x00020000
+     - [23:0] range of slice 0, LSB 2^-16 m (reset: 2 m)
+   * - 0x07
+     - RANGE_STEP
+     - RW
+     - 0x00008000
+     - [23:0] range step per slice, LSB 2^-16 m (reset: 0.5 m)
+   * - 0x08
+     - SLICES
+     - RW
+     - 0x00000010
+     - [4:0] slices per window, 1 to 16
+
+Notes on the registers:
+
+- CTRL.ENABLE is read each time the sequencer is about to start focusing a
+  complete window. Clearing it lets the running window finish, and the input
+  goes on filling until both banks are full.
+- STATUS.WINDOWS counts windows whose last line has left the image port. It
+  wraps at 2^16.
+- A flag that the core sets in the same cycle as a write of 1 clears it stays
+  set, so no event is lost.
+- RANGE_ERR is set when a slice range R0 + s*RS falls below 0.25 m. That
+  slice is focused at 0.25 m.
+- A write of 0 or of more than 16 to SLICES is not taken. The register keeps
+  its value and CFG_ERR is set.
+- The configuration registers (PITCH2 to SLICES) are sampled for a window when
+  its start-of-window sample is accepted, as :doc:`plan` states under
+  Configuration. A write that meets that sample in the same cycle takes effect
+  from the next window.
+
+Resets
+------
+
+.. list-table:: rst_core_n alone
+   :header-rows: 1
+
+   * - port or state
+     - outcome
+   * - core logic, register file, banks, FIFOs
+     - Reset while rst_core_n is low and for two clk_core cycles after it
+       rises. Every window in flight and every word in the line FIFO is lost.
+       The registers take their reset values, CTRL.ENABLE = 0 among them.
+   * - spectral input
+     - sp_ready is low during the reset. It rises within 4 clk_core cycles of
+       rst_core_n rising. A sample offered in the first cycle after the reset
+       ends is taken once sp_ready rises, and only a start-of-window sample
+       starts a window.
+   * - image output
+     - img_valid is low during the reset and stays low until the first line
+       after the reset is ready. A line cut off by the reset is never
+       completed.
+   * - register port
+     - reg_ack stays low while the core is in reset, and is cleared through
+       its D input two or three clk_reg cycles after rst_core_n falls. An
+       access whose reg_ack had not risen is dropped. If the host still holds
+       reg_req when the core leaves reset, the request is captured again,
+       performed on the reset register file and acknowledged. A write in
+       flight is therefore either performed after the reset or, if the host
+       had already seen reg_ack, lost with the rest of the register file.
+
+.. list-table:: rst_reg_n alone
+   :header-rows: 1
+
+   * - port or state
+     - outcome
+   * - register port
+     - reg_ack is low during the reset. The request and acknowledge flops are
+       cleared. A request that the core had already taken is performed
+       completely, one that it had not taken is not performed, and no access
+       is ever performed with a mix of old and new address or data, because
+       the captured reg_we, reg_addr and reg_wdata have no reset. A request
+       held or raised after the reset is captured once the port is idle, in
+       the first clk_reg cycle after the reset ends at the earliest.
+   * - core, spectral input, image output
+     - Not affected. Focusing and both streams go on.
+
+Test ports
+----------
+
+scan_en and test_mode are 0 in functional use. With test_mode = 1 the reset
+synchronizers are bypassed and rst_core_n and rst_reg_n reach every flop
+directly. With scan_en = 1 the chains shift on their clocks: each partition's
+four chains run from scan_in[4p+i] to scan_out[4p+i], and the top's from
+scan_in[16+i] to scan_out[16+i], where chain 19 is on clk_reg.
