@@ -187,7 +187,9 @@ Image output
 A word moves in every clk_core cycle in which img_valid and img_ready are
 both high. img_data, img_sow and img_eol are stable while img_valid is high
 and img_ready low. Each slice gives one line of 32 words, word k holding
-beams 2k and 2k+1. The lines of a window leave in slice order, lines of
+beams 2k and 2k+1. Beams are the natural indices of the FFT across elements,
+so beams 32 to 63 are the negative spatial frequencies and a line is not in
+angle order. The lines of a window leave in slice order, lines of
 successive windows in window order. img_ready may stay low for any time. The
 block then stops focusing at the next slice boundary, loses no word, and
 finishes the running line as room appears in the 32-word line FIFO.
@@ -255,8 +257,8 @@ address not in the table reads 0, ignores writes and sets STATUS.ADDR_ERR.
    * - 0x05
      - WAVESTEP
      - RW
-     - 0x00002000
-     - [23:0] wavenumber step per bin, LSB 2^-14 cycles/m (reset: 0.5)
+     - 0x00001999
+     - [23:0] wavenumber step per bin, LSB 2^-14 cycles/m (reset: 0.4)
    * - 0x06
      - RANGE_START
      - RW
@@ -265,8 +267,8 @@ address not in the table reads 0, ignores writes and sets STATUS.ADDR_ERR.
    * - 0x07
      - RANGE_STEP
      - RW
-     - 0x00008000
-     - [23:0] range step per slice, LSB 2^-16 m (reset: 0.5 m)
+     - 0x00000CCD
+     - [23:0] range step per slice, LSB 2^-16 m (reset: 0.05 m)
    * - 0x08
      - SLICES
      - RW

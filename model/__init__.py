@@ -1,0 +1,1 @@
+"""Canal-RMF reference model package."""
