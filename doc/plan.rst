@@ -48,7 +48,7 @@ and sends it.
    * - spectral input, average rate that the block absorbs
      - 1 sample every 4 cycles (2,048 samples in 8,192 cycles)
    * - internal precision W
-     - 12 bits (``rmf_pkg::W``), 11 to 13 allowed
+     - 11 bits (``rmf_pkg::W``), set after trial synthesis
    * - phase words
      - 28-bit fraction of a turn, wrapping
 
@@ -81,6 +81,12 @@ at 2^-14.4 turn, and 2^-18 at the reset values. The target is 2^-W turn, at
 most 2^-13, so 28 bits meet it at every allowed W. With 24 bits the seed
 rounding alone reaches 2^-14, too close to the 2^-(W+2) resolution of the
 sine and cosine generator.
+
+The precision W was planned at 12 bits, with 11 to 13 allowed. The first
+synthesis of the partition with the flow's script gave 19,772 cells without
+buffers at W = 11, 21,534 at W = 12 and 25,501 at W = 13, against the
+planned 20,000, so W is 11. The point-target check of the model (test_model)
+focuses into one beam, with every other beam under 1% of the peak, at each allowed W.
 
 Number formats
 --------------

@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed twice before design work by reviewers who had only the
+requirements and the plan. Each finding below comes with the case that broke
+the plan, and the specification in :doc:`plan` and :doc:`interface` already
+carries its fix. The last column names the bench run or flow run that covers
+it. Bench runs are selected by the plusarg ``+test=NAME`` of ``rmf_tb``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The line readout started after the last bin-7 read-modify-write and
+       took 64 cycles, so its last two reads met the first two port-A reads
+       of the next slice's bin 1 on every slice.
+     - high
+     - The readout starts on the first free port-A cycle after the last bin-7
+       read and reads beams in natural order, so every final write lands
+       before its beam is read.
+     - Every image word of every run is checked against the model, with
+       slices back to back (burst5, burst15, workload).
+   * - DR-2
+     - The accumulator bank was the parity of the slice index. With an odd
+       slice count and windows back to back, slice 0 of the next window
+       shared the bank of the last slice and overwrote 28 of 64 beams.
+     - high
+     - The bank is a flag that toggles after every slice's last bin and is
+       never cleared at a window boundary.
+     - burst5 and burst15: 5 and 15 slices, windows back to back.
+   * - DR-3
+     - At exactly one sample every four cycles, the focus of window k ended
+       about 4 cycles before window k+2 needed its bank. The registered
+       hand-offs took longer, so sp_ready dropped every window and the front
+       end fell behind.
+     - high
+     - An 8-sample input FIFO covers 32 cycles of bank turnaround.
+     - workload: four windows at one sample every fourth cycle, sp_ready
+       never low after the first window, FIGURE window_cycles.
+   * - DR-4
+     - The next window's first slice is computed during the last slice of
+       the running window, but the configuration was taken when focusing
+       started, so a write in between focused slice 0 with old values.
+     - high
+     - The configuration is sampled for each window when its start-of-window
+       sample is accepted, and travels with the window.
+     - config: writes during a window's last slice and around a
+       start-of-window sample.
+   * - DR-5
+     - A full-scale sample at 1/8 turn gave a product component of 1.41 times
+       full scale, which wrapped at W bits. The FFT twiddles and cos(0)
+       overflowed the same way.
+     - high
+     - One guard bit on the multiplier output and the phasor amplitude just
+       below one. The 1/2 scaling per FFT stage keeps the bound.
+     - errors (full-scale samples at phases in 1/8-turn steps) and the
+       model's no-overflow assertions.
+   * - DR-6
+     - The done synchronizer could carry a done level into clk_reg after a
+       core reset had cleared the register file, so reg_ack rose for a write
+       that was lost.
+     - high
+     - rst_core_n reaches the clk_reg domain through its own synchronizer and
+       clears the request and acknowledge flops. A request still held after
+       the reset is performed and acknowledged.
+     - core_reset: rst_core_n at each clk_reg offset of a write in flight,
+       then every register read back.
+   * - DR-7
+     - A clk_reg reset cleared the captured address, data and write flag
+       while the synchronized request was already in the core, giving a write
+       that the host never made, or a mixed one.
+     - medium
+     - The captured address, data and write flag have no reset and load only
+       on a new request.
+     - reg_reset: rst_reg_n at each clk_reg offset of a write in flight, then
+       every register read back.
+   * - DR-8
+     - The two-port macros sat side by side at the band's centre under the
+       pin groups of the north partitions, so the beam buses and about 125
+       pins per partition had no path into the band.
+     - medium
+     - The band's centre, about 500 um wide, holds no macro. The I macro lies
+       west of it and the Q macro east of it.
+     - Floorplan script and its CI check, global route of the top without
+       overflow.
+   * - DR-9
+     - Most register-port pins had no clk_reg register behind them, so the
+       18 ns budget was either untimed or timed against clk_core.
+     - medium
+     - reg_we, reg_addr and reg_wdata are captured in clk_reg at the port,
+       and reg_rdata comes from a clk_reg register loaded before reg_ack
+       rises.
+     - signoff timing (sdc, constrained, slack) in func mode, with no
+       exception on register-port paths.
+   * - DR-10
+     - The image output budget seemed to fail once 3.0 ns of clock insertion
+       was added to the output path.
+     - none
+     - No change. The port budgets count from the mean clock arrival at the
+       registers, because the front end and the detector are balanced on the
+       same clock root. Port registers must be clocked within 300 ps of the
+       mean (500 ps with macros).
+     - signoff timing (clocks, slack) at the top.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - The slice-issue rule counted only words not yet read from the
+       accumulator. With the FIFO full of line s-1 and img_ready high for 27
+       cycles, 13 words of line s were read, 5 of them still in the magnitude
+       and packing stages, and the next slice was issued with 19 free entries
+       for 24 words. img_ready low for 200 cycles then lost words or made
+       the readout meet bin 1.
+     - high
+     - A slice's first bin is issued only when the free FIFO entries cover
+       every word of the previous line not yet written into the FIFO, words
+       in the magnitude and packing stages included.
+     - backpressure: the 27-cycle and 200-cycle pattern, every word checked.
+   * - SR-2
+     - With one taken configuration, the next window's configuration was
+       taken while most bins of the running window's last slice were still
+       to be computed, so the line mixed two geometries, and a new slice
+       count of 16 extended the running window from 8 slices.
+     - high
+     - Every window carries its own sampled set, slice count included.
+       Preparing the next window's first slice does not touch the running
+       window's set.
+     - config: windows back to back with the wavenumber and SLICES changed
+       from 8 to 16 during a window.
+   * - SR-3
+     - After a pause, the coefficient unit had already taken the
+       configuration for a window that had not yet arrived. The host wrote a
+       new range, saw reg_ack, then sent the window, which was focused with
+       the old range.
+     - high
+     - The set is sampled when the window's start-of-window sample is
+       accepted, and the first slice is prepared only after that.
+     - config: a pause after a window, a register write, then the next
+       window.
+   * - SR-4
+     - A core reset during a register access cleared reg_ack but left the
+       captured request, so the access was acknowledged after the reset
+       against the plan's rule, while enforcing the rule would hang a host
+       that must hold reg_req.
+     - medium
+     - The core reset clears the captured request. A request still held when
+       the core leaves reset is captured again, performed and acknowledged.
+     - core_reset: the host holds reg_req through the reset and the access
+       completes.
+   * - SR-5
+     - rst_core_n cleared reg_ack asynchronously, so it could change inside
+       the host's setup and hold window on clk_reg.
+     - medium
+     - rst_core_n is synchronized into clk_reg on both edges and clears
+       reg_ack through its D input.
+     - Every bench run checks that reg_ack changes only right after a rising
+       clk_reg edge, core_reset included.
