@@ -165,8 +165,9 @@ sp_ready low. A window is 2,048 samples in element-major order (sample n is
 element n >> 5, bin n & 31), and sp_sow is high on the first and low on the
 others. The rate is free: the block takes up to one sample a cycle into its
 8-sample FIFO and, in steady state, 2,048 samples in every 8,192 cycles.
-sp_ready drops only while both banks hold windows that have not yet been
-focused and the FIFO is full.
+sp_ready drops only while the FIFO is full, which happens when no bank is
+free for the window at its head (one bank focused and the other full, or
+both full).
 
 .. list-table:: Error cases on the spectral input
    :header-rows: 1
@@ -210,7 +211,7 @@ The port is a four-phase request and acknowledge on clk_reg:
 
 The inputs are sampled on rising clk_reg edges and have 18 ns of the 40 ns period
 outside the block, and outputs are valid 18 ns before the next rising edge. A
-full access takes about 12 clk_reg cycles. Only one access is outstanding at a
+full access takes about 7 clk_reg cycles. Only one access is outstanding at a
 time, so accesses cannot meet inside the port. An access and the core logic
 can meet on one register: see the notes under each register below.
 
@@ -286,8 +287,9 @@ Notes on the registers:
   set, so no event is lost.
 - RANGE_ERR is set when a slice range R0 + s*RS falls below 0.25 m. That
   slice is focused at 0.25 m.
-- A write of 0 or of more than 16 to SLICES is not taken. The register keeps
-  its value and CFG_ERR is set.
+- A write to SLICES is judged by its field [4:0] alone. A field of 0 or of
+  more than 16 is not taken: the register keeps its value and CFG_ERR is set.
+  A write of 0x21 therefore sets 1 slice.
 - The configuration registers (PITCH2 to SLICES) are sampled for a window when
   its start-of-window sample is accepted, as :doc:`plan` states under
   Configuration. A write that meets that sample in the same cycle takes effect
@@ -295,6 +297,11 @@ Notes on the registers:
 
 Resets
 ------
+
+rst_core_n must stay low for at least 3 clk_reg cycles (120 ns) for the
+register port outcomes below. A shorter pulse still resets the core, but the
+register port can miss it, and a request still held is then performed again
+after the reset.
 
 .. list-table:: rst_core_n alone
    :header-rows: 1

@@ -456,17 +456,21 @@ high with the line's first word.
    * - read of the last beam issued, port A free from the next cycle
      - 1
      - 80
-   * - readout of beams 0 and 1, registered
-     - 2
-     - 82
+   * - readout of beams 0 and 1, read data of beam 1 registered
+     - 3
+     - 83
    * - magnitude
      - 7
-     - 89
+     - 90
    * - pack two beams, line FIFO output register
      - 2
-     - 91
+     - 92
+   * - first edge that samples img_valid high
+     - 1
+     - 93
 
-Nine cycles are left. Every stage added on this path costs one of them. An
+Seven cycles are left. Every stage added on this path costs one of them. An
+An
 assertion in rmf_top measures the figure on every slice of every bench run and
 fails above 100.
 
@@ -607,7 +611,9 @@ Budgets
    * - partition cells
      - 20,000, about 3,400 flops, 420,000 um^2 of cells after scan, 198,000 um^2 of macros
    * - top cells
-     - 14,000, about 2,600 flops (1,088 in the line FIFO), 193,000 um^2 of macros
+     - 14,000 planned, about 2,600 flops (1,088 in the line FIFO), 193,000 um^2 of macros.
+       The first synthesis gave 16,923 cells and 3,394 flops, because the coefficient unit's
+       31 by 31 bit multiplier alone takes about 5,500 cells.
    * - partition core
      - about 1.2 mm^2 at 52%
    * - top die

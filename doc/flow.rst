@@ -1,0 +1,383 @@
+Physical flow
+=============
+
+The flow builds both levels of Canal-RMF, the partition rmf_part and the top
+rmf_top, from one set of OpenROAD Tcl stages and Python scripts on OpenDB,
+run by make. The levels differ only in their configuration,
+``flow/config/rmf_part.tcl`` and ``flow/config/rmf_top.tcl``. The flow
+currently runs from the technology setup to detailed placement and writes the
+abstract views that the top places the partitions from. It uses the IHP
+SG13G2 kit in ``$PDK_ROOT/ihp-sg13g2`` in place and copies none of its files.
+
+Stages
+------
+
+Each stage reads the database of the stage before it and writes its own, so
+you can restart the flow at any stage. Every database, netlist and report is
+in ``build/<level>/``, every tool log in ``build/<level>/logs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - scripts
+     - writes
+     - report
+   * - tech
+     - ``flow/tech.tcl``
+     - ``tech.odb``, ``tech.tcl``, ``layer_rc.tcl``
+     - ``tech.txt``
+   * - synth
+     - ``flow/synth.tcl`` (Yosys)
+     - ``synth.v``
+     - ``synth.txt``, ``synth_stat.txt``
+   * - floorplan
+     - ``flow/floorplan.tcl``, then ``flow/floorplan.py``
+     - ``outline.odb``, ``floorplan.odb``
+     - ``outline.txt``, ``floorplan.txt``
+   * - pdn
+     - ``flow/pdn.tcl``
+     - ``pdn.odb``
+     - ``pdn.txt``
+   * - place_global
+     - ``flow/place_global.tcl``
+     - ``place_global.odb``
+     - ``place_global.txt``
+   * - scan
+     - ``flow/scan_stitch.py``
+     - ``scan.odb``, ``scan_chains.json``
+     - ``scan.txt``
+   * - place
+     - ``flow/place.tcl``, ``flow/image.py``
+     - ``place.odb``
+     - ``place.txt``, ``place_timing.txt``, ``place.png``
+   * - abstract (rmf_part)
+     - ``flow/abstract.tcl``
+     - ``abstract/rmf_part.lef``, ``abstract/rmf_part.<corner>.lib``
+     -
+
+Running the flow
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it builds
+   * - ``make part-place``, ``make top-place``
+     - one level up to detailed placement, with its picture
+   * - ``make <stage> LEVEL=rmf_part``
+     - one stage of one level (``part-<stage>`` and ``top-<stage>`` work too)
+   * - ``make part-abstract``
+     - the partition's LEF abstract and its timing model at each corner
+   * - ``make all``
+     - both levels up to detailed placement
+   * - ``make ci``
+     - the checks of continuous integration, described under Checks
+   * - ``make clean``
+     - removes both levels' build folders
+
+The top needs the partition's abstract views, so ``make top-place`` builds the
+partition first. To run a level with another configuration, for example a
+trial, give make ``CONFIG_rmf_part=FILE`` or ``CONFIG_rmf_top=FILE``.
+
+A stage is redone when the content of one of its inputs changes, not its date.
+Each stage has a stamp file in ``build/<level>/stamps/`` that holds a hash of
+its scripts, its input database, the constraints and the sections of the
+configuration that the stage reads. The stamp is rewritten only when the hash
+changes. A stage whose rerun gives an identical database therefore stops the
+rebuild there. The configuration files are arranged in sections by stage
+(Design, Technology, Synthesis, Outline, Macros, Partitions, Pins, Scan,
+Power, Placement, Abstract, Routing), and a new setting must go in the
+section of the stage that reads it.
+
+Every OpenROAD run uses 8 threads (``-threads 8`` and ``set_thread_count``)
+and Yosys parses with 8 threads. At this fixed count a rerun gives the same
+database.
+
+Technology setup
+----------------
+
+``flow/tech.tcl`` reads the kit's technology LEF, cell LEF, cell Liberty and
+the SRAM views, and writes ``build/<level>/tech.tcl``, which every later stage
+sources. It stops when a view is missing. It only removes cells from what the
+kit allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - reason
+   * - site
+     - CoreSite, 0.48 x 3.78 um
+     - the kit's core site
+   * - corners
+     - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
+     - the SRAMs' fast view is fast_1p32V_m55C
+   * - tracks
+     - Metal1 to Metal5 at 0.48 um across and 0.42 um along the rows,
+       TopMetal1 and TopMetal2 at their LEF pitch and offset
+     - the cell pins sit on the site grid, which the LEF pitches miss
+   * - do not use
+     - the kit's own list, the clock gates, sighold, tri-state cells, latches,
+       every flop but sg13g2_dfrbp_1 and sg13g2_sdfrbp_1, antenna, decap and
+       fill cells
+     - clock gates enter only through rmf_clock_gate, and every flop becomes
+       sg13g2_sdfrbp_1
+   * - clock-tree buffers
+     - sg13g2_buf_4, sg13g2_buf_8, sg13g2_buf_16
+     - the Liberty fanout limit of 8 also binds the tree
+   * - hold cells
+     - sg13g2_dlygate4sd1_1 to sg13g2_dlygate4sd3_1
+     - kept out of synthesis and placement repair
+   * - tie cells
+     - sg13g2_tiehi, sg13g2_tielo
+     -
+   * - fill cells
+     - sg13g2_fill_1 to sg13g2_fill_8
+     - decap cells break rule M1.b of the kit's deck
+   * - lockup latch
+     - sg13g2_dllrq_1
+     - open while its clock is low
+
+Per-layer resistance and capacitance for placement and global routing come
+from the technology LEF: sheet resistance over the minimum width, and the area
+capacitance at that width plus both edges. They are written to
+``build/<level>/layer_rc.tcl``. Setting ``layer_rc_file`` in the Technology
+section replaces that file, for example with values fitted to extraction.
+
+Synthesis
+---------
+
+Yosys reads the files of ``designs/<level>.json`` with read_slang and
+synthesizes the level flat. The SRAMs and the clock-gate cell enter as black
+boxes from their Liberty views. At the top, rmf_part is a black box
+(``synth_blackboxes``), its instances lose the parameters that the import
+gives them, and the SRAM views of the partition are read too, because the
+partition's RTL is parsed even though it is not built.
+
+Logic is mapped by ABC with a script that maps for area with delay-aware
+sizing (``map -B 0.9`` followed by buffering and sizing). On this kit it meets
+timing better than the default delay script. Multipliers use Booth encoding.
+Each register keeps the name of the signal it holds, with the suffix
+``_reg``. The report gives cells with and without buffers, and flops. The
+floorplan stage removes the buffers that ABC left, because the resizer buffers
+again from placement on.
+
+Floorplan
+---------
+
+``flow/floorplan.tcl`` sizes the die, replaces every flop by
+sg13g2_sdfrbp_1 (scan_replace must run before the power grid on this kit) and
+gives each constant its own tie cell. ``flow/floorplan.py`` then places
+macros, blocks and pins, all found by query: macros by master name, pins by
+name pattern. Both levels follow the Canal-RMF specification, section
+Floorplan.
+
+Outline
+^^^^^^^
+
+The die width is a multiple of the site width and its height a multiple of
+the track pitch along the rows, so that a mirrored copy of the partition keeps
+its pins on the top's tracks. The core margin is rounded up to whole sites and
+rows.
+
+Until RTL freeze the partition keeps the plan's outline, 1,470 um by 840 um.
+With ``outline_from_utilization`` set, the core area is
+
+    A_core = (A_cells + A_macros) / 0.52
+
+at the plan's aspect ratio of 840/1,470, where A_cells is the cell area after
+scan replacement and tie insertion, and A_macros the area of the four ping
+macros. ``outline.txt`` reports the starting utilization of the current
+outline and the die that 52% would give.
+
+Partition
+^^^^^^^^^
+
+The four ping macros form a 2 by 2 block at the north edge of the core. The
+upper pair is at R0 with its pins facing south, and the lower pair at MX with
+its pins facing north. Both pairs face a 50 um channel that holds the read
+registers and write drivers. The columns stand 20 um apart, so that with the
+10 um halo no row remains between them. The block ends 60 um short of the
+core's east edge.
+
+Every signal pin is on the south edge, within 250 um of the east end, which
+faces the centre channel at the top. From the east end the order is
+clk_core, rst_core_n, the beams, focus control, seeds, sample write and the
+test pins, so that the beam buses to the accumulator are the shortest. Pins
+alternate between Metal4 and Metal2 at 0.48 um, which puts one every two
+tracks on each layer. The 121 pins take 58 um.
+
+Top
+^^^
+
+The four partitions are placed in name order at R0 (NW), MY (NE), MX (SW) and
+R180 (SE), so that every pin group faces the centre channel and the band. With
+a partition width W and die width D, the west column starts at
+(D - 2W - c) / 2, where the channel c is 39.84 um, the largest multiple of the
+site width within the specification's 40 um. The band is 330 um high and
+centred. At 1,470.24 um by 840 um this gives the columns at x = 39.84 um and
+1,549.92 um and leaves about 15 um at the north and south edges.
+
+The two accumulator macros hang 5 um below the band's north side at R0, pins
+facing south, each 250 um from the centre line, so that a 500 um centre
+holds no macro. The I macro (u_ram_i, first by name) is west.
+
+The spectral input pins are on the west edge and the image output pins on the
+east edge, both centred on the band, on Metal3 and Metal5. The register
+port, clocks, resets, scan and test_mode pins are on the north edge in a
+100 um window centred on the channel, on Metal4 and Metal2, so that they
+enter the channel directly.
+
+Power grid
+----------
+
+Rows are cut a halo of 10 um around every macro and block. Every cell's VDD
+and VSS, and the SRAMs' VDD!, VDDARRAY! and VSS!, join the nets VDD and VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - rmf_part
+     - rmf_top
+   * - Metal1
+     - rails on the rows, 0.44 um
+     - rails on the rows, in the band and channel
+   * - Metal5
+     - stripes over each SRAM, 2 um at 12 um, joined to its Metal4 supply pins
+     - the same over the two-port macros
+   * - TopMetal1
+     - straps, 4 um at 60 um, which are the block's supply pins
+     - straps, 4 um at 60 um, cut where the partitions lie
+   * - TopMetal2
+     -
+     - straps over the whole die, 6 um at 60 um, the top's supply pins, joined
+       to the partitions' TopMetal1 pins
+
+The kit's stock grid does not reach the SRAMs, whose supply pins run upright
+on Metal4, which is why each SRAM has a grid of its own. The stage fails when
+check_power_grid finds an unconnected shape on either net. Standard cells join
+that check in the place stage, once they are placed. The static drop is not
+analysed yet.
+
+Placement and scan
+------------------
+
+Global placement is timing driven and routability driven at a target density
+of 0.58 in the partition and 0.55 at the top. The flow reads the functional
+SDC but frees scan_en and test_mode from their case analysis, so that the
+resizer buffers the scan enable and the shift paths get repaired. Sign-off
+holds each mode apart.
+
+Timing-driven global placement runs on this kit with scan. The flops are
+already scan flops when it runs, but their scan inputs are still open,
+because the chains are stitched after it. On the partition it decides the
+placement's timing:
+
+.. list-table:: rmf_part after detailed placement, slow corner, ideal clocks
+   :header-rows: 1
+
+   * - global placement
+     - worst setup slack
+     - total negative slack
+     - legalized wire length
+   * - routability driven only
+     - -1.599 ns
+     - -78.3 ns
+     - 841,535 um
+   * - timing and routability driven
+     - +0.073 ns
+     - 0
+     - 818,192 um
+
+``flow/scan_stitch.py`` stitches the chains by location. It traces each scan
+flop's clock through buffers, inverters and clock gates to its port, orders
+the flops of each clock along a Hilbert curve over the die and cuts that order
+into chains of equal length. Each chain in ``scan_chains`` names its scan
+input, its scan output and the clocks it takes, in order. The partition has
+four chains on clk_core. At the top, chains 16 to 18 are on clk_core and
+chain 19 starts with the clk_reg flops and is filled up with clk_core flops,
+behind a sg13g2_dllrq_1 lockup latch that the launching clock opens while it
+is low. No chain ends on a synchronizer's first stage (``*sync_meta*``): the
+last such flop of a chain is moved back. ``scan_chains.json`` keeps the order
+of every chain for the shift simulation.
+
+The place stage then buffers the ports, repairs slew, capacitance and fanout,
+legalizes, optimizes cell mirroring and checks placement and both supplies on
+every cell. ``place_timing.txt`` lists the 50 worst endpoints at the slow
+corner, details the 10 worst paths and the worst hold paths at the fast
+corner. Clocks are ideal at this stage and the derates and uncertainty are the
+SDC's. ``place.png`` shows flops in blue, buffers in orange, other cells in
+grey, macros and blocks in yellow and the top metal straps.
+
+Abstract views
+--------------
+
+The top places the partitions from a LEF abstract (write_abstract_lef, from
+``abstract_source``, now the power grid stage, which has the planned outline
+and pins) and a Liberty timing model at each corner (write_timing_model, from
+``abstract_timing_source``, now the placed partition). Each corner's model is
+written in a session of its own, because with several corners loaded every
+model takes the slow corner's clock-to-output. The input drivers are removed
+before the model is written, because write_timing_model counts the driving
+cell into every arc and the top brings its own drivers. Both sources move to
+the routed partition once it exists.
+
+Checks
+------
+
+``make ci`` runs the partition through global placement and scan stitching
+and fails on any of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - where
+   * - a constraint name that matches nothing, in either mode
+     - ``flow/check_setup.tcl``, and every stage that reads the SDC
+   * - an unconstrained endpoint, in either mode
+     - ``flow/check_setup.tcl``
+   * - a macro that is not fixed, is off the manufacturing grid, leaves the
+       core or overlaps another
+     - ``flow/check_setup.tcl``
+   * - a supply pin on no net, or a grid shape that check_power_grid finds
+       unconnected
+     - ``flow/check_setup.tcl``, ``flow/pdn.tcl``
+   * - a miss of the floorplan or scan targets
+     - ``scripts/check_floorplan.py``
+
+``scripts/check_floorplan.py`` holds both the placed database and the
+configuration to the targets of the specification: the starting utilization
+of 52% (at most 52% while the plan's outline holds, within one point once the
+outline follows utilization), halos kept free of rows and cells, pin edges,
+the partition's pin window, macro and partition orientation, the channels and
+the band, the macro-free centre, the number, clocks, balance and ends of the
+scan chains, and the routing layers (partition signals up to Metal5, top
+signals up to TopMetal1, TopMetal2 for supply only). It prints one line per
+check and exits with 1 on any miss. Run it on a level with
+``make check-floorplan LEVEL=rmf_top``.
+
+Each check is seen to fail on a bad input in every CI run.
+``make check-floorplan-bad`` gives the floorplan check
+``tests/cases/rmf_part_pins_north.tcl``, a configuration with the pins on the
+north edge, and ``make check-setup-bad`` gives the constraint check an SDC
+with a misspelt port and one without port delays. Both targets fail if the
+check passes.
+
+CI also runs sign-off's early checks on the placed partition and the
+synthesized top, and sign-off's lock, design and bench checks.
+
+Margins
+-------
+
+At placement, with ideal clocks, the 5% derates and the 0.22 ns setup
+uncertainty of the SDC, the worst setup slack at the slow corner must be no
+worse than -0.37 ns at either level. The clock tree, its repair and timing
+repair are expected to recover that much. The margins of the clock tree,
+global route and detailed route stages are set once those stages run and
+their slack has been compared with sign-off's on this block. They are not
+measured yet.
