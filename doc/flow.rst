@@ -158,8 +158,9 @@ gives them, and the SRAM views of the partition are read too, because the
 partition's RTL is parsed even though it is not built.
 
 Logic is mapped by ABC with a script that maps for area with delay-aware
-sizing (``map -B 0.9`` followed by buffering and sizing). On this kit it meets
-timing better than the default delay script. Multipliers use Booth encoding.
+sizing (``map -B 0.9`` followed by buffering and sizing), which gives faster
+logic on this kit than the default delay script. Multipliers use Booth
+encoding.
 Each register keeps the name of the signal it holds, with the suffix
 ``_reg``. The report gives cells with and without buffers, and flops. The
 floorplan stage removes the buffers that ABC left, because the resizer buffers
@@ -184,7 +185,7 @@ its pins on the top's tracks. The core margin is rounded up to whole sites and
 rows.
 
 Until RTL freeze the partition keeps the plan's outline, 1,470 um by 840 um.
-With ``outline_from_utilization`` set, the core area is
+With ``outline_from_utilization`` set, the core area is::
 
     A_core = (A_cells + A_macros) / 0.52
 
@@ -323,8 +324,15 @@ and pins) and a Liberty timing model at each corner (write_timing_model, from
 written in a session of its own, because with several corners loaded every
 model takes the slow corner's clock-to-output. The input drivers are removed
 before the model is written, because write_timing_model counts the driving
-cell into every arc and the top brings its own drivers. Both sources move to
-the routed partition once it exists.
+cell into every arc and the top brings its own drivers.
+
+Until the partition has a clock tree of its own, the model session builds an
+estimated one (``abstract_clock_estimate``) and discards it afterwards. A
+model of the unbuffered clock net has a clock pin of 3.7 pF and a clock tree
+path of up to 6.2 ns, from which the top derives clock-to-output delays of
+-12.6 ns. With the estimated tree the clock pin is 0.11 pF and a beam output
+leaves the partition 0.83 ns after its clock pin at the top's ideal clock.
+Both sources move to the routed partition once it exists.
 
 Checks
 ------
@@ -359,7 +367,8 @@ the band, the macro-free centre, the number, clocks, balance and ends of the
 scan chains, and the routing layers (partition signals up to Metal5, top
 signals up to TopMetal1, TopMetal2 for supply only). It prints one line per
 check and exits with 1 on any miss. Run it on a level with
-``make check-floorplan LEVEL=rmf_top``.
+``make check-floorplan LEVEL=rmf_top``, and on the legalized placement, where
+it also finds cells inside a halo, with ``CHECK_STAGE=place``.
 
 Each check is seen to fail on a bad input in every CI run.
 ``make check-floorplan-bad`` gives the floorplan check

@@ -1,0 +1,172 @@
+# Canal-RMF build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+LEVEL ?= rmf_part
+CONFIG_rmf_part ?= flow/config/rmf_part.tcl
+CONFIG_rmf_top ?= flow/config/rmf_top.tcl
+THREADS := 8
+export TMPDIR := /tmp
+export PYTHONDONTWRITEBYTECODE := 1
+
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+OPENROAD_PYTHON := openroad -python -exit -threads $(THREADS)
+YOSYS := yosys -q
+STAMP := python3 flow/stamp.py
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_VIEWS := $(wildcard $(KIT)/sg13g2_stdcell/lef/*.lef $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_?P_256x32_c2_bm_bist.lef $(KIT)/sg13g2_sram/lib/RM_IHPSG13_?P_256x32_c2_bm_bist_*.lib)
+COMMON := flow/load_config.tcl flow/setup.tcl flow/config_dump.tcl flow/flowconfig.py
+STAGES := tech synth floorplan pdn place_global scan place abstract
+CORNERS := slow typ fast
+
+# Settings that make needs from a level's configuration
+setting = $(shell LEVEL=$(1) CONFIG=$(CONFIG_$(1)) tclsh flow/config_dump.tcl $(2))
+
+.PHONY: FORCE all ci check-setup check-setup-bad check-floorplan check-floorplan-bad early-part early-top clean \
+  $(STAGES)
+all: build/rmf_part/reports/place.png build/rmf_top/reports/place.png
+
+# Stages of one level
+# Each stage reads the database of the one before and is redone only when
+# the content of its inputs changes, as its stamp records. A stage depends
+# on the sections of the configuration that it reads.
+define level_rules
+$(1)_config := $$(CONFIG_$(1))
+$(1)_json := $$(call setting,$(1),design_json)
+$(1)_sdc := $$(wildcard constraints/$(1).*.sdc)
+$(1)_blocks := $$(call setting,$(1),blocks)
+$(1)_rc := $$(or $$(call setting,$(1),layer_rc_file),build/$(1)/layer_rc.tcl)
+$(1)_rtl := $$(shell python3 flow/design_files.py $$($(1)_json))
+$(1)_block_views := $$(foreach block,$$($(1)_blocks),build/$$(block)/abstract/$$(block).lef \
+  $$(foreach corner,$(CORNERS),build/$$(block)/abstract/$$(block).$$(corner).lib))
+$(1)_views := build/$(1)/abstract/$(1).lef $$(foreach corner,$(CORNERS),build/$(1)/abstract/$(1).$$(corner).lib)
+$(1)_run := LEVEL=$(1) CONFIG=$$($(1)_config)
+$(1)_log := build/$(1)/logs
+
+build/$(1)/stamps/tech: FORCE
+	@$(STAMP) $$@ flow/tech.tcl flow/load_config.tcl $$($(1)_config)@Design,Technology $(KIT_VIEWS)
+build/$(1)/tech.odb: build/$(1)/stamps/tech
+	@mkdir -p $$($(1)_log)
+	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/tech.log flow/tech.tcl
+build/$(1)/tech.tcl build/$(1)/layer_rc.tcl: build/$(1)/tech.odb
+
+build/$(1)/stamps/synth: build/$(1)/tech.odb FORCE
+	@$(STAMP) $$@ flow/synth.tcl flow/load_config.tcl $$($(1)_config)@Design,Synthesis build/$(1)/tech.tcl \
+	  $$($(1)_json) $$($(1)_rtl)
+build/$(1)/synth.v: build/$(1)/stamps/synth
+	$$($(1)_run) $(YOSYS) -l $$($(1)_log)/synth.log -c flow/synth.tcl
+
+build/$(1)/stamps/floorplan: build/$(1)/synth.v $$($(1)_block_views) FORCE
+	@$(STAMP) $$@ flow/floorplan.tcl flow/floorplan.py $(COMMON) build/$(1)/tech.odb build/$(1)/tech.tcl \
+	  $$($(1)_config)@Design,Outline,Macros,Partitions,Pins build/$(1)/synth.v \
+	  $$($(1)_sdc) $$($(1)_block_views)
+build/$(1)/floorplan.odb: build/$(1)/stamps/floorplan
+	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/outline.log flow/floorplan.tcl
+	$$($(1)_run) $(OPENROAD_PYTHON) -log $$($(1)_log)/floorplan.log flow/floorplan.py
+
+build/$(1)/stamps/pdn: build/$(1)/floorplan.odb FORCE
+	@$(STAMP) $$@ flow/pdn.tcl $(COMMON) build/$(1)/floorplan.odb \
+	  $$($(1)_config)@Design,Macros,Partitions,Power
+build/$(1)/pdn.odb: build/$(1)/stamps/pdn
+	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/pdn.log flow/pdn.tcl
+
+build/$(1)/stamps/place_global: build/$(1)/pdn.odb FORCE
+	@$(STAMP) $$@ flow/place_global.tcl $(COMMON) build/$(1)/pdn.odb $$($(1)_sdc) $$($(1)_rc) \
+	  $$($(1)_block_views) $$($(1)_config)@Design,Technology,Placement,Routing
+build/$(1)/place_global.odb: build/$(1)/stamps/place_global
+	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/place_global.log flow/place_global.tcl
+
+build/$(1)/stamps/scan: build/$(1)/place_global.odb FORCE
+	@$(STAMP) $$@ flow/scan_stitch.py $(COMMON) build/$(1)/place_global.odb $$($(1)_config)@Design,Scan
+build/$(1)/scan.odb: build/$(1)/stamps/scan
+	$$($(1)_run) $(OPENROAD_PYTHON) -log $$($(1)_log)/scan.log flow/scan_stitch.py
+
+build/$(1)/stamps/place: build/$(1)/scan.odb FORCE
+	@$(STAMP) $$@ flow/place.tcl $(COMMON) build/$(1)/scan.odb $$($(1)_sdc) $$($(1)_rc) \
+	  $$($(1)_block_views) $$($(1)_config)@Design,Technology,Placement,Routing
+build/$(1)/place.odb: build/$(1)/stamps/place
+	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/place.log flow/place.tcl
+
+build/$(1)/reports/place.png: build/$(1)/place.odb flow/image.py
+	$$($(1)_run) STAGE=place $(OPENROAD_PYTHON) -log $$($(1)_log)/image.log flow/image.py
+
+build/$(1)/reports/check_setup.%.txt: build/$(1)/scan.odb flow/check_setup.tcl $(COMMON) constraints/$(1).%.sdc
+	$$($(1)_run) MODE=$$* $(OPENROAD) -log $$($(1)_log)/check_setup.$$*.log flow/check_setup.tcl
+endef
+$(foreach level,rmf_part rmf_top,$(eval $(call level_rules,$(level))))
+
+# Abstract views of the partition
+# The LEF follows the planned outline and pins, the timing models come
+# from the placed partition, one corner a session.
+part_abstract_source := $(call setting,rmf_part,abstract_source)
+part_abstract_timing := $(call setting,rmf_part,abstract_timing_source)
+build/rmf_part/stamps/abstract: build/rmf_part/$(part_abstract_source).odb build/rmf_part/$(part_abstract_timing).odb FORCE
+	@$(STAMP) $@ flow/abstract.tcl $(COMMON) build/rmf_part/$(part_abstract_source).odb \
+	  build/rmf_part/$(part_abstract_timing).odb $(rmf_part_sdc) $(rmf_part_rc) \
+	  $(rmf_part_config)@Design,Technology,Abstract
+build/rmf_part/abstract/rmf_part.lef: build/rmf_part/stamps/abstract
+	$(rmf_part_run) VIEW=lef $(OPENROAD) -log $(rmf_part_log)/abstract_lef.log flow/abstract.tcl
+build/rmf_part/abstract/rmf_part.%.lib: build/rmf_part/stamps/abstract
+	$(rmf_part_run) VIEW=$* $(OPENROAD) -log $(rmf_part_log)/abstract_$*.log flow/abstract.tcl
+
+# Stage targets for LEVEL, and part- and top- for either level
+stage_file = $(if $(filter abstract,$(2)),$($(1)_views),$(if $(filter tech,$(2)),build/$(1)/tech.odb,$(if $(filter synth,$(2)),build/$(1)/synth.v,$(if $(filter place,$(2)),build/$(1)/place.odb build/$(1)/reports/place.png,build/$(1)/$(2).odb))))
+$(STAGES):
+	$(MAKE) $(call stage_file,$(LEVEL),$@)
+part-%:
+	$(MAKE) $(call stage_file,rmf_part,$*)
+top-%:
+	$(MAKE) $(call stage_file,rmf_top,$*)
+
+# Checks of the placed design against the floorplan and scan targets
+CHECK_STAGE ?= scan
+check-floorplan: build/$(LEVEL)/$(CHECK_STAGE).odb
+	LEVEL=$(LEVEL) CONFIG=$(CONFIG_$(LEVEL)) STAGE=$(CHECK_STAGE) $(OPENROAD_PYTHON) \
+	  -log build/$(LEVEL)/logs/check_floorplan.log scripts/check_floorplan.py
+
+# The check must fail on a configuration with the pin edge swapped
+check-floorplan-bad: build/rmf_part/scan.odb
+	@if LEVEL=rmf_part CONFIG=tests/cases/rmf_part_pins_north.tcl $(OPENROAD_PYTHON) \
+	    -log build/rmf_part/logs/check_floorplan_bad.log scripts/check_floorplan.py; then \
+	  echo "check-floorplan-bad: the check passed a configuration with the pins on the north edge"; exit 1; \
+	else \
+	  echo "check-floorplan-bad: the check failed on the swapped pin edge, as it must"; \
+	fi
+
+# The constraint check must fail on a name that matches nothing and on
+# unconstrained endpoints
+check-setup-bad: build/rmf_part/scan.odb
+	@for case in unmatched unconstrained; do \
+	  if LEVEL=rmf_part CONFIG=$(CONFIG_rmf_part) MODE=$$case SDC=tests/cases/rmf_part_$$case.sdc $(OPENROAD) \
+	      -log build/rmf_part/logs/check_setup_bad.$$case.log flow/check_setup.tcl > /dev/null 2>&1; then \
+	    echo "check-setup-bad: the check passed tests/cases/rmf_part_$$case.sdc"; exit 1; \
+	  fi; \
+	  echo "check-setup-bad: the check failed on tests/cases/rmf_part_$$case.sdc, as it must"; \
+	  grep -m1 "MISS\|WARNING STA" build/rmf_part/logs/check_setup_bad.$$case.log; \
+	done
+
+check-setup: $(foreach mode,$(call setting,$(LEVEL),sdc_modes),build/$(LEVEL)/reports/check_setup.$(mode).txt)
+
+# Early sign-off on the placed partition and the synthesized top
+early-part: build/rmf_part/scan.odb
+	signoff run signoff/rmf_part.toml --early build/rmf_part/scan.odb
+early-top: build/rmf_top/synth.v
+	signoff run signoff/rmf_top.toml --early build/rmf_top/synth.v
+
+# Continuous integration
+# The partition runs through global placement and scan stitching, and is
+# held to its constraints, macros, supplies, floorplan and scan targets.
+# Sign-off checks the lock, the design list and the bench, and both
+# levels' constraints early.
+ci:
+	$(MAKE) LEVEL=rmf_part check-setup check-setup-bad check-floorplan check-floorplan-bad
+	$(MAKE) early-part early-top
+	signoff run signoff/rmf_top.toml --only lock,design,bench
+
+clean:
+	rm -rf build/rmf_part build/rmf_top
