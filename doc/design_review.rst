@@ -62,7 +62,7 @@ First review
      - high
      - One guard bit on the multiplier output and the phasor amplitude just
        below one. The 1/2 scaling per FFT stage keeps the bound.
-     - errors (full-scale samples at phases in 1/8-turn steps) and the
+     - extremes (full-scale samples at phases in 1/8-turn steps) and the
        model's no-overflow assertions.
    * - DR-6
      - The done synchronizer could carry a done level into clk_reg after a
