@@ -120,7 +120,7 @@ sign included, and f fraction bits. ``>>>`` is an arithmetic shift right
      - integer in beam LSBs, W+5 bits, sign-extended to 32 bits
      - accumulator macros
    * - magnitude
-     - unsigned 16 bits, saturated
+     - unsigned 16 bits, at most 46,341
      - img_data
 
 A complex value of full-scale components can reach the square root of two
@@ -172,10 +172,16 @@ For bin b (0 to 31), which goes to partition b >> 3 as local bin b & 7::
     D2  = (2 * QF) mod 2^40
     seed = floor((X + 2^11) / 2^12) mod 2^28    for X in PHI, D0, D2
 
-QF is kept modulo 4 turns because 992.25 q_b needs q_b modulo 4 turns. The
-unit has one pipelined 31 by 31 bit multiplier for KB*T, KB*R and P*INV, and
-an iterative divider for INV. A slice needs one division and 64 products
-(two for each of its 32 bins), well inside its 512 cycles.
+QF is kept modulo 4 turns because 992.25 q_b needs q_b modulo 4 turns.
+
+The unit does not multiply for each bin. Because KB grows by KS from bin to
+bin, it forms four products once a slice (K0*T, KS*T, K0*R and KS*R) and
+steps through the bins by addition, which gives exactly the products of the
+formulas above. With P*INV that is five products a slice, which an iterative
+shift-and-add multiplier serves, beside an iterative divider for INV. Both
+finish in under 200 of the slice's 512 cycles. The floors and modulo
+operations only drop bits, so the running sums need only their low 57 bits
+for QF and their low 29 bits for PF.
 
 The unit works ahead of the partitions. It prepares the range, INV and T of
 slice s+1 while slice s is focused, and the seeds of the next bin while the
@@ -269,8 +275,10 @@ multipliers, each followed by a register::
     re = (I*c - Q*s + 2^15) >>> 16
     im = (I*s + Q*c + 2^15) >>> 16
 
-The result is Q2.(W-2) with one guard bit. It takes three cycles: products,
-sums, rounded result.
+The result is Q2.(W-2) with one guard bit. It takes three cycles: the choice
+of the read macro, the products, and the rounded sums. The read data register
+of each macro sits at its pins, so the choice among them needs a register of
+its own ahead of the multipliers.
 
 FFT
 ^^^
@@ -303,6 +311,12 @@ with TW64[t] = (floor(A cos(2 pi t/64) + 1/2), floor(-A sin(2 pi t/64) + 1/2))
 and A = 2^(W-1) - 1. The table is generated with the others. TW64[0] is
 (A, 0), which is not an identity: it shrinks large values by one LSB, so every
 position of a frame goes through the twiddle multiplier, exponent 0 included.
+
+The floor of every butterfly shift biases each result by half an LSB on
+average. Over six stages and 32 bins this adds up to about -32 LSB per
+component of a beam sum, so beams with no signal read about 40 to 90 on
+img_data. That is about 57 dB under the largest magnitude, and the reference model
+has the same bias.
 
 The FFT has 10 pipeline registers in addition to its delay lines: one after
 each of the six butterflies and two in each twiddle multiplier. The last
@@ -403,7 +417,7 @@ Magnitude
 ^^^^^^^^^
 
 rmf_mag computes sqrt(I^2 + Q^2) of each beam sum by a vectoring CORDIC of 10
-iterations, two a cycle, then corrects the gain, scales and saturates. With
+iterations, two a cycle, then corrects the gain and scales. With
 S = W+5 and signed internal width S+5::
 
     x = |SI| << 2,  y = SQ << 2
@@ -411,15 +425,16 @@ S = W+5 and signed internal width S+5::
         if y >= 0:  x, y = x + (y >>> i), y - (x >>> i)
         else:       x, y = x - (y >>> i), y + (x >>> i)
     M   = (x * KINV) >> 16,   KINV = floor(2^16 / K_10 + 1/2)
-    mag = min(65535, (M + 2^(W-11)) >> (W-10))
+    mag = (M + 2^(W-11)) >> (W-10)
 
-The largest beam sum gives a magnitude of about 46,330 at W = 12 and 13, so
-the saturation can act only at W = 11, where the scale doubles. The RTL
-builds the saturation only for W = 11.
+The scaling makes the output independent of W. The largest beam sum is 32
+times the square root of two times 2^(W-2) beam LSBs, which gives a
+magnitude of at most 46,341 at every allowed W, so the result always fits 16
+bits and needs no saturation. The model asserts the bound.
 
 It takes 7 cycles: the absolute value with the first two iterations, four
-more cycles of iterations, the gain multiply, and the scaling with
-saturation.
+more cycles of iterations, and two cycles for the gain multiply and the
+scaling.
 
 Image output
 ^^^^^^^^^^^^

@@ -25,6 +25,9 @@ WIDTHS = (11, 12, 13)
 MIN_RANGE = 1 << 14
 MAG_ITERATIONS = 10
 MAG_MAX = 65535
+
+# Largest squared magnitude of a beam sum: 32 beams of sqrt(2) * 2^(W-2) LSBs
+MAX_SUM_MAGNITUDE_SQ = {w: 2 * (32 << (w - 2)) ** 2 for w in (11, 12, 13)}
 FIELD_MASK = (1 << 24) - 1
 
 _checks = True
@@ -431,6 +434,8 @@ def magnitude(si, sq, W):
     if _checks:
         _check_signed(si, sum_bits, "beam sum I")
         _check_signed(sq, sum_bits, "beam sum Q")
+        if si * si + sq * sq > MAX_SUM_MAGNITUDE_SQ[W]:
+            raise FormatOverflow(f"beam sum ({si}, {sq}) is above 32 beams of full-scale magnitude")
     x = abs(si) << 2
     y = sq << 2
     for i in range(MAG_ITERATIONS):
@@ -442,7 +447,10 @@ def magnitude(si, sq, W):
             _check_signed(x, bits, f"magnitude x[{i}]")
             _check_signed(y, bits, f"magnitude y[{i}]")
     scaled = (x * MAG_KINV) >> 16
-    return min(MAG_MAX, (scaled + (1 << (W - 11))) >> (W - 10))
+    mag = (scaled + (1 << (W - 11))) >> (W - 10)
+    if _checks:
+        _check_unsigned(mag, 16, "magnitude")
+    return mag
 
 
 # Window

@@ -199,7 +199,7 @@ def check_full_scale_chain(W):
     top = max(mags)
     ok = top < rm.MAG_MAX
     return ok, (f"W = {W}, 64 bins of full-scale samples at 1/8-turn phase steps, peak beam component {peak} "
-                f"of {1 << (W - 1)}, three windows, peak magnitude {top} (saturation {rm.MAG_MAX})")
+                f"of {1 << (W - 1)}, three windows, peak magnitude {top} (16-bit limit {rm.MAG_MAX})")
 
 
 def check_fft_bound(W):
@@ -341,13 +341,15 @@ def check_magnitude(W):
     sum_bits = W + 5
     low = -(1 << (sum_bits - 1))
     high = (1 << (sum_bits - 1)) - 1
-    pairs = [(0, 0), (high, 0), (low, 0), (0, low), (high, high), (low, low), (low, high)]
-    pairs += [(rng.randint(low, high), rng.randint(low, high)) for _ in range(3000)]
+    edge = 32 << (W - 2)
+    pairs = [(0, 0), (high, 0), (low, 0), (0, low), (edge, edge), (-edge, -edge), (-edge, edge)]
+    pairs += [(rng.randint(low, high), rng.randint(low, high)) for _ in range(6000)]
+    pairs = [(si, sq) for si, sq in pairs if si * si + sq * sq <= rm.MAX_SUM_MAGNITUDE_SQ[W]]
     pairs += [(rng.randint(-40, 40), rng.randint(-40, 40)) for _ in range(500)]
     scale = 2.0 ** (12 - W)
     worst = 0.0
     for si, sq in pairs:
-        exact = min(rm.MAG_MAX, math.hypot(si, sq) * scale)
+        exact = math.hypot(si, sq) * scale
         worst = max(worst, abs(rm.magnitude(si, sq, W) - exact))
     return worst <= MAG_TOLERANCE_LSB, f"W = {W}, {len(pairs)} sums, worst error {worst:.2f} LSB, limit {MAG_TOLERANCE_LSB}"
 
