@@ -161,12 +161,11 @@ early-top: build/rmf_top/synth.v
 # Continuous integration
 # The partition runs through global placement and scan stitching, and is
 # held to its constraints, macros, supplies, floorplan and scan targets.
-# Sign-off checks the lock, the design list and the bench, and both
-# levels' constraints early.
+# Continuous integration: model, cases, function and mutants at both
+# levels, four-state simulation, the partition through global placement,
+# and both levels' constraints early.
 ci:
-	$(MAKE) LEVEL=rmf_part check-setup check-setup-bad check-floorplan check-floorplan-bad
-	$(MAKE) early-part early-top
-	signoff run signoff/rmf_top.toml --only lock,design,bench
+	bash scripts/ci.sh
 
 clean:
 	rm -rf build/rmf_part build/rmf_top

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+out=build/ci
+mkdir -p "$out"
+
+# Run one step, keep its log, count it
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "ci: $name: $*"
+    if "$@" >"$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name: FAIL ($((SECONDS - start)) s), last lines of $out/$name.log:"
+        tail -n 25 "$out/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# Expect a step to fail, as a check's bad input must
+step_fails() {
+    local name=$1
+    shift
+    if "$@" >"$out/$name.log" 2>&1; then
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name: FAIL, the bad input passed"
+    else
+        passed=$((passed + 1))
+        echo "ci: $name: pass (failed on the bad input as it must)"
+    fi
+}
+
+# Model and generated files
+step tables python3 model/gen_tables.py --check
+step model python3 model/test_model.py
+step cases python3 tb/gen_cases.py --check
+
+# Function at both levels
+step function_top signoff run signoff/rmf_top.toml --only lock,design,bench,mutants --out "$out/function_top"
+step function_part signoff run signoff/rmf_part.toml --only lock,design,bench,mutants --out "$out/function_part"
+
+# Four-state reset simulation
+step xcheck python3 scripts/xcheck/xcheck.py
+step xcheck_bad python3 scripts/xcheck/xcheck.py --case no_reset
+
+# Partition through global placement, constraints, floorplan
+step flow_part make LEVEL=rmf_part check-setup check-setup-bad check-floorplan check-floorplan-bad
+step early_part make early-part
+step early_top make early-top
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
