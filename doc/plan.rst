@@ -120,7 +120,7 @@ sign included, and f fraction bits. ``>>>`` is an arithmetic shift right
      - integer in beam LSBs, W+5 bits, sign-extended to 32 bits
      - accumulator macros
    * - magnitude
-     - unsigned 16 bits, at most 46,341
+     - unsigned 16 bits, about 46,340 at most
      - img_data
 
 A complex value of full-scale components can reach the square root of two
@@ -429,8 +429,9 @@ S = W+5 and signed internal width S+5::
 
 The scaling makes the output independent of W. The largest beam sum is 32
 times the square root of two times 2^(W-2) beam LSBs, which gives a
-magnitude of at most 46,341 at every allowed W, so the result always fits 16
-bits and needs no saturation. The model asserts the bound.
+magnitude of about 46,340 at every allowed W (the model reaches 46,342 at
+W = 11 through the gain rounding), so the result always fits 16 bits and needs
+no saturation. The model asserts the bound.
 
 It takes 7 cycles: the absolute value with the first two iterations, four
 more cycles of iterations, and two cycles for the gain multiply and the
@@ -485,9 +486,10 @@ high with the line's first word.
      - 93
 
 Seven cycles are left. Every stage added on this path costs one of them. An
-An
-assertion in rmf_top measures the figure on every slice of every bench run and
-fails above 100.
+assertion in rmf_top measures the figure in every bench run and fails above
+100. It judges every line that is alone in flight and not held up by
+img_ready, because a stalled output delays a line by as long as the detector
+waits, and the limit does not apply there.
 
 Clocks, resets and modes
 ------------------------
@@ -627,8 +629,9 @@ Budgets
      - 20,000, about 3,400 flops, 420,000 um^2 of cells after scan, 198,000 um^2 of macros
    * - top cells
      - 14,000 planned, about 2,600 flops (1,088 in the line FIFO), 193,000 um^2 of macros.
-       The first synthesis gave 16,923 cells and 3,394 flops, because the coefficient unit's
-       31 by 31 bit multiplier alone takes about 5,500 cells.
+       The flow's synthesis gives 18,861 cells (17,506 without buffers) and 3,377 flops.
+       Synthesized alone, the coefficient unit takes about 8,100 cells and the magnitude
+       unit about 4,600.
    * - partition core
      - about 1.2 mm^2 at 52%
    * - top die

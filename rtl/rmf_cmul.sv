@@ -19,20 +19,35 @@ module rmf_cmul
   localparam int PW = SAMPLE_BITS + W;
   localparam logic signed [PW:0] HALF = 1 << (SAMPLE_BITS - 1);
 
-  logic                 product_valid;
-  logic                 product_last;
-  logic signed [PW-1:0] product_ic;
-  logic signed [PW-1:0] product_qs;
-  logic signed [PW-1:0] product_is;
-  logic signed [PW-1:0] product_qc;
-  logic                 sum_valid;
-  logic                 sum_last;
-  logic signed [PW:0]   sum_re;
-  logic signed [PW:0]   sum_im;
-  logic signed [PW:0]   rounded_re;
-  logic signed [PW:0]   rounded_im;
+  logic                          word_valid;
+  logic                          word_last;
+  logic signed [SAMPLE_BITS-1:0] word_re;
+  logic signed [SAMPLE_BITS-1:0] word_im;
+  logic                          product_valid;
+  logic                          product_last;
+  logic signed [PW-1:0]          product_ic;
+  logic signed [PW-1:0]          product_qs;
+  logic signed [PW-1:0]          product_is;
+  logic signed [PW-1:0]          product_qc;
+  logic signed [PW:0]            rounded_re;
+  logic signed [PW:0]            rounded_im;
 
-  // Register the four products
+  // Register the word chosen among the read macros
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_last <= 1'b0;
+      word_re <= '0;
+      word_im <= '0;
+    end else begin
+      word_valid <= in_valid;
+      word_last <= in_last;
+      word_re <= sample_re;
+      word_im <= sample_im;
+    end
+  end
+
+  // Register the four products, where the phasor meets its sample
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
@@ -42,33 +57,18 @@ module rmf_cmul
       product_is <= '0;
       product_qc <= '0;
     end else begin
-      product_valid <= in_valid;
-      product_last <= in_last;
-      product_ic <= sample_re * phasor_cos;
-      product_qs <= sample_im * phasor_sin;
-      product_is <= sample_re * phasor_sin;
-      product_qc <= sample_im * phasor_cos;
+      product_valid <= word_valid;
+      product_last <= word_last;
+      product_ic <= word_re * phasor_cos;
+      product_qs <= word_im * phasor_sin;
+      product_is <= word_re * phasor_sin;
+      product_qc <= word_im * phasor_cos;
     end
   end
 
-  // Register the real and imaginary sums
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_valid <= 1'b0;
-      sum_last <= 1'b0;
-      sum_re <= '0;
-      sum_im <= '0;
-    end else begin
-      sum_valid <= product_valid;
-      sum_last <= product_last;
-      sum_re <= product_ic - product_qs;
-      sum_im <= product_is + product_qc;
-    end
-  end
-
-  // Round half up to Q2.(W-2)
-  assign rounded_re = sum_re + HALF;
-  assign rounded_im = sum_im + HALF;
+  // Add the products with the rounding half and keep Q2.(W-2)
+  assign rounded_re = (PW+1)'(product_ic) - (PW+1)'(product_qs) + HALF;
+  assign rounded_im = (PW+1)'(product_is) + (PW+1)'(product_qc) + HALF;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,8 +77,8 @@ module rmf_cmul
       out_re <= '0;
       out_im <= '0;
     end else begin
-      out_valid <= sum_valid;
-      out_last <= sum_last;
+      out_valid <= product_valid;
+      out_last <= product_last;
       out_re <= rounded_re[W+SAMPLE_BITS-1:SAMPLE_BITS];
       out_im <= rounded_im[W+SAMPLE_BITS-1:SAMPLE_BITS];
     end

@@ -27,10 +27,6 @@ module rmf_coef (
 
   localparam logic [27:0] MIN_RANGE = 28'h0004000;
 
-  localparam logic [1:0] KIND_QF = 2'd0;
-  localparam logic [1:0] KIND_PF = 2'd1;
-  localparam logic [1:0] KIND_T = 2'd2;
-
   typedef struct packed {
     logic [23:0] pitch2;
     logic [23:0] wavenum0;
@@ -40,12 +36,16 @@ module rmf_coef (
     logic [4:0]  slices;
   } window_t;
 
-  typedef enum logic [1:0] {
-    GEN_IDLE,
-    GEN_DIVIDE,
-    GEN_REQUEST,
-    GEN_WAIT
-  } gen_state_t;
+  // Preparation of a slice: the reciprocal, then five products in turn
+  typedef enum logic [2:0] {
+    PREP_IDLE,
+    PREP_DIVIDE,
+    PREP_T,
+    PREP_K0T,
+    PREP_KST,
+    PREP_K0R,
+    PREP_KSR
+  } prep_state_t;
 
   window_t     queue [2];
   window_t     queue_head;
@@ -54,7 +54,7 @@ module rmf_coef (
   logic        queue_read;
   logic        queue_pop;
 
-  gen_state_t  gen_state;
+  prep_state_t prep_state;
   logic        gen_active;
   logic [23:0] gen_pitch2;
   logic [23:0] gen_wavenum0;
@@ -66,55 +66,55 @@ module rmf_coef (
   logic [27:0] gen_clamped;
   logic        gen_start;
   logic        gen_last;
+  logic [27:0] slice_range;
   logic        slice_done;
 
   logic        divider_done;
   logic [30:0] divider_quotient;
 
+  logic        mul_start;
+  logic        mul_load;
+  logic [30:0] mul_multiplicand;
+  logic [23:0] mul_multiplier;
+  logic        mul_done;
+  logic [54:0] mul_product;
+
   logic        buffer_valid;
-  logic [27:0] buffer_range;
-  logic [30:0] buffer_t;
+  logic [54:0] buffer_k0t;
+  logic [54:0] buffer_kst;
+  logic [28:0] buffer_k0r;
+  logic [28:0] buffer_ksr;
   logic        buffer_first;
   logic        buffer_last;
 
   logic        current_valid;
-  logic [27:0] current_range;
-  logic [30:0] current_t;
-  logic [23:0] current_wavestep;
   logic        current_first;
   logic        current_last;
   logic [2:0]  current_bin;
-  logic [28:0] bin_wavenum;
   logic        move;
 
-  logic        burst_active;
-  logic [1:0]  burst_part;
-  logic [1:0]  burst_phase;
-  logic [28:0] part_wavenum;
-  logic        burst_start;
-  logic        burst_issue;
+  logic [56:0] bin_q;
+  logic [54:0] step_q;
+  logic [56:0] part_q;
+  logic [28:0] bin_r;
+  logic [28:0] step_r;
+  logic [28:0] part_r;
+  logic [56:0] next_bin_q;
+  logic [28:0] next_bin_r;
 
-  logic        mul_in_valid;
-  logic [3:0]  mul_in_tag;
-  logic [30:0] mul_in_a;
-  logic [30:0] mul_in_b;
-  logic        mul_out_valid;
-  logic [3:0]  mul_out_tag;
-  logic [61:0] mul_product;
-  logic        gen_grant;
-
-  logic        qf_arrives;
-  logic        pf_arrives;
-  logic [41:0] qf;
-  logic [28:0] pf_half;
+  logic        emit_active;
+  logic        emit_start;
   logic [1:0]  emit_part;
   logic [1:0]  emit_step;
+  logic        emit_end;
+  logic [41:0] qf;
+  logic [28:0] pf_half;
   logic [39:0] d0_sum;
   logic [39:0] d2_sum;
   logic [41:0] phi_sum;
 
   // Queue the configuration of up to two waiting windows
-  assign queue_pop = gen_state == GEN_IDLE && !gen_active && !buffer_valid && queue_count != 2'd0;
+  assign queue_pop = prep_state == PREP_IDLE && !gen_active && !buffer_valid && queue_count != 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,7 +143,6 @@ module rmf_coef (
 
   // Take the next window once the running one has started its last slice
   assign queue_head = queue[queue_read];
-  assign slice_done = gen_state == GEN_WAIT && mul_out_valid && mul_out_tag[3:2] == KIND_T;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,42 +172,13 @@ module rmf_coef (
   assign gen_last = 5'(gen_slice) == gen_slices - 5'd1;
 
   // Clamp the slice range at 0.25 m and divide
-  assign gen_start = gen_state == GEN_IDLE && gen_active && !buffer_valid;
+  assign gen_start = prep_state == PREP_IDLE && gen_active && !buffer_valid;
   assign gen_clamped = (gen_range < MIN_RANGE) ? MIN_RANGE : gen_range;
   assign range_err = gen_start && gen_range < MIN_RANGE;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gen_state <= GEN_IDLE;
-    end else begin
-      case (gen_state)
-        GEN_IDLE: begin
-          if (gen_start) begin
-            gen_state <= GEN_DIVIDE;
-          end
-        end
-        GEN_DIVIDE: begin
-          if (divider_done) begin
-            gen_state <= GEN_REQUEST;
-          end
-        end
-        GEN_REQUEST: begin
-          if (gen_grant) begin
-            gen_state <= GEN_WAIT;
-          end
-        end
-        GEN_WAIT: begin
-          if (slice_done) begin
-            gen_state <= GEN_IDLE;
-          end
-        end
-      endcase
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (gen_start) begin
-      buffer_range <= gen_clamped;
+      slice_range <= gen_clamped;
       buffer_first <= gen_slice == 4'd0;
       buffer_last <= gen_last;
     end
@@ -218,12 +188,115 @@ module rmf_coef (
     .clk      (clk),
     .rst_n    (rst_n),
     .start    (gen_start),
-    .divisor  (buffer_range),
+    .divisor  (slice_range),
     .done     (divider_done),
     .quotient (divider_quotient)
   );
 
-  // Hold the next slice until its seeds can start
+  // Form P*INV, then K0*T and KS*T, then K0*R and KS*R. A slice takes 32
+  // cycles of division and 13 for each product, 97 in all.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prep_state <= PREP_IDLE;
+    end else begin
+      case (prep_state)
+        PREP_IDLE: begin
+          if (gen_start) begin
+            prep_state <= PREP_DIVIDE;
+          end
+        end
+        PREP_DIVIDE: begin
+          if (divider_done) begin
+            prep_state <= PREP_T;
+          end
+        end
+        PREP_T: begin
+          if (mul_done) begin
+            prep_state <= PREP_K0T;
+          end
+        end
+        PREP_K0T: begin
+          if (mul_done) begin
+            prep_state <= PREP_KST;
+          end
+        end
+        PREP_KST: begin
+          if (mul_done) begin
+            prep_state <= PREP_K0R;
+          end
+        end
+        PREP_K0R: begin
+          if (mul_done) begin
+            prep_state <= PREP_KSR;
+          end
+        end
+        default: begin
+          if (mul_done) begin
+            prep_state <= PREP_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign slice_done = prep_state == PREP_KSR && mul_done;
+
+  // Start each product on the end of the step before. T stays in the
+  // multiplier for KS*T, and R for KS*R.
+  assign mul_start = (prep_state == PREP_DIVIDE) ? divider_done : (mul_done && prep_state != PREP_KSR);
+
+  always_comb begin
+    mul_load = 1'b0;
+    mul_multiplicand = divider_quotient;
+    mul_multiplier = gen_wavestep;
+    case (prep_state)
+      PREP_DIVIDE: begin
+        mul_load = 1'b1;
+        mul_multiplier = gen_pitch2;
+      end
+      PREP_T: begin
+        mul_load = 1'b1;
+        mul_multiplicand = mul_product[53:23];
+        mul_multiplier = gen_wavenum0;
+      end
+      PREP_KST: begin
+        mul_load = 1'b1;
+        mul_multiplicand = 31'(slice_range);
+        mul_multiplier = gen_wavenum0;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  rmf_multiplier #(
+    .WIDTH (31),
+    .FIELD (24)
+  ) u_multiplier (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (mul_start),
+    .load         (mul_load),
+    .multiplicand (mul_multiplicand),
+    .multiplier   (mul_multiplier),
+    .done         (mul_done),
+    .product      (mul_product)
+  );
+
+  // Hold the four products of the next slice until its seeds can start
+  always_ff @(posedge clk) begin
+    if (mul_done) begin
+      case (prep_state)
+        PREP_K0T: buffer_k0t <= mul_product;
+        PREP_KST: buffer_kst <= mul_product;
+        PREP_K0R: buffer_k0r <= mul_product[28:0];
+        PREP_KSR: buffer_ksr <= mul_product[28:0];
+        default: begin
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_valid <= 1'b0;
@@ -231,12 +304,6 @@ module rmf_coef (
       buffer_valid <= 1'b1;
     end else if (move) begin
       buffer_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (slice_done) begin
-      buffer_t <= mul_product[53:23];
     end
   end
 
@@ -260,7 +327,7 @@ module rmf_coef (
       end
       if (ctl_go) begin
         seeds_ready <= 1'b0;
-      end else if (emit_step == 2'd3 && emit_part == 2'd3) begin
+      end else if (emit_end) begin
         seeds_ready <= 1'b1;
       end
     end
@@ -268,114 +335,69 @@ module rmf_coef (
 
   always_ff @(posedge clk) begin
     if (move) begin
-      current_range <= buffer_range;
-      current_t <= buffer_t;
-      current_wavestep <= gen_wavestep;
       current_first <= buffer_first;
       current_last <= buffer_last;
-      bin_wavenum <= 29'(gen_wavenum0);
-    end else if (ctl_go) begin
-      bin_wavenum <= bin_wavenum + 29'(current_wavestep);
     end
   end
 
   assign slice_first = current_first;
   assign slice_last = current_last;
 
-  // Issue KB*T and KB*R of each partition's bin, three cycles apart
-  assign burst_start = current_valid && !seeds_ready && !burst_active && emit_step == 2'd0 && !ctl_go;
-  assign burst_issue = burst_active && burst_phase != 2'd2;
+  // Step through the bins by addition. Partition p takes bin 8p + j for
+  // local bin j, so the sums step by 8*KS within a local bin and by KS
+  // from one local bin to the next. Only the low bits that reach QF and
+  // PF are kept.
+  assign next_bin_q = bin_q + 57'(step_q);
+  assign next_bin_r = bin_r + step_r;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      burst_active <= 1'b0;
-      burst_part <= '0;
-      burst_phase <= '0;
-    end else if (burst_start) begin
-      burst_active <= 1'b1;
-      burst_part <= '0;
-      burst_phase <= '0;
-    end else if (burst_active) begin
-      if (burst_phase == 2'd2) begin
-        burst_phase <= '0;
-        burst_part <= burst_part + 2'd1;
+  always_ff @(posedge clk) begin
+    if (move) begin
+      bin_q <= 57'(buffer_k0t);
+      step_q <= buffer_kst;
+      part_q <= 57'(buffer_k0t);
+      bin_r <= buffer_k0r;
+      step_r <= buffer_ksr;
+      part_r <= buffer_k0r;
+    end else if (emit_active && emit_step == 2'd2) begin
+      if (emit_part == 2'd3) begin
+        bin_q <= next_bin_q;
+        part_q <= next_bin_q;
+        bin_r <= next_bin_r;
+        part_r <= next_bin_r;
       end else begin
-        burst_phase <= burst_phase + 2'd1;
-      end
-      if (burst_phase == 2'd1 && burst_part == 2'd3) begin
-        burst_active <= 1'b0;
+        part_q <= part_q + {step_q[53:0], 3'b000};
+        part_r <= part_r + {step_r[25:0], 3'b000};
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (burst_start) begin
-      part_wavenum <= bin_wavenum;
-    end else if (burst_active && burst_phase == 2'd1) begin
-      part_wavenum <= part_wavenum + 29'({current_wavestep, 3'b000});
-    end
-  end
-
-  // Share the multiplier, seeds first
-  assign gen_grant = gen_state == GEN_REQUEST && !burst_issue;
-
-  always_comb begin
-    mul_in_valid = burst_issue || gen_grant;
-    mul_in_a = 31'(part_wavenum);
-    mul_in_b = 31'(current_t);
-    mul_in_tag = {KIND_QF, burst_part};
-    if (burst_issue && burst_phase == 2'd1) begin
-      mul_in_b = 31'(current_range);
-      mul_in_tag = {KIND_PF, burst_part};
-    end else if (!burst_issue) begin
-      mul_in_a = 31'(gen_pitch2);
-      mul_in_b = divider_quotient;
-      mul_in_tag = {KIND_T, 2'd0};
-    end
-  end
-
-  rmf_multiplier #(
-    .WIDTH    (31),
-    .TAG_BITS (4)
-  ) u_multiplier (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .in_valid    (mul_in_valid),
-    .in_tag      (mul_in_tag),
-    .in_a        (mul_in_a),
-    .in_b        (mul_in_b),
-    .out_valid   (mul_out_valid),
-    .out_tag     (mul_out_tag),
-    .out_product (mul_product)
-  );
-
-  // Keep QF and PF of one partition while its three seeds go out
-  assign qf_arrives = mul_out_valid && mul_out_tag[3:2] == KIND_QF;
-  assign pf_arrives = mul_out_valid && mul_out_tag[3:2] == KIND_PF;
-
-  always_ff @(posedge clk) begin
-    if (qf_arrives) begin
-      qf <= mul_product[56:15];
-      emit_part <= mul_out_tag[1:0];
-    end
-    if (pf_arrives) begin
-      pf_half <= mul_product[28:0];
-    end
-  end
+  // Write the three seeds of each partition after the ctl_go of the bin before
+  assign emit_start = current_valid && !seeds_ready && !emit_active;
+  assign emit_end = emit_active && emit_step == 2'd2 && emit_part == 2'd3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      emit_active <= 1'b0;
+      emit_part <= '0;
       emit_step <= '0;
-    end else if (qf_arrives) begin
-      emit_step <= 2'd1;
-    end else if (emit_step == 2'd3) begin
-      emit_step <= 2'd0;
-    end else if (emit_step != 2'd0) begin
-      emit_step <= emit_step + 2'd1;
+    end else if (emit_start) begin
+      emit_active <= 1'b1;
+      emit_part <= '0;
+      emit_step <= '0;
+    end else if (emit_active) begin
+      if (emit_step == 2'd2) begin
+        emit_step <= '0;
+        emit_part <= emit_part + 2'd1;
+        emit_active <= emit_part != 2'd3;
+      end else begin
+        emit_step <= emit_step + 2'd1;
+      end
     end
   end
 
-  // Round delta0 and delta2 from QF, then phi0 once PF is in
+  // Round delta0 and delta2 from QF, and phi0 from QF and PF
+  assign qf = part_q[56:15];
+  assign pf_half = part_r;
   assign d0_sum = {qf[38:0], 1'b0} - {qf[33:0], 6'b000000} + 40'h800;
   assign d2_sum = {qf[38:0], 1'b0} + 40'h800;
   assign phi_sum = {qf[29:0], 12'h000} - {qf[34:0], 7'h00} + qf + {pf_half, 13'h0000} + 42'h2000;
@@ -383,7 +405,7 @@ module rmf_coef (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cf_en <= '0;
-    end else if (emit_step != 2'd0) begin
+    end else if (emit_active) begin
       cf_en <= 4'b0001 << emit_part;
     end else begin
       cf_en <= '0;
@@ -392,11 +414,11 @@ module rmf_coef (
 
   always_ff @(posedge clk) begin
     case (emit_step)
-      2'd1: begin
+      2'd0: begin
         cf_sel <= 2'd1;
         cf_data <= d0_sum[39:12];
       end
-      2'd2: begin
+      2'd1: begin
         cf_sel <= 2'd2;
         cf_data <= d2_sum[39:12];
       end
@@ -411,6 +433,7 @@ module rmf_coef (
     if (rst_n) begin
       assert (!(cfg_push && queue_count == 2'd2)) else $error("window configuration queue overrun");
       assert (!(ctl_go && !seeds_ready)) else $error("ctl_go before the seeds were written");
+      assert (!(move && emit_active)) else $error("slice moved while seeds were written");
     end
   end
 

@@ -16,7 +16,6 @@ module rmf_mag
   localparam int SUM_BITS = W + 5;
   localparam int BITS = SUM_BITS + 5;
   localparam int STAGES = 7;
-  localparam int ROUND_SHIFT = W - 10;
   localparam logic [15:0] KINV = 16'(rmf_tables_pkg::mag_kinv());
 
   typedef logic signed [BITS-1:0] word_t;
@@ -50,11 +49,38 @@ module rmf_mag
     return (W + 10 - k < W + 8) ? W + 10 - k : W + 8;
   endfunction
 
+  // Split the gain multiply by bytes of KINV over the last two stages. The
+  // half LSB of the final shift enters the low byte as a constant, because
+  // (floor(x KINV / 2^16) + 2^(W-11)) >> (W-10) equals
+  // (x KINV + 2^(W+5)) >> (W+6).
+  localparam int SHIFT = W + 6;
+  localparam int LOW_BITS = X_BITS + 8;
+  localparam int PRODUCT_BITS = X_BITS + 16;
+  localparam logic [LOW_BITS-1:0] ROUND = LOW_BITS'(1) << (SHIFT - 1);
+
+  // Multiply by a constant byte as a sum of shifted copies
+  function automatic logic [PRODUCT_BITS-1:0] times_byte(logic [X_BITS-2:0] x, logic [7:0] k);
+    logic [PRODUCT_BITS-1:0] sum;
+    sum = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (k[i]) begin
+        sum = sum + (PRODUCT_BITS'(x) << i);
+      end
+    end
+    return sum;
+  endfunction
+
   logic [STAGES-1:0] valid_pipe;
   logic [1:0]        flags_pipe [STAGES];
 
-  word_t x0;
-  word_t y0;
+  logic  re_negative;
+  logic  im_negative;
+  logic  same_sign;
+  logic signed [SUM_BITS-1:0] re_complement;
+  logic signed [SUM_BITS-1:0] im_complement;
+  logic signed [SUM_BITS-1:0] re_toward;
+  word_t x_first;
+  word_t y_first;
   word_t x_mid [5];
   word_t y_mid [5];
   word_t x_next [5];
@@ -62,19 +88,31 @@ module rmf_mag
   word_t x_q [5];
   word_t y_q [4];
 
-  logic [BITS+15:0]  product;
-  logic [BITS-1:0]   scaled_q;
-  logic [BITS-1:0]   rounded;
-  logic [15:0]       mag_q;
+  logic [X_BITS-2:0]       x_last;
+  logic [X_BITS-2:0]       x_high_q;
+  logic [LOW_BITS-1:0]     low_q;
+  logic [PRODUCT_BITS-1:0] product;
+  logic [PRODUCT_BITS-1:0] scaled;
+  logic [15:0]             mag_q;
 
-  // Take the absolute value of I and scale both by four
-  assign x0 = (in_re < 0) ? -(word_t'(in_re) <<< 2) : (word_t'(in_re) <<< 2);
-  assign y0 = word_t'(in_im) <<< 2;
+  // Take the absolute value of I with iteration 0, which adds |y| to x and
+  // moves y toward zero by x. From x = 4|I| and y = 4Q this gives
+  // 4(|I| + |Q|) and 4(Q - I) or 4(Q + I), each a single add, so the stage
+  // does not wait for the negation before its first iteration. A negative
+  // part is inverted and the one of its negation goes in as a carry.
+  assign re_negative = in_re < 0;
+  assign im_negative = in_im < 0;
+  assign same_sign = re_negative == im_negative;
+  assign re_complement = in_re ^ {SUM_BITS{re_negative}};
+  assign im_complement = in_im ^ {SUM_BITS{im_negative}};
+  assign re_toward = in_re ^ {SUM_BITS{same_sign}};
+  assign x_first = (word_t'(re_complement) + word_t'(im_complement) + word_t'(2'(re_negative) + 2'(im_negative))) <<< 2;
+  assign y_first = (word_t'(in_im) + word_t'(re_toward) + word_t'(same_sign)) <<< 2;
 
   // Run two iterations a stage
   always_comb begin
-    x_mid[0] = fit(rotate_x(x0, y0, 0), X_BITS);
-    y_mid[0] = fit(rotate_y(x0, y0, 0), y_bits(1));
+    x_mid[0] = fit(x_first, X_BITS);
+    y_mid[0] = fit(y_first, y_bits(1));
     x_next[0] = fit(rotate_x(x_mid[0], y_mid[0], 1), X_BITS);
     y_next[0] = fit(rotate_y(x_mid[0], y_mid[0], 1), y_bits(2));
     for (int s = 1; s < 5; s++) begin
@@ -93,21 +131,20 @@ module rmf_mag
     x_q[4] <= x_next[4];
   end
 
-  // Correct the gain, then round and saturate
-  assign product = {16'd0, x_q[4]} * {{BITS{1'b0}}, KINV};
-  assign rounded = scaled_q + BITS'(1 << (W - 11));
-
-  // The largest beam sum gives about 46,330 at W = 12 and 13, so only
-  // W = 11, where the scale doubles, can reach the 16-bit limit.
-  localparam bit SATURATE = W == 11;
+  // Multiply by the low byte of KINV and add the rounding
+  assign x_last = x_q[4][X_BITS-2:0];
 
   always_ff @(posedge clk) begin
-    scaled_q <= product[BITS+15:16];
-    if (SATURATE && rounded[BITS-1:ROUND_SHIFT] > 65535) begin
-      mag_q <= 16'hFFFF;
-    end else begin
-      mag_q <= rounded[ROUND_SHIFT+15:ROUND_SHIFT];
-    end
+    low_q <= LOW_BITS'(times_byte(x_last, KINV[7:0])) + ROUND;
+    x_high_q <= x_last;
+  end
+
+  // Add the high byte and scale
+  assign product = PRODUCT_BITS'(low_q) + (times_byte(x_high_q, KINV[15:8]) << 8);
+  assign scaled = product >> SHIFT;
+
+  always_ff @(posedge clk) begin
+    mag_q <= scaled[15:0];
   end
 
   // Carry valid and flags alongside

@@ -1,73 +1,72 @@
-// Pipelined unsigned multiplier
+// Iterative shift-and-add multiplier
 module rmf_multiplier #(
   parameter int WIDTH = 31,
-  parameter int TAG_BITS = 4
+  parameter int FIELD = 24
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  in_valid,
-  input  logic [TAG_BITS-1:0]   in_tag,
-  input  logic [WIDTH-1:0]      in_a,
-  input  logic [WIDTH-1:0]      in_b,
-  output logic                  out_valid,
-  output logic [TAG_BITS-1:0]   out_tag,
-  output logic [2*WIDTH-1:0]    out_product
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   start,
+  input  logic                   load,
+  input  logic [WIDTH-1:0]       multiplicand,
+  input  logic [FIELD-1:0]       multiplier,
+  output logic                   done,
+  output logic [WIDTH+FIELD-1:0] product
 );
 
-  localparam int DIGIT = 8;
-  localparam int DIGITS = (WIDTH + DIGIT - 1) / DIGIT;
-  localparam int PARTIAL = WIDTH + DIGIT;
+  // Two multiplier bits a cycle, so a product is done 13 cycles after its
+  // start at FIELD = 24
+  localparam int STEPS = FIELD / 2;
+  localparam int STEP_BITS = $clog2(STEPS);
 
-  logic [WIDTH-1:0]          a_q;
-  logic [DIGITS*DIGIT-1:0]   b_q;
-  logic [PARTIAL-1:0]        partial_q [DIGITS];
-  logic [2*WIDTH-1:0]        sum;
-  logic [2*WIDTH-1:0]        product_q;
-  logic [2:0]                valid_pipe;
-  logic [TAG_BITS-1:0]       tag_pipe [3];
+  logic                 busy;
+  logic [STEP_BITS-1:0] step;
+  logic [WIDTH-1:0]     factor;
+  logic [WIDTH-1:0]     high;
+  logic [FIELD-1:0]     low;
+  logic [WIDTH+1:0]     sum;
 
-  // Register the operands
-  always_ff @(posedge clk) begin
-    a_q <= in_a;
-    b_q <= (DIGITS*DIGIT)'(in_b);
-  end
-
-  // Form one partial product per 8-bit digit of b
-  always_ff @(posedge clk) begin
-    for (int d = 0; d < DIGITS; d++) begin
-      partial_q[d] <= PARTIAL'(a_q) * PARTIAL'(b_q[d*DIGIT +: DIGIT]);
-    end
-  end
-
-  // Add the shifted partial products
-  always_comb begin
-    sum = '0;
-    for (int d = 0; d < DIGITS; d++) begin
-      sum = sum + ((2*WIDTH)'(partial_q[d]) << (d * DIGIT));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    product_q <= sum;
-  end
-
-  // Carry valid and tag alongside
+  // Count the steps
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_pipe <= '0;
+      busy <= 1'b0;
+      done <= 1'b0;
+      step <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[1:0], in_valid};
+      done <= 1'b0;
+      if (start) begin
+        busy <= 1'b1;
+        step <= STEP_BITS'(STEPS - 1);
+      end else if (busy) begin
+        step <= step - 1'b1;
+        if (step == '0) begin
+          busy <= 1'b0;
+          done <= 1'b1;
+        end
+      end
     end
   end
 
+  // Add the multiplicand times the lowest two multiplier bits and shift the
+  // product right. The high half stays below the multiplicand, so the sum
+  // fits two bits more.
+  assign sum = (WIDTH+2)'(high)
+             + (WIDTH+2)'(factor & {WIDTH{low[0]}})
+             + ((WIDTH+2)'(factor & {WIDTH{low[1]}}) << 1);
+
+  // Keep the multiplicand unless a new one is loaded
   always_ff @(posedge clk) begin
-    tag_pipe[0] <= in_tag;
-    tag_pipe[1] <= tag_pipe[0];
-    tag_pipe[2] <= tag_pipe[1];
+    if (start) begin
+      high <= '0;
+      low <= multiplier;
+      if (load) begin
+        factor <= multiplicand;
+      end
+    end else if (busy) begin
+      high <= sum[WIDTH+1:2];
+      low <= {sum[1:0], low[FIELD-1:2]};
+    end
   end
 
-  assign out_valid = valid_pipe[2];
-  assign out_tag = tag_pipe[2];
-  assign out_product = product_q;
+  assign product = {high, low};
 
 endmodule

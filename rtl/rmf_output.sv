@@ -12,7 +12,7 @@ module rmf_output (
   // Line FIFO reservations
   input  logic        reserve,
   output logic        room,
-  output logic        pop,
+  output logic        popped,
   output logic        window_done,
 
   // Image stream
@@ -36,10 +36,13 @@ module rmf_output (
   logic [15:0] even_mag;
   logic        write;
   entry_t      write_entry;
-  logic [4:0]  write_ptr;
+  logic [5:0]  write_ptr;
+  logic [5:0]  read_ptr;
+  logic [5:0]  read_next;
   logic [DEPTH-1:0] read_select;
   entry_t      head;
-  logic [5:0]  count;
+  logic        holding;
+  logic        pop;
   logic [5:0]  reserved;
   logic        out_eow;
   logic        transfer;
@@ -68,7 +71,7 @@ module rmf_output (
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     rmf_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write && (write_ptr == 5'(i))),
+      .enable    (write && (write_ptr[4:0] == 5'(i))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[i])
     );
@@ -82,32 +85,42 @@ module rmf_output (
     assign storage[i] = word;
   end
 
-  // Select the oldest word with a one-hot pointer, which keeps the wide
-  // read multiplexer shallow
-  always_comb begin
-    head = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      head = head | (storage[i] & {ENTRY_BITS{read_select[i]}});
-    end
+  // Select the oldest word through a one-hot decode of its pointer. Each
+  // bit is one wide OR, which synthesis builds as a tree, not as a chain
+  // through the entries.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_select
+    assign read_select[i] = read_ptr[4:0] == 5'(i);
   end
 
-  // Move the oldest word to the output register
+  for (genvar b = 0; b < ENTRY_BITS; b++) begin : g_read
+    logic [DEPTH-1:0] column;
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_column
+      assign column[i] = storage[i][b] & read_select[i];
+    end
+
+    assign head[b] = |column;
+  end
+
+  // Move the oldest word to the output register. The pointers carry a wrap
+  // bit, so words are held whenever they differ. img_ready comes late in
+  // the cycle, so it reaches only the read pointer and the output register.
+  assign holding = write_ptr != read_ptr;
   assign transfer = img_valid && img_ready;
-  assign pop = (count != 6'd0) && (!img_valid || img_ready);
+  assign pop = holding && (!img_valid || img_ready);
+  assign read_next = read_ptr + 6'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
-      read_select <= DEPTH'(1);
-      count <= '0;
+      read_ptr <= '0;
     end else begin
       if (write) begin
-        write_ptr <= write_ptr + 5'd1;
+        write_ptr <= write_ptr + 6'd1;
       end
       if (pop) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        read_ptr <= read_next;
       end
-      count <= count + 6'(write) - 6'(pop);
     end
   end
 
@@ -129,14 +142,25 @@ module rmf_output (
     end
   end
 
-  assign window_done = transfer && out_eow;
+  // Register the pop and the end of a window for the counters behind
+  // them. Their counts lag a cycle, which only holds back a reservation
+  // or a slice start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      popped <= 1'b0;
+      window_done <= 1'b0;
+    end else begin
+      popped <= pop;
+      window_done <= transfer && out_eow;
+    end
+  end
 
   // Count words held or on their way, so the readout never overruns
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + 6'(reserve) - 6'(pop);
+      reserved <= reserved + 6'(reserve) - 6'(popped);
     end
   end
 
@@ -144,7 +168,7 @@ module rmf_output (
 
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(write && count == 6'(DEPTH))) else $error("line FIFO overrun");
+      assert (!(write && 6'(write_ptr - read_ptr) == 6'(DEPTH))) else $error("line FIFO overrun");
       assert (!(reserve && !room)) else $error("line FIFO reservation without room");
     end
   end

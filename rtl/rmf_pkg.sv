@@ -14,8 +14,9 @@ package rmf_pkg;
   localparam int SINCOS_LATENCY = CORDIC_STAGES + 1;
 
   // The ping read of element e is taken READ_DELAY + e edges after the
-  // registered ctl_go, so the sample meets its phasor at the multiplier.
-  localparam int READ_DELAY = SINCOS_LATENCY;
+  // registered ctl_go. The read word passes one register more than the
+  // phasor (the macro choice in rmf_cmul), so it starts one edge earlier.
+  localparam int READ_DELAY = SINCOS_LATENCY - 1;
 
   // Edges from the registered ctl_go to the first beam on bm_*
   localparam int BEAM_DELAY = READ_DELAY + 1 + 3 + 63 + 10 + 1;

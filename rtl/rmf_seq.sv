@@ -16,7 +16,7 @@ module rmf_seq (
   output logic       bank_release,
   output logic       release_bank,
 
-  // Words leaving the line FIFO storage
+  // Words that left the line FIFO storage, a cycle late
   input  logic       word_pop,
 
   // Flags of the line that bin 7 completes

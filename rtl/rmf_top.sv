@@ -333,7 +333,7 @@ module rmf_top
     .mag_value   (mag_value),
     .reserve     (reserve),
     .room        (room),
-    .pop         (word_pop),
+    .popped      (word_pop),
     .window_done (window_done),
     .img_valid   (img_valid),
     .img_ready   (img_ready),
@@ -355,38 +355,57 @@ module rmf_top
 
   // Measure each line from the last ping read of its slice to its first word
   // on img_*. The partition takes the last read READ_DELAY + 63 edges after it
-  // registers the ctl_go of bin 7. A line held up by img_ready is not measured.
+  // registers the ctl_go of bin 7. Only a line that is alone in flight is
+  // judged, and a line held up by img_ready is not measured.
   localparam int LATENCY_LIMIT = 100;
   localparam int LAST_READ = READ_DELAY + 63;
 
+  logic        latency_last_bin;
   logic        latency_tracking;
   int          latency_edges;
+  logic [3:0]  latency_pending;
   logic        latency_line_start;
+  logic        latency_word_seen;
+  logic        latency_line_appears;
   logic        latency_first_word;
 
-  assign latency_first_word = latency_tracking && img_valid && latency_line_start;
+  assign latency_last_bin = ctl_go && ctl_bin == 3'd7;
+  assign latency_line_appears = img_valid && latency_line_start && !latency_word_seen;
+  assign latency_first_word = latency_tracking && latency_line_appears && latency_pending == 4'd1;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       latency_tracking <= 1'b0;
       latency_edges <= 0;
+      latency_pending <= '0;
       latency_line_start <= 1'b1;
+      latency_word_seen <= 1'b0;
     end else begin
       latency_edges <= latency_edges + 1;
-      if (ctl_go && ctl_bin == 3'd7) begin
+      if (latency_last_bin) begin
         latency_tracking <= 1'b1;
         latency_edges <= 0;
       end else if (latency_first_word || (img_valid && !img_ready)) begin
         latency_tracking <= 1'b0;
       end
+
+      if (latency_last_bin && !latency_line_appears) begin
+        latency_pending <= latency_pending + 4'd1;
+      end else if (!latency_last_bin && latency_line_appears) begin
+        latency_pending <= latency_pending - 4'd1;
+      end
+
       if (img_valid && img_ready) begin
         latency_line_start <= img_eol;
+        latency_word_seen <= 1'b0;
+      end else if (latency_line_appears) begin
+        latency_word_seen <= 1'b1;
       end
     end
   end
 
   always @(posedge clk_core) begin
-    if (core_rst_n && latency_first_word && !(ctl_go && ctl_bin == 3'd7)) begin
+    if (core_rst_n && latency_first_word && !latency_last_bin) begin
       assert (latency_edges + 1 - LAST_READ <= LATENCY_LIMIT)
         else $error("image line left %0d cycles after its last ping read, limit %0d", latency_edges + 1 - LAST_READ, LATENCY_LIMIT);
     end
