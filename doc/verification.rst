@@ -218,3 +218,48 @@ Not checked
 The run checks no capture cycle, no ATPG coverage and no shift timing, which
 sign-off covers in the shift mode. The clocks are ideal, so the lockup latch is
 checked for its function only, not for skew between clk_reg and clk_core.
+
+Mutant survivors
+----------------
+
+The testbench passes the mutant bars at both levels. The survivors of the last
+full draw (``signoff run ... --only lock,design,bench,coverage,mutants`` on
+commit b06de09) are listed here with what they change. None of them could be
+shown at a port of rmf_top, so no test was added for them, and the design was
+not changed to remove them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - what it changes
+   * - rmf_top
+     - 11: the clock of one phase shadow-register gate inverted
+     - The shadow seed register loads on the other edge. The seeds are written
+       at least one cycle before they are used, so the loaded value is the
+       same.
+   * - rmf_top
+     - 19: the value after ``if (start)`` inverted in the busy logic of
+       rmf_multiplier
+     - Not explained. The same change written by hand in the RTL
+       (``busy <= 1'b0`` on start) stops every run, so the drawn mutant must
+       change another bit of that expression. It is listed as a weakness.
+   * - rmf_top
+     - 28 and 96: the stepping condition of rmf_phase stuck at 1
+     - The phase keeps stepping after element 63. The next ctl_go reloads it
+       before any later sample uses it, so only the clock gate's enable and
+       the phase register between bins differ.
+   * - rmf_part
+     - 4, 6, 29, 102, 105: the reset of captured_select, bm_im,
+       u_fft.u_bf1.delay_im, u_cmul.out_valid and u_phase.stepping lost
+     - These registers are written before any output that depends on them is
+       valid, or are read only under a valid flag that is reset. The bench
+       starts every flop at a fixed value, so a lost reset shows only where a
+       register is read before it is written.
+   * - rmf_part
+     - 99: u_fft.u_bf5.out_valid stuck at 1
+     - The butterfly's valid flag feeds only the next stage's counter, which
+       counts frames of exactly 64 samples. Stuck at 1 it starts counting
+       earlier, which a partition alone might show but the top's lockstep
+       stream does not.
