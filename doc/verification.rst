@@ -224,9 +224,10 @@ Mutant survivors
 
 The testbench passes the mutant bars at both levels. The survivors of the last
 full draw (``signoff run ... --only lock,design,bench,coverage,mutants`` on
-commit b06de09) are listed here with what they change. None of them could be
-shown at a port of rmf_top, so no test was added for them, and the design was
-not changed to remove them.
+commit b06de09) are listed here with what they change. The explanations come
+from reading the RTL, not from a proof. No test that reaches them from the
+ports of rmf_top was found, so none was added, and the design was not changed
+to remove them.
 
 .. list-table::
    :header-rows: 1
