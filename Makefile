@@ -139,7 +139,8 @@ check-floorplan-bad: build/rmf_part/scan.odb
 	fi
 
 # The constraint check must fail on a name that matches nothing and on
-# unconstrained endpoints
+# unconstrained endpoints, and the macro and supply checks on a macro moved
+# onto another and on a supply pin taken off its net
 check-setup-bad: build/rmf_part/scan.odb
 	@for case in unmatched unconstrained; do \
 	  if LEVEL=rmf_part CONFIG=$(CONFIG_rmf_part) MODE=$$case SDC=tests/cases/rmf_part_$$case.sdc $(OPENROAD) \
@@ -148,6 +149,15 @@ check-setup-bad: build/rmf_part/scan.odb
 	  fi; \
 	  echo "check-setup-bad: the check failed on tests/cases/rmf_part_$$case.sdc, as it must"; \
 	  grep -m1 "MISS\|WARNING STA" build/rmf_part/logs/check_setup_bad.$$case.log; \
+	done
+	@for case in macro_overlap supply_open; do \
+	  if LEVEL=rmf_part CONFIG=$(CONFIG_rmf_part) MODE=$$case SDC=constraints/rmf_part.func.sdc \
+	      DAMAGE=tests/cases/rmf_part_$$case.tcl $(OPENROAD) \
+	      -log build/rmf_part/logs/check_setup_bad.$$case.log flow/check_setup.tcl > /dev/null 2>&1; then \
+	    echo "check-setup-bad: the check passed tests/cases/rmf_part_$$case.tcl"; exit 1; \
+	  fi; \
+	  echo "check-setup-bad: the check failed on tests/cases/rmf_part_$$case.tcl, as it must"; \
+	  grep -m1 "MISS" build/rmf_part/logs/check_setup_bad.$$case.log; \
 	done
 
 check-setup: $(foreach mode,$(call setting,$(LEVEL),sdc_modes),build/$(LEVEL)/reports/check_setup.$(mode).txt)

@@ -4,6 +4,11 @@ source flow/setup.tcl
 read_db $build_dir/scan.odb
 load_libraries
 
+# Damage the database in memory where a bad input asks for it
+if {[info exists ::env(DAMAGE)]} {
+  source $::env(DAMAGE)
+}
+
 # Read one mode's constraints as sign-off reads them
 # Unlike the flow stages, nothing is freed here, so that every endpoint
 # must be constrained in the mode as written.
