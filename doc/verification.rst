@@ -2,11 +2,13 @@ Verification scripts
 ====================
 
 Sign-off checks the testbench on RTL and netlists, coverage, mutants,
-equivalence, timing and the layout. It does not flush scan chains or look for
-unknown values after reset, so two short scripts of the project do that. Both
-run Icarus Verilog 13 with the PDK's cell and SRAM models, print their progress
-as they go, and end with one summary line that starts with ``xcheck: PASS`` or
-``scanshift: PASS``, or with ``FAIL`` and a non-zero exit code. A run that
+equivalence, timing and the layout, each level alone. It does not flush scan
+chains, look for unknown values after reset, time the hierarchy flat or
+measure the clock insertion through it, so four short scripts of the project
+do that. The first two run Icarus Verilog 13 with the PDK's cell and SRAM
+models, print their progress as they go, and end with one summary line that
+starts with ``xcheck: PASS`` or ``scanshift: PASS``, or with ``FAIL`` and a
+non-zero exit code. A run that
 cannot start or finish (a missing netlist, a compile error, a crash, a
 time-out) fails. Each run works in its own folder under ``build/xcheck/`` or
 ``build/scanshift/``, which holds the compile and simulation commands and
@@ -264,3 +266,217 @@ to remove them.
        counts frames of exactly 64 samples. Stuck at 1 it starts counting
        earlier, which a partition alone might show but the top's lockstep
        stream does not.
+
+Flat timing
+-----------
+
+Sign-off times each level alone. At the top it sees each partition through
+the partition's Liberty model, so it never times a path inside a partition
+together with the top's clock tree and wires. The flat timing script times
+rmf_top with the netlists of its four partitions in place. Every path that
+crosses a partition's edge is then timed cell by cell at both ends, with the
+clock arrival of each register through both trees.
+
+Each mode and corner is one OpenSTA session (``sta``), which does the
+following in order:
+
+1. It reads the kit's cell and SRAM Liberty of the corner.
+2. It reads the final netlist of each level and links rmf_top, with rmf_part
+   defined by the partition's netlist. An instance that neither a netlist nor
+   a Liberty view defines fails the run.
+3. It reads the top's SPEF, then the partition's SPEF once for each of
+   u_part0 to u_part3 with ``read_spef -path``. The run fails if any driver
+   that has a load is left without parasitics or has a load outside them
+   (tie cells aside).
+4. It sets ``::clock_tree_built`` and reads the mode's SDC
+   (``constraints/rmf_top.<mode>.sdc``), so that the port delays count from
+   the mean of the propagated clock arrivals, and propagates every clock.
+5. It reports the worst slack and the total negative slack of setup and
+   hold, the worst endpoints, and the worst paths into and out of each
+   partition.
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - SRAMs
+     - run by default
+   * - slow
+     - sg13g2_stdcell_slow_1p08V_125C
+     - slow_1p08V_125C
+     - yes
+   * - typ
+     - sg13g2_stdcell_typ_1p20V_25C
+     - typ_1p20V_25C
+     - no
+   * - fast
+     - sg13g2_stdcell_fast_1p32V_m40C
+     - fast_1p32V_m55C (the kit has no SRAM view at -40 C)
+     - yes
+
+Both modes run at both default corners, four sessions in all. Setup covers
+recovery and clock gating checks, hold covers removal. The run passes only if
+no slack of any session is negative. The 5% derate and the uncertainties come
+from the SDC, as at sign-off.
+
+Note that in a flat OpenSTA session the SDC takes the mean clock arrival over
+every register and SRAM clock pin of the hierarchy, whereas sign-off at the
+top takes only the top's own registers. Port paths in the flat run therefore
+move by the difference between the two means. The port budgets themselves
+are judged by sign-off.
+
+Running it
+^^^^^^^^^^
+
+On the final netlists and SPEF of both levels (``build/<level>/final.v`` and
+``build/<level>/final.<corner>.spef``)::
+
+    python3 scripts/flat_timing/flat_timing.py
+
+On the placed databases, before routing::
+
+    python3 scripts/flat_timing/flat_timing.py --placed
+
+With ``--placed`` the script first writes each level's netlist and wires
+estimated from placement (``estimate_parasitics -placement`` with the flow's
+layer model) into ``build/hier/placed/`` with
+``scripts/flat_timing/placed_views.tcl``. The estimate is the same at every
+corner, and the placed databases have no clock tree, so their figures only
+show that the run works.
+
+.. list-table:: Options
+   :header-rows: 1
+
+   * - option
+     - effect
+   * - ``--modes``, ``--corners``
+     - the sessions to run (default func and shift, slow and fast)
+   * - ``--levels``, ``--netlist``, ``--spef``
+     - other levels or files, one of each per level with the top first, and
+       ``{corner}`` in a SPEF name
+   * - ``--no-spef``
+     - times every wire as zero delay and load
+   * - ``--sdc``
+     - other constraints, with ``{top}`` and ``{mode}`` in the name
+   * - ``--jobs``
+     - sessions that run at once (4 by default), one thread each
+   * - ``--case NAME``
+     - runs the bad input in ``tests/cases/flat_timing_NAME/`` and passes only
+       if it fails as expected
+
+A session of the whole design takes about 4 minutes and 1.5 GB. Each session
+works in ``build/hier/flat_timing/<mode>_<corner>/``, which holds its
+``session.tcl`` (run it again with ``sta -exit session.tcl``), the log, the
+report of paths (``report.txt``) and its figures. The table of every session
+and the worst paths of each kind go to ``build/hier/flat_timing/summary.txt``
+and to the terminal:
+
+.. list-table:: Columns of the summary
+   :header-rows: 1
+
+   * - column
+     - content
+   * - setup WNS, setup TNS, hold WNS, hold TNS
+     - over every path of the hierarchy, in ns
+   * - into setup, into hold
+     - worst slack of the paths through an input pin of a partition
+   * - out setup, out hold
+     - worst slack of the paths through an output pin of a partition
+
+To check the session itself, run it on the partition alone (``--levels
+rmf_part`` with the partition's netlist and SPEF). Its slacks must equal
+those of the partition's own timing report of the same database.
+
+Bad input
+^^^^^^^^^
+
+``tests/cases/flat_timing_tight/`` holds a shift-mode SDC for each level in
+which every clock runs at 4 ns, and ``expect.txt``, which names the failure
+``shift slow setup``. With ``--case tight`` the script reads the case's SDC of
+its top in place of the mode's own, and passes only if the slow corner shows
+negative setup slack.
+
+Not checked
+^^^^^^^^^^^
+
+The run checks no slew, capacitance or fanout, and no pulse width, which
+sign-off covers at each level. It times no corner but those named, and no
+mode but func and shift. The typical corner runs only when
+``--corners`` names it, because setup is judged at the slow corner and hold
+at the slow and fast ones. Until both levels are routed, the script
+has run only on placed views (above) and on the routed partition alone.
+
+Clock insertion through the hierarchy
+-------------------------------------
+
+Sign-off counts clock latency and skew only at the registers of the level
+it judges, not at SRAM pins or inside a partition. The clock insertion script
+measures the clock arrival at every clock pin of every flop, latch and SRAM
+in rmf_top and in each of u_part0 to u_part3, from the top's clk_core and
+clk_reg pins, and holds the maximum and the spread to the specification's
+limits (Clock tree). The limits are read from
+``scripts/clock_insertion/limits.toml``.
+
+It builds the flat session as the flat timing does, in func mode, one
+session for each of the slow, typical and fast corners. The sinks are the
+clock pins that OpenSTA counts as register clocks, which includes both clock
+pins of each two-port SRAM. Clock gates are not sinks.
+
+.. list-table:: Figures
+   :header-rows: 1
+
+   * - figure
+     - definition
+   * - latency of a sink
+     - the mean of the early and the late arrival of the rising clock edge,
+       so that the 5% derate cancels. The lockup latch counts with the rising
+       edge of its gate, on which it closes.
+   * - insertion
+     - the largest latency of a clock over all its sinks, at each corner
+   * - skew
+     - the largest minus the smallest latency of a clock over all its sinks,
+       at each corner
+
+The run fails when the insertion or the skew of any clock exceeds its limit
+at any corner, when a clock pin is reached by more than one clock, and when
+no clock reaches a register. The table also gives the earliest and latest
+sink of each clock, and for reference the range of each region (rmf_top or a
+partition instance) and kind of sink (register or SRAM). Register clock pins
+that no clock reaches are counted in the log and are not judged.
+
+Running it
+^^^^^^^^^^
+
+::
+
+    python3 scripts/clock_insertion/clock_insertion.py
+    python3 scripts/clock_insertion/clock_insertion.py --placed
+
+The options are those of the flat timing, with ``--mode`` (func by default)
+in place of ``--modes``, ``--limits FILE`` for another limits file, and
+``--corners`` slow, typ and fast by default. Each corner works in
+``build/hier/clock_insertion/<corner>/``, which holds ``sinks.csv`` with the
+early, late and mean arrival of every sink, and ``report.txt`` with the
+latest and earliest sinks of each clock and OpenSTA's own latency report.
+The summary goes to ``build/hier/clock_insertion/summary.txt``. A run of the
+whole design takes about a minute a corner.
+
+Bad input
+^^^^^^^^^
+
+``tests/cases/clock_insertion_tight/limits.toml`` sets an insertion limit of
+1.0 ns and a skew limit of 0.05 ns, both below any tree that the plan
+allows, and ``expect.txt`` names the failures ``clk_core slow insertion`` and
+``clk_core slow skew``. With ``--case tight`` the script reads these limits
+in place of the specification's and passes only if both failures are seen.
+
+Not checked
+^^^^^^^^^^^
+
+The run measures the rising edge alone and takes no account of OCV in the
+figures it judges. It measures func mode only unless ``--mode shift`` is
+given. Clock slew at the sinks and the port registers' distance from the mean
+arrival are judged by sign-off at each level, not here. Until both levels are
+routed, the script has run only on placed views, whose clock nets have no
+tree, and on the routed partition alone.
