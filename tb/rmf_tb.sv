@@ -62,8 +62,8 @@ module rmf_tb;
   // Ports
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_reg_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_reg_n = 1'b1;
   logic sp_valid = 1'b0;
   logic sp_ready;
   logic sp_sow = 1'b0;
@@ -171,6 +171,14 @@ module rmf_tb;
   // Reset bench bookkeeping
   int resets_with_ack_high = 0;
   int resets_with_request_open = 0;
+
+  // Assert both resets by a falling edge before the first clock edge, so
+  // that the asynchronous resets act at once on a netlist with a random start
+  initial begin
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+  end
 
   // Clocks
   initial begin
