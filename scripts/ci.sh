@@ -46,8 +46,8 @@ step model python3 model/test_model.py
 step cases python3 tb/gen_cases.py --check
 
 # Function at both levels
-step function_top signoff run signoff/rmf_top.toml --only lock,design,bench,mutants --out "$out/function_top"
-step function_part signoff run signoff/rmf_part.toml --only lock,design,bench,mutants --out "$out/function_part"
+step function_top signoff run signoff/rmf_top.toml --only lock,design,bench,coverage,mutants --out "$out/function_top"
+step function_part signoff run signoff/rmf_part.toml --only lock,design,bench,coverage,mutants --out "$out/function_part"
 
 # Four-state reset simulation
 step xcheck python3 scripts/xcheck/xcheck.py
