@@ -15,19 +15,22 @@ export PYTHONDONTWRITEBYTECODE := 1
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 OPENROAD_PYTHON := openroad -python -exit -threads $(THREADS)
 YOSYS := yosys -q
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 STAMP := python3 flow/stamp.py
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_VIEWS := $(wildcard $(KIT)/sg13g2_stdcell/lef/*.lef $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT)/sg13g2_sram/lef/RM_IHPSG13_?P_256x32_c2_bm_bist.lef $(KIT)/sg13g2_sram/lib/RM_IHPSG13_?P_256x32_c2_bm_bist_*.lib)
 COMMON := flow/load_config.tcl flow/setup.tcl flow/config_dump.tcl flow/flowconfig.py
-STAGES := tech synth floorplan pdn place_global scan place abstract
+STAGES := tech synth floorplan pdn place_global scan place abstract cts route_global route_detail gds extract \
+  route_timing
 CORNERS := slow typ fast
 
 # Settings that make needs from a level's configuration
 setting = $(shell LEVEL=$(1) CONFIG=$(CONFIG_$(1)) tclsh flow/config_dump.tcl $(2))
 
-.PHONY: FORCE all ci check-setup check-setup-bad check-floorplan check-floorplan-bad early-part early-top clean \
+.PHONY: FORCE all final signoff-part signoff-top rc-correlation stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
+  early-part early-top clean \
   $(STAGES)
 all: build/rmf_part/reports/place.png build/rmf_top/reports/place.png
 
@@ -95,6 +98,43 @@ build/$(1)/place.odb: build/$(1)/stamps/place
 build/$(1)/reports/place.png: build/$(1)/place.odb flow/image.py
 	$$($(1)_run) STAGE=place $(OPENROAD_PYTHON) -log $$($(1)_log)/image.log flow/image.py
 
+build/$(1)/stamps/cts: build/$(1)/place.odb FORCE
+	@$(STAMP) $$@ flow/cts.tcl flow/report.tcl $(COMMON) build/$(1)/place.odb $$($(1)_sdc) $$($(1)_rc) \
+	  $$($(1)_block_views) '$$($(1)_config)@Design,Technology,Routing,Clock tree'
+build/$(1)/cts.odb: build/$(1)/stamps/cts
+	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/cts.log flow/cts.tcl
+
+build/$(1)/stamps/route_global: build/$(1)/cts.odb FORCE
+	@$(STAMP) $$@ flow/route_global.tcl flow/report.tcl $(COMMON) build/$(1)/cts.odb $$($(1)_sdc) $$($(1)_rc) \
+	  $$($(1)_block_views) '$$($(1)_config)@Design,Technology,Routing,Global route'
+build/$(1)/route_global.odb: build/$(1)/stamps/route_global
+	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/route_global.log flow/route_global.tcl
+
+build/$(1)/stamps/route_detail: build/$(1)/route_global.odb FORCE
+	@$(STAMP) $$@ flow/route_detail.tcl $(COMMON) build/$(1)/route_global.odb $$($(1)_block_views) \
+	  '$$($(1)_config)@Design,Routing,Detailed route'
+build/$(1)/final.odb: build/$(1)/stamps/route_detail
+	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/route_detail.log flow/route_detail.tcl
+build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb
+
+build/$(1)/stamps/gds: build/$(1)/final.def FORCE
+	@$(STAMP) $$@ flow/gds.py flow/flowconfig.py build/$(1)/final.def $$($(1)_config)@Design \
+	  $$(foreach block,$$($(1)_blocks),build/$$(block)/final.gds build/$$(block)/abstract/$$(block).lef)
+build/$(1)/final.gds: build/$(1)/stamps/gds
+	set -o pipefail; $$($(1)_run) $(KLAYOUT_PYTHON) flow/gds.py 2>&1 | tee $$($(1)_log)/gds.log
+
+build/$(1)/stamps/extract: build/$(1)/final.odb FORCE
+	@$(STAMP) $$@ flow/extract.tcl $(COMMON) build/$(1)/final.odb $$($(1)_config)@Design,Extraction
+$$(foreach corner,$(CORNERS),build/$(1)/final.$$(corner).spef) &: build/$(1)/stamps/extract
+	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/extract.log flow/extract.tcl
+
+build/$(1)/route_global.typ.spef: build/$(1)/route_global.odb flow/rc_estimate.tcl $$($(1)_rc)
+	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/rc_estimate.log flow/rc_estimate.tcl
+
+build/$(1)/reports/route_detail_timing.txt: $$(foreach corner,$(CORNERS),build/$(1)/final.$$(corner).spef) \
+    flow/route_timing.tcl flow/report.tcl $$($(1)_sdc) $$($(1)_block_views)
+	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/route_timing.log flow/route_timing.tcl
+
 build/$(1)/reports/check_setup.%.txt: build/$(1)/scan.odb flow/check_setup.tcl $(COMMON) constraints/$(1).%.sdc
 	$$($(1)_run) MODE=$$* $(OPENROAD) -log $$($(1)_log)/check_setup.$$*.log flow/check_setup.tcl
 endef
@@ -109,19 +149,66 @@ build/rmf_part/stamps/abstract: build/rmf_part/$(part_abstract_source).odb build
 	@$(STAMP) $@ flow/abstract.tcl $(COMMON) build/rmf_part/$(part_abstract_source).odb \
 	  build/rmf_part/$(part_abstract_timing).odb $(rmf_part_sdc) $(rmf_part_rc) \
 	  $(rmf_part_config)@Design,Technology,Abstract
+ifeq ($(part_abstract_source),final)
+# The routed partition writes its abstract with TopMetal1 open to the top
+build/rmf_part/abstract/rmf_part.lef: build/rmf_part/stamps/abstract flow/views.tcl
+	$(rmf_part_run) VIEW=lef $(OPENROAD) -log $(rmf_part_log)/views_lef.log flow/views.tcl
+else
 build/rmf_part/abstract/rmf_part.lef: build/rmf_part/stamps/abstract
 	$(rmf_part_run) VIEW=lef $(OPENROAD) -log $(rmf_part_log)/abstract_lef.log flow/abstract.tcl
+endif
+ifeq ($(part_abstract_timing),final)
+# The routed partition writes its models from its extracted parasitics
+build/rmf_part/abstract/rmf_part.%.lib: build/rmf_part/stamps/abstract build/rmf_part/final.%.spef flow/views.tcl
+	$(rmf_part_run) VIEW=$* $(OPENROAD) -log $(rmf_part_log)/views_$*.log flow/views.tcl
+else
 build/rmf_part/abstract/rmf_part.%.lib: build/rmf_part/stamps/abstract
 	$(rmf_part_run) VIEW=$* $(OPENROAD) -log $(rmf_part_log)/abstract_$*.log flow/abstract.tcl
+endif
 
 # Stage targets for LEVEL, and part- and top- for either level
-stage_file = $(if $(filter abstract,$(2)),$($(1)_views),$(if $(filter tech,$(2)),build/$(1)/tech.odb,$(if $(filter synth,$(2)),build/$(1)/synth.v,$(if $(filter place,$(2)),build/$(1)/place.odb build/$(1)/reports/place.png,build/$(1)/$(2).odb))))
+stage_files_tech = build/$(1)/tech.odb
+stage_files_synth = build/$(1)/synth.v
+stage_files_place = build/$(1)/place.odb build/$(1)/reports/place.png
+stage_files_abstract = $($(1)_views)
+stage_files_route_detail = build/$(1)/final.odb
+stage_files_gds = build/$(1)/final.gds
+stage_files_extract = $(foreach corner,$(CORNERS),build/$(1)/final.$(corner).spef)
+stage_files_route_timing = build/$(1)/reports/route_detail_timing.txt
+stage_file = $(if $(filter undefined,$(origin stage_files_$(2))),build/$(1)/$(2).odb,$(call stage_files_$(2),$(1)))
 $(STAGES):
 	$(MAKE) $(call stage_file,$(LEVEL),$@)
 part-%:
 	$(MAKE) $(call stage_file,rmf_part,$*)
 top-%:
 	$(MAKE) $(call stage_file,rmf_top,$*)
+
+# Both levels to GDS, and the sign-off command on each
+# The top is built from the routed partition's views, so it follows the
+# partition.
+final: build/rmf_part/final.gds build/rmf_part/reports/route_detail_timing.txt $(rmf_part_views) \
+  build/rmf_top/final.gds build/rmf_top/reports/route_detail_timing.txt
+signoff-part: build/rmf_part/final.gds build/rmf_part/reports/route_detail_timing.txt $(rmf_part_views)
+	signoff run signoff/rmf_part.toml
+signoff-top: build/rmf_top/final.gds build/rmf_top/reports/route_detail_timing.txt signoff-part
+	signoff run signoff/rmf_top.toml
+
+# Wire capacitance of global routing against extraction, on nets of 100 um
+# and more
+rc-correlation: build/$(LEVEL)/route_global.typ.spef build/$(LEVEL)/final.typ.spef
+	python3 flow/rc_correlation.py build/$(LEVEL)/final.def build/$(LEVEL)/route_global.typ.spef \
+	  build/$(LEVEL)/final.typ.spef
+
+# Stage setup margins of the last run of a level against its extracted timing
+stage-margins: build/$(LEVEL)/reports/route_detail_timing.txt
+	LEVEL=$(LEVEL) CONFIG=$(CONFIG_$(LEVEL)) python3 flow/stage_margins.py build/$(LEVEL)/reports
+
+# The margin check must fail on a run whose endpoint drops through its margins
+stage-margins-bad:
+	@if LEVEL=rmf_part python3 flow/stage_margins.py tests/cases/stage_margins_drop > /dev/null; then \
+	  echo "stage-margins-bad: the check passed tests/cases/stage_margins_drop"; exit 1; \
+	fi
+	@echo "stage-margins-bad: the check failed on tests/cases/stage_margins_drop, as it must"
 
 # Checks of the placed design against the floorplan and scan targets
 CHECK_STAGE ?= scan

@@ -4,10 +4,11 @@ Physical flow
 The flow builds both levels of Canal-RMF, the partition rmf_part and the top
 rmf_top, from one set of OpenROAD Tcl stages and Python scripts on OpenDB,
 run by make. The levels differ only in their configuration,
-``flow/config/rmf_part.tcl`` and ``flow/config/rmf_top.tcl``. The flow
-currently runs from the technology setup to detailed placement and writes the
-abstract views that the top places the partitions from. It uses the IHP
-SG13G2 kit in ``$PDK_ROOT/ihp-sg13g2`` in place and copies none of its files.
+``flow/config/rmf_part.tcl`` and ``flow/config/rmf_top.tcl``. The flow runs
+from the technology setup to the routed, filled and extracted database and
+its GDS, and writes the partition's views that the top is built from. It uses
+the IHP SG13G2 kit in ``$PDK_ROOT/ihp-sg13g2`` in place and copies none of its
+files.
 
 Stages
 ------
@@ -51,8 +52,32 @@ in ``build/<level>/``, every tool log in ``build/<level>/logs/``.
      - ``flow/place.tcl``, ``flow/image.py``
      - ``place.odb``
      - ``place.txt``, ``place_timing.txt``, ``place.png``
+   * - cts
+     - ``flow/cts.tcl``
+     - ``cts.odb``
+     - ``cts.txt``, ``cts_timing.txt``
+   * - route_global
+     - ``flow/route_global.tcl``
+     - ``route_global.odb``
+     - ``route_global.txt``, ``route_global_timing.txt``
+   * - route_detail
+     - ``flow/route_detail.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``
+     - ``route_detail.txt``, ``route_detail_drc.rpt``
+   * - gds
+     - ``flow/gds.py`` (KLayout)
+     - ``final.gds``
+     -
+   * - extract
+     - ``flow/extract.tcl``
+     - ``final.<corner>.spef``
+     -
+   * - route_timing
+     - ``flow/route_timing.tcl``
+     -
+     - ``route_detail_timing.txt``, ``route_detail_timing_timing.txt``
    * - abstract (rmf_part)
-     - ``flow/abstract.tcl``
+     - ``flow/abstract.tcl``, ``flow/views.tcl``
      - ``abstract/rmf_part.lef``, ``abstract/rmf_part.<corner>.lib``
      -
 
@@ -72,6 +97,12 @@ Running the flow
      - the partition's LEF abstract and its timing model at each corner
    * - ``make all``
      - both levels up to detailed placement
+   * - ``make part-gds``, ``make top-gds``
+     - one level routed, filled and streamed
+   * - ``make final``
+     - both levels to GDS, with their extracted timing
+   * - ``make signoff-part``, ``make signoff-top``
+     - one level to GDS, then the sign-off command on it
    * - ``make ci``
      - the checks of continuous integration, described under Checks
    * - ``make clean``
@@ -88,8 +119,9 @@ configuration that the stage reads. The stamp is rewritten only when the hash
 changes. A stage whose rerun gives an identical database therefore stops the
 rebuild there. The configuration files are arranged in sections by stage
 (Design, Technology, Synthesis, Outline, Macros, Partitions, Pins, Scan,
-Power, Placement, Abstract, Routing), and a new setting must go in the
-section of the stage that reads it.
+Power, Placement, Clock tree, Global route, Detailed route, Extraction,
+Abstract, Routing), and a new setting must go in the section of the stage
+that reads it.
 
 Every OpenROAD run uses 8 threads (``-threads 8`` and ``set_thread_count``)
 and Yosys parses with 8 threads. At this fixed count a rerun gives the same
@@ -142,10 +174,12 @@ kit allows.
      - open while its clock is low
 
 Per-layer resistance and capacitance for placement and global routing come
-from the technology LEF: sheet resistance over the minimum width, and the area
-capacitance at that width plus both edges. They are written to
-``build/<level>/layer_rc.tcl``. Setting ``layer_rc_file`` in the Technology
-section replaces that file, for example with values fitted to extraction.
+from ``flow/config/layer_rc.tcl``, which ``layer_rc_file`` in the Technology
+section names. The values are fitted to the extraction of the routed
+partition, as described under Wire parasitics. With an empty name the flow
+takes them from the technology LEF instead, as sheet resistance over the
+minimum width and the area capacitance at that width plus both edges, written
+to ``build/<level>/layer_rc.tcl``.
 
 Synthesis
 ---------
@@ -314,25 +348,146 @@ corner. Clocks are ideal at this stage and the derates and uncertainty are the
 SDC's. ``place.png`` shows flops in blue, buffers in orange, other cells in
 grey, macros and blocks in yellow and the top metal straps.
 
+Clock tree
+----------
+
+``flow/cts.tcl`` builds one tree for each clock with clock_tree_synthesis,
+from sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16 with sg13g2_buf_16 at the
+root. The Liberty fanout limit of 8 binds the tree as well as the logic, so
+leaf clusters hold at most 8 sinks (``cts_cluster_size``) within 60 um, and
+buffers go in every 100 um. Without buffers at short branch points
+(``cts_branch_buffer_distance``) a compact gated tree, such as the one of the
+FFT's third delay line, collapsed three levels into one buffer that drove 16
+others. The tree builder's dummy loads are left out, because it finds no
+physical cell for its dummy inverter on this kit (CTS-0118).
+
+The tree builder puts macros on a tree of their own and delays it to the
+flops behind the clock gates, six sg13g2_buf_16 deep in the partition. That
+is the wrong way round for the SRAMs: their read data take 5.4 ns and their
+inputs need about 1 ns of hold at the slow corner, so an early SRAM clock
+helps both. The stage therefore takes the SRAM clock pins off their nets
+before the tree is built (``cts_early_macros``) and afterwards hangs each on
+the buffered net of its own clock, ahead of any clock gate, whose driver
+arrives closest to the mean register arrival less ``cts_macro_clock_lead``
+(0.4 ns) and that still drives fewer than 8 pins. In the partition this
+took the hold repair from 263 to 182 delay cells. The partitions at the top
+stay sinks of the tree builder, which balances them by the clock tree path of
+their timing model.
+
+After the tree the SDC is read again with ``::clock_tree_built`` set, so that
+the port budgets count from the tree's mean arrival. The stage then repairs
+slew, capacitance and fanout 50% below their limits (``cts_slew_margin``) and
+20% below (``cts_cap_margin``), setup to ``cts_setup_margin`` and hold to
+``cts_hold_margin`` at every corner, with the delay cells allowed for hold
+alone, then slew again, and legalizes. The slew margin is wide because the
+estimate reads the long nets in the channel between the SRAM rows 30% to 90%
+low. ``cts.txt`` gives setup and hold slack at each corner,
+the clock latency and skew at each corner, the design rule misses and the
+area, ``cts_tree.txt`` the same before repair.
+
+Global route
+------------
+
+``flow/route_global.tcl`` routes on Metal2 to Metal5 in the partition and to
+TopMetal1 at the top. In the partition Metal2 keeps 35% of its capacity,
+Metal3 50% and the layers above 85% (``grt_layer_adjustments``), which leaves
+the detailed router room on the crowded lower layers. At the top Metal2 and
+Metal3 keep 70% and the layers above all of it, because every net from the
+north pins to the band runs down the 40 um channel between the partitions on
+Metal2, Metal4 and TopMetal1, the only vertical layers that the partitions
+leave open there. With the partition's settings the top overflowed by 6,027
+after ten rounds, with the top's by 2,863, and by 138 once the channel held
+no logic (run record "Top routing through the channel").
+
+At the top, a block's abstract has no antenna figures, so the stage first
+puts an sg13g2_antennanp beside each partition input and beside each gate
+that a partition output drives.
+
+Timing is then repaired on the global routes: slew and capacitance 50% and
+20% below their limits, setup to ``grt_setup_margin``, hold to
+``grt_hold_margin``, and slew once more for the wires that the delay cells of
+hold repair drive. Antennas are repaired after that, with diodes and jumpers
+(``repair_antennas`` with a 10% ratio margin, up to 5 rounds), and since that
+reroutes thousands of nets, slew is repaired a last time on the new routes.
+Each legalization is followed by an incremental route of the nets that it
+moved.
+The stage reports the congestion in ``route_global_congestion.rpt``, the
+remaining antenna violations in ``route_global_antennas.txt``, and the timing
+before and after repair in ``route_global_before_repair.txt`` and
+``route_global.txt``.
+
+Detailed route and fill
+-----------------------
+
+``flow/route_detail.tcl`` routes with the detailed router on the global
+routes, up to 64 iterations. Where check_antennas still finds a violation,
+diodes are added and the router runs again, up to ``drt_antenna_rounds``
+times. The rows are then filled with sg13g2_fill_1 to sg13g2_fill_8 only,
+because the kit's decap cells break rule M1.b of its deck. The stage writes
+``final.odb``, ``final.def`` and ``final.v`` (without the fill cells) before
+any extraction, which would drop the router's patches. ``route_detail.txt``
+counts the router's violations, the antenna violations, the repair rounds
+and the diodes.
+
+GDS
+---
+
+``flow/gds.py`` streams ``final.def`` with KLayout, through the kit's layer
+map ``sg13g2.map``, so that pins land on their pin datatype and their labels
+on the text datatype. Every LEF is given by its absolute path: KLayout
+resolves a relative path from the DEF's folder, and a DEF read without its
+LEF keeps no vias, with only a warning. Each cell's abstract is then
+replaced by its layout from ``$PDK_ROOT`` (standard cells, SRAMs) or, at the
+top, from the partition's ``final.gds``. A cell with a hierarchy of its own
+comes with copies of its children, so that the partition's vias never merge
+with the top's vias of the same name. The stage fails on a cell without a
+layout.
+
+Extraction and timing
+---------------------
+
+``flow/extract.tcl`` extracts the routed database with OpenRCX and the kit's
+pattern rules (``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``), the
+rules that sign-off extracts with. One extraction serves all corners: the
+slow corner's SPEF takes 1.12 times the capacitance and the fast corner's
+0.88 times, through the SPEF's capacitance unit. The kit's min, nom and max
+rules for Magic give three times the capacitance of the pattern rules (the
+partition read -14.9 ns of setup slack with them), so they are not used.
+
+``flow/route_timing.tcl`` reads all three SPEFs into their corners and writes
+``route_detail_timing.txt`` and its path report. On the partition its worst
+setup slack, total negative slack and worst fast-corner hold slack equal
+sign-off's to the picosecond.
+
 Abstract views
 --------------
 
-The top places the partitions from a LEF abstract (write_abstract_lef, from
-``abstract_source``, now the power grid stage, which has the planned outline
-and pins) and a Liberty timing model at each corner (write_timing_model, from
-``abstract_timing_source``, now the placed partition). Each corner's model is
-written in a session of its own, because with several corners loaded every
-model takes the slow corner's clock-to-output. The input drivers are removed
-before the model is written, because write_timing_model counts the driving
-cell into every arc and the top brings its own drivers.
+The top places and times the partitions from a LEF abstract and a Liberty
+timing model at each corner. Both come from the routed partition
+(``abstract_source`` and ``abstract_timing_source`` are ``final``). The LEF
+is written by write_abstract_lef in ``flow/abstract.tcl``, the models by
+write_timing_model in ``flow/views.tcl``, from the extracted parasitics of
+the corner. Each corner's model is written in a session of its own, because
+with several corners loaded every model takes the slow corner's
+clock-to-output. The SDC is read without its set_driving_cell, because
+write_timing_model counts a port's driving cell into every arc from it and
+the top brings its own drivers. The model keeps the partition's clock tree
+as the clock pin's clock tree path (1.19 ns to 1.84 ns at the slow corner,
+0.87 ns at most at the fast one), which the top's tree balances. The LEF
+blocks Metal1 to Metal5 over the whole partition but leaves TopMetal1
+(``abstract_open_layers``) to the partition's own supply straps, so that the
+top can run signals north-south between them.
 
-Until the partition has a clock tree of its own, the model session builds an
-estimated one (``abstract_clock_estimate``) and discards it afterwards. A
-model of the unbuffered clock net has a clock pin of 3.7 pF and a clock tree
-path of up to 6.2 ns, from which the top derives clock-to-output delays of
--12.6 ns. With the estimated tree the clock pin is 0.11 pF and a beam output
-leaves the partition 0.83 ns after its clock pin at the top's ideal clock.
-Both sources move to the routed partition once it exists.
+Before the partition is routed, ``abstract_source`` can name the power grid
+stage, which has the planned outline and pins, and ``abstract_timing_source``
+the placed partition. The model session then builds an estimated tree
+(``abstract_clock_estimate``) and discards it afterwards. A model of the
+unbuffered clock net has a clock pin of 3.7 pF and a clock tree path of up to
+6.2 ns, from which the top derives clock-to-output delays of -12.6 ns.
+
+The partition's hand-off views are then ``abstract/rmf_part.lef``,
+``abstract/rmf_part.<corner>.lib``, ``final.gds``, ``final.v`` and
+``final.<corner>.spef``, with the SDC of ``constraints/``.
 
 Checks
 ------
@@ -380,13 +535,86 @@ check passes.
 CI also runs sign-off's early checks on the placed partition and the
 synthesized top, and sign-off's lock, design and bench checks.
 
+Wire parasitics
+---------------
+
+Placement, the clock tree and global routing estimate each wire from
+per-layer resistance and capacitance. ``flow/fit_layer_rc.py`` fits them to
+the extraction of a routed partition: it sums each net's wire length on each
+layer and its vias from ``final.def``, and fits the capacitance per micron of
+every layer and per via by least squares on the relative error of the nets
+of 20 um and more, with the same for resistance and the kit's cut
+resistances held. It writes ``flow/config/layer_rc.tcl`` with the
+capacitance of each corner scaled as the extraction scales it, 1.12 times at
+the slow corner and 0.88 times at the fast one. To fit again on a routed
+partition::
+
+    python3 flow/fit_layer_rc.py --scale=slow=1.12,typ=1.0,fast=0.88 \
+      flow/config/layer_rc.tcl build/rmf_part/final.def build/rmf_part/final.typ.spef
+
+The fitted capacitance is 36% to 58% above the technology LEF's, which leaves
+out the coupling to neighbouring wires. ``make rc-correlation LEVEL=rmf_part``
+holds the estimate of global routing (``flow/rc_estimate.tcl``) against the
+extraction on the nets of 100 um and more, and fails unless 90% of them lie
+within 10%. The estimate is centred, with a median ratio of 1.00, but only
+38.8% of the nets lie within 10%, because a per-layer value cannot follow the
+surroundings of a net: Metal5 over the SRAMs and the wires in the channel
+between the SRAM rows read up to twice the estimate. The stage margins below
+absorb that spread.
+
 Margins
 -------
 
-At placement, with ideal clocks, the 5% derates and the 0.22 ns setup
-uncertainty of the SDC, the worst setup slack at the slow corner must be no
-worse than -0.37 ns at either level. The clock tree, its repair and timing
-repair are expected to recover that much. The margins of the clock tree,
-global route and detailed route stages are set once those stages run and
-their slack has been compared with sign-off's on this block. They are not
-measured yet.
+A stage's setup margin is the slack that an endpoint needs at that stage so
+that it meets timing after extraction, at the slow corner, where sign-off
+reads the same slack as the flow. ``flow/stage_margins.py`` compares every
+endpoint within 2 ns of failing at each stage with its slack after
+extraction, from the ``*_endpoints.txt`` files that the stages write::
+
+    python3 flow/stage_margins.py build/rmf_part/reports
+
+The margin must be larger than the largest drop of slack from the stage to
+the extraction over the endpoints that end within 0.5 ns of failing, and
+than the stage slack of any endpoint that fails after extraction. The script
+exits with 1 on a miss of either (``make stage-margins LEVEL=rmf_part``), and
+``make stage-margins-bad`` shows it failing on the endpoint lists of
+``tests/cases/stage_margins_drop``. The margins stand in each level's
+configuration (``place_stage_margin``, ``cts_stage_margin``,
+``grt_stage_margin``, ``drt_stage_margin``). They were measured on four
+routed partitions, with the wire parasitics of the last section:
+
+.. list-table:: Setup margins, rmf_part, slow corner
+   :header-rows: 1
+
+   * - stage
+     - largest drop to extraction
+     - median drop
+     - margin
+   * - placement (ideal clocks, before timing repair)
+     - 0.475 ns
+     - -0.93 ns
+     - 0.5 ns
+   * - clock tree
+     - 0.535 ns
+     - -0.01 ns
+     - 0.55 ns
+   * - global route
+     - 0.166 ns
+     - -0.10 ns
+     - 0.2 ns
+   * - detailed route, extracted
+     - 0
+     - 0
+     - 0
+
+Repair aims lower than the margins (``cts_setup_margin`` 0.2 ns,
+``grt_setup_margin`` 0), because most endpoints gain slack after the tree
+and at extraction. A run that aimed at the margins themselves closed with
+0.24 ns of setup slack where the lower aim closed with 0.02 ns, but buffered
+more and left four slew misses.
+
+At placement the clocks are ideal and no setup repair has run, so its slack
+reads low on the reset paths, which the clock tree stage repairs, and high
+on the paths through the read registers. Hold is repaired to 0.05 ns at
+every corner after the tree and at global route, which left at least
+0.018 ns at the fast corner after extraction on every run.

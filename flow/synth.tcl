@@ -76,14 +76,16 @@ opt
 
 # Map logic
 # The area script (map -B with sizing) gives faster logic on this kit than
-# the default delay script, for a few percent more area.
+# the default delay script, for a few percent more area. Choices are
+# computed in the fast mode of dch, because ABC crashes in map after the
+# full dch on the top's netlist.
 setundef -zero
 set constraints $build_dir/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load $abc_load_ff"
 close $handle
-set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+set abc_script "+strash;dch -f;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $synth_period_ps -script $abc_script
 opt_clean -purge
 

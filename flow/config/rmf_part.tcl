@@ -12,8 +12,10 @@ set sdc_modes {func shift}
 set threads 8
 
 # Technology
-# An empty name takes per-layer R and C from the technology LEF.
-set layer_rc_file {}
+# Per-layer R and C for placement and global routing, fitted by
+# flow/fit_layer_rc.py to the extraction of the routed partition. An empty
+# name takes them from the technology LEF.
+set layer_rc_file flow/config/layer_rc.tcl
 
 # Synthesis
 set synth_blackboxes {}
@@ -72,13 +74,71 @@ set pdn_die_straps {}
 set place_density 0.58
 set place_timing_driven 1
 set route_adjustment 0.3
+# An endpoint with this much setup slack after detailed placement, with
+# ideal clocks, meets timing after extraction.
+set place_stage_margin 0.5
+
+# Clock tree
+# Leaf clusters of at most 8 sinks keep the tree within the Liberty fanout
+# limit of 8. The SRAMs are clocked ahead of the mean register arrival by
+# the lead below. Slew and capacitance are repaired to the given percent
+# below their limits, because the estimate reads the long nets in the
+# macro channels low. The setup margin is what repair aims above zero after
+# the tree, the hold margin what it leaves at every corner. The stage margin
+# is the setup slack after the tree with which an endpoint meets timing
+# after extraction.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_branch_buffer_distance 10
+set cts_extra_args {-dont_use_dummy_load}
+set cts_early_macros {RM_IHPSG13_1P_256x32_c2_bm_bist}
+set cts_macro_clock_lead 0.4
+set cts_slew_margin 50
+set cts_cap_margin 20
+set cts_setup_margin 0.2
+set cts_hold_margin 0.05
+set cts_stage_margin 0.55
+
+# Global route
+# Each layer keeps the rest of its capacity after the adjustment. The
+# antenna margin is in percent of the kit's ratio limits. The stage margin
+# is the setup slack at global route with which an endpoint meets timing
+# after extraction.
+set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set grt_antenna_iterations 5
+set grt_antenna_margin 10
+set grt_repair_timing 1
+set grt_slew_margin 50
+set grt_cap_margin 20
+set grt_setup_margin 0.0
+set grt_hold_margin 0.05
+set grt_stage_margin 0.2
+
+# Detailed route
+# The flow's timing after extraction is sign-off's, so its margin is zero.
+set drt_end_iteration 64
+set drt_antenna_rounds 3
+set drt_stage_margin 0.0
+
+# Extraction
+# One extraction with the kit's pattern rules serves every corner, its
+# capacitance scaled to the corner's RC. The kit's min, nom and max rules
+# for Magic give three times the capacitance of the pattern rules.
+set rcx_rules libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set rcx_capacitance_scale(slow) 1.12
+set rcx_capacitance_scale(typ) 1.0
+set rcx_capacitance_scale(fast) 0.88
 
 # Abstract
-# Until the partition is routed, the top takes its outline and pins from
-# the grid stage and its timing from the placed partition.
-set abstract_source pdn
-set abstract_timing_source place
-set abstract_clock_estimate 1
+# The top takes the partition's outline, pins and timing from the routed
+# partition. Its timing models come from the extracted parasitics, one
+# corner a session. The open layers are blocked only by the partition's own
+# shapes, so that the top can route over it between its straps.
+set abstract_source final
+set abstract_timing_source final
+set abstract_clock_estimate 0
+set abstract_open_layers {TopMetal1}
 
 # Routing
 set signal_layers {Metal2 Metal5}

@@ -12,8 +12,10 @@ set sdc_modes {func shift}
 set threads 8
 
 # Technology
-# An empty name takes per-layer R and C from the technology LEF.
-set layer_rc_file {}
+# Per-layer R and C for placement and global routing, fitted by
+# flow/fit_layer_rc.py to the extraction of the routed partition. An empty
+# name takes them from the technology LEF.
+set layer_rc_file flow/config/layer_rc.tcl
 
 # Synthesis
 # The partition is hardened on its own and enters the top as a block.
@@ -81,6 +83,64 @@ set pdn_die_straps {TopMetal2 6.0 60.0}
 set place_density 0.55
 set place_timing_driven 1
 set route_adjustment 0.3
+# An endpoint with this much setup slack after detailed placement, with
+# ideal clocks, meets timing after extraction.
+set place_stage_margin 0.5
+
+# Clock tree
+# Leaf clusters of at most 8 sinks keep the tree within the Liberty fanout
+# limit of 8. The partitions stay sinks of the tree builder, which balances
+# them by the clock tree path of their timing model. The SRAMs are clocked
+# ahead of the mean register arrival by the lead below. Slew and
+# capacitance are repaired to the given percent below their limits, because
+# the estimate reads the long nets in the macro channels low. The setup
+# margin is what repair aims above zero after the tree, the hold margin what
+# it leaves at every corner. The stage margin is the setup slack after the
+# tree with which an endpoint meets timing after extraction.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_branch_buffer_distance 10
+set cts_extra_args {-dont_use_dummy_load}
+set cts_early_macros {RM_IHPSG13_2P_256x32_c2_bm_bist}
+set cts_macro_clock_lead 0.4
+set cts_slew_margin 50
+set cts_cap_margin 20
+set cts_setup_margin 0.2
+set cts_hold_margin 0.05
+set cts_stage_margin 0.55
+
+# Global route
+# Each layer keeps the rest of its capacity after the adjustment. The top
+# keeps more than the partition, because the 40 um channel between the
+# partitions carries every net from the north pins to the band on Metal2,
+# Metal4 and TopMetal1 alone. The antenna margin is in percent of the kit's
+# ratio limits. The stage margin is the setup slack at global route with
+# which an endpoint meets timing after extraction.
+set grt_layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+set grt_antenna_iterations 5
+set grt_antenna_margin 10
+set grt_repair_timing 1
+set grt_slew_margin 50
+set grt_cap_margin 20
+set grt_setup_margin 0.0
+set grt_hold_margin 0.05
+set grt_stage_margin 0.2
+
+# Detailed route
+# The flow's timing after extraction is sign-off's, so its margin is zero.
+set drt_end_iteration 64
+set drt_antenna_rounds 3
+set drt_stage_margin 0.0
+
+# Extraction
+# One extraction with the kit's pattern rules serves every corner, its
+# capacitance scaled to the corner's RC. The kit's min, nom and max rules
+# for Magic give three times the capacitance of the pattern rules.
+set rcx_rules libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set rcx_capacitance_scale(slow) 1.12
+set rcx_capacitance_scale(typ) 1.0
+set rcx_capacitance_scale(fast) 0.88
 
 # Routing
 set signal_layers {Metal2 TopMetal1}

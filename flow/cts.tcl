@@ -1,0 +1,139 @@
+# Clock tree and timing repair
+
+source flow/setup.tcl
+source flow/report.tcl
+read_db $build_dir/place.odb
+load_libraries
+load_dont_use
+read_constraints $sdc_files
+load_layer_rc
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+estimate_parasitics -placement
+
+# Take the SRAM clock pins off their nets
+# The tree builder gives macros a tree of their own and delays it to match
+# the flops behind the clock gates. The SRAMs are better clocked ahead of
+# the flops, because their read data take 5.4 ns and their inputs need
+# about 1 ns of hold at the slow corner, so they rejoin the tree below.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set early_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $cts_early_macros} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[llength [get_property $pin clocks]] == 0} {
+      continue
+    }
+    lappend early_pins [list $iterm $net]
+    disconnect_pin [sta::find_net [$net getName]] $pin
+  }
+}
+puts "cts: [llength $early_pins] SRAM clock pins join the tree after it is built"
+
+# Build the tree
+# Leaf clusters hold at most 8 sinks, because the Liberty fanout limit of 8
+# binds the tree too. Buffers at short branch points keep the upper levels
+# of a compact tree within that limit as well.
+clock_tree_synthesis -buf_list $tech(cts_buffers) -root_buf $tech(cts_root_buffer) \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
+  -branching_point_buffers_distance $cts_branch_buffer_distance {*}$cts_extra_args
+
+# Repair long clock wires and legalize the tree
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# Find the mean register arrival at the slow corner
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set target [expr {$mean_arrival - $cts_macro_clock_lead}]
+puts [format "cts: mean register arrival %.3f ns, SRAM clock target %.3f ns" $mean_arrival $target]
+
+# Hang each SRAM clock pin on the tree net nearest its target
+# Only the buffered nets of its own clock, ahead of any clock gate, qualify,
+# and only while they drive fewer than 8 pins. Distance counts at 1 ps/um.
+foreach entry $early_pins {
+  lassign $entry iterm old_net
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set candidates {}
+  set frontier [list $old_net]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || [[$inst getMaster] getName] ni $tech(cts_buffers)} {
+          continue
+        }
+        set output [$inst getFirstOutput]
+        set out_net [$output getNet]
+        if {$out_net eq "NULL"} {
+          continue
+        }
+        lappend next $out_net
+        set fanout [llength [$out_net getITerms]]
+        if {$fanout > 8} {
+          continue
+        }
+        set arrival [get_property [sta::find_pin [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]
+        lassign [$inst getLocation] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        set cost [expr {abs($arrival - $target) + 0.001 * $distance}]
+        lappend candidates [list $cost $out_net $arrival $distance]
+      }
+    }
+    set frontier $next
+  }
+  if {[llength $candidates] == 0} {
+    error "cts: no tree net for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  lassign [lindex [lsort -real -index 0 $candidates] 0] cost net arrival distance
+  connect_pin [sta::find_net [$net getName]] [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  puts [format "cts: %s/%s on %s, %.3f ns at the driver, %.0f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$net getName] $arrival $distance]
+}
+
+connect_supplies
+
+# Time the port budgets from the tree's mean arrival
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $sdc_files
+estimate_parasitics -placement
+report_stage_timing cts_tree
+
+# Repair slew, capacitance and fanout, then setup, then hold with the
+# delay cells freed
+repair_design -slew_margin $cts_slew_margin -cap_margin $cts_cap_margin
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+unset_dont_use $tech(hold_cells)
+repair_timing -hold -setup_margin $cts_setup_margin -hold_margin $cts_hold_margin
+load_dont_use
+
+# Repair the slews that timing repair left
+repair_design -slew_margin $cts_slew_margin -cap_margin $cts_cap_margin
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+
+# Report
+estimate_parasitics -placement
+report_stage_timing cts
+save_stage cts

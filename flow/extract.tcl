@@ -1,0 +1,30 @@
+# Parasitics of the routed design
+
+source flow/setup.tcl
+read_db $build_dir/final.odb
+
+# Extract with the kit's pattern rules
+set rules $tech(kit)/$rcx_rules
+if {![file readable $rules]} {
+  error "extract: missing extraction rules $rules"
+}
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rules
+set nominal $build_dir/final.nominal.spef
+write_spef $nominal
+
+# Scale the capacitance of each corner through the SPEF's unit
+set handle [open $nominal]
+set text [read $handle]
+close $handle
+if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT @scale@ PF" text]} {
+  error "extract: $nominal has no capacitance unit of 1 pF"
+}
+foreach corner $tech(corners) {
+  set spef $build_dir/final.$corner.spef
+  set handle [open $spef w]
+  puts -nonewline $handle [string map [list @scale@ $rcx_capacitance_scale($corner)] $text]
+  close $handle
+  puts "extract: wrote $spef, capacitance times $rcx_capacitance_scale($corner)"
+}
+file delete $nominal

@@ -1,0 +1,12 @@
+# Timing of the routed design
+
+source flow/setup.tcl
+source flow/report.tcl
+read_db $build_dir/final.odb
+load_libraries
+foreach corner $tech(corners) {
+  read_spef -corner $corner $build_dir/final.$corner.spef
+}
+set ::clock_tree_built 1
+read_constraints $sdc_files
+report_stage_timing route_detail_timing
