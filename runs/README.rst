@@ -2,10 +2,15 @@ Runs
 ====
 
 Each row is one flow run of one level. WNS and TNS are setup at the slow
-corner (1.08 V, 125 C) with 5% derates and 0.22 ns uncertainty, and hold is
-the worst hold slack at the same corner, before the clock tree where the
-stage is placement. Area is the cell and macro area in the core. A record of
-each run that decided something is beside this file.
+corner (1.08 V, 125 C) with 5% derates and 0.22 ns uncertainty. Hold is the
+worst hold slack at the slow corner for a placement, before the clock tree,
+and at the fast corner (1.32 V, -40 C) for a routed run. A routed run's
+figures are after extraction, where they equal sign-off's, and a top that
+reached global route only gives the clock tree stage's timing beside its
+overflow. Area is the cell
+and macro area in the core. Runs named with a letter ran on a copy of a
+database in a scratch folder, to settle one question. A record of each run
+that decided something is beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -65,3 +70,179 @@ each run that decided something is beside this file.
      - not routed
      - 5,537,004
      - :doc:`place-b`
+   * - part-cts-a
+     - 8a05848
+     - rmf_part
+     - clock tree
+     - +0.219
+     - 0
+     - +0.048
+     - not routed
+     - not routed
+     - 608,714
+     - :doc:`cts-a`
+   * - part-route-a
+     - 8a05848
+     - rmf_part
+     - extracted
+     - -3.017
+     - -135.4
+     - +0.013
+     - 0
+     - 0
+     - 613,276
+     - :doc:`extraction-a`
+   * - part-fit-a
+     - 8a05848
+     - rmf_part
+     - extracted
+     - -0.758
+     - -18.35
+     - +0.035
+     - 0
+     - 0
+     - 617,262
+     - :doc:`layer-rc-a`
+   * - part-fit-b
+     - 8a05848
+     - rmf_part
+     - extracted
+     - -0.759
+     - -10.98
+     - +0.028
+     - 0
+     - 0
+     - 620,560
+     - :doc:`layer-rc-a`
+   * - part-route-1
+     - f3e6284
+     - rmf_part
+     - extracted, sign-off
+     - -0.225
+     - -2.19
+     - +0.041
+     - 0
+     - 0
+     - 614,903
+     - :doc:`route-part-a`
+   * - part-route-2
+     - f3e6284
+     - rmf_part
+     - extracted
+     - +0.034
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 619,403
+     - :doc:`route-part-a`
+   * - part-route-3
+     - f3e6284
+     - rmf_part
+     - extracted
+     - +0.059
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - not kept
+     - :doc:`route-part-a`
+   * - part-route-4
+     - f3e6284
+     - rmf_part
+     - extracted, sign-off
+     - +0.016
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 622,453
+     - :doc:`route-part-a`
+   * - part-route-5
+     - f3e6284
+     - rmf_part
+     - extracted
+     - +0.242
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 622,867
+     - :doc:`route-part-a`
+   * - part-route-6
+     - f3e6284
+     - rmf_part
+     - extracted
+     - +0.112
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - 622,317
+     - :doc:`route-part-a`
+   * - part-route-7
+     - f3e6284
+     - rmf_part
+     - extracted
+     - +0.123
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 622,476
+     - :doc:`route-part-a`
+   * - top-grt-a
+     - f3e6284
+     - rmf_top
+     - global route, stopped
+     - +0.224
+     - 0
+     - +0.041
+     - 6,027
+     - not routed
+     - 5,593,688
+     - :doc:`route-top-a`
+   * - top-grt-b
+     - f3e6284
+     - rmf_top
+     - global route, 10 rounds
+     - +0.224
+     - 0
+     - +0.041
+     - 2,187
+     - not routed
+     - 5,593,688
+     - :doc:`route-top-a`
+   * - top-grt-c
+     - f3e6284
+     - rmf_top
+     - global route, stopped
+     - +0.230
+     - 0
+     - +0.047
+     - 2,863
+     - not routed
+     - 5,596,774
+     - :doc:`route-top-a`
+   * - top-grt-d
+     - f3e6284
+     - rmf_top
+     - global route, 10 rounds
+     - +0.145
+     - 0
+     - +0.047
+     - 138
+     - not routed
+     - 5,600,599
+     - :doc:`route-top-a`
+   * - part-route-9
+     - f3e6284
+     - rmf_part
+     - extracted, sign-off
+     - +0.087
+     - 0
+     - +0.001
+     - 0
+     - 0
+     - 622,571
+     - :doc:`route-part-a`
