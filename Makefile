@@ -29,7 +29,7 @@ CORNERS := slow typ fast
 # Settings that make needs from a level's configuration
 setting = $(shell LEVEL=$(1) CONFIG=$(CONFIG_$(1)) tclsh flow/config_dump.tcl $(2))
 
-.PHONY: FORCE all final signoff-part signoff-top rc-correlation stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
+.PHONY: FORCE all final signoff signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
   early-part early-top clean \
   $(STAGES)
 all: build/rmf_part/reports/place.png build/rmf_top/reports/place.png
@@ -209,6 +209,36 @@ stage-margins-bad:
 	  echo "stage-margins-bad: the check passed tests/cases/stage_margins_drop"; exit 1; \
 	fi
 	@echo "stage-margins-bad: the check failed on tests/cases/stage_margins_drop, as it must"
+
+# Four-state reset simulation of the RTL, and its bad input
+xcheck:
+	python3 scripts/xcheck/xcheck.py
+	python3 scripts/xcheck/xcheck.py --case no_reset
+
+# Scan shift through every chain of the routed netlists, and its bad input
+scan-shift-part: build/rmf_part/final.v
+	python3 scripts/scanshift/scan_shift.py --netlist build/rmf_part/final.v
+	python3 scripts/scanshift/scan_shift.py --netlist build/rmf_part/final.v --case broken
+scan-shift-top: build/rmf_top/final.v build/rmf_part/final.v
+	python3 scripts/scanshift/scan_shift.py --netlist build/rmf_top/final.v --netlist build/rmf_part/final.v
+
+# Flat timing and clock insertion through the hierarchy, and their bad inputs
+hier_views := $(foreach level,rmf_top rmf_part,build/$(level)/final.v \
+  $(foreach corner,$(CORNERS),build/$(level)/final.$(corner).spef))
+flat-timing: $(hier_views)
+	python3 scripts/flat_timing/flat_timing.py
+	python3 scripts/flat_timing/flat_timing.py --case tight --corners slow
+clock-insertion: $(hier_views)
+	python3 scripts/clock_insertion/clock_insertion.py
+	python3 scripts/clock_insertion/clock_insertion.py --case tight --corners slow
+
+# Everything from a clean checkout: both levels to GDS, the sign-off
+# command on each, and the project's own checks. Run it with make -k to see
+# every miss in one pass.
+signoff: signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion \
+  stage-margins-bad
+	$(MAKE) LEVEL=rmf_part stage-margins rc-correlation
+	$(MAKE) LEVEL=rmf_top stage-margins rc-correlation
 
 # Checks of the placed design against the floorplan and scan targets
 CHECK_STAGE ?= scan

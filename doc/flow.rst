@@ -108,8 +108,8 @@ Running the flow
    * - ``make clean``
      - removes both levels' build folders
 
-The top needs the partition's abstract views, so ``make top-place`` builds the
-partition first. To run a level with another configuration, for example a
+The top needs the partition's views, which come from the routed partition,
+so ``make top-place`` builds the partition to its extracted views first. To run a level with another configuration, for example a
 trial, give make ``CONFIG_rmf_part=FILE`` or ``CONFIG_rmf_top=FILE``.
 
 A stage is redone when the content of one of its inputs changes, not its date.
@@ -410,8 +410,7 @@ hold repair drive. Antennas are repaired after that, with diodes and jumpers
 (``repair_antennas`` with a 10% ratio margin, up to 5 rounds), and since that
 reroutes thousands of nets, slew is repaired a last time on the new routes.
 Each legalization is followed by an incremental route of the nets that it
-moved.
-The stage reports the congestion in ``route_global_congestion.rpt``, the
+moved. The stage reports the congestion in ``route_global_congestion.rpt``, the
 remaining antenna violations in ``route_global_antennas.txt``, and the timing
 before and after repair in ``route_global_before_repair.txt`` and
 ``route_global.txt``.
@@ -464,10 +463,9 @@ Abstract views
 
 The top places and times the partitions from a LEF abstract and a Liberty
 timing model at each corner. Both come from the routed partition
-(``abstract_source`` and ``abstract_timing_source`` are ``final``). The LEF
-is written by write_abstract_lef in ``flow/abstract.tcl``, the models by
-write_timing_model in ``flow/views.tcl``, from the extracted parasitics of
-the corner. Each corner's model is written in a session of its own, because
+(``abstract_source`` and ``abstract_timing_source`` are ``final``).
+``flow/views.tcl`` writes the LEF with write_abstract_lef and the models with
+write_timing_model, from the extracted parasitics of each corner. Each corner's model is written in a session of its own, because
 with several corners loaded every model takes the slow corner's
 clock-to-output. The SDC is read without its set_driving_cell, because
 write_timing_model counts a port's driving cell into every arc from it and
@@ -480,7 +478,8 @@ top can run signals north-south between them.
 
 Before the partition is routed, ``abstract_source`` can name the power grid
 stage, which has the planned outline and pins, and ``abstract_timing_source``
-the placed partition. The model session then builds an estimated tree
+the placed partition, and ``flow/abstract.tcl`` writes the views. Its model
+session then builds an estimated tree
 (``abstract_clock_estimate``) and discards it afterwards. A model of the
 unbuffered clock net has a clock pin of 3.7 pF and a clock tree path of up to
 6.2 ns, from which the top derives clock-to-output delays of -12.6 ns.

@@ -18,39 +18,51 @@ two-port macros. The partition after placement is in
 
 ## Targets and results
 
-Figures are from commit a548582 and the runs named; [runs/](runs/README.rst)
-has their records. Nothing is signed off yet.
+Figures are from commit 73c6850 and the runs named; [runs/](runs/README.rst)
+has their records. rmf_part is signed off (`SIGNOFF PASS`). rmf_top is not:
+it is placed but does not route yet, so the design as a whole is not signed
+off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core, slow corner with 5% OCV | 135 MHz (7.407 ns) | placement only: slack +0.623 ns (rmf_part), +0.371 ns (rmf_top), ideal clocks | part-place-b, top-place-b |
+| clk_core at the slow corner, 5% OCV, rmf_part | 7.407 ns | setup +0.016 ns, hold +0.025 ns (fast corner), both modes, extracted | part-route-4, sign-off |
+| clk_core, rmf_top | 7.407 ns | placement only: setup +0.371 ns, ideal clocks; after the clock tree +0.224 ns, hold +0.041 ns | top-place-b, top-grt-a |
 | throughput, steady state | 8,192 cycles a window | 8,192 (`bench_window_cycles`) | bench, workload run |
 | line latency | 100 cycles | 93 | RTL assertion, every bench run |
 | precision W | 11 to 13 | 11 | trial synthesis |
-| cells | about 94,000 | 105,553 after synthesis (98,910 without buffers) | part-place-b, top-place-b |
-| partition cells | about 20,000 | 21,673 (20,351 without buffers) | part-place-b |
-| top's own cells | about 14,000 | 18,861 (17,506 without buffers) | top-place-b |
+| cells | about 94,000 | 105,879 after synthesis (4 x 21,756 + 18,855) | sign-off size counts |
+| partition cells | about 20,000 | 21,756 (20,423 without buffers) | part-route-4 |
+| top's own cells | about 14,000 | 18,855 (17,498 without buffers) | top sign-off, size check |
 | SRAMs | 18 | 18 (16 single-port, 2 two-port) | floorplan |
 | top outline | 1.5:1, long side east-west | 3,060 x 2,040 um | floorplan |
 | channels between partitions | at most 40 um | 40 um | floorplan |
-| partition starting utilization | 52% | 48.6% in the plan's 1,470 x 840 um outline, which holds until RTL freeze | part-place-b |
-| testbench | every run passes | 10 of 10 runs | bench |
-| mutants | 26 of 30, 14 of 20 control | pass at both levels | CI |
-| coverage | 90% lines and branches | 99.8% lines, 99.2% branches (rmf_top) | coverage |
-| clock insertion, skew | 5.1 ns, 0.7 ns | not built yet | |
-| static IR drop | 1.5% per level | not run | |
-| sign-off at both levels | SIGNOFF PASS | not run past early constraints | |
+| partition starting utilization | 52% | 48.6% at placement, 52.6% routed, in the plan's 1,470 x 840 um outline | part-place-b, part-route-4 |
+| clock insertion and skew, through the hierarchy | 5.1 ns, 0.7 ns | not measured, the top is not routed; rmf_part alone 1.914 ns and 0.375 ns at its own registers | part-route-4 |
+| static IR drop per level | 1.5% | rmf_part 0.077% (fed at its TopMetal1 pins); rmf_top not run | part-route-4 |
+| DRC, LVS | clean | rmf_part clean; rmf_top not run | part-route-4 |
+| layer RC against OpenRCX, nets over 100 um | 90% within 10% | 38.8% (open) | part-route-4 |
+| stage setup margins | no endpoint that meets with its margin fails at sign-off | 0 of 3,390 endpoints (rmf_part) | part-route-4 |
+| testbench | every run passes | 10 of 10 runs, on RTL and on both netlists of rmf_part | bench, gatesim |
+| mutants | 26 of 30, 14 of 20 control | rmf_part 90% and 85%; rmf_top pass | sign-off, CI |
+| coverage | 90% of lines and branches | rmf_part 100% and 100%; rmf_top 99.8% and 99.2% | sign-off, CI |
 
 ## Status
 
-The specification, the reference model, the RTL of both levels, the
-testbench and the flow through detailed placement are in place, and both
-levels meet setup at placement. Open: the clock trees, routing, GDS, the
-partition's hand-off views, the whole sign-off run at both levels, the
-project's own checks that need a routed design (flat timing, insertion and
-skew, IR drop, RC correlation, stage margins), and RTL freeze. The top is 35%
-above its planned size, mostly the coefficient unit (about 8,100 cells) and
-rmf_mag (about 4,600).
+Closed: the specification and its review table, the bit-exact reference
+model, the RTL of both levels at full size, the testbench, the constraints of
+both levels by mode, the flow from technology setup to GDS with its
+generated technology setup and fitted layer RC, and the partition, which
+passes every sign-off check.
+
+Open, each with its figure in `signoff/pending`: the top does not route,
+because its global route overflows in the 40 um channel between the north
+partitions (138 overflows after ten rounds with a soft placement blockage
+that the floorplan stage does not place yet), so none of its layout checks
+has run, and neither have flat timing, clock insertion through the
+hierarchy and the scan shift of the top. The layer RC fit meets 38.8%
+against 90%. The top is 35% above its planned size (the coefficient unit
+takes about 8,100 cells and the magnitude about 4,600). RTL freeze has not
+been declared.
 
 ## Tools
 
@@ -64,7 +76,8 @@ it reads in place.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: everything CI checks, about 9 minutes |
+| `bash .ci/run` | the test command: everything CI checks, about 10 minutes |
+| `make -k signoff` | both levels to GDS, the sign-off command on each, and the project's own checks (hours) |
 | `make all` | both levels through detailed placement |
 | `make part-place`, `make top-place` | one level through detailed placement |
 | `python3 model/test_model.py` | the reference model's own checks |
