@@ -397,7 +397,8 @@ north pins to the band runs down the 40 um channel between the partitions on
 Metal2, Metal4 and TopMetal1, the only vertical layers that the partitions
 leave open there. With the partition's settings the top overflowed by 6,027
 after ten rounds, with the top's by 2,863, and by 138 once the channel held
-no logic (run record "Top routing through the channel").
+no logic (run record "Top routing through the channel"). The stage stops on
+any overflow that remains, unless ``grt_allow_congestion`` is set.
 
 At the top, a block's abstract has no antenna figures, so the stage first
 puts an sg13g2_antennanp beside each partition input and beside each gate
@@ -407,8 +408,10 @@ Timing is then repaired on the global routes: slew and capacitance 50% and
 20% below their limits, setup to ``grt_setup_margin``, hold to
 ``grt_hold_margin``, and slew once more for the wires that the delay cells of
 hold repair drive. Antennas are repaired after that, with diodes and jumpers
-(``repair_antennas`` with a 10% ratio margin, up to 5 rounds), and since that
-reroutes thousands of nets, slew is repaired a last time on the new routes.
+(``repair_antennas`` with a 10% ratio margin, up to 5 rounds). Since that
+reroutes thousands of nets, and each reroute after a repair can lengthen a
+wire in a crowded channel again, slew is then repaired on the new routes
+until the estimate shows no miss, at most ``grt_slew_rounds`` times.
 Each legalization is followed by an incremental route of the nets that it
 moved. The stage reports the congestion in ``route_global_congestion.rpt``, the
 remaining antenna violations in ``route_global_antennas.txt``, and the timing
@@ -454,9 +457,10 @@ rules for Magic give three times the capacitance of the pattern rules (the
 partition read -14.9 ns of setup slack with them), so they are not used.
 
 ``flow/route_timing.tcl`` reads all three SPEFs into their corners and writes
-``route_detail_timing.txt`` and its path report. On the partition its worst
-setup slack, total negative slack and worst fast-corner hold slack equal
-sign-off's to the picosecond.
+``route_detail_timing.txt`` and its path report. It reads the constraints as
+sign-off does, with the test ports held. On the partition its worst setup
+slack lies within 3 ps of sign-off's and its worst fast-corner hold slack
+equals it.
 
 Abstract views
 --------------
@@ -579,7 +583,7 @@ exits with 1 on a miss of either (``make stage-margins LEVEL=rmf_part``), and
 ``make stage-margins-bad`` shows it failing on the endpoint lists of
 ``tests/cases/stage_margins_drop``. The margins stand in each level's
 configuration (``place_stage_margin``, ``cts_stage_margin``,
-``grt_stage_margin``, ``drt_stage_margin``). They were measured on four
+``grt_stage_margin``, ``drt_stage_margin``). They were measured on eight
 routed partitions, with the wire parasitics of the last section:
 
 .. list-table:: Setup margins, rmf_part, slow corner
@@ -591,29 +595,38 @@ routed partitions, with the wire parasitics of the last section:
      - margin
    * - placement (ideal clocks, before timing repair)
      - 0.475 ns
-     - -0.93 ns
+     - -1.0 ns
      - 0.5 ns
    * - clock tree
-     - 0.535 ns
-     - -0.01 ns
-     - 0.55 ns
+     - 0.823 ns
+     - 0.0 ns
+     - 0.85 ns
    * - global route
-     - 0.166 ns
-     - -0.10 ns
-     - 0.2 ns
+     - 0.423 ns
+     - -0.2 ns
+     - 0.45 ns
    * - detailed route, extracted
      - 0
      - 0
      - 0
 
+The largest drops after the tree and at global route are both on the phase
+recurrence (u_phase.delta[26]), whose capture flop the tree clocks 0.25 ns
+ahead of its launch flop, in the runs that repaired hold to 0.1 ns. Its slack
+after extraction stays above 0.2 ns, so the margins are set by a path that
+meets.
+
 Repair aims lower than the margins (``cts_setup_margin`` 0.2 ns,
-``grt_setup_margin`` 0), because most endpoints gain slack after the tree
-and at extraction. A run that aimed at the margins themselves closed with
+``grt_setup_margin`` 0), because most endpoints keep or gain slack after the
+tree and at extraction. A run that aimed at the margins themselves closed with
 0.24 ns of setup slack where the lower aim closed with 0.02 ns, but buffered
 more and left four slew misses.
 
 At placement the clocks are ideal and no setup repair has run, so its slack
 reads low on the reset paths, which the clock tree stage repairs, and high
-on the paths through the read registers. Hold is repaired to 0.05 ns at
-every corner after the tree and at global route, which left at least
-0.018 ns at the fast corner after extraction on every run.
+on the paths through the read registers.
+
+Hold is repaired to 0.1 ns at every corner after the tree and at global
+route. With 0.05 ns a run missed hold by 8.6 ps at the fast corner after
+extraction, on the partition's wr_data inputs. With 0.1 ns the fast corner
+kept 0.084 ns.

@@ -77,7 +77,12 @@ if {$blocks ne ""} {
 foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/route_global_congestion.rpt -verbose
+set congestion_args {}
+if {$grt_allow_congestion} {
+  lappend congestion_args -allow_congestion
+}
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/route_global_congestion.rpt \
+  -verbose {*}$congestion_args
 
 # Repair timing on the global routes
 # The resizer reroutes what it changes, and each legalization is followed
@@ -105,16 +110,27 @@ if {$grt_repair_timing} {
 
 # Repair antennas, then the slews of the wires that it lengthened
 # The antenna repair reroutes thousands of nets after timing repair has
-# buffered them.
+# buffered them. Each reroute after a repair can lengthen a wire in a
+# crowded channel again, so the repair runs until the estimate shows no
+# miss, at most grt_slew_rounds times.
 repair_antennas $diode_name -iterations $grt_antenna_iterations -ratio_margin $grt_antenna_margin
 check_placement -verbose
 connect_supplies
 if {$grt_repair_timing} {
-  estimate_parasitics -global_routing
-  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
+  for {set round 1} {$round <= $grt_slew_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set misses [regexp -all {VIOLATED} [sta::redirect_string_end]]
+    if {$misses == 0} {
+      break
+    }
+    puts "route_global: $misses slew and capacitance misses before round $round"
+    repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+  }
   connect_supplies
 }
 

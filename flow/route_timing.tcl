@@ -7,6 +7,8 @@ load_libraries
 foreach corner $tech(corners) {
   read_spef -corner $corner $build_dir/final.$corner.spef
 }
+# Read the constraints as sign-off reads them, test ports held
+set flow_free_ports {}
 set ::clock_tree_built 1
 read_constraints $sdc_files
 report_stage_timing route_detail_timing

@@ -5,12 +5,13 @@ Each row is one flow run of one level. WNS and TNS are setup at the slow
 corner (1.08 V, 125 C) with 5% derates and 0.22 ns uncertainty. Hold is the
 worst hold slack at the slow corner for a placement, before the clock tree,
 and at the fast corner (1.32 V, -40 C) for a routed run. A routed run's
-figures are after extraction, where they equal sign-off's, and a top that
-reached global route only gives the clock tree stage's timing beside its
-overflow. Area is the cell
-and macro area in the core. Runs named with a letter ran on a copy of a
-database in a scratch folder, to settle one question. A record of each run
-that decided something is beside this file.
+figures are after extraction, within a few picoseconds of sign-off's. A run that
+stopped at global route gives the timing of its clock tree stage beside the
+overflow. Area is the cell and macro area in the core. Runs named with a
+letter ran on a copy of a database in a scratch folder, to settle one
+question. The routed runs of commit f3e6284 ran the new stages of the flow
+from the working tree, before they were committed, each as its record
+describes. A record of each run that decided something is beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -37,17 +38,6 @@ that decided something is beside this file.
      - not routed
      - not kept
      - :doc:`place-a`
-   * - top-place-a
-     - 8a05848
-     - rmf_top
-     - detailed placement
-     - -1.200
-     - -5.47
-     - -0.69
-     - not routed
-     - not routed
-     - not kept
-     - :doc:`place-a`
    * - part-place-b
      - a548582
      - rmf_part
@@ -58,17 +48,6 @@ that decided something is beside this file.
      - not routed
      - not routed
      - 575,894
-     - :doc:`place-b`
-   * - top-place-b
-     - a548582
-     - rmf_top
-     - detailed placement
-     - +0.371
-     - 0
-     - -0.694
-     - not routed
-     - not routed
-     - 5,537,004
      - :doc:`place-b`
    * - part-cts-a
      - 8a05848
@@ -191,6 +170,72 @@ that decided something is beside this file.
      - 0
      - 622,476
      - :doc:`route-part-a`
+   * - part-route-8
+     - f3e6284
+     - rmf_part
+     - global route, stopped
+     - +0.109
+     - 0
+     - +0.048
+     - not reached
+     - not routed
+     - 619,187
+     - :doc:`route-part-a`
+   * - part-route-9
+     - f3e6284
+     - rmf_part
+     - extracted, sign-off
+     - +0.087
+     - 0
+     - +0.001
+     - 0
+     - 0
+     - 622,571
+     - :doc:`route-part-a`
+   * - part-route-10
+     - f3e6284
+     - rmf_part
+     - extracted, sign-off
+     - +0.064
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 626,463
+     - :doc:`route-part-a`
+   * - part-route-11
+     - f3e6284
+     - rmf_part
+     - extracted, sign-off
+     - +0.069
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 626,501
+     - :doc:`route-part-a`
+   * - top-place-a
+     - 8a05848
+     - rmf_top
+     - detailed placement
+     - -1.200
+     - -5.47
+     - -0.69
+     - not routed
+     - not routed
+     - not kept
+     - :doc:`place-a`
+   * - top-place-b
+     - a548582
+     - rmf_top
+     - detailed placement
+     - +0.371
+     - 0
+     - -0.694
+     - not routed
+     - not routed
+     - 5,537,004
+     - :doc:`place-b`
    * - top-grt-a
      - f3e6284
      - rmf_top
@@ -235,14 +280,14 @@ that decided something is beside this file.
      - not routed
      - 5,600,599
      - :doc:`route-top-a`
-   * - part-route-9
+   * - top-grt-e
      - f3e6284
-     - rmf_part
-     - extracted, sign-off
-     - +0.087
+     - rmf_top
+     - global route, repair stopped
+     - +0.179
      - 0
-     - +0.001
-     - 0
-     - 0
-     - 622,571
-     - :doc:`route-part-a`
+     - +0.047
+     - 20
+     - not routed
+     - not kept
+     - :doc:`route-top-a`

@@ -1,7 +1,7 @@
 Routed partitions and their sign-off
 ====================================
 
-Runs part-route-1 to part-route-9 took the partition of commit f3e6284
+Runs part-route-1 to part-route-11 took the partition of commit f3e6284
 (synthesized with the fast mode of dch, see below) from placement through the
 clock tree, global and detailed routing, extraction and its views, each with
 ``make part-abstract part-gds part-route_timing``. Every run routed without
@@ -39,6 +39,21 @@ about 7,500 nets and had lengthened it. part-route-8 moved antenna repair
 ahead of timing repair and stopped at global route with EST-0104
 (inconsistent parasitics state). part-route-9 keeps it last and repairs
 slew once more on the new routes.
+
+part-route-9 met setup and hold in the flow's own timing (+0.001 ns at the
+fast corner), but sign-off, which holds scan_en and test_mode by case
+analysis where the flow had freed them, read -0.0086 ns of hold on four
+wr_data inputs. ``flow/route_timing.tcl`` now reads the constraints as
+sign-off does, and part-route-10 repairs hold to 0.1 ns, which kept 0.084 ns.
+Its two slew misses sit on one net, a sg13g2_nand2_1 in the channel between
+the SRAM rows whose wire each incremental route after a repair lengthened
+again: 1.56 ns at the end of global routing, 2.01 ns after extraction.
+part-route-11 repairs slew after the antenna repair until the estimate shows
+no miss (5 misses, then 2, then none), which took that net to 1.22 ns after
+extraction, still over the limit: the detailed router detours it further
+than global routing does. It stays open. Its margins against extraction
+grew to 0.823 ns after the tree and 0.423 ns at global route, both on the
+phase recurrence, and the written margins follow.
 
 part-route-4 passed every check of sign-off but structure, where test_mode
 is the partition's unread input by design (it keeps the test interface of
@@ -94,6 +109,16 @@ of setup slack and 4 slew misses, for 0.1% more area.
      - slew repaired again after antenna repair
      - +0.087
      - +0.001
+     - 2
+   * - part-route-10
+     - hold repaired to 0.1 ns
+     - +0.064
+     - +0.084
+     - 2
+   * - part-route-11
+     - slew repaired until the estimate is clean, up to 3 times
+     - +0.069
+     - +0.086
      - 2
 
 Synthesis of the top stopped with ``ERROR: ABC failed with status B`` on the

@@ -1,7 +1,7 @@
 Top routing through the channel
 ===============================
 
-Runs top-grt-a to top-grt-d placed the top of commit f3e6284 in a scratch
+Runs top-grt-a to top-grt-e placed the top of commit f3e6284 in a scratch
 folder, built its clock tree and routed it globally, to see whether the top
 routes at all. After the tree the top met setup (+0.224 ns at the slow
 corner) and hold (+0.041 ns at the fast corner), with the partitions' clock
@@ -52,7 +52,28 @@ belong at the north pins. A soft blockage keeps global placement out of the
 channel and still lets legalization and repair place buffers there. It left
 282 cells in the north channel, mostly buffers.
 
+Run top-grt-e placed the top again on the views of the routed partition,
+with the soft blockage added to its power grid database in the scratch
+folder, and ran the global route stage whole. After 178 rounds 20 overflows
+remained, on Metal2 and Metal3 in the channel and on one net over the north
+edge of u_part0:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          198956         56021           28.16%             0 /  1 / 11
+   Metal3          249720         97418           39.01%             1 /  0 /  6
+   Total          1184369        220019           18.58%             1 /  3 / 20
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+With the congestion allowed, timing repair stopped at its first
+repair_design with EST-0104 (inconsistent parasitics state), which the
+partition, routed without overflow, never met. Before that repair the top
+read -0.312 ns of setup at the slow corner and -0.200 ns of hold at the fast
+one on the global routes.
+
 The flow now routes the top with the adjustments of top-grt-c and the open
 TopMetal1 of the partition's LEF. The soft blockage over the channel belongs
-in the floorplan stage, which does not yet place one, so the top does not
-route with the committed flow. This stays open.
+in the floorplan stage, which does not place one yet, and even with it the
+top does not route without overflow. The top is therefore not routed, and
+none of its layout, extraction and deck checks has run.

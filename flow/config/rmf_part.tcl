@@ -97,23 +97,26 @@ set cts_macro_clock_lead 0.4
 set cts_slew_margin 50
 set cts_cap_margin 20
 set cts_setup_margin 0.2
-set cts_hold_margin 0.05
-set cts_stage_margin 0.55
+set cts_hold_margin 0.1
+set cts_stage_margin 0.85
 
 # Global route
 # Each layer keeps the rest of its capacity after the adjustment. The
-# antenna margin is in percent of the kit's ratio limits. The stage margin
-# is the setup slack at global route with which an endpoint meets timing
-# after extraction.
+# antenna margin is in percent of the kit's ratio limits. Global routing
+# stops on any overflow unless it is allowed. The stage margin is the setup
+# slack at global route with which an endpoint meets timing after
+# extraction.
 set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set grt_allow_congestion 0
 set grt_antenna_iterations 5
 set grt_antenna_margin 10
 set grt_repair_timing 1
 set grt_slew_margin 50
 set grt_cap_margin 20
+set grt_slew_rounds 3
 set grt_setup_margin 0.0
-set grt_hold_margin 0.05
-set grt_stage_margin 0.2
+set grt_hold_margin 0.1
+set grt_stage_margin 0.45
 
 # Detailed route
 # The flow's timing after extraction is sign-off's, so its margin is zero.

@@ -18,28 +18,31 @@ two-port macros. The partition after placement is in
 
 ## Targets and results
 
-Figures are from commit 73c6850 and the runs named; [runs/](runs/README.rst)
-has their records. rmf_part is signed off (`SIGNOFF PASS`). rmf_top is not:
-it is placed but does not route yet, so the design as a whole is not signed
-off.
+Figures are from the runs named, whose records are in [runs/](runs/README.rst);
+the flow of this commit rebuilds run part-route-11. Nothing is signed off.
+An earlier partition database (run part-route-4, from an intermediate state
+of the flow) gave `SIGNOFF PASS`, but part-route-11, which the committed flow
+builds, fails the electrical check on two slew pins of one net and stands
+`SIGNOFF OPEN` with that row in `signoff/pending`. rmf_top is placed but does
+not route yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core at the slow corner, 5% OCV, rmf_part | 7.407 ns | setup +0.016 ns, hold +0.025 ns (fast corner), both modes, extracted | part-route-4, sign-off |
+| clk_core at the slow corner, 5% OCV, rmf_part | 7.407 ns | setup +0.072 ns, hold +0.086 ns (fast corner), extracted | part-route-11, sign-off |
 | clk_core, rmf_top | 7.407 ns | placement only: setup +0.371 ns, ideal clocks; after the clock tree +0.224 ns, hold +0.041 ns | top-place-b, top-grt-a |
 | throughput, steady state | 8,192 cycles a window | 8,192 (`bench_window_cycles`) | bench, workload run |
 | line latency | 100 cycles | 93 | RTL assertion, every bench run |
 | precision W | 11 to 13 | 11 | trial synthesis |
 | cells | about 94,000 | 105,879 after synthesis (4 x 21,756 + 18,855) | sign-off size counts |
-| partition cells | about 20,000 | 21,756 (20,423 without buffers) | part-route-4 |
+| partition cells | about 20,000 | 21,756 (20,423 without buffers) | part-route-4 sign-off |
 | top's own cells | about 14,000 | 18,855 (17,498 without buffers) | top sign-off, size check |
 | SRAMs | 18 | 18 (16 single-port, 2 two-port) | floorplan |
 | top outline | 1.5:1, long side east-west | 3,060 x 2,040 um | floorplan |
 | channels between partitions | at most 40 um | 40 um | floorplan |
-| partition starting utilization | 52% | 48.6% at placement, 52.6% routed, in the plan's 1,470 x 840 um outline | part-place-b, part-route-4 |
-| clock insertion and skew, through the hierarchy | 5.1 ns, 0.7 ns | not measured, the top is not routed; rmf_part alone 1.914 ns and 0.375 ns at its own registers | part-route-4 |
-| static IR drop per level | 1.5% | rmf_part 0.077% (fed at its TopMetal1 pins); rmf_top not run | part-route-4 |
-| DRC, LVS | clean | rmf_part clean; rmf_top not run | part-route-4 |
+| partition starting utilization | 52% | 48.6% at placement, 52.9% routed, in the plan's 1,470 x 840 um outline | part-place-b, part-route-11 |
+| clock insertion and skew, through the hierarchy | 5.1 ns, 0.7 ns | not measured, the top is not routed; rmf_part alone 1.87 ns and 0.38 ns at its own registers | part-route-11 |
+| static IR drop per level | 1.5% | rmf_part 0.069% (fed at its TopMetal1 pins); rmf_top not run | part-route-11 |
+| DRC, LVS | clean | rmf_part clean; rmf_top not run | part-route-11 |
 | layer RC against OpenRCX, nets over 100 um | 90% within 10% | 38.8% (open) | part-route-4 |
 | stage setup margins | no endpoint that meets with its margin fails at sign-off | 0 of 3,390 endpoints (rmf_part) | part-route-4 |
 | testbench | every run passes | 10 of 10 runs, on RTL and on both netlists of rmf_part | bench, gatesim |
@@ -50,9 +53,11 @@ off.
 
 Closed: the specification and its review table, the bit-exact reference
 model, the RTL of both levels at full size, the testbench, the constraints of
-both levels by mode, the flow from technology setup to GDS with its
-generated technology setup and fitted layer RC, and the partition, which
-passes every sign-off check.
+both levels by mode, and the flow from technology setup to GDS with its
+generated technology setup and fitted layer RC. The partition is routed to a
+clean GDS and passes every sign-off check but one: a net in the channel
+between its SRAM rows reads 1.22 ns of slew against 1.0 after extraction,
+which a post-route repair round must fix.
 
 Open, each with its figure in `signoff/pending`: the top does not route,
 because its global route overflows in the 40 um channel between the north
