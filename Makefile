@@ -22,8 +22,8 @@ KIT_VIEWS := $(wildcard $(KIT)/sg13g2_stdcell/lef/*.lef $(KIT)/sg13g2_stdcell/li
   $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT)/sg13g2_sram/lef/RM_IHPSG13_?P_256x32_c2_bm_bist.lef $(KIT)/sg13g2_sram/lib/RM_IHPSG13_?P_256x32_c2_bm_bist_*.lib)
 COMMON := flow/load_config.tcl flow/setup.tcl flow/config_dump.tcl flow/flowconfig.py
-STAGES := tech synth floorplan pdn place_global scan place abstract cts route_global route_detail gds extract \
-  route_timing
+STAGES := tech synth floorplan pdn place_global scan place abstract cts route_global route_detail route_eco gds \
+  extract route_timing
 CORNERS := slow typ fast
 
 # Settings that make needs from a level's configuration
@@ -113,8 +113,23 @@ build/$(1)/route_global.odb: build/$(1)/stamps/route_global
 build/$(1)/stamps/route_detail: build/$(1)/route_global.odb FORCE
 	@$(STAMP) $$@ flow/route_detail.tcl $(COMMON) build/$(1)/route_global.odb $$($(1)_block_views) \
 	  '$$($(1)_config)@Design,Routing,Detailed route'
-build/$(1)/final.odb: build/$(1)/stamps/route_detail
+build/$(1)/routed.odb: build/$(1)/stamps/route_detail
 	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/route_detail.log flow/route_detail.tcl
+build/$(1)/routed.def: build/$(1)/routed.odb
+
+# Parasitics of the routed database, for the post-route repair
+build/$(1)/stamps/extract_routed: build/$(1)/routed.odb FORCE
+	@$(STAMP) $$@ flow/extract.tcl $(COMMON) build/$(1)/routed.odb $$($(1)_config)@Design,Extraction
+$$(foreach corner,$(CORNERS),build/$(1)/routed.$$(corner).spef) &: build/$(1)/stamps/extract_routed
+	$$($(1)_run) STAGE=routed $(OPENROAD) -log $$($(1)_log)/extract_routed.log flow/extract.tcl
+
+# Post-route repair, which writes the final database, DEF and netlist
+build/$(1)/stamps/route_eco: $$(foreach corner,$(CORNERS),build/$(1)/routed.$$(corner).spef) FORCE
+	@$(STAMP) $$@ flow/route_eco.tcl flow/report.tcl $(COMMON) build/$(1)/routed.odb \
+	  $$(foreach corner,$(CORNERS),build/$(1)/routed.$$(corner).spef) $$($(1)_sdc) $$($(1)_rc) $$($(1)_block_views) \
+	  '$$($(1)_config)@Design,Technology,Global route,Detailed route,Extraction,Route ECO,Routing'
+build/$(1)/final.odb: build/$(1)/stamps/route_eco
+	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/route_eco.log flow/route_eco.tcl
 build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb
 
 build/$(1)/stamps/gds: build/$(1)/final.def FORCE
@@ -126,7 +141,7 @@ build/$(1)/final.gds: build/$(1)/stamps/gds
 build/$(1)/stamps/extract: build/$(1)/final.odb FORCE
 	@$(STAMP) $$@ flow/extract.tcl $(COMMON) build/$(1)/final.odb $$($(1)_config)@Design,Extraction
 $$(foreach corner,$(CORNERS),build/$(1)/final.$$(corner).spef) &: build/$(1)/stamps/extract
-	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/extract.log flow/extract.tcl
+	$$($(1)_run) STAGE=final $(OPENROAD) -log $$($(1)_log)/extract.log flow/extract.tcl
 
 build/$(1)/route_global.typ.spef: build/$(1)/route_global.odb flow/rc_estimate.tcl $$($(1)_rc)
 	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/rc_estimate.log flow/rc_estimate.tcl
@@ -171,7 +186,8 @@ stage_files_tech = build/$(1)/tech.odb
 stage_files_synth = build/$(1)/synth.v
 stage_files_place = build/$(1)/place.odb build/$(1)/reports/place.png
 stage_files_abstract = $($(1)_views)
-stage_files_route_detail = build/$(1)/final.odb
+stage_files_route_detail = build/$(1)/routed.odb
+stage_files_route_eco = build/$(1)/final.odb
 stage_files_gds = build/$(1)/final.gds
 stage_files_extract = $(foreach corner,$(CORNERS),build/$(1)/final.$(corner).spef)
 stage_files_route_timing = build/$(1)/reports/route_detail_timing.txt
@@ -194,10 +210,11 @@ signoff-top: build/rmf_top/final.gds build/rmf_top/reports/route_detail_timing.t
 	signoff run signoff/rmf_top.toml
 
 # Wire capacitance of global routing against extraction, on nets of 100 um
-# and more
-rc-correlation: build/$(LEVEL)/route_global.typ.spef build/$(LEVEL)/final.typ.spef
-	python3 flow/rc_correlation.py build/$(LEVEL)/final.def build/$(LEVEL)/route_global.typ.spef \
-	  build/$(LEVEL)/final.typ.spef
+# and more. Both sides describe the routed database before the post-route
+# repair, whose new nets global routing never saw.
+rc-correlation: build/$(LEVEL)/route_global.typ.spef build/$(LEVEL)/routed.typ.spef
+	python3 flow/rc_correlation.py build/$(LEVEL)/routed.def build/$(LEVEL)/route_global.typ.spef \
+	  build/$(LEVEL)/routed.typ.spef
 
 # Stage setup margins of the last run of a level against its extracted timing
 stage-margins: build/$(LEVEL)/reports/route_detail_timing.txt

@@ -62,8 +62,12 @@ in ``build/<level>/``, every tool log in ``build/<level>/logs/``.
      - ``route_global.txt``, ``route_global_timing.txt``
    * - route_detail
      - ``flow/route_detail.tcl``
-     - ``final.odb``, ``final.def``, ``final.v``
+     - ``routed.odb``
      - ``route_detail.txt``, ``route_detail_drc.rpt``
+   * - route_eco
+     - ``flow/extract.tcl`` on ``routed.odb``, then ``flow/route_eco.tcl``
+     - ``routed.<corner>.spef``, ``final.odb``, ``final.def``, ``final.v``
+     - ``route_eco.txt``, ``route_eco_drc.rpt``
    * - gds
      - ``flow/gds.py`` (KLayout)
      - ``final.gds``
@@ -119,9 +123,9 @@ configuration that the stage reads. The stamp is rewritten only when the hash
 changes. A stage whose rerun gives an identical database therefore stops the
 rebuild there. The configuration files are arranged in sections by stage
 (Design, Technology, Synthesis, Outline, Macros, Partitions, Pins, Scan,
-Power, Placement, Clock tree, Global route, Detailed route, Extraction,
-Abstract, Routing), and a new setting must go in the section of the stage
-that reads it.
+Power, Placement, Clock tree, Global route, Detailed route, Route ECO,
+Extraction, Abstract, Routing), and a new setting must go in the section of
+the stage that reads it.
 
 Every OpenROAD run uses 8 threads (``-threads 8`` and ``set_thread_count``)
 and Yosys parses with 8 threads. At this fixed count a rerun gives the same
@@ -426,10 +430,58 @@ routes, up to 64 iterations. Where check_antennas still finds a violation,
 diodes are added and the router runs again, up to ``drt_antenna_rounds``
 times. The rows are then filled with sg13g2_fill_1 to sg13g2_fill_8 only,
 because the kit's decap cells break rule M1.b of its deck. The stage writes
-``final.odb``, ``final.def`` and ``final.v`` (without the fill cells) before
-any extraction, which would drop the router's patches. ``route_detail.txt``
-counts the router's violations, the antenna violations, the repair rounds
-and the diodes.
+``routed.odb`` for the post-route repair. ``route_detail.txt`` counts the
+router's violations, the antenna violations, the repair rounds and the
+diodes.
+
+Post-route repair
+-----------------
+
+Global and detailed routing can take a net a long way round a crowded
+channel. In the partition a net between the SRAM rows, 70 um from its driver
+to its load, was routed over 1 mm around the macro block. Its routed guides
+gave 0.80 ns of slew in the estimate and its extraction 1.22 ns, against the
+limit of 1.0 ns. The post-route repair mends such misses as an ECO on the
+routed database, so that every cell it does not change keeps its place and
+only the nets of the changed cells are routed again.
+
+The route_eco stage first extracts ``routed.odb`` with ``flow/extract.tcl``
+(``STAGE=routed``). ``flow/route_eco.tcl`` then reads the database with the
+extraction of every corner and the constraints as sign-off reads them, and
+counts the pins over their slew, capacitance or fanout limit and the
+endpoints under ``eco_setup_margin`` or ``eco_hold_margin`` at each corner.
+Both margins are zero, because this timing is sign-off's. With no miss the
+routed database is saved unchanged as final. Otherwise one repair round
+follows:
+
+1. The fill is removed and an incremental global route is started on the
+   routed guides.
+2. repair_design aims ``eco_slew_margin`` and ``eco_cap_margin`` below the
+   limits, on the estimate of the routed guides. If timing missed, the
+   extraction is read again and setup and hold are repaired on it to the
+   same margins as they were counted with.
+3. The new and resized cells are legalized while every other cell is locked.
+4. Every net of an added, resized or removed cell loses its wires and is
+   routed again, globally and then in detail.
+5. Antennas are repaired as in the detailed route stage, and the rows are
+   filled again.
+
+repair_design works on the estimate because with only the extraction
+loaded it plans its buffers on wire load models and inserts none
+(EST-0027). The estimate of the routed guides reads the slow-corner slew of
+every extracted net above half the limit low by a factor of up to 1.86, so
+``eco_slew_margin`` is 50%. Timing is repaired after the design rules,
+because when hold repair ran first, a net that it had changed kept a stale
+global route and repair_design then stopped with RSZ-0074. A net that
+repair_design has changed keeps its old extracted parasitics during the
+timing repair, until it is routed again.
+
+The stage writes ``final.odb``, ``final.def`` and ``final.v`` (without the
+fill cells) before it extracts again, because extraction drops the router's
+patches. ``route_eco.txt`` gives the misses and the worst slack at each
+corner before the round and after it on a fresh extraction, the cells
+added, resized and removed, the nets rerouted, the router and antenna
+violations and the area.
 
 GDS
 ---
@@ -448,9 +500,10 @@ layout.
 Extraction and timing
 ---------------------
 
-``flow/extract.tcl`` extracts the routed database with OpenRCX and the kit's
-pattern rules (``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``), the
-rules that sign-off extracts with. One extraction serves all corners: the
+``flow/extract.tcl`` extracts the database that ``STAGE`` names (``routed``
+or, by default, ``final``) with OpenRCX and the kit's pattern rules
+(``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``), the rules that
+sign-off extracts with. One extraction serves all corners: the
 slow corner's SPEF takes 1.12 times the capacitance and the fast corner's
 0.88 times, through the SPEF's capacitance unit. The kit's min, nom and max
 rules for Magic give three times the capacitance of the pattern rules (the
@@ -459,8 +512,8 @@ partition read -14.9 ns of setup slack with them), so they are not used.
 ``flow/route_timing.tcl`` reads all three SPEFs into their corners and writes
 ``route_detail_timing.txt`` and its path report. It reads the constraints as
 sign-off does, with the test ports held. On the partition its worst setup
-slack lies within 3 ps of sign-off's and its worst fast-corner hold slack
-equals it.
+slack lies within 11 ps of sign-off's, on the low side, and its worst
+fast-corner hold slack equals it.
 
 Abstract views
 --------------

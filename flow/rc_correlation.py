@@ -17,6 +17,14 @@ print(f"rc_correlation: {estimated_path} against {extracted_path}")
 wires = read_def(def_path)
 estimated = read_spef(estimated_path)
 extracted = read_spef(extracted_path)
+
+# Refuse files of different runs
+only_estimated = len(set(estimated) - set(extracted))
+only_extracted = len(set(extracted) - set(estimated))
+if only_estimated or only_extracted:
+    sys.exit(f"rc_correlation: {only_estimated} nets only in the estimate and {only_extracted} only in the "
+             f"extraction, so the two files come from different runs")
+
 ratios = numpy.array([estimated[name][0] / extracted[name][0] for name, (lengths, vias) in wires.items()
                       if sum(lengths.values()) >= LONG and name in estimated and name in extracted
                       and extracted[name][0] > 0])

@@ -1,4 +1,4 @@
-# Detailed route, fill and final database
+# Detailed route and fill
 
 source flow/setup.tcl
 read_db $build_dir/route_global.odb
@@ -33,11 +33,11 @@ filler_placement $tech(fill_cells)
 connect_supplies
 check_placement -verbose
 
-# Save the final database, DEF and netlist
-# They are written before any extraction, which drops the router's patches.
-save_stage final
-write_def $build_dir/final.def
-write_verilog -remove_cells $tech(fill_cells) $build_dir/final.v
+# Save the routed database for the post-route repair
+# Its DEF gives the routed wire lengths against which the wire model of
+# global routing is measured.
+save_stage routed
+write_def $build_dir/routed.def
 
 # Report
 set handle [open $report_dir/route_detail.txt w]

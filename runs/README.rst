@@ -214,6 +214,28 @@ describes. A record of each run that decided something is beside this file.
      - 0
      - 626,501
      - :doc:`route-part-a`
+   * - part-fit-c
+     - 38aab8a
+     - rmf_part
+     - estimate against extraction
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 626,501
+     - :doc:`layer-rc-b`
+   * - part-route-12
+     - 38aab8a and the post-route repair
+     - rmf_part
+     - extracted, sign-off
+     - +0.065
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 626,530
+     - :doc:`route-part-b`
    * - top-place-a
      - 8a05848
      - rmf_top

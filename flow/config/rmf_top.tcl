@@ -136,6 +136,17 @@ set drt_end_iteration 64
 set drt_antenna_rounds 3
 set drt_stage_margin 0.0
 
+# Route ECO
+# The post-route repair counts the misses of the routed database on its
+# extraction, which sign-off reads alike, so timing counts against zero
+# slack. Slew repair aims 50% below the limit, because the estimate of the
+# routed guides that the repair works on reads the slow-corner slew of
+# every extracted net above half the limit low by a factor of up to 1.86.
+set eco_setup_margin 0.0
+set eco_hold_margin 0.0
+set eco_slew_margin 50
+set eco_cap_margin 20
+
 # Extraction
 # One extraction with the kit's pattern rules serves every corner, its
 # capacitance scaled to the corner's RC. The kit's min, nom and max rules

@@ -1,0 +1,264 @@
+# Post-route repair
+
+source flow/setup.tcl
+source flow/report.tcl
+read_db $build_dir/routed.odb
+load_libraries
+load_dont_use
+load_layer_rc
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach corner $tech(corners) {
+  read_spef -corner $corner $build_dir/routed.$corner.spef
+}
+
+# Read the constraints as sign-off reads them, test ports held
+set flow_free_ports {}
+set ::clock_tree_built 1
+read_constraints $sdc_files
+
+# Count the misses of the design rules and of timing
+# A design rule counts the pins over their limit, a corner the endpoints
+# under the setup or hold margin.
+proc count_misses {} {
+  set counts {}
+  foreach {label check} {slew -max_slew capacitance -max_capacitance fanout -max_fanout} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    dict set counts "max $label" [regexp -all {VIOLATED} [sta::redirect_string_end]]
+  }
+  foreach corner $::tech(corners) {
+    dict set counts "setup $corner" [llength [find_timing_paths -path_delay max -scenes $corner \
+      -slack_max $::eco_setup_margin -group_path_count 100000 -endpoint_path_count 1]]
+    dict set counts "hold $corner" [llength [find_timing_paths -path_delay min -scenes $corner \
+      -slack_max $::eco_hold_margin -group_path_count 100000 -endpoint_path_count 1]]
+  }
+  foreach corner $::tech(corners) {
+    set scene [sta::find_scene $corner]
+    dict set counts "setup wns $corner" [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    dict set counts "hold wns $corner" [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  return $counts
+}
+
+set before [count_misses]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set listing [sta::redirect_string_end]
+set rule_misses 0
+set timing_misses 0
+dict for {key value} $before {
+  if {[string match "max *" $key]} {
+    incr rule_misses $value
+  } elseif {![string match "* wns *" $key]} {
+    incr timing_misses $value
+  }
+}
+puts "route_eco: $rule_misses design rule misses, $timing_misses timing misses"
+
+# Find the kit's antenna diode
+set diode_name {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_ANTENNACELL"} {
+      set diode_name [$master getName]
+    }
+  }
+}
+set block [ord::get_db_block]
+set diodes_before [llength [get_cells -quiet -filter "ref_name == $diode_name"]]
+
+set added {}
+set resized {}
+set removed {}
+set rerouted {}
+set markers 0
+set round 0
+if {$rule_misses + $timing_misses > 0} {
+  # Take out the fill and note every cell with its nets
+  remove_fillers
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+    set noted([$inst getName]) [list [[$inst getMaster] getName] $nets]
+  }
+
+  # Repair slew, capacitance and fanout on the global routes
+  # With only the extraction loaded, repair_design plans its buffers on
+  # wire load models and inserts none (EST-0027), so it works on the
+  # estimate of the routed guides, below the limits by the margins.
+  foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+  # Repair timing on the extraction, read again over the estimate
+  # A net that repair_design changed keeps its old extracted parasitics
+  # until it is routed again. Timing repair ahead of repair_design left a
+  # net that hold repair had changed with a stale global route, and
+  # repair_design then stopped with RSZ-0074.
+  if {$timing_misses > 0} {
+    foreach corner $tech(corners) {
+      read_spef -corner $corner $build_dir/routed.$corner.spef
+    }
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+    unset_dont_use $tech(hold_cells)
+    repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+    load_dont_use
+  }
+
+  # Legalize the new and resized cells alone
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists noted($name)] && [[$inst getMaster] getName] eq [lindex $noted($name) 0]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Collect the nets of every added, resized or removed cell
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![info exists noted($name)]} {
+      lappend added "$name $master"
+    } elseif {$master ne [lindex $noted($name) 0]} {
+      lappend resized "$name [lindex $noted($name) 0] -> $master"
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        set touched([$net getName]) 1
+      }
+    }
+  }
+  foreach name [array names noted] {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend removed "$name [lindex $noted($name) 0]"
+      foreach net_name [lindex $noted($name) 1] {
+        set touched($net_name) 1
+      }
+    }
+  }
+
+  # Take the wires off those nets and route them again
+  foreach name [lsort [array names touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend rerouted $name
+  }
+  puts "route_eco: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed,\
+    [llength $rerouted] nets to reroute"
+  global_route -end_incremental
+  set drc_report $report_dir/route_eco_drc.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter $drt_end_iteration -verbose 1
+
+  # Repair antennas that the new wires break, and route again
+  while {[check_antennas] > 0 && $round < $drt_antenna_rounds} {
+    repair_antennas $diode_name -iterations 1
+    detailed_route -output_drc $drc_report -droute_end_iter $drt_end_iteration -verbose 1
+    incr round
+  }
+  check_antennas -report_file $report_dir/route_eco_antennas.txt
+  if {[file exists $drc_report]} {
+    set markers [regexp -all -line {^\s*violation type:} [read [open $drc_report]]]
+  }
+
+  # Fill the rows again
+  filler_placement $tech(fill_cells)
+  connect_supplies
+  check_placement -verbose
+}
+
+# Save the final database, DEF and netlist
+# They are written before any extraction, which drops the router's patches.
+save_stage final
+write_def $build_dir/final.def
+write_verilog -remove_cells $tech(fill_cells) $build_dir/final.v
+
+# Count the misses left on a fresh extraction
+# The extraction and its corner scaling are those of the extract stage.
+set after $before
+if {$rule_misses + $timing_misses > 0} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $tech(kit)/$rcx_rules
+  set nominal $build_dir/route_eco.nominal.spef
+  write_spef $nominal
+  set handle [open $nominal]
+  set text [read $handle]
+  close $handle
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT @scale@ PF" text]} {
+    error "route_eco: $nominal has no capacitance unit of 1 pF"
+  }
+  foreach corner $tech(corners) {
+    set spef $build_dir/route_eco.$corner.spef
+    set handle [open $spef w]
+    puts -nonewline $handle [string map [list @scale@ $rcx_capacitance_scale($corner)] $text]
+    close $handle
+    read_spef -corner $corner $spef
+    file delete $spef
+  }
+  file delete $nominal
+  set after [count_misses]
+}
+
+# Report
+set report $report_dir/route_eco.txt
+set handle [open $report w]
+puts $handle "Post-route repair of $design"
+puts $handle ""
+puts $handle [format "%-28s %10s %10s" "misses and worst slack" before after]
+dict for {key value} $before {
+  puts $handle [format "%-28s %10s %10s" $key $value [dict get $after $key]]
+}
+puts $handle ""
+puts $handle [format "%-28s %10d" "cells added" [llength $added]]
+puts $handle [format "%-28s %10d" "cells resized" [llength $resized]]
+puts $handle [format "%-28s %10d" "cells removed" [llength $removed]]
+puts $handle [format "%-28s %10d" "nets rerouted" [llength $rerouted]]
+puts $handle [format "%-28s %10d" "router violations" $markers]
+puts $handle [format "%-28s %10d" "antenna violations" [check_antennas]]
+puts $handle [format "%-28s %10d" "antenna repair rounds" $round]
+puts $handle [format "%-28s %10d" "diodes added" \
+  [expr {[llength [get_cells -quiet -filter "ref_name == $diode_name"]] - $diodes_before}]]
+close $handle
+report_area $report
+set handle [open $report a]
+puts $handle ""
+if {$rule_misses + $timing_misses == 0} {
+  puts $handle "No misses, so the routed database is final."
+} else {
+  puts $handle "Design rule misses before the repair"
+  puts $handle $listing
+  foreach {title entries} [list "Cells added" $added "Cells resized" $resized "Cells removed" $removed \
+      "Nets rerouted" $rerouted] {
+    puts $handle $title
+    foreach entry $entries {
+      puts $handle "  $entry"
+    }
+    puts $handle ""
+  }
+}
+close $handle
+puts [read [open $report]]
