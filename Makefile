@@ -90,7 +90,7 @@ build/$(1)/scan.odb: build/$(1)/stamps/scan
 	$$($(1)_run) $(OPENROAD_PYTHON) -log $$($(1)_log)/scan.log flow/scan_stitch.py
 
 build/$(1)/stamps/place: build/$(1)/scan.odb FORCE
-	@$(STAMP) $$@ flow/place.tcl $(COMMON) build/$(1)/scan.odb $$($(1)_sdc) $$($(1)_rc) \
+	@$(STAMP) $$@ flow/place.tcl flow/rows.tcl $(COMMON) build/$(1)/scan.odb $$($(1)_sdc) $$($(1)_rc) \
 	  $$($(1)_block_views) $$($(1)_config)@Design,Technology,Placement,Routing
 build/$(1)/place.odb: build/$(1)/stamps/place
 	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/place.log flow/place.tcl
@@ -99,7 +99,7 @@ build/$(1)/reports/place.png: build/$(1)/place.odb flow/image.py
 	$$($(1)_run) STAGE=place $(OPENROAD_PYTHON) -log $$($(1)_log)/image.log flow/image.py
 
 build/$(1)/stamps/cts: build/$(1)/place.odb FORCE
-	@$(STAMP) $$@ flow/cts.tcl flow/report.tcl $(COMMON) build/$(1)/place.odb $$($(1)_sdc) $$($(1)_rc) \
+	@$(STAMP) $$@ flow/cts.tcl flow/rows.tcl flow/report.tcl $(COMMON) build/$(1)/place.odb $$($(1)_sdc) $$($(1)_rc) \
 	  $$($(1)_block_views) '$$($(1)_config)@Design,Technology,Routing,Clock tree'
 build/$(1)/cts.odb: build/$(1)/stamps/cts
 	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/cts.log flow/cts.tcl

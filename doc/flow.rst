@@ -265,10 +265,21 @@ facing south, each 250 um from the centre line, so that a 500 um centre
 holds no macro. The I macro (u_ram_i, first by name) is west.
 
 The spectral input pins are on the west edge and the image output pins on the
-east edge, both centred on the band, on Metal3 and Metal5. The register
-port, clocks, resets, scan and test_mode pins are on the north edge in a
-100 um window centred on the channel, on Metal4 and Metal2, so that they
-enter the channel directly.
+east edge, both centred on the band, on Metal3 and Metal5. The clocks,
+resets, scan_en, test_mode and the top's own four chains have their pins at
+the north end of the channel, on Metal4 and Metal2. The other 107 north pins,
+the register port and the partitions' sixteen chains, stand on TopMetal1
+over the north partitions within 300 um of the centre line, each on a track
+at least one pitch clear of the partitions' straps. With all 121 pins at the
+channel's mouth the top did not route (run record "Top routing through the
+channel"). Spread along the edge, their nets run along the partitions'
+unobstructed north margin, about 23 um high, into the channel.
+
+The floorplan also places a soft placement blockage over each channel
+between the partitions, so that global placement keeps the band's logic out
+of the channel's tracks while legalization and repair may still put buffers
+there, and a hard one over the strips between the partition rows and the
+core edge, which hold no rows.
 
 Power grid
 ----------
@@ -290,7 +301,8 @@ and VSS, and the SRAMs' VDD!, VDDARRAY! and VSS!, join the nets VDD and VSS.
      - the same over the two-port macros
    * - TopMetal1
      - straps, 4 um at 60 um, which are the block's supply pins
-     - straps, 4 um at 60 um, cut where the partitions lie
+     - straps, 4 um at 60 um, held off the partitions by obstructions during
+       pdngen, because the partitions' abstracts leave TopMetal1 open
    * - TopMetal2
      -
      - straps over the whole die, 6 um at 60 um, the top's supply pins, joined
@@ -310,6 +322,11 @@ of 0.58 in the partition and 0.55 at the top. The flow reads the functional
 SDC but frees scan_en and test_mode from their case analysis, so that the
 resizer buffers the scan enable and the shift paths get repaired. Sign-off
 holds each mode apart.
+
+At the top, a pin over a partition would draw the logic behind it onto the
+partition's edge, where no row is. For global placement alone such a pin is
+taken at the partition's far edge, at the band, and it returns to the die
+edge afterwards.
 
 Timing-driven global placement runs on this kit with scan. The flops are
 already scan flops when it runs, but their scan inputs are still open,
@@ -344,8 +361,18 @@ is low. No chain ends on a synchronizer's first stage (``*sync_meta*``): the
 last such flop of a chain is moved back. ``scan_chains.json`` keeps the order
 of every chain for the shift simulation.
 
-The place stage then buffers the ports, repairs slew, capacitance and fanout,
-legalizes, optimizes cell mirroring and checks placement and both supplies on
+The place stage then buffers the ports. The buffer of a pin over a partition
+lands at the pin, about 800 um from the nearest useful row, so it is moved
+straight into the core to the first row beyond the partition, becomes a
+sg13g2_buf_8 (``port_far_buffer``), and its port net is marked dont_touch.
+Later repair could only buffer such a net along its route in the north
+margin, where no row is. An input's buffer gets an sg13g2_antennanp beside
+it, because antenna repair stops with ODB-0373 when it tries to add a diode
+to a dont_touch net. Gathering these buffers at the nearest row instead, the
+north end of the channel, made the global route stage run for over an hour
+without finishing. The few cells that global placement leaves on a
+partition's edge move to the first row towards the other pins of their nets.
+The stage then repairs slew, capacitance and fanout, legalizes, optimizes cell mirroring and checks placement and both supplies on
 every cell. ``place_timing.txt`` lists the 50 worst endpoints at the slow
 corner, details the 10 worst paths and the worst hold paths at the fast
 corner. Clocks are ideal at this stage and the derates and uncertainty are the
@@ -376,7 +403,15 @@ arrives closest to the mean register arrival less ``cts_macro_clock_lead``
 (0.4 ns) and that still drives fewer than 8 pins. In the partition this
 took the hold repair from 263 to 182 delay cells. The partitions at the top
 stay sinks of the tree builder, which balances them by the clock tree path of
-their timing model.
+their timing model. The tree builder puts each root buffer among its sinks,
+which at the top is a millimetre from the clock pin with a partition in
+between, so that the driver outside the block would see the whole wire
+(1.14 ns of slew on clk_core in a trial). A root buffer whose straight line
+to its pin crosses a block therefore moves to the row nearest the pin.
+
+Every stage from placement on times recovery and removal at the
+asynchronous resets, as sign-off does. Without it the partition's flow
+missed a recovery path from rst_core_n by 2 ps that sign-off found.
 
 After the tree the SDC is read again with ``::clock_tree_built`` set, so that
 the port budgets count from the tree's mean arrival. The stage then repairs
@@ -397,12 +432,15 @@ TopMetal1 at the top. In the partition Metal2 keeps 35% of its capacity,
 Metal3 50% and the layers above 85% (``grt_layer_adjustments``), which leaves
 the detailed router room on the crowded lower layers. At the top Metal2 and
 Metal3 keep 70% and the layers above all of it, because every net from the
-north pins to the band runs down the 40 um channel between the partitions on
-Metal2, Metal4 and TopMetal1, the only vertical layers that the partitions
-leave open there. With the partition's settings the top overflowed by 6,027
-after ten rounds, with the top's by 2,863, and by 138 once the channel held
-no logic (run record "Top routing through the channel"). The stage stops on
-any overflow that remains, unless ``grt_allow_congestion`` is set.
+north pins to the band runs down the 40 um channel between the partitions.
+Global routing does not use the open TopMetal1 over the partitions, even
+for a pin straight above its load. It did so only in a trial in which the
+partition's abstract had no obstruction on Metal2 or Metal5, so the north
+nets use the channel. With the pins at the channel's mouth the top
+overflowed by 6,027 after ten rounds and by 20 at best. With the pins spread
+and the channel free of logic it routes without overflow (run record
+"Top routing along the north margin"). The stage stops on any overflow that
+remains, unless ``grt_allow_congestion`` is set.
 
 At the top, a block's abstract has no antenna figures, so the stage first
 puts an sg13g2_antennanp beside each partition input and beside each gate

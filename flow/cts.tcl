@@ -6,6 +6,10 @@ read_db $build_dir/place.odb
 load_libraries
 load_dont_use
 read_constraints $sdc_files
+
+# Time recovery and removal at the asynchronous resets, as sign-off does
+sta::set_recovery_removal_checks_enabled 1
+
 load_layer_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
@@ -49,6 +53,32 @@ clock_tree_synthesis -buf_list $tech(cts_buffers) -root_buf $tech(cts_root_buffe
 
 # Repair long clock wires and legalize the tree
 repair_clock_nets
+
+# Bring the root buffers to their clock pins
+# The tree builder puts a root buffer among its sinks. Where a block stands
+# between it and the pin, the driver outside the block would see the whole
+# wire around the block, so the root buffer moves to the row nearest the pin
+# and drives that wire itself.
+source flow/rows.tcl
+load_rows
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set term [$block findBTerm [get_full_name $source]]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$term getFirstPinLocation] found pin_x pin_y
+    foreach iterm [[$term getNet] getITerms] {
+      set inst [$iterm getInst]
+      lassign [$iterm getAvgXY] found x y
+      if {[[$inst getMaster] isBlock] || ![line_crosses_block $pin_x $pin_y $x $y]} {
+        continue
+      }
+      $inst setLocation {*}[nearest_row $pin_x $pin_y]
+      puts "cts: moved [$inst getName] to its clock pin [$term getName]"
+    }
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 

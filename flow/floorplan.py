@@ -114,6 +114,26 @@ if config["level"] == "rmf_top":
                 and core.yMin() <= box.yMin() and box.yMax() <= core.yMax()):
             sys.exit(f"floorplan: {inst.getName()} does not fit in the core")
     report.append(f"channel {channel / dbu:.2f} um, band {band_low / dbu:.2f} to {band_high / dbu:.2f} um")
+
+    # Keep global placement out of the channels
+    # The north channel carries the clock trunk, the resets and the test
+    # pins to the band on Metal2 and Metal4, and logic placed there takes its
+    # tracks. The blockage is soft, so that legalization and repair can still
+    # put the buffers of those nets into it.
+    for low, high in ((band_high, core.yMax()), (core.yMin(), band_low)):
+        blockage = odb.dbBlockage.create(block, west + width, low, east, high)
+        blockage.setSoft()
+        report.append(f"soft placement blockage ({(west + width) / dbu:.2f}, {low / dbu:.2f}) to "
+                      f"({east / dbu:.2f}, {high / dbu:.2f})")
+
+    # Block the strips between the partition rows and the core edges
+    # They hold no rows, but global placement would pull the logic of the
+    # north pins into them and onto the partitions' edges.
+    for low, high in ((band_high + height, core.yMax()), (core.yMin(), band_low - height)):
+        if high > low:
+            odb.dbBlockage.create(block, core.xMin(), low, core.xMax(), high)
+            report.append(f"placement blockage ({core.xMin() / dbu:.2f}, {low / dbu:.2f}) to "
+                          f"({core.xMax() / dbu:.2f}, {high / dbu:.2f})")
     report.append("")
 
     accums = instances_of(config["accum_master"])
@@ -130,18 +150,79 @@ if config["level"] == "rmf_top":
     place(accums[1], snap_up(centre + half, site_width), top, "R0")
     report.append("")
 
+# Find the free tracks of a layer over the blocks
+# A group on a layer of its own, such as TopMetal1 over the partitions,
+# takes only tracks that run over a block clear of the block's own shapes
+# on that layer, so that no pin stands on a strap of the block.
+def edge_blocks(edge):
+    found = [inst for inst in block.getInsts() if inst.getMaster().getName() in config.list("blocks")]
+    side = {"north": lambda box: box.yMax(), "south": lambda box: -box.yMin(),
+            "east": lambda box: box.xMax(), "west": lambda box: -box.xMin()}[edge]
+    nearest = max(side(inst.getBBox()) for inst in found)
+    return [inst for inst in found if side(inst.getBBox()) == nearest]
+
+
+def block_shapes(layer, edge):
+    shapes = []
+    for inst in edge_blocks(edge):
+        transform = inst.getTransform()
+        boxes = list(inst.getMaster().getObstructions())
+        for mterm in inst.getMaster().getMTerms():
+            for mpin in mterm.getMPins():
+                boxes += list(mpin.getGeometry())
+        for box in boxes:
+            if box.getTechLayer() is None or box.getTechLayer().getName() != layer.getName():
+                continue
+            corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+            for corner in corners:
+                transform.apply(corner)
+            xs = sorted(corner.x() for corner in corners)
+            ys = sorted(corner.y() for corner in corners)
+            shapes.append(odb.Rect(xs[0], ys[0], xs[1], ys[1]))
+    return shapes
+
+
+def free_tracks(layer, edge):
+    grid = block.findTrackGrid(layer)
+    positions = grid.getGridX() if edge in ("north", "south") else grid.getGridY()
+    clearance = layer.getPitch()
+    spans = []
+    for inst in edge_blocks(edge):
+        box = inst.getBBox()
+        if edge in ("north", "south"):
+            spans.append((box.xMin() + clearance, box.xMax() - clearance))
+        else:
+            spans.append((box.yMin() + clearance, box.yMax() - clearance))
+    shapes = block_shapes(layer, edge)
+    free = []
+    for position in positions:
+        if not any(low <= position <= high for low, high in spans):
+            continue
+        if edge in ("north", "south"):
+            blocked = any(rect.xMin() - clearance < position < rect.xMax() + clearance for rect in shapes)
+        else:
+            blocked = any(rect.yMin() - clearance < position < rect.yMax() + clearance for rect in shapes)
+        if not blocked:
+            free.append(position)
+    return free
+
+
 # Place the pins
 # Pins of a group fill its window from the anchor end in pattern order,
 # alternating between the pin layers, one track apart, so that each layer
-# carries a pin every pin_pitch tracks.
+# carries a pin every pin_pitch tracks. A group that names its own layer
+# takes the free tracks of that layer nearest the window's centre.
 pin_depth = um(0.8)
 terms = [term for term in block.getBTerms() if term.getSigType() not in ("POWER", "GROUND")]
 placed = set()
 report.append("Pins")
 for entry in config.list("pin_groups"):
-    edge, anchor, window, patterns = flowconfig.split(entry)
+    fields = flowconfig.split(entry)
+    edge, anchor, window, patterns = fields[:4]
     horizontal_edge = edge in ("north", "south")
-    if horizontal_edge:
+    if len(fields) > 4:
+        layer_names = flowconfig.split(fields[4])
+    elif horizontal_edge:
         layer_names = config.list("pin_layers")
     else:
         layer_names = config.list("pin_layers_side")
@@ -156,43 +237,54 @@ for entry in config.list("pin_groups"):
         for term in matched:
             placed.add(term.getName())
         group += matched
+    if not group:
+        continue
     low, high = (die.xMin(), die.xMax()) if horizontal_edge else (die.yMin(), die.yMax())
-    span = (len(group) - 1) * step
-    clearance = um(config["core_margin"])
-    if anchor in ("east", "north"):
-        start = snap(high - clearance, pitch)
-        direction = -1
-    elif anchor in ("west", "south"):
-        start = snap(low + clearance, pitch) + pitch
-        direction = 1
+    if len(fields) > 4:
+        middle = (low + high) // 2
+        tracks = [position for position in free_tracks(layers[0], edge)
+                  if abs(position - middle) <= um(window) // 2]
+        if len(tracks) < len(group):
+            sys.exit(f"floorplan: {len(group)} pins on {layer_names[0]} of the {edge} edge, "
+                     f"but only {len(tracks)} free tracks in the window of {window} um")
+        tracks.sort(key=lambda position: abs(position - middle))
+        positions = sorted(tracks[:len(group)])
+        layer_of = [layers[0]] * len(group)
     else:
-        start = snap((low + high - span) // 2, pitch)
-        direction = 1
-    if span > um(window):
-        sys.exit(f"floorplan: {len(group)} pins on the {edge} edge need {span / dbu:.1f} um, "
-                 f"more than the window of {window} um")
-    for index, term in enumerate(group):
-        layer = layers[index % len(layers)]
-        half_width = layer.getWidth() // 2
-        along = start + direction * index * step
-        if edge == "south":
-            box = (along - half_width, die.yMin(), along + half_width, die.yMin() + pin_depth)
-        elif edge == "north":
-            box = (along - half_width, die.yMax() - pin_depth, along + half_width, die.yMax())
-        elif edge == "west":
-            box = (die.xMin(), along - half_width, die.xMin() + pin_depth, along + half_width)
+        span = (len(group) - 1) * step
+        clearance = um(config["core_margin"])
+        if anchor in ("east", "north"):
+            start = snap(high - clearance, pitch)
+            direction = -1
+        elif anchor in ("west", "south"):
+            start = snap(low + clearance, pitch) + pitch
+            direction = 1
         else:
-            box = (die.xMax() - pin_depth, along - half_width, die.xMax(), along + half_width)
+            start = snap((low + high - span) // 2, pitch)
+            direction = 1
+        if span > um(window):
+            sys.exit(f"floorplan: {len(group)} pins on the {edge} edge need {span / dbu:.1f} um, "
+                     f"more than the window of {window} um")
+        positions = [start + direction * index * step for index in range(len(group))]
+        layer_of = [layers[index % len(layers)] for index in range(len(group))]
+    for term, along, layer in zip(group, positions, layer_of):
+        half_width = layer.getWidth() // 2
+        depth = max(pin_depth, layer.getWidth())
+        if edge == "south":
+            box = (along - half_width, die.yMin(), along + half_width, die.yMin() + depth)
+        elif edge == "north":
+            box = (along - half_width, die.yMax() - depth, along + half_width, die.yMax())
+        elif edge == "west":
+            box = (die.xMin(), along - half_width, die.xMin() + depth, along + half_width)
+        else:
+            box = (die.xMax() - depth, along - half_width, die.xMax(), along + half_width)
         for old in term.getBPins():
             odb.dbBPin.destroy(old)
         pin = odb.dbBPin.create(term)
         odb.dbBox.create(pin, layer, *box)
         pin.setPlacementStatus("FIRM")
-    if group:
-        first = start / dbu
-        last = (start + direction * span) / dbu
-        report.append(f"{edge:6s} {len(group):4d} pins from {min(first, last):9.2f} to {max(first, last):9.2f} um "
-                      f"on {' '.join(layer_names)}")
+    report.append(f"{edge:6s} {len(group):4d} pins from {min(positions) / dbu:9.2f} to {max(positions) / dbu:9.2f} um "
+                  f"on {' '.join(layer_names)}")
 missing = [term.getName() for term in terms if term.getName() not in placed]
 if missing:
     sys.exit(f"floorplan: {len(missing)} pins in no group, first {missing[0]}")

@@ -40,7 +40,26 @@ if {$blocks ne ""} {
   add_pdn_connect -grid blocks -layers [list $pdn_strap_layer [lindex $pdn_die_straps 0]]
 }
 
+# Keep the core straps off the blocks
+# A block's abstract leaves its upper layers open for the top's signals, so
+# pdngen would lay core straps across it. Obstructions on the strap layer
+# hold them off for the build and are removed after it.
+set block_db [ord::get_db_block]
+set strap_obstructions {}
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] ni $blocks} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend strap_obstructions [odb::dbObstruction_create $block_db [[ord::get_db_tech] findLayer $pdn_strap_layer] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 pdngen
+
+foreach obstruction $strap_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Check the grid and the fixed instances on it
 # Standard cells join the check once they are placed.

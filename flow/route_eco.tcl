@@ -16,6 +16,9 @@ set flow_free_ports {}
 set ::clock_tree_built 1
 read_constraints $sdc_files
 
+# Time recovery and removal at the asynchronous resets, as sign-off does
+sta::set_recovery_removal_checks_enabled 1
+
 # Count the misses of the design rules and of timing
 # A design rule counts the pins over their limit, a corner the endpoints
 # under the setup or hold margin.

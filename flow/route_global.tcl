@@ -7,9 +7,11 @@ load_libraries
 load_dont_use
 load_layer_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $sdc_files
+
+# Time recovery and removal at the asynchronous resets, as sign-off does
+sta::set_recovery_removal_checks_enabled 1
 
 # Find the kit's antenna diode
 set diode_master {}

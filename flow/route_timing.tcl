@@ -11,4 +11,9 @@ foreach corner $tech(corners) {
 set flow_free_ports {}
 set ::clock_tree_built 1
 read_constraints $sdc_files
+
+# Time recovery and removal at the asynchronous resets, as sign-off does
+sta::set_recovery_removal_checks_enabled 1
+
+# Report
 report_stage_timing route_detail_timing

@@ -250,7 +250,7 @@ else:
     check("north pins near centre", not far, f"{len(far)} north pins farther than {target['north_from_centre']:.0f} um from the centre")
 settings_wrong = []
 for entry in config.list("pin_groups"):
-    edge, anchor, window, patterns = flowconfig.split(entry)
+    edge, anchor, window, patterns = flowconfig.split(entry)[:4]
     for pattern in flowconfig.split(patterns):
         names = [plain(term.getName()) for term in terms if fnmatch.fnmatchcase(plain(term.getName()), pattern)]
         if any(wanted_edge(name) != edge for name in names) or not names:

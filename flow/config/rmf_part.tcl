@@ -74,6 +74,8 @@ set pdn_die_straps {}
 set place_density 0.58
 set place_timing_driven 1
 set route_adjustment 0.3
+# A port buffer that stands far from its pin drives the whole wire to it.
+set port_far_buffer sg13g2_buf_8
 # An endpoint with this much setup slack after detailed placement, with
 # ideal clocks, meets timing after extraction.
 set place_stage_margin 0.5
@@ -126,11 +128,12 @@ set drt_stage_margin 0.0
 
 # Route ECO
 # The post-route repair counts the misses of the routed database on its
-# extraction, which sign-off reads alike, so timing counts against zero
-# slack. Slew repair aims 50% below the limit, because the estimate of the
-# routed guides that the repair works on reads the slow-corner slew of
-# every extracted net above half the limit low by a factor of up to 1.86.
-set eco_setup_margin 0.0
+# extraction. Setup counts against 20 ps, because the flow read a recovery
+# path of the partition 12.5 ps better than sign-off did. Slew repair aims
+# 50% below the limit, because the estimate of the routed guides that the
+# repair works on reads the slow-corner slew of every extracted net above
+# half the limit low by a factor of up to 1.86.
+set eco_setup_margin 0.02
 set eco_hold_margin 0.0
 set eco_slew_margin 50
 set eco_cap_margin 20

@@ -44,13 +44,21 @@ set accum_band_gap 5
 set macro_halo 10
 
 # Pins
-# Each group is {edge anchor window patterns}. The window runs from the
-# anchor end of the edge, and pins follow the pattern order from there.
+# Each group is {edge anchor window patterns ?layer?}. The window runs from
+# the anchor end of the edge, and pins follow the pattern order from there.
+# Only the clocks, resets, test controls and the top's own chains have their
+# pins at the north end of the channel between the partitions. The register
+# port and the partitions' chains have TopMetal1 pins over the north
+# partitions, between their straps, so that the 121 north pins spread over
+# 600 um instead of crowding the channel's mouth. Global routing takes
+# their nets along the partitions' north margin into the channel. It does
+# not use the open TopMetal1 over the partitions.
 set pin_groups {
   {west centre 300 {sp_*}}
   {east centre 300 {img_*}}
-  {north centre 100 {scan_in* clk_reg rst_reg_n reg_* clk_core rst_core_n
-                     scan_en test_mode scan_out*}}
+  {north centre 40 {scan_in[[]1[6-9]] clk_reg rst_reg_n clk_core rst_core_n scan_en test_mode
+                    scan_out[[]1[6-9]]}}
+  {north centre 600 {scan_in* reg_* scan_out*} TopMetal1}
 }
 set pin_layers {Metal4 Metal2}
 set pin_layers_side {Metal3 Metal5}
@@ -83,6 +91,8 @@ set pdn_die_straps {TopMetal2 6.0 60.0}
 set place_density 0.55
 set place_timing_driven 1
 set route_adjustment 0.3
+# A port buffer that stands far from its pin drives the whole wire to it.
+set port_far_buffer sg13g2_buf_8
 # An endpoint with this much setup slack after detailed placement, with
 # ideal clocks, meets timing after extraction.
 set place_stage_margin 0.5
@@ -138,11 +148,12 @@ set drt_stage_margin 0.0
 
 # Route ECO
 # The post-route repair counts the misses of the routed database on its
-# extraction, which sign-off reads alike, so timing counts against zero
-# slack. Slew repair aims 50% below the limit, because the estimate of the
-# routed guides that the repair works on reads the slow-corner slew of
-# every extracted net above half the limit low by a factor of up to 1.86.
-set eco_setup_margin 0.0
+# extraction. Setup counts against 20 ps, because the flow read a recovery
+# path of the partition 12.5 ps better than sign-off did. Slew repair aims
+# 50% below the limit, because the estimate of the routed guides that the
+# repair works on reads the slow-corner slew of every extracted net above
+# half the limit low by a factor of up to 1.86.
+set eco_setup_margin 0.02
 set eco_hold_margin 0.0
 set eco_slew_margin 50
 set eco_cap_margin 20
