@@ -236,6 +236,17 @@ describes. A record of each run that decided something is beside this file.
      - 0
      - 626,530
      - :doc:`route-part-b`
+   * - part-route-13
+     - a50e14e
+     - rmf_part
+     - extracted, sign-off
+     - +0.013
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 626,660
+     - :doc:`route-part-b`
    * - top-place-a
      - 8a05848
      - rmf_top
@@ -313,3 +324,36 @@ describes. A record of each run that decided something is beside this file.
      - not routed
      - not kept
      - :doc:`route-top-a`
+   * - top-grt-f
+     - a50e14e, port buffers at the channel
+     - rmf_top
+     - global route repair, stopped after 96 min
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - not routed
+     - not kept
+     - :doc:`route-top-b`
+   * - top-grt-g
+     - a50e14e
+     - rmf_top
+     - global route
+     - +0.002
+     - 0
+     - +0.100
+     - 0
+     - not routed
+     - 5,606,428
+     - :doc:`route-top-b`
+   * - top-route-a
+     - a50e14e
+     - rmf_top
+     - extracted, scratch
+     - -0.026
+     - -0.026
+     - +0.086
+     - 0
+     - 0 (router)
+     - 5,607,840
+     - :doc:`route-top-b`

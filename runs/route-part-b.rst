@@ -153,3 +153,23 @@ goes to sign-off. The slew margin rests on the estimate of this partition's
 guides, and the top has not run the stage, because it does not route yet. The
 views were written again from the repaired database, but the top has not been
 built from them.
+
+Rebuild at commit a50e14e
+-------------------------
+
+Run part-route-13 rebuilt the partition with the flow of commit a50e14e,
+whose placement, clock tree and global route changes leave the partition's
+placement and global route unchanged. Its post-route repair, with the setup
+margin raised to 20 ps and recovery timed, found 14 endpoints below the
+margin at the slow corner and left 6, all above zero (+0.013 ns). The whole
+sign-off run then failed slack on one recovery path that the flow reads at
++0.013 ns:
+
+.. code-block:: text
+
+   fail recovery/func/slow_1p08V_125C: -0.002472 ns (at least 0), rst_core_n to cf_en_q_reg/RESET_B; 4 of 2792 endpoints miss, by 0.005294 ns in all
+
+Every other check passed, electrical included. The path starts at the
+partition's reset input, whose budget the constraints set, so the repair
+can only resize the cells on the reset net. The miss is listed in
+signoff/pending. Fixing it was not attempted in this run.

@@ -19,17 +19,16 @@ two-port macros. The partition after placement is in
 ## Targets and results
 
 Figures are from the runs named, whose records are in [runs/](runs/README.rst);
-the flow of this commit rebuilds run part-route-11. Nothing is signed off.
-An earlier partition database (run part-route-4, from an intermediate state
-of the flow) gave `SIGNOFF PASS`, but part-route-11, which the committed flow
-builds, fails the electrical check on two slew pins of one net and stands
-`SIGNOFF OPEN` with that row in `signoff/pending`. rmf_top is placed but does
-not route yet.
+the flow of commit a50e14e rebuilds run part-route-13. Nothing is signed off.
+The partition passes every sign-off check but one recovery path, 2.5 ps
+short, and stands `SIGNOFF FAIL` with that item listed in `signoff/pending`.
+The top is routed, so far only in a scratch run (top-route-a) on older
+partition views, and sign-off has not run on it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core at the slow corner, 5% OCV, rmf_part | 7.407 ns | setup +0.072 ns, hold +0.086 ns (fast corner), extracted | part-route-11, sign-off |
-| clk_core, rmf_top | 7.407 ns | placement only: setup +0.371 ns, ideal clocks; after the clock tree +0.224 ns, hold +0.041 ns | top-place-b, top-grt-a |
+| clk_core at the slow corner, 5% OCV, rmf_part | 7.407 ns | flow +0.013 ns, hold +0.067 ns (fast corner), extracted; sign-off misses one recovery path by 0.0025 ns | part-route-13, sign-off |
+| clk_core, rmf_top | 7.407 ns | setup -0.026 ns (one endpoint), hold +0.086 ns, extracted, flow only; 45 slew misses | top-route-a (scratch) |
 | throughput, steady state | 8,192 cycles a window | 8,192 (`bench_window_cycles`) | bench, workload run |
 | line latency | 100 cycles | 93 | RTL assertion, every bench run |
 | precision W | 11 to 13 | 11 | trial synthesis |
@@ -40,10 +39,10 @@ not route yet.
 | top outline | 1.5:1, long side east-west | 3,060 x 2,040 um | floorplan |
 | channels between partitions | at most 40 um | 40 um | floorplan |
 | partition starting utilization | 52% | 48.6% at placement, 52.9% routed, in the plan's 1,470 x 840 um outline | part-place-b, part-route-11 |
-| clock insertion and skew, through the hierarchy | 5.1 ns, 0.7 ns | not measured, the top is not routed; rmf_part alone 1.87 ns and 0.38 ns at its own registers | part-route-11 |
-| static IR drop per level | 1.5% | rmf_part 0.069% (fed at its TopMetal1 pins); rmf_top not run | part-route-11 |
-| DRC, LVS | clean | rmf_part clean; rmf_top not run | part-route-11 |
-| layer RC against OpenRCX, nets over 100 um | 90% within 10% | 38.8% (open) | part-route-4 |
+| clock insertion and skew, through the hierarchy | 5.1 ns, 0.7 ns | not measured through the hierarchy; rmf_part alone 1.87 ns and 0.38 ns at its own registers | part-route-11 |
+| static IR drop per level | 1.5% | rmf_part 0.069% (fed at its TopMetal1 pins); rmf_top not run | part-route-13 |
+| DRC, LVS | clean | rmf_part clean; rmf_top 0 router violations, decks not run | part-route-13, top-route-a |
+| layer RC against OpenRCX, nets over 100 um | 90% within 10% | 39.2% after three fits (open) | part-fit-c |
 | stage setup margins | no endpoint that meets with its margin fails at sign-off | 0 of 3,390 endpoints (rmf_part) | part-route-4 |
 | testbench | every run passes | 10 of 10 runs, on RTL and on both netlists of rmf_part | bench, gatesim |
 | mutants | 26 of 30, 14 of 20 control | rmf_part 90% and 85%; rmf_top pass | sign-off, CI |
@@ -54,20 +53,31 @@ not route yet.
 Closed: the specification and its review table, the bit-exact reference
 model, the RTL of both levels at full size, the testbench, the constraints of
 both levels by mode, and the flow from technology setup to GDS with its
-generated technology setup and fitted layer RC. The partition is routed to a
-clean GDS and passes every sign-off check but one: a net in the channel
-between its SRAM rows reads 1.22 ns of slew against 1.0 after extraction,
-which a post-route repair round must fix.
+generated technology setup, fitted layer RC and a post-route repair stage.
+The partition is routed to a clean GDS and passes every sign-off check but
+one recovery path from rst_core_n, 2.5 ps short at the slow corner.
 
-Open, each with its figure in `signoff/pending`: the top does not route,
-because its global route overflows in the 40 um channel between the north
-partitions (138 overflows after ten rounds with a soft placement blockage
-that the floorplan stage does not place yet), so none of its layout checks
-has run, and neither have flat timing, clock insertion through the
-hierarchy and the scan shift of the top. The layer RC fit meets 38.8%
-against 90%. The top is 35% above its planned size (the coefficient unit
-takes about 8,100 cells and the magnitude about 4,600). RTL freeze has not
-been declared.
+Open, each with its figure in `signoff/pending`:
+
+- The top routes without overflow and through detailed routing with no
+  router or antenna violation, but only in scratch run top-route-a, on older
+  partition views. `make` has not rebuilt it and sign-off has not run on it,
+  so none of its layout, deck and timing checks has a figure. That run left
+  one setup endpoint at -0.026 ns and 45 slew misses, most of them the
+  register-port and scan inputs, whose outside driver sees over a
+  millimetre of route along the partitions' north margin and down the
+  channel.
+- Flat timing, clock insertion through the hierarchy and the scan shift of
+  the top have not run on routed views.
+- The layer RC fit meets 39.2% against 90% after three fits. Coupling to
+  neighbouring wires, which one value per layer cannot follow, makes the
+  spread.
+- The top is 35% above its planned size (the coefficient unit takes about
+  8,100 cells and the magnitude about 4,600).
+- RTL freeze has not been declared. The partition outline at 52% starting
+  utilization would be 1,395.66 x 806.16 um (floorplan report of
+  part-route-13), against the plan's 1,470 x 840 um that the flow still
+  uses.
 
 ## Tools
 
