@@ -206,7 +206,11 @@ final: build/rmf_part/final.gds build/rmf_part/reports/route_detail_timing.txt $
   build/rmf_top/final.gds build/rmf_top/reports/route_detail_timing.txt
 signoff-part: build/rmf_part/final.gds build/rmf_part/reports/route_detail_timing.txt $(rmf_part_views)
 	signoff run signoff/rmf_part.toml
-signoff-top: build/rmf_top/final.gds build/rmf_top/reports/route_detail_timing.txt signoff-part
+# The top's sign-off reads the partition's, which make signoff runs first.
+# It does not wait on the partition's result, so that make -k measures the
+# top even where the partition's run fails.
+signoff-top: build/rmf_top/final.gds build/rmf_top/reports/route_detail_timing.txt \
+  build/rmf_part/final.gds $(rmf_part_views)
 	signoff run signoff/rmf_top.toml
 
 # Wire capacitance of global routing against extraction, on nets of 100 um

@@ -31,8 +31,14 @@ set_output_delay {*}$core_edge -min 0.0 $beam_outputs
 
 # Reset
 # rst_core_n comes from a clk_core flop of the top, or from the tester in
-# shift mode, so it is timed like the other inputs.
-set_input_delay {*}$core_edge -max $boundary [get_ports rst_core_n]
+# shift mode. Outside it is one net from the top's reset synchronizer in the
+# band to the four partitions' pins at the channel; inside it fans out to
+# every register of the partition through a buffer tree of up to ten levels.
+# The outside therefore keeps 30% of the period and the partition 70%. With
+# half the period outside, the routed partition missed recovery at
+# cf_en_q_reg by 2.5 ps behind nine buffers (2.7 ns).
+set reset_boundary [expr {0.3 * [get_property [get_clocks clk_core] period]}]
+set_input_delay {*}$core_edge -max $reset_boundary [get_ports rst_core_n]
 set_input_delay {*}$core_edge -min 0.0 [get_ports rst_core_n]
 
 # Scan chains

@@ -24,3 +24,13 @@ set_input_delay {*}$core_edge -max $core_scan [get_ports rst_core_n]
 set_input_delay {*}$core_edge -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}$reg_edge -max $reg_scan [get_ports rst_reg_n]
 set_input_delay {*}$reg_edge -min 0.0 [get_ports rst_reg_n]
+
+# Core reset into clk_reg
+# With u_core_reset bypassed, the rst_core_n pin itself feeds the clk_reg
+# synchronizer u_regs.u_core_reset_sync. Both clocks shift in phase from
+# the tester, which drives the pin within the first quarter of the period,
+# so this one crossing is bounded by the shift period, with the pin's input
+# delay counted in it, in place of the functional period that bounds the
+# other crossings. Its hold check stays cut by the clock-to-clock false path.
+set_max_delay [get_property [get_clocks clk_reg] period] -ignore_clock_latency \
+  -from [get_ports rst_core_n] -to [get_clocks clk_reg]

@@ -207,11 +207,22 @@ the output path, outside and inside. The same share holds in shift mode
 (20 ns), and the budgets are written as shares (``input_pct``,
 ``output_pct``) in the partition's sign-off configuration.
 
-rst_core_n has the same budget. The top drives it from the core reset
-synchronizer and the partition spreads it to every register, so it has the
-longest paths that cross the boundary. Inside the partition its tree must
-reach about 3,400 registers within 2.7 ns, which leaves 0.3 ns for recovery
-and 0.5 ns for a register clocked early.
+rst_core_n has a budget of its own: 30% of the period outside the
+partition (2.22 ns) and 70% inside (5.18 ns). The top drives it from the
+core reset synchronizer in the band over one net to the four partitions'
+pins at the channel, while the partition spreads it to every register, so
+it has the longest paths that cross the boundary. With half the period
+outside, the partition's tree had to reach its 2,792 reset registers within
+about 3.4 ns, less recovery time and the early clock of the port registers.
+The routed partition of commit a50e14e then missed recovery at cf_en_q_reg
+by 2.5 ps (run record "Reset budget"): the path ran through nine buffers,
+2.7 ns, and the port register was clocked 0.3 ns before the mean. A
+gain-based buffer tree (``repair_design -buffer_gain 4``) took the
+placement slack of the reset from +0.33 ns to +0.58 ns but added 1,700
+buffers and 3.5 points of utilization, so the budget moved instead. The
+whole path, from the top's synchronizer to every partition register, is
+still timed at the top through the partition's timing model and in flat
+timing.
 
 The scan ports of a partition follow the same rule. At the top they are wired
 straight to the top's own scan ports, whose budget of 25% leaves the top's
@@ -224,7 +235,9 @@ Register port crossings
 Apart from the scan path of chain 19, the register port is the only place
 where data crosses between clk_reg and clk_core. Every crossing path is
 bounded by ``set_max_delay 7.407 -ignore_clock_latency`` and its hold check
-is cut by ``set_false_path -hold``, in both directions and in both modes.
+is cut by ``set_false_path -hold``, in both directions and in both modes,
+with one exception in shift mode: the rst_core_n pin into
+``u_regs.u_core_reset_sync`` (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -281,9 +294,19 @@ In shift mode test_mode = 1 hands both pins straight to the registers. The
 tester then drives them from the shift clocks, so they are timed as inputs
 on clk_core and clk_reg with 25% of the period outside the block.
 
+In shift mode the rst_core_n pin also feeds the clk_reg synchronizer
+``u_regs.u_core_reset_sync``. Under the functional bound of 7.407 ns that
+crossing cannot be met, since the pin's input delay alone is 10 ns: the
+first sign-off run of the top (commit 0a994e7) failed setup on it by
+8.4 ns at the slow corner. Both clocks shift in phase from the tester, so
+that one path is bounded by the shift period, 40 ns, with the input delay
+counted in it (``set_max_delay`` from the pin to clk_reg in the shift
+constraints), and its hold check stays cut. The longest bound in the
+top's sign-off configuration is therefore 40 ns.
+
 The partition takes rst_core_n from the top's synchronizer in func mode and
-from the top's bypass in shift mode. In both it is a clk_core input with the
-budget of the other partition ports.
+from the top's bypass in shift mode. In both it is a clk_core input, with
+30% of the period outside (see Partition budgets).
 
 Scan ports
 ----------

@@ -222,15 +222,16 @@ the track pitch along the rows, so that a mirrored copy of the partition keeps
 its pins on the top's tracks. The core margin is rounded up to whole sites and
 rows.
 
-Until RTL freeze the partition keeps the plan's outline, 1,470 um by 840 um.
-With ``outline_from_utilization`` set, the core area is::
+The partition's outline is fixed by its starting utilization of 52%, at
+the plan's aspect ratio of 840/1,470 (``outline_from_utilization``). The
+core area is::
 
     A_core = (A_cells + A_macros) / 0.52
 
-at the plan's aspect ratio of 840/1,470, where A_cells is the cell area after
-scan replacement and tie insertion, and A_macros the area of the four ping
-macros. ``outline.txt`` reports the starting utilization of the current
-outline and the die that 52% would give.
+where A_cells is the cell area after scan replacement and tie insertion, and
+A_macros the area of the four ping macros. ``outline.txt`` reports the
+outline, its starting utilization and the die that 52% gives. Until RTL
+freeze the partition kept the plan's outline, 1,470 um by 840 um.
 
 Partition
 ^^^^^^^^^
@@ -257,8 +258,10 @@ R180 (SE), so that every pin group faces the centre channel and the band. With
 a partition width W and die width D, the west column starts at
 (D - 2W - c) / 2, where the channel c is 39.84 um, the largest multiple of the
 site width within the specification's 40 um. The band is 330 um high and
-centred. At 1,470.24 um by 840 um this gives the columns at x = 39.84 um and
-1,549.92 um and leaves about 15 um at the north and south edges.
+centred. The top keeps the plan's die of 3,060 um by 2,040 um. With the
+partition at 1,395.84 um by 805.98 um this gives the columns at
+x = 114.24 um and 1,549.92 um and leaves a strip of 39 um of core at the
+north and south edges.
 
 The two accumulator macros hang 5 um below the band's north side at R0, pins
 facing south, each 250 um from the centre line, so that a 500 um centre
@@ -269,17 +272,22 @@ east edge, both centred on the band, on Metal3 and Metal5. The clocks,
 resets, scan_en, test_mode and the top's own four chains have their pins at
 the north end of the channel, on Metal4 and Metal2. The other 107 north pins,
 the register port and the partitions' sixteen chains, stand on TopMetal1
-over the north partitions within 300 um of the centre line, each on a track
+over the north partitions within 350 um of the centre line, each on a track
 at least one pitch clear of the partitions' straps. With all 121 pins at the
 channel's mouth the top did not route (run record "Top routing through the
-channel"). Spread along the edge, their nets run along the partitions'
-unobstructed north margin, about 23 um high, into the channel.
+channel"). Spread along the edge, their nets run along the north strip into
+the channel. Their port buffers stand in the strip's rows beside the pins,
+so that the outside driver sees a short wire; in the plan's outline the
+strip held no rows, the buffers stood in the band, and the outside driver
+of each register-port input saw over a millimetre of route (45 slew misses
+in run top-route-a).
 
 The floorplan also places a soft placement blockage over each channel
 between the partitions, so that global placement keeps the band's logic out
 of the channel's tracks while legalization and repair may still put buffers
-there, and a hard one over the strips between the partition rows and the
-core edge, which hold no rows.
+there, and soft ones over the north and south strips between the partition
+rows and the core edge, so that global placement keeps the band's logic out
+of them while the port buffers and repair may use their rows.
 
 Power grid
 ----------

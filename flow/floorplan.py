@@ -126,13 +126,17 @@ if config["level"] == "rmf_top":
         report.append(f"soft placement blockage ({(west + width) / dbu:.2f}, {low / dbu:.2f}) to "
                       f"({east / dbu:.2f}, {high / dbu:.2f})")
 
-    # Block the strips between the partition rows and the core edges
-    # They hold no rows, but global placement would pull the logic of the
-    # north pins into them and onto the partitions' edges.
+    # Keep global placement out of the strips between the partition rows
+    # and the core edges
+    # Global placement would pull the logic of the north pins into them,
+    # far from the band. The blockages are soft, so that the port buffers
+    # of the pins over the north partitions can stand in the strip's rows
+    # beside their pins, and repair can buffer the nets along it.
     for low, high in ((band_high + height, core.yMax()), (core.yMin(), band_low - height)):
         if high > low:
-            odb.dbBlockage.create(block, core.xMin(), low, core.xMax(), high)
-            report.append(f"placement blockage ({core.xMin() / dbu:.2f}, {low / dbu:.2f}) to "
+            blockage = odb.dbBlockage.create(block, core.xMin(), low, core.xMax(), high)
+            blockage.setSoft()
+            report.append(f"soft placement blockage ({core.xMin() / dbu:.2f}, {low / dbu:.2f}) to "
                           f"({core.xMax() / dbu:.2f}, {high / dbu:.2f})")
     report.append("")
 

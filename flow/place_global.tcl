@@ -24,7 +24,7 @@ proc move_pin {term layer x0 y0 x1 y1} {
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set reach [expr {50 * [$block getDbUnitsPerMicron]}]
+set reach [expr {100 * [$block getDbUnitsPerMicron]}]
 set landed {}
 foreach term [$block getBTerms] {
   set pins [$term getBPins]

@@ -89,7 +89,7 @@ proc first_row {x y target_x target_y step} {
 proc pin_over_block {term} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
-  set reach [expr {50 * [$block getDbUnitsPerMicron]}]
+  set reach [expr {100 * [$block getDbUnitsPerMicron]}]
   lassign [$term getFirstPinLocation] found x y
   if {!$found} {
     return 0

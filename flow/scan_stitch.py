@@ -186,7 +186,9 @@ for number, chain in enumerate(chains):
             for inst in (latch, tie):
                 inst.setLocation(x, y)
                 inst.setPlacementStatus("PLACED")
-            tie_net = odb.dbNet.create(block, f"scan_lockup_tie_{number}_{lockups}")
+            # The net's name differs from the tie cell's, because a Verilog
+            # netlist cannot hold a wire and an instance of one name.
+            tie_net = odb.dbNet.create(block, f"scan_lockup_{number}_{lockups}_reset_b")
             tie.findITerm(tie_hi_port).connect(tie_net)
             latch.findITerm("RESET_B").connect(tie_net)
             latch.findITerm("D").connect(previous)

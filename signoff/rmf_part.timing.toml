@@ -18,7 +18,7 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 25
 
-# Boundary budgets, half the period outside
+# Boundary budgets, half the period outside but for the reset
 [[timing.port]]
 name = "wr_*"
 input_pct = [0, 50]
@@ -35,9 +35,10 @@ input_pct = [0, 50]
 name = "bm_*"
 output_pct = [0, 50]
 
+# The reset fans out to every register inside, and is one net outside
 [[timing.port]]
 name = "rst_core_n"
-input_pct = [0, 50]
+input_pct = [0, 30]
 
 [[timing.port]]
 name = "scan_in*"

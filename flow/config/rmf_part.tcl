@@ -28,7 +28,7 @@ set synth_period_ps 7407
 # set, the die is sized so that cells and macros fill the core to the
 # starting utilization, at the plan's aspect ratio.
 set die_size {1470 840}
-set outline_from_utilization 0
+set outline_from_utilization 1
 set utilization 0.52
 set core_margin 10.08
 

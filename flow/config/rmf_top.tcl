@@ -50,15 +50,16 @@ set macro_halo 10
 # pins at the north end of the channel between the partitions. The register
 # port and the partitions' chains have TopMetal1 pins over the north
 # partitions, between their straps, so that the 121 north pins spread over
-# 600 um instead of crowding the channel's mouth. Global routing takes
-# their nets along the partitions' north margin into the channel. It does
-# not use the open TopMetal1 over the partitions.
+# 700 um instead of crowding the channel's mouth. Their port buffers stand
+# in the rows of the north strip beside the pins, and global routing takes
+# their nets along the strip into the channel. It does not use the open
+# TopMetal1 over the partitions.
 set pin_groups {
   {west centre 300 {sp_*}}
   {east centre 300 {img_*}}
   {north centre 40 {scan_in[[]1[6-9]] clk_reg rst_reg_n clk_core rst_core_n scan_en test_mode
                     scan_out[[]1[6-9]]}}
-  {north centre 600 {scan_in* reg_* scan_out*} TopMetal1}
+  {north centre 700 {scan_in* reg_* scan_out*} TopMetal1}
 }
 set pin_layers {Metal4 Metal2}
 set pin_layers_side {Metal3 Metal5}
