@@ -1,14 +1,14 @@
 name,figure,value
 rmf_part,bench_window_cycles,8192
-rmf_part,cell_area_um2,428547
-rmf_part,core_area_um2,1.18396e+06
-rmf_part,die_area_um2,1.235e+06
+rmf_part,cell_area_um2,426112
+rmf_part,core_area_um2,1.07641e+06
+rmf_part,die_area_um2,1.12502e+06
 rmf_part,excepted_endpoints,0
 rmf_part,exceptions,2
-rmf_part,hold_slack_ns,0.086008
+rmf_part,hold_slack_ns,0.077613
 rmf_part,period_ns,7.407
-rmf_part,power_mw,52.3396
-rmf_part,setup_slack_ns,0.072081
+rmf_part,power_mw,51.9838
+rmf_part,setup_slack_ns,0.240592
 rmf_part,synth_cells,21756
 rmf_part,timed_endpoints,17196
-rmf_part,wire_length_um,1.0239e+06
+rmf_part,wire_length_um,998450

@@ -53,6 +53,9 @@ step function_part signoff run signoff/rmf_part.toml --only lock,design,bench,co
 step xcheck python3 scripts/xcheck/xcheck.py
 step xcheck_bad python3 scripts/xcheck/xcheck.py --case no_reset
 
+# Stage margin check on its bad run
+step stage_margins_bad make stage-margins-bad
+
 # Partition through global placement, constraints, floorplan
 step flow_part make LEVEL=rmf_part check-setup check-setup-bad check-floorplan check-floorplan-bad
 step early_part make early-part
