@@ -138,6 +138,10 @@ build/$(1)/stamps/gds: build/$(1)/final.def FORCE
 build/$(1)/final.gds: build/$(1)/stamps/gds
 	set -o pipefail; $$($(1)_run) $(KLAYOUT_PYTHON) flow/gds.py 2>&1 | tee $$($(1)_log)/gds.log
 
+# Layout picture of the GDS
+build/$(1)/reports/final.png: build/$(1)/final.gds flow/layout_image.py
+	$$($(1)_run) $(KLAYOUT_PYTHON) flow/layout_image.py
+
 build/$(1)/stamps/extract: build/$(1)/final.odb FORCE
 	@$(STAMP) $$@ flow/extract.tcl $(COMMON) build/$(1)/final.odb $$($(1)_config)@Design,Extraction
 $$(foreach corner,$(CORNERS),build/$(1)/final.$$(corner).spef) &: build/$(1)/stamps/extract
@@ -203,7 +207,8 @@ top-%:
 # The top is built from the routed partition's views, so it follows the
 # partition.
 final: build/rmf_part/final.gds build/rmf_part/reports/route_detail_timing.txt $(rmf_part_views) \
-  build/rmf_top/final.gds build/rmf_top/reports/route_detail_timing.txt
+  build/rmf_top/final.gds build/rmf_top/reports/route_detail_timing.txt \
+  build/rmf_part/reports/final.png build/rmf_top/reports/final.png
 signoff-part: build/rmf_part/final.gds build/rmf_part/reports/route_detail_timing.txt $(rmf_part_views)
 	signoff run signoff/rmf_part.toml
 # The top's sign-off reads the partition's, which make signoff runs first.
@@ -257,7 +262,7 @@ clock-insertion: $(hier_views)
 # command on each, and the project's own checks. Run it with make -k to see
 # every miss in one pass.
 signoff: signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion \
-  stage-margins-bad
+  stage-margins-bad build/rmf_part/reports/final.png build/rmf_top/reports/final.png
 	$(MAKE) LEVEL=rmf_part stage-margins rc-correlation
 	$(MAKE) LEVEL=rmf_top stage-margins rc-correlation
 
