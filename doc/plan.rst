@@ -594,8 +594,8 @@ a 2 by 2 block at the north edge. The upper pair has its pins facing south
 and the lower pair is mirrored with its pins facing north, both facing a
 channel of about 50 um that holds the read registers and write drivers. Phase,
 sine and cosine and multiply lie below the macro block, and the FFT lies along
-the pin edge. A partition is about 1,470 um by 840 um until RTL freeze, when
-52% starting utilization fixes its outline.
+the pin edge. A partition was about 1,470 um by 840 um until RTL freeze,
+when 52% starting utilization fixed its outline at 1,395.84 um by 805.98 um.
 
 Power
 ^^^^^

@@ -357,3 +357,36 @@ describes. A record of each run that decided something is beside this file.
      - 0 (router)
      - 5,607,840
      - :doc:`route-top-b`
+   * - top-route-1
+     - 0a994e7
+     - rmf_top
+     - extracted, sign-off
+     - +0.071
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 5,608,203
+     - :doc:`full-pass-a`
+   * - part-route-14
+     - db7cb73
+     - rmf_part
+     - extracted, sign-off
+     - +0.241
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 624,066
+     - :doc:`full-pass-a`
+   * - top-route-2
+     - db7cb73
+     - rmf_top
+     - extracted, sign-off
+     - +0.032
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 5,166,921
+     - :doc:`full-pass-a`

@@ -9,75 +9,82 @@ one line of 64 beam magnitudes per slice. Four hardened partitions (rmf_part,
 one per quarter of the band) and the top (rmf_top) hold about 94,000 cells
 and 18 SRAMs.
 
-![rmf_top after detailed placement](doc/images/rmf_top_place.png)
+![rmf_top routed, drawn from its GDS](doc/images/rmf_top_final.png)
 
-The picture is the top after detailed placement in run top-place-b: the four
-partitions as blocks, the band between them with the top's logic and its two
-two-port macros. The partition after placement is in
+The picture is the routed top of run top-route-2, drawn from its GDS by
+`flow/layout_image.py` with the kit's layer colours: the four partitions,
+the band between them with the top's logic and its two two-port macros, the
+40 um channel and the north strip that holds the port buffers. The routed
+partition is in [doc/images/rmf_part_final.png](doc/images/rmf_part_final.png),
+and both levels after placement in
+[doc/images/rmf_top_place.png](doc/images/rmf_top_place.png) and
 [doc/images/rmf_part_place.png](doc/images/rmf_part_place.png).
 
 ## Targets and results
 
-Figures are from the runs named, whose records are in [runs/](runs/README.rst);
-the flow of commit a50e14e rebuilds run part-route-13. Nothing is signed off.
-The partition passes every sign-off check but one recovery path, 2.5 ps
-short, and stands `SIGNOFF FAIL` with that item listed in `signoff/pending`.
-The top is routed, so far only in a scratch run (top-route-a) on older
-partition views, and sign-off has not run on it.
+Figures are from the runs named, whose records are in [runs/](runs/README.rst)
+(record "First full pass of both levels"). Runs part-route-14 and top-route-2
+are `make` builds of the flow of commit db7cb73, whose later commits up to
+this README change the sign-off configuration, CI and documents, not the
+build. `signoff run` passed whole on both levels: `SIGNOFF PASS rmf_part`
+and `SIGNOFF PASS rmf_top`, each in a run that also recorded its figures in
+`runs/signoff.csv`. The design is not yet signed off by the project's own
+rule, since the layer RC correlation, one of the project's own checks,
+misses its target (below), and no release run of `make signoff` from a clean
+checkout has passed yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core at the slow corner, 5% OCV, rmf_part | 7.407 ns | flow +0.013 ns, hold +0.067 ns (fast corner), extracted; sign-off misses one recovery path by 0.0025 ns | part-route-13, sign-off |
-| clk_core, rmf_top | 7.407 ns | setup -0.026 ns (one endpoint), hold +0.086 ns, extracted, flow only; 45 slew misses | top-route-a (scratch) |
+| clk_core, rmf_part, func | 7.407 ns | setup +0.241 ns (slow), hold +0.078 ns (fast), TNS 0 | part-route-14, sign-off |
+| clk_core, rmf_top, func | 7.407 ns | setup +0.032 ns (slow), hold +0.046 ns (fast), TNS 0 | top-route-2, sign-off |
+| flat, through the hierarchy | 7.407 ns | func: setup +0.032 ns (slow), hold +0.046 ns (fast); shift: setup +3.086 ns, hold +0.046 ns; TNS 0 | `make flat-timing` on top-route-2 |
 | throughput, steady state | 8,192 cycles a window | 8,192 (`bench_window_cycles`) | bench, workload run |
 | line latency | 100 cycles | 93 | RTL assertion, every bench run |
 | precision W | 11 to 13 | 11 | trial synthesis |
-| cells | about 94,000 | 105,879 after synthesis (4 x 21,756 + 18,855) | sign-off size counts |
-| partition cells | about 20,000 | 21,756 (20,423 without buffers) | part-route-4 sign-off |
-| top's own cells | about 14,000 | 18,855 (17,498 without buffers) | top sign-off, size check |
+| cells | about 94,000 | 105,920 after synthesis (4 x 21,756 + 18,896) | sign-off size counts, part-route-14 and top-route-2 |
+| partition cells | about 20,000 | 21,756 (20,423 without buffers) | part-route-14 sign-off |
+| top's own cells | about 14,000 | 18,896 (17,564 without buffers) | top-route-2 sign-off |
 | SRAMs | 18 | 18 (16 single-port, 2 two-port) | floorplan |
 | top outline | 1.5:1, long side east-west | 3,060 x 2,040 um | floorplan |
-| channels between partitions | at most 40 um | 40 um | floorplan |
-| partition starting utilization | 52% | 48.6% at placement, 52.9% routed, in the plan's 1,470 x 840 um outline | part-place-b, part-route-11 |
-| clock insertion and skew, through the hierarchy | 5.1 ns, 0.7 ns | not measured through the hierarchy; rmf_part alone 1.87 ns and 0.38 ns at its own registers | part-route-11 |
-| static IR drop per level | 1.5% | rmf_part 0.069% (fed at its TopMetal1 pins); rmf_top not run | part-route-13 |
-| DRC, LVS | clean | rmf_part clean; rmf_top 0 router violations, decks not run | part-route-13, top-route-a |
-| layer RC against OpenRCX, nets over 100 um | 90% within 10% | 39.2% after three fits (open) | part-fit-c |
-| stage setup margins | no endpoint that meets with its margin fails at sign-off | 0 of 3,390 endpoints (rmf_part) | part-route-4 |
-| testbench | every run passes | 10 of 10 runs, on RTL and on both netlists of rmf_part | bench, gatesim |
-| mutants | 26 of 30, 14 of 20 control | rmf_part 90% and 85%; rmf_top pass | sign-off, CI |
+| channels between partitions | at most 40 um | 39.84 um | floorplan |
+| partition starting utilization | 52% | 52.2%, outline 1,395.84 x 805.98 um (1.125 mm2); 58.0% routed | part-route-14 |
+| clock insertion and skew, through the hierarchy | 5.1 ns, 0.7 ns | 2.949 ns and 0.631 ns (clk_core, slow); clk_reg 0.821 ns and 0.012 ns | `make clock-insertion` on top-route-2 |
+| static IR drop per level | 1.5% | rmf_part 0.061% (0.73 mV); rmf_top 0.117% (1.41 mV) | sign-off |
+| DRC, LVS | clean | 0 violations and clean at both levels | sign-off |
+| scan shift, every chain | no miss | rmf_part 4 chains, rmf_top 20 chains (16 through the partitions), 0 failures | `make scan-shift-part scan-shift-top` |
+| layer RC against OpenRCX, nets over 100 um | 90% within 10% | rmf_part 40.7% of 2,460 nets, rmf_top 35.0% of 3,551 (open) | `make rc-correlation` on part-route-14, top-route-2 |
+| stage setup margins | no endpoint that meets with its margin fails at sign-off | 0 of 2,426 endpoints (rmf_part), 0 of 547 (rmf_top) | `make stage-margins` on part-route-14, top-route-2 |
+| testbench | every run passes | every run, on RTL and on both levels' netlists | sign-off bench and gatesim |
+| mutants | 26 of 30, 14 of 20 control | rmf_part 86.7% and 85%; rmf_top pass | sign-off, CI |
 | coverage | 90% of lines and branches | rmf_part 100% and 100%; rmf_top 99.8% and 99.2% | sign-off, CI |
 
 ## Status
 
+RTL freeze: the RTL is frozen at commit a548582, the last commit that
+changed `rtl/`. From here an RTL change needs a reason from a report, a
+review or a failing test. The partition's outline is fixed with it at 52%
+starting utilization, 1,395.84 x 805.98 um.
+
 Closed: the specification and its review table, the bit-exact reference
 model, the RTL of both levels at full size, the testbench, the constraints of
-both levels by mode, and the flow from technology setup to GDS with its
-generated technology setup, fitted layer RC and a post-route repair stage.
-The partition is routed to a clean GDS and passes every sign-off check but
-one recovery path from rst_core_n, 2.5 ps short at the slow corner.
+both levels by mode, and the flow from technology setup to GDS, with its
+generated technology setup, fitted layer RC and post-route repair stage. Both
+levels are routed to clean GDS and pass `signoff run` whole, in both modes
+at every corner. Flat timing, clock insertion through the hierarchy, the
+scan shift of both levels, the four-state reset simulation and the stage
+margins pass on the routed views.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top routes without overflow and through detailed routing with no
-  router or antenna violation, but only in scratch run top-route-a, on older
-  partition views. `make` has not rebuilt it and sign-off has not run on it,
-  so none of its layout, deck and timing checks has a figure. That run left
-  one setup endpoint at -0.026 ns and 45 slew misses, most of them the
-  register-port and scan inputs, whose outside driver sees over a
-  millimetre of route along the partitions' north margin and down the
-  channel.
-- Flat timing, clock insertion through the hierarchy and the scan shift of
-  the top have not run on routed views.
-- The layer RC fit meets 39.2% against 90% after three fits. Coupling to
-  neighbouring wires, which one value per layer cannot follow, makes the
-  spread.
-- The top is 35% above its planned size (the coefficient unit takes about
-  8,100 cells and the magnitude about 4,600).
-- RTL freeze has not been declared. The partition outline at 52% starting
-  utilization would be 1,395.66 x 806.16 um (floorplan report of
-  part-route-13), against the plan's 1,470 x 840 um that the flow still
-  uses.
+- The layer RC fit meets 40.7% (partition) and 35.0% (top) against 90%,
+  after three fits. Coupling to neighbouring wires, which one value per
+  layer cannot follow, makes the spread.
+- The top is 35% above its planned cell count (the coefficient unit takes
+  about 8,100 cells and the magnitude about 4,600).
+- A release run of `make -k signoff` from a clean checkout of this commit
+  has not yet passed; the run of commit 0a994e7 rebuilt the partition of
+  run part-route-13 exactly and measured the plan's top (run record "First
+  full pass of both levels").
 
 ## Tools
 
