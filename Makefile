@@ -262,9 +262,9 @@ clock-insertion: $(hier_views)
 # command on each, and the project's own checks. Run it with make -k to see
 # every miss in one pass.
 signoff: signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion \
-  stage-margins-bad build/rmf_part/reports/final.png build/rmf_top/reports/final.png
-	$(MAKE) LEVEL=rmf_part stage-margins rc-correlation
-	$(MAKE) LEVEL=rmf_top stage-margins rc-correlation
+  stage-margins-bad check-floorplan-bad build/rmf_part/reports/final.png build/rmf_top/reports/final.png
+	$(MAKE) LEVEL=rmf_part CHECK_STAGE=final check-floorplan stage-margins rc-correlation
+	$(MAKE) LEVEL=rmf_top CHECK_STAGE=final check-floorplan stage-margins rc-correlation
 
 # Checks of the placed design against the floorplan and scan targets
 CHECK_STAGE ?= scan

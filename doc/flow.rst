@@ -619,13 +619,15 @@ and fails on any of these:
 configuration to the targets of the specification: the starting utilization
 of 52% (at most 52% while the plan's outline holds, within one point once the
 outline follows utilization), halos kept free of rows and cells, pin edges,
-the partition's pin window, macro and partition orientation, the channels and
+the partition's pin window, the top's north pins within 350 um of the centre
+line, macro and partition orientation, the channels and
 the band, the macro-free centre, the number, clocks, balance and ends of the
 scan chains, and the routing layers (partition signals up to Metal5, top
 signals up to TopMetal1, TopMetal2 for supply only). It prints one line per
 check and exits with 1 on any miss. Run it on a level with
 ``make check-floorplan LEVEL=rmf_top``, and on the legalized placement, where
-it also finds cells inside a halo, with ``CHECK_STAGE=place``.
+it also finds cells inside a halo, with ``CHECK_STAGE=place``. ``make
+signoff`` runs it on the final database of both levels.
 
 Each check is seen to fail on a bad input in every CI run.
 ``make check-floorplan-bad`` gives the floorplan check

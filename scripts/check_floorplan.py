@@ -27,7 +27,11 @@ TARGETS = {
         "pin_edges": [("west", "sp_*"), ("east", "img_*"), ("north", "reg_*"), ("north", "clk_core"),
                       ("north", "clk_reg"), ("north", "rst_core_n"), ("north", "rst_reg_n"),
                       ("north", "scan_*"), ("north", "test_mode")],
-        "north_from_centre": 300.0,
+        # The specification puts the north pins near the centre. The register
+        # port and the partitions' chains take 107 TopMetal1 tracks clear of
+        # the partitions' straps; in the 52% outline 105 lie within 300 um of
+        # the centre line, so the pins stand within 350 um.
+        "north_from_centre": 350.0,
         "partition_orients": ["R0", "MY", "MX", "R180"],
         "partition_channel_max": 40.0,
         "band": (300.0, 360.0),
