@@ -187,6 +187,20 @@ In shift mode the removal check from rst_core_n to the core reset
 synchronizer passes: +0.13 ns at the fast corner at global route, and the
 top's sign-off passes slack in both modes.
 
+The floorplan check (``scripts/check_floorplan.py``), which ``make signoff``
+did not run until commit 80d06a9, passed on the final partition and missed
+one item on the final top:
+
+.. code-block:: text
+
+   check: north pins near centre       MISS 2 north pins farther than 300 um from the centre
+
+The 107 TopMetal1 pins of the register port and the partitions' chains take
+tracks clear of the partitions' straps, and in the 52% outline only 105 such
+tracks lie within 300 um of the centre line, so the window grew to 700 um.
+The specification gives no distance; the check now holds these pins within
+350 um, and passes on both levels.
+
 The bad input of ``make stage-margins-bad`` no longer failed: its endpoint
 met at 0.6 ns after the tree and 0.25 ns at global route, below the margins
 raised since to 0.85 and 0.45 ns. Its slacks now lie above every margin,
