@@ -100,6 +100,8 @@ it reads in place.
 |---|---|
 | `bash .ci/run` | the test command: everything CI checks, about 10 minutes |
 | `make -k signoff` | both levels to GDS, the sign-off command on each, and the project's own checks (hours) |
+| `make final` | both levels to GDS, with the partition's views and each level's layout picture |
+| `make flat-timing`, `make clock-insertion`, `make scan-shift-top` | the project's own checks through the hierarchy, on the routed levels |
 | `make all` | both levels through detailed placement |
 | `make part-place`, `make top-place` | one level through detailed placement |
 | `python3 model/test_model.py` | the reference model's own checks |
