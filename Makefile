@@ -263,8 +263,11 @@ clock-insertion: $(hier_views)
 # every miss in one pass.
 signoff: signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion \
   stage-margins-bad check-floorplan-bad build/rmf_part/reports/final.png build/rmf_top/reports/final.png
-	$(MAKE) LEVEL=rmf_part CHECK_STAGE=final check-floorplan stage-margins rc-correlation
-	$(MAKE) LEVEL=rmf_top CHECK_STAGE=final check-floorplan stage-margins rc-correlation
+	@failed=0; \
+	for level in rmf_part rmf_top; do \
+	  $(MAKE) -k LEVEL=$$level CHECK_STAGE=final check-floorplan stage-margins rc-correlation || failed=1; \
+	done; \
+	exit $$failed
 
 # Checks of the placed design against the floorplan and scan targets
 CHECK_STAGE ?= scan
