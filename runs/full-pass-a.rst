@@ -206,10 +206,38 @@ met at 0.6 ns after the tree and 0.25 ns at global route, below the margins
 raised since to 0.85 and 0.45 ns. Its slacks now lie above every margin,
 the check fails on it again, and CI runs it.
 
+Release run of commit 1e69a6f
+-----------------------------
+
+``make -k signoff`` in a clean clone of commit 1e69a6f (the build of commit
+db7cb73) took 1 h 23 min at 8 threads. It rebuilt the partition and the top
+to the same netlists, Liberty views, post-route repair reports and GDS
+geometry as runs part-route-14 and top-route-2, and sign-off compared the
+recorded figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS rmf_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS rmf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   xcheck: PASS, rtl: 2049 samples, 8 register accesses, 32 image words, 0 unknown values, 4 s
+   scanshift: PASS, rmf_part: 4 chains of 698 698 698 698 flops, 1082 cycles, 0 failed in simulation, 0 netlist problems, 25 s
+   flat_timing: PASS, 4 sessions, worst setup slack 0.032 ns (func slow), worst hold slack 0.046 ns (func fast) (108 s)
+   clock_insertion: PASS, insertion at most 2.949 ns (clk_core slow) against 5.1 ns, skew at most 0.631 ns (clk_core slow) against 0.7 ns (51 s)
+   rc_correlation: 40.7% within 10%, against 90% required
+   make: *** [Makefile:266: signoff] Error 2
+
+The lock was not compared, since the clone has no lock beside it. The
+recipe's per-level checks stopped at the partition's layer RC correlation,
+so the top's stage margins and correlation did not run in it; commit 4b0002b
+runs each level's checks to the end. Those checks, and the floorplan checks
+that ``make signoff`` runs since commit 80d06a9, were then run by ``make`` in
+the same clone at commit 4b0002b: the floorplan check passed on both final
+databases and failed on its bad input, the stage margins passed on both
+levels, and the correlation read 40.7% and 35.0% as above.
+
 Not checked
 -----------
 
 The removal of the reset pins in shift mode is not timed by the flow, whose
 functional constraints cut it; it passes in this floorplan because of where
-the synchronizer lies. No release run of ``make signoff`` from a clean
-checkout of commit db7cb73 or later had ended when this record was written.
+the synchronizer lies.

@@ -24,14 +24,16 @@ and both levels after placement in
 
 Figures are from the runs named, whose records are in [runs/](runs/README.rst)
 (record "First full pass of both levels"). Runs part-route-14 and top-route-2
-are `make` builds of the flow of commit db7cb73, whose later commits up to
-this README change the sign-off configuration, CI and documents, not the
-build. `signoff run` passed whole on both levels: `SIGNOFF PASS rmf_part`
-and `SIGNOFF PASS rmf_top`, each in a run that also recorded its figures in
-`runs/signoff.csv`. The design is not yet signed off by the project's own
-rule, since the layer RC correlation, one of the project's own checks,
-misses its target (below), and no release run of `make signoff` from a clean
-checkout has passed yet.
+are `make` builds of the flow of commit db7cb73. The release run of
+`make -k signoff` from a clean clone of commit 1e69a6f, whose build is that
+of db7cb73, rebuilt both levels to the same netlists and figures and gave
+`SIGNOFF PASS rmf_part` and `SIGNOFF PASS rmf_top`, with the recorded figures
+of `runs/signoff.csv` compared. Every project check passed in it but the
+layer RC correlation; the floorplan checks that `make signoff` runs since
+commit 80d06a9 passed on its databases. Later commits up to this README
+change the Makefile's closing recipe, a check's distance and documents, not
+the build. The design is not signed off by the project's own rule while the
+layer RC correlation misses its target (below).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -81,10 +83,9 @@ Open, each with its figure in `signoff/pending`:
   layer cannot follow, makes the spread.
 - The top is 35% above its planned cell count (the coefficient unit takes
   about 8,100 cells and the magnitude about 4,600).
-- A release run of `make -k signoff` from a clean checkout of this commit
-  has not yet passed; the run of commit 0a994e7 rebuilt the partition of
-  run part-route-13 exactly and measured the plan's top (run record "First
-  full pass of both levels").
+- The flow does not time removal from the reset pins, which the functional
+  constraints cut. In shift mode sign-off times it, and it passes in this
+  floorplan because the core reset synchronizer lies 1.07 mm from its pin.
 
 ## Tools
 
