@@ -29,3 +29,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline fixed at RTL freeze: 52% starting utilization gives
+# 1,395.84 x 805.98 um
+[[goal]]
+figure = "die_area_um2"
+max = 1125100

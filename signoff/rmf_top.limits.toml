@@ -60,3 +60,8 @@ output_ns = [0.0, 18.0]
 [[goal]]
 figure = "bench_window_cycles"
 max = 8192
+
+# Top outline: 3,060 x 2,040 um, 1.5:1 with the long side east-west
+[[goal]]
+figure = "die_area_um2"
+max = 6242400
