@@ -3,8 +3,12 @@
 source flow/setup.tcl
 source flow/report.tcl
 read_db $build_dir/place.odb
-load_libraries
+load_scenes
 load_dont_use
+
+# Read the functional constraints alone until the tree is built
+# The tree builder would otherwise see every clock once for each mode.
+sta::set_cmd_scene [sta::find_scene [lindex $tech(corners) 0]]
 read_constraints $sdc_files
 
 # Time recovery and removal at the asynchronous resets, as sign-off does
@@ -139,10 +143,10 @@ foreach entry $early_pins {
 
 connect_supplies
 
-# Time the port budgets from the tree's mean arrival
+# Time the port budgets from the tree's mean arrival, in every mode
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_constraints $sdc_files
+read_mode_constraints
 estimate_parasitics -placement
 report_stage_timing cts_tree
 

@@ -3,18 +3,15 @@
 source flow/setup.tcl
 source flow/report.tcl
 read_db $build_dir/routed.odb
-load_libraries
+load_scenes
 load_dont_use
 load_layer_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-foreach corner $tech(corners) {
-  read_spef -corner $corner $build_dir/routed.$corner.spef
-}
+read_parasitics $build_dir/routed
 
 # Read the constraints as sign-off reads them, test ports held
-set flow_free_ports {}
 set ::clock_tree_built 1
-read_constraints $sdc_files
+read_mode_constraints {}
 
 # Time recovery and removal at the asynchronous resets, as sign-off does
 sta::set_recovery_removal_checks_enabled 1
@@ -29,16 +26,17 @@ proc count_misses {} {
     report_check_types $check -violators
     dict set counts "max $label" [regexp -all {VIOLATED} [sta::redirect_string_end]]
   }
-  foreach corner $::tech(corners) {
-    dict set counts "setup $corner" [llength [find_timing_paths -path_delay max -scenes $corner \
+  foreach name [dict keys $::scene_corners] {
+    dict set counts "setup $name" [llength [find_timing_paths -path_delay max -scenes $name \
       -slack_max $::eco_setup_margin -group_path_count 100000 -endpoint_path_count 1]]
-    dict set counts "hold $corner" [llength [find_timing_paths -path_delay min -scenes $corner \
+    dict set counts "hold $name" [llength [find_timing_paths -path_delay min -scenes $name \
       -slack_max $::eco_hold_margin -group_path_count 100000 -endpoint_path_count 1]]
   }
-  foreach corner $::tech(corners) {
-    set scene [sta::find_scene $corner]
-    dict set counts "setup wns $corner" [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
-    dict set counts "hold wns $corner" [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  foreach name [dict keys $::scene_corners] {
+    set scene [sta::find_scene $name]
+    dict set counts "setup wns $name" [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    dict set counts "hold wns $name" [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    dict set counts "removal wns $name" [worst_removal $name]
   }
   return $counts
 }
@@ -107,9 +105,7 @@ if {$rule_misses + $timing_misses > 0} {
   # net that hold repair had changed with a stale global route, and
   # repair_design then stopped with RSZ-0074.
   if {$timing_misses > 0} {
-    foreach corner $tech(corners) {
-      read_spef -corner $corner $build_dir/routed.$corner.spef
-    }
+    read_parasitics $build_dir/routed
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     unset_dont_use $tech(hold_cells)
     repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
@@ -219,7 +215,9 @@ if {$rule_misses + $timing_misses > 0} {
     set handle [open $spef w]
     puts -nonewline $handle [string map [list @scale@ $rcx_capacitance_scale($corner)] $text]
     close $handle
-    read_spef -corner $corner $spef
+    foreach scene [corner_scenes $corner] {
+      read_spef -corner $scene $spef
+    }
     file delete $spef
   }
   file delete $nominal

@@ -3,12 +3,12 @@
 source flow/setup.tcl
 source flow/report.tcl
 read_db $build_dir/cts.odb
-load_libraries
+load_scenes
 load_dont_use
 load_layer_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set ::clock_tree_built 1
-read_constraints $sdc_files
+read_mode_constraints
 
 # Time recovery and removal at the asynchronous resets, as sign-off does
 sta::set_recovery_removal_checks_enabled 1

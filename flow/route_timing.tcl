@@ -3,14 +3,12 @@
 source flow/setup.tcl
 source flow/report.tcl
 read_db $build_dir/final.odb
-load_libraries
-foreach corner $tech(corners) {
-  read_spef -corner $corner $build_dir/final.$corner.spef
-}
+load_scenes
+read_parasitics $build_dir/final
+
 # Read the constraints as sign-off reads them, test ports held
-set flow_free_ports {}
 set ::clock_tree_built 1
-read_constraints $sdc_files
+read_mode_constraints {}
 
 # Time recovery and removal at the asynchronous resets, as sign-off does
 sta::set_recovery_removal_checks_enabled 1

@@ -9,6 +9,11 @@ set block_macros {}
 set flow_free_ports {scan_en test_mode}
 set sdc_files {constraints/rmf_part.func.sdc}
 set sdc_modes {func shift}
+# The clock tree, global route and post-route stages also time and repair
+# these modes at the corners given, as sign-off reads them.
+set check_modes {
+  {shift constraints/rmf_part.shift.sdc {slow fast}}
+}
 set threads 8
 
 # Technology

@@ -8,9 +8,11 @@ read_db $build_dir/place.odb
 # Read the slow views of the kit's cells and SRAMs
 # A block inside the level stays a LEF master here. Its own nets come from
 # its own placed database.
+define_corners slow
 foreach lib [concat $tech(lib,slow) $tech(block_macro_lib,slow)] {
-  read_liberty $lib
+  read_liberty -corner slow $lib
 }
+set scene_corners {slow slow}
 
 # Estimate the wires from placement with the flow's layer model
 load_layer_rc
