@@ -137,9 +137,13 @@ set drt_stage_margin 0.0
 # path of the partition 12.5 ps better than sign-off did. Slew repair aims
 # 50% below the limit, because the estimate of the routed guides that the
 # repair works on reads the slow-corner slew of every extracted net above
-# half the limit low by a factor of up to 1.86.
+# half the limit low by a factor of up to 1.86. Hold counts against 50 ps
+# in every mode, because the top's worst hold, a scan path between two
+# gated branches of u_coef, was left at +0.046 ns with no margin
+# (top-route-2), and flat timing reads a block's hold up to a few
+# picoseconds worse than the block alone.
 set eco_setup_margin 0.02
-set eco_hold_margin 0.0
+set eco_hold_margin 0.05
 set eco_slew_margin 50
 set eco_cap_margin 20
 
