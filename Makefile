@@ -221,7 +221,10 @@ signoff-top: build/rmf_top/final.gds build/rmf_top/reports/route_detail_timing.t
 # Wire capacitance of global routing against extraction, on nets of 100 um
 # and more. Both sides describe the routed database before the post-route
 # repair, whose new nets global routing never saw.
+# The figures by layer and by cause come first, and the share decides.
 rc-correlation: build/$(LEVEL)/route_global.typ.spef build/$(LEVEL)/routed.typ.spef
+	python3 flow/rc_decompose.py $($(LEVEL)_rc) build/$(LEVEL)/routed.def build/$(LEVEL)/route_global.typ.spef \
+	  build/$(LEVEL)/routed.typ.spef
 	python3 flow/rc_correlation.py build/$(LEVEL)/routed.def build/$(LEVEL)/route_global.typ.spef \
 	  build/$(LEVEL)/routed.typ.spef
 
