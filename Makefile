@@ -29,7 +29,7 @@ CORNERS := slow typ fast
 # Settings that make needs from a level's configuration
 setting = $(shell LEVEL=$(1) CONFIG=$(CONFIG_$(1)) tclsh flow/config_dump.tcl $(2))
 
-.PHONY: FORCE all final signoff signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
+.PHONY: FORCE all final signoff signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation path-margins stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
   early-part early-top clean \
   $(STAGES)
 all: build/rmf_part/reports/place.png build/rmf_top/reports/place.png
@@ -228,6 +228,10 @@ rc-correlation: build/$(LEVEL)/route_global.typ.spef build/$(LEVEL)/routed.typ.s
 	python3 flow/rc_correlation.py build/$(LEVEL)/routed.def build/$(LEVEL)/route_global.typ.spef \
 	  build/$(LEVEL)/routed.typ.spef
 
+# Worst setup and hold paths of a routed level, by cell, wire and clock
+path-margins: build/$(LEVEL)/reports/route_detail_timing.txt
+	LEVEL=$(LEVEL) CONFIG=$(CONFIG_$(LEVEL)) python3 scripts/margins/path_margins.py
+
 # Stage setup margins of the last run of a level against its extracted timing
 stage-margins: build/$(LEVEL)/reports/route_detail_timing.txt
 	LEVEL=$(LEVEL) CONFIG=$(CONFIG_$(LEVEL)) python3 flow/stage_margins.py build/$(LEVEL)/reports
@@ -268,7 +272,7 @@ signoff: signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-tim
   stage-margins-bad check-floorplan-bad build/rmf_part/reports/final.png build/rmf_top/reports/final.png
 	@failed=0; \
 	for level in rmf_part rmf_top; do \
-	  $(MAKE) -k LEVEL=$$level CHECK_STAGE=final check-floorplan stage-margins rc-correlation || failed=1; \
+	  $(MAKE) -k LEVEL=$$level CHECK_STAGE=final check-floorplan stage-margins path-margins rc-correlation || failed=1; \
 	done; \
 	exit $$failed
 
