@@ -5,22 +5,27 @@ Sign-off checks the testbench on RTL and netlists, coverage, mutants,
 equivalence, timing and the layout, each level alone. It does not flush scan
 chains, look for unknown values after reset, time the hierarchy flat or
 measure the clock insertion through it, so four short scripts of the project
-do that. The first two run Icarus Verilog 13 with the PDK's cell and SRAM
-models, print their progress as they go, and end with one summary line that
-starts with ``xcheck: PASS`` or ``scanshift: PASS``, or with ``FAIL`` and a
-non-zero exit code. A run that
-cannot start or finish (a missing netlist, a compile error, a crash, a
-time-out) fails. Each run works in its own folder under ``build/xcheck/`` or
-``build/scanshift/``, which holds the compile and simulation commands and
-their logs.
+do that. A fifth runs the testbench with assertions bound to the RTL, which
+the mutant runs of sign-off cannot evaluate because they simulate a
+flattened copy of the design. The first two run Icarus Verilog 13 with the
+PDK's cell and SRAM models, print their progress as they go, and end with one
+summary line that starts with ``xcheck: PASS`` or ``scanshift: PASS``, or with
+``FAIL`` and a non-zero exit code. A run that cannot start or finish (a
+missing netlist, a compile error, a crash, a time-out) fails. Each run works
+in its own folder under ``build/xcheck/`` or ``build/scanshift/``, which
+holds the compile and simulation commands and their logs.
 
 Four-state reset simulation
 ---------------------------
 
-The testbench ``rmf_xcheck_tb`` holds rmf_top in reset with both clocks
-running, releases the resets one after the other, and runs a short stretch of
-traffic. Every flop and memory starts at X, as Icarus leaves them, so a control
-output that the reset does not reach shows up as X or Z.
+The testbench ``rmf_xcheck_tb`` asserts both resets of rmf_top before the
+first clock edge, holds them with both clocks running, releases them one
+after the other, and runs a short stretch of traffic. Every flop and memory
+starts at X, as Icarus leaves them, so a control output that the reset does
+not reach shows up as X or Z. Because every flop of the partition has an
+asynchronous reset (specification, Clocks, resets and modes), the run also
+scans every signal of one partition for X and Z from just after the
+assertion, which shows a lost reset even where no output of rmf_top does.
 
 .. list-table:: Sequence
    :header-rows: 1
@@ -28,8 +33,9 @@ output that the reset does not reach shows up as X or Z.
    * - step
      - stimulus
    * - reset
-     - Both resets low for 40 clk_core cycles, clk_core at 7.407 ns and
-       clk_reg at 40 ns, offset by 3.1 ns so that their edges drift.
+     - Both resets fall at 0.5 ns, before the first edge of either clock, and
+       stay low for 40 clk_core cycles, clk_core at 7.407 ns and clk_reg at
+       40 ns, offset by 3.1 ns so that their edges drift.
    * - core reset ends
      - rst_core_n rises. From the next cycle a sample without sp_sow is
        offered, which the block must take and discard.
@@ -57,9 +63,16 @@ output that the reset does not reach shows up as X or Z.
    * - reg_ack, and reg_rdata while reg_ack is high
      - every rising clk_reg edge
      - the second clk_reg edge after both resets have ended
+   * - every signal in u_part0 and below, except the partition's inputs, the
+       kit models behind rmf_clock_gate and rmf_sram_sp, and the SRAM read
+       data (read_data, macro_data)
+     - every change, from the dump of the run
+     - 0.5 ns after the resets fall, before the first clock edge
 
 Each X or Z gives a line such as ``XCHECK FAIL 403.736 ns: img_eol is x``,
-the first three of each output. The run also fails when the ID read returns
+the first three of each output. The partition scan gives one such line for
+each of the first ten signals that it finds, with the time from which the
+value is unknown (``XCHECK FAIL 1.000 ns: u_part0.u_phase.stepping is x``). The run also fails when the ID read returns
 anything but 0x524D4601, when fewer than 2,049 samples are taken, fewer than 8
 accesses are acknowledged or fewer than 32 image words leave, when an
 assertion of the design fails, and when the run has not ended after 200 us of
@@ -110,14 +123,22 @@ Bad input
 img_eol from the output register, and ``expect.txt``, which names img_eol. With
 ``--case no_reset`` the script applies the patch to a copy of the RTL under
 ``build/xcheck/case_no_reset/`` and passes only if the run fails with img_eol
-unknown.
+unknown. ``tests/cases/xcheck_stepping_reset/`` does the same for the
+partition scan: its patch removes the reset of stepping in rmf_phase, which
+no output of rmf_top shows, and ``--case stepping_reset`` passes only if the
+scan reports u_part0.u_phase.stepping.
 
 Not checked
 ^^^^^^^^^^^
 
 The run checks no functional value, since the testbench does that. It does not
-look at data outputs while their valid is low, at internal state, or at the
-outputs between clock edges. It covers one configuration, one window and one
+look at the data outputs of rmf_top while their valid is low or between clock
+edges. The partition scan covers u_part0 alone, because the four partitions
+are the same RTL, and it sees no unpacked array (the FFT delay lines, the
+captured ping words), which Icarus leaves out of the dump, so a lost reset
+there shows only where the array is read. The scan runs on the RTL only: on
+a netlist the kit's cell models hold timing notifiers that stay unknown, and
+the script says that it skipped the scan. It covers one configuration, one window and one
 slice, in func mode only. Note that in RTL an ``if`` on X takes its else
 branch, so the RTL run can hide an unknown that a netlist shows. Run it on the
 netlists as well.
@@ -221,51 +242,221 @@ The run checks no capture cycle, no ATPG coverage and no shift timing, which
 sign-off covers in the shift mode. The clocks are ideal, so the lockup latch is
 checked for its function only, not for skew between clk_reg and clk_core.
 
+Testbench with bound assertions
+-------------------------------
+
+``tb/rmf_checks.sv`` holds assertions on behaviour that the specification
+fixes inside the design, where the ports of rmf_top show no difference. Each
+is a checker module that ``bind`` attaches to every instance of an RTL
+module, so the RTL and the testbench stay as they are.
+
+.. list-table:: Assertions
+   :header-rows: 1
+
+   * - bound to
+     - assertion
+     - from
+   * - rmf_clock_gate
+     - The gated clock rises only while clk is high, so a gated flop loads on
+       a rising clock edge.
+     - specification, Clocks, resets and modes (sg13g2_slgcp_1 gates)
+   * - rmf_phase
+     - The recurrence gate is open in the load cycle and in the 63 cycles
+       after it, and closed otherwise.
+     - specification, Phase accumulation
+   * - rmf_fft_butterfly
+     - At the input and the output of every butterfly, a frame starts at
+       position 0 and each valid position follows the one before it.
+     - specification, FFT and Partition ports
+   * - rmf_multiplier
+     - done rises exactly 13 cycles after start, and never without a product
+       running.
+     - the schedule of rmf_coef (97 cycles a slice), which is tighter than the
+       200 cycles of the specification (Coefficient unit)
+
+The script ``scripts/assertions/assertions.py`` builds ``rmf_tb`` with the
+RTL of the top's design file, ``tb/rmf_checks.sv`` and the kit's cell and
+SRAM models in Verilator with ``--assert``, so the RTL's own assertions are
+checked as well. It then runs four tests of the testbench, each with its own
+start value for every flop and memory.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - test
+     - start values
+   * - workload
+     - ones
+   * - core_reset
+     - random, seed 1
+   * - burst5
+     - zeros
+   * - random
+     - random, seed 2
+
+A run passes when the testbench ends with ``BENCH PASS`` and no assertion
+fails. The script ends with ``assertions: PASS`` or ``FAIL`` and a non-zero
+exit code, and works in ``build/assertions/<name>/``, which holds the build
+and each run's log with the command beside it. The build takes about 35
+seconds with 4 jobs, and each run about a second.
+
+Running it
+^^^^^^^^^^
+
+::
+
+    python3 scripts/assertions/assertions.py
+
+.. list-table:: Options
+   :header-rows: 1
+
+   * - option
+     - effect
+   * - ``--source DIR``
+     - Folder that the design file's paths start from, for a patched copy of
+       the RTL.
+   * - ``--tests A,B``
+     - Runs these tests from random start values in place of the four runs.
+   * - ``--work DIR``, ``--jobs N``
+     - Working folder, and the compile jobs (4 by default).
+   * - ``--case NAME``
+     - Runs the bad input in ``tests/cases/assertions_NAME/`` and passes only
+       if a run fails with the text in its ``expect.txt``.
+
+Bad input
+^^^^^^^^^
+
+``tests/cases/assertions_phase_gate/`` holds a patch that lets stepping in
+rmf_phase rise again after its 63 steps, and ``expect.txt``, which names the
+phase recurrence gate. ``--case phase_gate`` passes only if a run fails on
+that assertion.
+
+Not checked
+^^^^^^^^^^^
+
+The assertions do not count in the mutant score of sign-off. Its mutant runs
+simulate one flattened module, which no ``bind`` reaches, and its testbench
+may not look inside dut. A survivor that only these assertions catch
+therefore stays a survivor there. The runs use the RTL only.
+
 Mutant survivors
 ----------------
 
-The testbench passes the mutant bars at both levels. The survivors of the last
-full draw (``signoff run ... --only lock,design,bench,coverage,mutants`` on
-commit b06de09) are listed here with what they change. The explanations come
-from reading the RTL, not from a proof. No test that reaches them from the
-ports of rmf_top was found, so none was added, and the design was not changed
-to remove them.
+The testbench passes the mutant bars at both levels. The last full draw
+(``signoff run signoff/<level>.toml --only lock,design,bench,coverage,mutants``
+on commit 5f6ca21) gives the figures below.
 
-.. list-table::
+.. list-table:: Mutant score of the last draw
    :header-rows: 1
 
    * - level
-     - mutant
+     - all modules
+     - control logic
+   * - rmf_part
+     - 27 of 30 caught (90%), 3 proved equivalent, 3 set aside
+     - 17 of 20 caught (85%), 3 proved equivalent
+   * - rmf_top
+     - 27 of 30 caught (90%)
+     - 19 of 20 caught (95%), 2 proved equivalent
+
+Each survivor was written as an edit of a copy of the RTL, which passes all
+ten runs of the testbench as the drawn mutant does, and was then run through
+the assertion run and the four-state run. The copies of 28 and 96 pass the
+testbench only without the assertion of rmf_phase, which sign-off leaves out
+of its mutants. Every survivor is caught by one of them. None is
+caught at the ports of rmf_top, because each changes only a clock gate enable,
+a register between uses, a register during reset, or a timing that the
+specification leaves free.
+
+.. list-table:: rmf_top
+   :header-rows: 1
+
+   * - mutant
      - what it changes
-   * - rmf_top
-     - 11: the clock of one phase shadow-register gate inverted
-     - The shadow seed register loads on the other edge. The seeds are written
-       at least one cycle before they are used, so the loaded value is the
-       same.
-   * - rmf_top
-     - 19: the value after ``if (start)`` inverted in the busy logic of
-       rmf_multiplier
-     - Not explained. The same change written by hand in the RTL
-       (``busy <= 1'b0`` on start) stops every run, so the drawn mutant must
-       change another bit of that expression. It is listed as a weakness.
-   * - rmf_top
-     - 28 and 96: the stepping condition of rmf_phase stuck at 1
-     - The phase keeps stepping after element 63. The next ctl_go reloads it
-       before any later sample uses it, so only the clock gate's enable and
-       the phase register between bins differ.
-   * - rmf_part
-     - 4, 6, 29, 102, 105: the reset of captured_select, bm_im,
-       u_fft.u_bf1.delay_im, u_cmul.out_valid and u_phase.stepping lost
-     - These registers are written before any output that depends on them is
-       valid, or are read only under a valid flag that is reset. The bench
-       starts every flop at a fixed value, so a lost reset shows only where a
-       register is read before it is written.
-   * - rmf_part
-     - 99: u_fft.u_bf5.out_valid stuck at 1
-     - The butterfly's valid flag feeds only the next stage's counter, which
-       counts frames of exactly 64 samples. Stuck at 1 it starts counting
-       earlier, which a partition alone might show but the top's lockstep
-       stream does not.
+     - caught by
+   * - 11: clk_core inverted at pin CLK of the kit gate of
+       u_part3.u_phase.g_shadow_gate[2]
+     - The gate passes the low phase of the clock, so shadow_delta2 loads at
+       the falling edge, half a cycle early. delta2 reads it only at a load,
+       and a seed is never written in the cycle of a load (specification,
+       Partition ports), so every output stays the same.
+     - The gated clock assertion, which fails in all four runs of the
+       assertion run on a copy with the same pin inverted in every partition.
+   * - 19: the value after ``if (start)`` inverted in the busy logic of
+       u_coef.u_multiplier
+     - Yosys folds the ``if (start)`` into the next value of busy, start or
+       (busy and step not 0), and the mutant inverts that whole term. busy
+       then toggles while idle and is high only every second cycle of a
+       product, so a product takes 25 cycles in place of 13, and done also
+       pulses while idle. The product is read only on done, so every value
+       stays the same. Slice preparation grows from 97 to 157 cycles, as a
+       temporary probe on rmf_coef counted in all ten testbench runs of both
+       copies. That is within a slice of 512 cycles, so the sequencer never
+       waits and the image stream is the same. The one change
+       at the ports is that a window queued behind a running one starts its
+       first slice 60 cycles later, so STATUS.RANGE_ERR for that slice can be
+       set up to 60 cycles later. The specification gives no time for it.
+     - The multiplier schedule assertion, which fails in all four runs (done
+       with no product running, 72 ns after the start).
+   * - 28: stepping stuck at 1 as the condition of ``else if (stepping)`` in
+       u_part1.u_phase
+     - stepping is set again from step_count whenever it is low, so phase and
+       delta keep stepping between bins and after the last bin. The next load
+       sets both before any sample uses them, so only the gate enable and the
+       registers between bins differ.
+     - The phase recurrence gate assertion, which fails in all four runs (gate
+       open with no load, right after reset).
+   * - 96: ``step_count != 6'd62`` stuck at 1 in u_part3.u_phase
+     - stepping never falls after the first load, with the same effect as 28.
+     - The assertion of rmf_phase itself (one load in 64 cycles) at the next
+       load, in all four runs. With that assertion taken out of the copy, the
+       phase recurrence gate assertion fails in all four runs after the last
+       bin.
+
+.. list-table:: rmf_part
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - caught by
+   * - 4: u_ping.captured_select never reset
+     - The register is unknown from the assertion of the reset until the
+       first clock edge of the reset, when it takes capture, which is reset.
+       Everything that it feeds is in reset until then, so no output of the
+       partition shows it.
+     - The partition scan of the four-state run: captured_select and
+       sample_valid unknown from 1.000 ns.
+   * - 6: bm_im never reset
+     - The output register is unknown from the assertion of the reset until
+       its first clock edge, when it takes beam_im, which is 0.
+     - The partition scan: bm_im unknown from 1.000 ns. It is the one of the
+       five lost resets that a partition output shows.
+   * - 29: u_fft.u_bf1.delay_im never reset
+     - The gate of the delay line is closed in reset, so the line keeps its
+       start value until the first frame shifts it out. The first 32
+       positions of that frame read it into out_im while out_valid is low,
+       and u_bf2 ignores its input then.
+     - The partition scan: front_im of u_bf1 unknown from 1.000 ns, its
+       out_im from 314.840 ns.
+   * - 102: u_cmul.out_valid never reset
+     - The flag is unknown until the first clock edge of the reset, while the
+       FFT behind it is still in reset.
+     - The partition scan: out_valid and the shift enable of u_bf1 unknown
+       from 1.000 ns.
+   * - 105: u_phase.stepping never reset
+     - stepping keeps its start value through the reset. At 1, the
+       recurrence steps 63 times after the reset with phase and delta at 0,
+       so no output changes.
+     - The partition scan (stepping unknown from 1.000 ns), and the phase
+       recurrence gate assertion in the three runs that start from ones or
+       random values.
+   * - 99: u_fft.u_bf5.out_valid stuck at 1
+     - u_bf6 sees a valid input in every cycle. Between frames its position
+       stays 0, so u_bf6 only parks the input in its delay line, and the
+       next frame overwrites it before use. Only the delay gate enable and
+       the delay line contents of u_bf6 differ.
+     - The FFT frame order assertion on u_bf6, which fails in all four runs
+       (position 0 after position 0, 72 ns after the start).
 
 Flat timing
 -----------

@@ -52,6 +52,11 @@ step function_part signoff run signoff/rmf_part.toml --only lock,design,bench,co
 # Four-state reset simulation
 step xcheck python3 scripts/xcheck/xcheck.py
 step xcheck_bad python3 scripts/xcheck/xcheck.py --case no_reset
+step xcheck_reset_bad python3 scripts/xcheck/xcheck.py --case stepping_reset
+
+# Testbench with the bound assertions
+step assertions python3 scripts/assertions/assertions.py
+step assertions_bad python3 scripts/assertions/assertions.py --case phase_gate
 
 # Stage margin check on its bad run
 step stage_margins_bad make stage-margins-bad

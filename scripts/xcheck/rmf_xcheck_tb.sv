@@ -16,8 +16,8 @@ module rmf_xcheck_tb;
 
   logic        clk_core = 1'b0;
   logic        clk_reg = 1'b0;
-  logic        rst_core_n = 1'b0;
-  logic        rst_reg_n = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_reg_n = 1'b1;
 
   logic        sp_valid = 1'b0;
   logic        sp_ready;
@@ -53,6 +53,7 @@ module rmf_xcheck_tb;
   logic        reg_checking = 1'b0;
   logic        done = 1'b0;
   logic [31:0] read_data;
+  string       dump_file;
 
   rmf_top dut (
     .clk_core   (clk_core),
@@ -199,11 +200,22 @@ module rmf_xcheck_tb;
     sp_valid = 1'b0;
   endtask
 
-  // Hold both resets with the clocks running, then release them apart
+  // Assert both resets before the first clock edge, hold them with the
+  // clocks running, then release them apart
   initial begin
     void'($value$plusargs("samples=%d", samples));
     void'($value$plusargs("timeout_us=%d", timeout_us));
-    $display("xcheck: resets low, %0d samples to offer", samples);
+
+    // Record one partition for the scan of its signals
+    if ($value$plusargs("dump=%s", dump_file)) begin
+      $dumpfile(dump_file);
+      $dumpvars(0, dut.u_part0);
+    end
+
+    #(0.5ns);
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    $display("xcheck: %0.3f ns: resets asserted, %0d samples to offer", $realtime, samples);
 
     // Stop a run that hangs
     fork

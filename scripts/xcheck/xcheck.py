@@ -19,8 +19,20 @@ SRAM_CORES = {
     "RM_IHPSG13_1P_": "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     "RM_IHPSG13_2P_": "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 }
+REPORT_LIMIT = 10
 MODULE_LINE = re.compile(r"^\s*module\s+(\\\S+|[A-Za-z_][\w$]*)", re.MULTILINE)
 STATE_ELEMENT = re.compile(r"^(\s*)(ihp_(?:dff|latch)\w*)(\s*\()", re.MULTILINE)
+ASSERTED = re.compile(r"^xcheck: ([\d.]+) ns: resets asserted")
+TIME_UNITS = {"s": 1e12, "ms": 1e9, "us": 1e6, "ns": 1e3, "ps": 1.0, "fs": 1e-3}
+
+# Partition scan: the kit models behind the wrappers, the SRAM read data and
+# the partition's inputs may be unknown, nothing else
+SCAN_SCOPE = "u_part0"
+KIT_INSTANCES = {"u_cell", "u_macro"}
+UNKNOWN_ALLOWED = {"read_data", "macro_data"}
+PARTITION_INPUTS = {"clk_core", "rst_core_n", "scan_en", "test_mode", "scan_in", "wr_en", "wr_bank", "wr_addr",
+                    "wr_data", "cf_en", "cf_sel", "cf_data", "ctl_go", "ctl_bank", "ctl_bin"}
+SCAN_DELAY_NS = 0.5
 
 
 def say(message):
@@ -35,6 +47,75 @@ def finish(passed, summary):
 def modules_in(path):
     with open(path, errors="replace") as handle:
         return {name.lstrip("\\") for name in MODULE_LINE.findall(handle.read())}
+
+
+def scan_dump(path, from_ps):
+    """Return the number of signals scanned, and (time in ps, signal, value) for each one that is unknown
+    from from_ps on."""
+    names = {}
+    scope = []
+    unit = 1.0
+    values = {}
+    unknown = set()
+    reported = {}
+    time_ps = 0.0
+    with open(path) as handle:
+        # Read the signals and their scopes
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$timescale":
+                text = " ".join(words[1:]).replace("$end", "").strip() or next(handle).strip()
+                number = re.match(r"(\d+)\s*(\w+)", text)
+                unit = int(number[1]) * TIME_UNITS[number[2]]
+            elif words[0] == "$scope":
+                scope.append(words[2])
+            elif words[0] == "$upscope":
+                scope.pop()
+            elif words[0] == "$var":
+                code, name = words[3], words[4]
+                inside = scope[scope.index(SCAN_SCOPE):] if SCAN_SCOPE in scope else []
+                if not inside or KIT_INSTANCES & set(inside) or name in UNKNOWN_ALLOWED \
+                        or (len(inside) == 1 and name in PARTITION_INPUTS):
+                    continue
+                names.setdefault(code, []).append(".".join(inside + [name]))
+            elif words[0] == "$enddefinitions":
+                break
+
+        # Follow the value changes and report each signal once. The values
+        # at the end of one time step hold until the next.
+        def settle(until_ps):
+            if until_ps > from_ps:
+                for code in unknown:
+                    if code not in reported:
+                        reported[code] = (max(time_ps, from_ps), values[code])
+
+        for line in handle:
+            if line[0] == "#":
+                next_ps = int(line[1:]) * unit
+                settle(next_ps)
+                time_ps = next_ps
+                continue
+            if line[0] in "bB":
+                value, code = line[1:].split()
+            elif line[0] in "01xzXZ":
+                value, code = line[0], line[1:].strip()
+            else:
+                continue
+            if code not in names:
+                continue
+            values[code] = value
+            if "x" in value.lower() or "z" in value.lower():
+                unknown.add(code)
+            else:
+                unknown.discard(code)
+        settle(float("inf"))
+    found = []
+    for code, (when, value) in reported.items():
+        for name in names[code]:
+            found.append((when, name, value))
+    return sum(len(signals) for signals in names.values()), sorted(found)
 
 
 def parse_arguments():
@@ -162,7 +243,10 @@ def main():
         finish(False, f"iverilog failed with exit code {result.returncode}, see {work}/compile.log")
 
     # Simulate and follow the testbench's progress
+    dump = os.path.join(work, "partition.vcd")
     command = ["vvp", "-n", image, f"+samples={args.samples}"]
+    if not args.netlist:
+        command.append(f"+dump={dump}")
     with open(os.path.join(work, "simulate.cmd"), "w") as handle:
         handle.write(" ".join(command) + "\n")
     say("simulating")
@@ -182,6 +266,31 @@ def main():
     except OSError as error:
         finish(False, f"vvp did not run: {error}")
 
+    # Scan the partition for unknown signals from just after the resets
+    # are asserted. Every flop has an asynchronous reset, so a flop whose
+    # reset is lost stays unknown until it is first written.
+    scanned = "partition not scanned"
+    if args.netlist:
+        say("partition scan: not run on a netlist, whose cell models hold unknown notifiers")
+    else:
+        asserted = [float(match[1]) for match in map(ASSERTED.match, output) if match]
+        if not asserted or not os.path.isfile(dump):
+            output.append("XCHECK FAIL: no reset assertion or no partition dump to scan")
+        else:
+            from_ps = (asserted[0] + SCAN_DELAY_NS) * 1e3
+            say(f"scanning {SCAN_SCOPE} from {from_ps / 1e3:.3f} ns in {dump}")
+            count, found = scan_dump(dump, from_ps)
+            if count == 0:
+                output.append(f"XCHECK FAIL: no signal of {SCAN_SCOPE} in {dump}")
+            for when, signal, value in found[:REPORT_LIMIT]:
+                output.append(f"XCHECK FAIL {when / 1e3:.3f} ns: {signal} is {value}")
+                print(output[-1])
+            if len(found) > REPORT_LIMIT:
+                print(f"xcheck: {len(found) - REPORT_LIMIT} more unknown signals in {SCAN_SCOPE}")
+            scanned = f"{len(found)} of {count} signals in {SCAN_SCOPE} unknown"
+            say(f"partition scan: {scanned}")
+            os.remove(dump)
+
     # Judge the run
     failures = [line for line in output if line.startswith("XCHECK FAIL")]
     assertions = [line for line in output if line.startswith("ERROR") or "Assertion" in line]
@@ -193,7 +302,7 @@ def main():
     if assertions:
         say(f"{len(assertions)} design assertions failed, first: {assertions[0]}")
     if expected is None:
-        finish(passed, f"{name}: {counts}, {elapsed}")
+        finish(passed, f"{name}: {counts}, {scanned}, {elapsed}")
     named = [signal for signal in expected if any(f": {signal} is" in line for line in failures)]
     if passed or len(named) != len(expected):
         finish(False, f"{name}: the bad input was not caught on {' '.join(expected)} ({counts}, {elapsed})")
