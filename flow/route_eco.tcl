@@ -16,11 +16,43 @@ read_mode_constraints {}
 # Time recovery and removal at the asynchronous resets, as sign-off does
 sta::set_recovery_removal_checks_enabled 1
 
+# Find the register clock pins over the clock slew target
+# Sign-off bounds the slew at the registers' clock pins at one corner, far
+# below the design rule, and the tree builder can leave a long wire to a
+# few far sinks. SRAMs and partitions are no registers here.
+proc clock_slew_misses {} {
+  set scenes {}
+  foreach scene [corner_scenes $::eco_clock_slew_corner] {
+    lappend scenes [sta::find_scene $scene]
+  }
+  set misses {}
+  foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set slew [pin_slew $pin $scenes]
+    if {$slew > $::eco_clock_slew} {
+      lappend misses [list [get_full_name $pin] $slew]
+    }
+  }
+  return $misses
+}
+
+proc pin_slew {pin scenes} {
+  set vertex [lindex [$pin vertices] 0]
+  set slew 0.0
+  foreach edge {rise fall} {
+    set slew [expr {max($slew, [$vertex slew_scenes_string $edge $scenes max 0 4])}]
+  }
+  return $slew
+}
+
 # Count the misses of the design rules and of timing
 # A design rule counts the pins over their limit, a corner the endpoints
 # under the setup or hold margin.
 proc count_misses {} {
   set counts {}
+  dict set counts "max clock slew" [llength [clock_slew_misses]]
   foreach {label check} {slew -max_slew capacitance -max_capacitance fanout -max_fanout} {
     sta::redirect_string_begin
     report_check_types $check -violators
@@ -42,6 +74,8 @@ proc count_misses {} {
 }
 
 set before [count_misses]
+set clock_misses_before [clock_slew_misses]
+set clock_misses_after $clock_misses_before
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set listing [sta::redirect_string_end]
@@ -66,6 +100,7 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set diodes_before [llength [get_cells -quiet -filter "ref_name == $diode_name"]]
 
 set added {}
@@ -110,6 +145,43 @@ if {$rule_misses + $timing_misses > 0} {
     unset_dont_use $tech(hold_cells)
     repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
     load_dont_use
+  }
+
+  # Buffer the far sinks of each clock net that misses the clock slew
+  # A buffer at the centre of the loads over the target drives them on
+  # short wires. It comes after timing repair, because the estimate of the
+  # global routes cannot read a net that has none yet, so the count after
+  # extraction below shows what its latency does to timing.
+  set clock_buffers 0
+  set scenes {}
+  foreach scene [corner_scenes $eco_clock_slew_corner] {
+    lappend scenes [sta::find_scene $scene]
+  }
+  set clock_nets {}
+  foreach miss [clock_slew_misses] {
+    set net [get_full_name [get_nets -of_objects [get_pins [lindex $miss 0]]]]
+    if {$net ni $clock_nets} {
+      lappend clock_nets $net
+    }
+  }
+  foreach net $clock_nets {
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+      if {[pin_slew $pin $scenes] > $eco_clock_slew} {
+        lappend loads $pin
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    set count [llength $loads]
+    set location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+    insert_buffer -buffer_cell $tech(cts_root_buffer) -net $net -load_pins $loads -location $location \
+      -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
+    puts "route_eco: eco_clkbuf_$clock_buffers at $location drives $count loads of $net"
+    incr clock_buffers
   }
 
   # Legalize the new and resized cells alone
@@ -222,6 +294,7 @@ if {$rule_misses + $timing_misses > 0} {
   }
   file delete $nominal
   set after [count_misses]
+  set clock_misses_after [clock_slew_misses]
 }
 
 # Report
@@ -250,6 +323,14 @@ puts $handle ""
 if {$rule_misses + $timing_misses == 0} {
   puts $handle "No misses, so the routed database is final."
 } else {
+  foreach {title misses} [list "Clock pins over the clock slew target before the repair" $clock_misses_before \
+      "Clock pins over the clock slew target after the repair" $clock_misses_after] {
+    puts $handle $title
+    foreach miss $misses {
+      puts $handle [format "  %-48s %.4f ns" {*}$miss]
+    }
+    puts $handle ""
+  }
   puts $handle "Design rule misses before the repair"
   puts $handle $listing
   foreach {title entries} [list "Cells added" $added "Cells resized" $resized "Cells removed" $removed \
