@@ -29,7 +29,7 @@ CORNERS := slow typ fast
 # Settings that make needs from a level's configuration
 setting = $(shell LEVEL=$(1) CONFIG=$(CONFIG_$(1)) tclsh flow/config_dump.tcl $(2))
 
-.PHONY: FORCE all final signoff signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation path-margins stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
+.PHONY: FORCE all final signoff signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation path-margins handoff liberty-check assertions stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
   early-part early-top clean \
   $(STAGES)
 all: build/rmf_part/reports/place.png build/rmf_top/reports/place.png
@@ -243,10 +243,16 @@ stage-margins-bad:
 	fi
 	@echo "stage-margins-bad: the check failed on tests/cases/stage_margins_drop, as it must"
 
-# Four-state reset simulation of the RTL, and its bad input
+# Four-state reset simulation of the RTL, and its bad inputs
 xcheck:
 	python3 scripts/xcheck/xcheck.py
 	python3 scripts/xcheck/xcheck.py --case no_reset
+	python3 scripts/xcheck/xcheck.py --case stepping_reset
+
+# Testbench with the bound assertions, and its bad input
+assertions:
+	python3 scripts/assertions/assertions.py
+	python3 scripts/assertions/assertions.py --case phase_gate
 
 # Scan shift through every chain of the routed netlists, and its bad input
 scan-shift-part: build/rmf_part/final.v
@@ -258,6 +264,22 @@ scan-shift-top: build/rmf_top/final.v build/rmf_part/final.v
 # Flat timing and clock insertion through the hierarchy, and their bad inputs
 hier_views := $(foreach level,rmf_top rmf_part,build/$(level)/final.v \
   $(foreach corner,$(CORNERS),build/$(level)/final.$(corner).spef))
+# Hand-off views of each level, written from its final database
+# The top's LEF takes the antenna figures of the partition's pins from the
+# partition's hand-off LEF, so the top follows the partition.
+handoff_inputs = build/$(1)/final.odb build/$(1)/final.v build/$(1)/final.gds \
+  $(foreach corner,$(CORNERS),build/$(1)/final.$(corner).spef) $($(1)_sdc) flow/handoff.tcl flow/handoff.py $(COMMON)
+build/rmf_part/handoff/manifest.json: $(call handoff_inputs,rmf_part) $(rmf_part_views)
+	set -o pipefail; $(rmf_part_run) THREADS=$(THREADS) python3 flow/handoff.py 2>&1 | tee $(rmf_part_log)/handoff.log
+build/rmf_top/handoff/manifest.json: $(call handoff_inputs,rmf_top) $(rmf_part_views) build/rmf_part/handoff/manifest.json
+	set -o pipefail; $(rmf_top_run) THREADS=$(THREADS) python3 flow/handoff.py 2>&1 | tee $(rmf_top_log)/handoff.log
+handoff: build/rmf_part/handoff/manifest.json build/rmf_top/handoff/manifest.json
+
+# Timing model of the top against flat timing, and its bad input
+liberty-check: build/rmf_top/handoff/manifest.json $(hier_views)
+	python3 scripts/liberty_check/liberty_check.py
+	python3 scripts/liberty_check/liberty_check.py --case altered_arc --corners slow
+
 flat-timing: $(hier_views)
 	python3 scripts/flat_timing/flat_timing.py
 	python3 scripts/flat_timing/flat_timing.py --case tight --corners slow
@@ -268,8 +290,8 @@ clock-insertion: $(hier_views)
 # Everything from a clean checkout: both levels to GDS, the sign-off
 # command on each, and the project's own checks. Run it with make -k to see
 # every miss in one pass.
-signoff: signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion \
-  stage-margins-bad check-floorplan-bad build/rmf_part/reports/final.png build/rmf_top/reports/final.png
+signoff: signoff-part signoff-top xcheck assertions scan-shift-part scan-shift-top flat-timing clock-insertion \
+  handoff liberty-check stage-margins-bad check-floorplan-bad build/rmf_part/reports/final.png build/rmf_top/reports/final.png
 	@failed=0; \
 	for level in rmf_part rmf_top; do \
 	  $(MAKE) -k LEVEL=$$level CHECK_STAGE=final check-floorplan stage-margins path-margins rc-correlation || failed=1; \

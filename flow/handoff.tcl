@@ -64,6 +64,27 @@ if {$view eq "lef"} {
     }
     incr count
   }
+
+  # List the size and pin shapes of every block master
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getName] ni $blocks} {
+        continue
+      }
+      puts $handle "master [$master getName] [expr {double([$master getWidth]) / $dbu}]\
+        [expr {double([$master getHeight]) / $dbu}]"
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            puts $handle "shape [$master getName] [$mterm getName] [[$box getTechLayer] getName]\
+              [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]\
+              [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]"
+          }
+        }
+      }
+    }
+  }
   close $handle
   puts "handoff: wrote $connection_file for $count ports"
 
