@@ -628,10 +628,8 @@ Budgets
    * - partition cells
      - 20,000, about 3,400 flops, 420,000 um^2 of cells after scan, 198,000 um^2 of macros
    * - top cells
-     - 14,000 planned, about 2,600 flops (1,088 in the line FIFO), 193,000 um^2 of macros.
-       The flow's synthesis gives 18,861 cells (17,506 without buffers) and 3,377 flops.
-       Synthesized alone, the coefficient unit takes about 8,100 cells and the magnitude
-       unit about 4,600.
+     - 19,000, about 3,400 flops (1,088 in the line FIFO), 193,000 um^2 of macros.
+       Planned at 14,000 until the synthesis of run top-route-2 (see Size of the top).
    * - partition core
      - about 1.2 mm^2 at 52%
    * - top die
@@ -640,3 +638,97 @@ Budgets
      - 5.4 ns clock to data plus setup, uncertainty and 5% derate fit 7.407 ns only with the register at the pins
    * - boundary paths
      - flop to flop, up to about 1.6 mm of wire
+
+Size of the top
+^^^^^^^^^^^^^^^
+
+The top's own logic was planned at 14,000 cells. Its synthesis in run
+top-route-2 gives 18,896 cells (17,564 without buffers, as sign-off counts
+them) and 3,377 flops at W = 11, 35% over the plan. No cell was added to
+reach a size and no function was cut, so the plan is corrected to 19,000
+cells, and with four partitions of 21,756 the block to about 106,000. Area
+recovery of the top is deferred until after release 1.0.
+
+Two units take most of the top's cells, the coefficient unit and the
+magnitude. The table shares the cells of run top-route-2's flat netlist
+(``build/rmf_top/synth.v``) among the units with
+``scripts/size/unit_cells.py``. Every flop counts for the unit that its name
+places it in, and every other cell is shared equally among the units whose
+flops or SRAMs it feeds through logic. The last column is a Yosys ``stat``
+per module of the same RTL and synthesis script with the hierarchy kept
+(``read_slang --keep-hierarchy`` and ``synth`` without ``-flatten``), which
+gives 20,460 cells because logic is no longer optimized across module
+boundaries.
+
+.. list-table:: Cells of the top by unit, W = 11
+   :header-rows: 1
+
+   * - unit
+     - cells, top-route-2
+     - flops
+     - cells, hierarchy kept
+   * - coefficient unit, 57-bit and 29-bit bin sums and bin control
+     - 2,169
+     - 250
+     - 6,882 for the unit's own logic
+   * - coefficient unit, slice preparation (range, clamp, product operands
+       and buffer)
+     - 1,736
+     - 340
+     -
+   * - coefficient unit, seed rounding and writes to the partitions
+     - 1,501
+     - 49
+     -
+   * - coefficient unit, configuration queue of two waiting windows
+     - 955
+     - 254
+     -
+   * - coefficient unit, multiplier
+     - 929
+     - 92
+     - 811
+   * - coefficient unit, divider
+     - 500
+     - 66
+     - 529
+   * - **coefficient unit**
+     - **7,790**
+     - **1,051**
+     - **8,222**
+   * - magnitude
+     - 4,620
+     - 238
+     - 4,473
+   * - line FIFO and packing (rmf_output)
+     - 2,529
+     - 1,161
+     - 3,640
+   * - spectral input FIFO and fill (rmf_input)
+     - 1,813
+     - 352
+     - 1,787
+   * - register file (rmf_regs)
+     - 1,064
+     - 254
+     - 1,112
+   * - beam accumulator (rmf_accum)
+     - 900
+     - 283
+     - 1,016
+   * - sequencer, resets and cells that feed no register
+     - 180
+     - 38
+     - 210
+   * - **top**
+     - **18,896**
+     - **3,377**
+     - **20,460**
+
+The bin sums hold the low 57 bits of the QF sums and the low 29 bits of the
+PF sums with their step registers, stepping across the eight local bins and
+the four partitions, and the seed rounding forms floor(3969 QF / 4) and
+-62 QF modulo 2^40. With the configuration queue and the divider they take
+5,125 cells. The magnitude's 4,620 cells are the vectoring CORDIC on
+(W+10)-bit values and its gain multiply.
+
