@@ -169,6 +169,56 @@ def add_antenna(source, target, design, antenna, header):
         handle.write("\n".join(output) + "\n")
 
 
+# Timing model output tables
+
+def interpolate(index, values, load):
+    """Read a table at a load, carrying its end segments on past the index."""
+    position = 0
+    while position < len(index) - 2 and load > index[position + 1]:
+        position += 1
+    low, high = index[position], index[position + 1]
+    return values[position] + (load - low) / (high - low) * (values[position + 1] - values[position])
+
+
+def add_net_load(path):
+    """Move every output table of a timing model along its load by the capacitance of the port's own net."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    pin = direction = net_load = index = None
+    moved = {}
+    for number, line in enumerate(lines):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        match = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if match:
+            pin, direction, net_load, index = match.group(1), None, None, None
+        elif words[0] == "direction":
+            direction = words[2]
+        elif words[0] == "capacitance" and pin and direction == "output":
+            net_load = float(words[2])
+        elif direction == "output" and line.strip().startswith("index_2("):
+            raise HandoffError(f"{path}:{number + 1}: {pin} has a table of two variables")
+        elif direction == "output" and line.strip().startswith("index_1("):
+            index = [float(value) for value in re.search(r'"([^"]*)"', line).group(1).split(",")]
+        elif direction == "output" and line.strip().startswith("values("):
+            values = [float(value) for value in re.search(r'"([^"]*)"', line).group(1).split(",")]
+            if len(values) == 1:
+                continue
+            if net_load is None or index is None or len(index) != len(values):
+                raise HandoffError(f"{path}:{number + 1}: no capacitance or index for the table of {pin}")
+            shifted = [interpolate(index, values, load + net_load) for load in index]
+            indent = line[:len(line) - len(line.lstrip())]
+            lines[number] = indent + 'values("' + ",".join(f"{value:.5f}" for value in shifted) + '");'
+            moved[pin] = net_load
+            index = None
+    if not moved:
+        raise HandoffError(f"{path} has no output table with a load index")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return moved
+
+
 # SDC checks
 
 def text_misses(path):
@@ -271,7 +321,17 @@ def main():
     manifest.append((os.path.join(handoff_dir, f"{design}.pg.v"), "verilog", "with supplies"))
     for corner in corners:
         run_view(corner, log_dir)
-        manifest.append((os.path.join(handoff_dir, f"{design}.{corner}.lib"), "liberty", corner))
+        lib = os.path.join(handoff_dir, f"{design}.{corner}.lib")
+
+        # Index each output table by the load outside the level
+        # write_timing_model indexes them by the driver's load and gives the
+        # port's own net as the pin capacitance, so they leave out that net.
+        if "abstract_source" not in config:
+            moved = add_net_load(lib)
+            widest = max(moved, key=moved.get)
+            say(f"{corner}: moved the tables of {len(moved)} outputs by their own net, "
+                f"largest {moved[widest]} pF at {widest}")
+        manifest.append((lib, "liberty", corner))
     for mode in modes:
         run_view("sdc", log_dir, MODE=mode)
         manifest.append((os.path.join(handoff_dir, f"{design}.{mode}.sdc"), "sdc", mode))

@@ -99,11 +99,25 @@ if {$view eq "lef"} {
   # Read the functional constraints without their driving cells
   # write_timing_model counts a port's driving cell into every arc from it,
   # and the integrator's netlist brings its own drivers.
+  # A level that no other level is built from also drops the output loads.
+  # The delay calculator keeps the port load in a net's reduced parasitics
+  # after write_timing_model takes it off, so the model would count it twice.
+  # flow/handoff.py then adds the net's own load to each output table. A
+  # partition keeps the models that its parent was built with.
+  set drop_loads [expr {![info exists abstract_source]}]
   rename set_driving_cell set_driving_cell_kept
   proc set_driving_cell {args} {}
+  if {$drop_loads} {
+    rename set_load set_load_kept
+    proc set_load {args} {}
+  }
   set failed [catch {read_mode [lindex $sdc_files 0]} result]
   rename set_driving_cell {}
   rename set_driving_cell_kept set_driving_cell
+  if {$drop_loads} {
+    rename set_load {}
+    rename set_load_kept set_load
+  }
   if {$failed} {
     error $result
   }
