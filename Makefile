@@ -209,14 +209,16 @@ top-%:
 final: build/rmf_part/final.gds build/rmf_part/reports/route_detail_timing.txt $(rmf_part_views) \
   build/rmf_top/final.gds build/rmf_top/reports/route_detail_timing.txt \
   build/rmf_part/reports/final.png build/rmf_top/reports/final.png
+# SIGNOFF_ARGS=--record writes each level's figures into runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff-part: build/rmf_part/final.gds build/rmf_part/reports/route_detail_timing.txt $(rmf_part_views)
-	signoff run signoff/rmf_part.toml
+	signoff run signoff/rmf_part.toml $(SIGNOFF_ARGS)
 # The top's sign-off reads the partition's, which make signoff runs first.
 # It does not wait on the partition's result, so that make -k measures the
 # top even where the partition's run fails.
 signoff-top: build/rmf_top/final.gds build/rmf_top/reports/route_detail_timing.txt \
   build/rmf_part/final.gds $(rmf_part_views)
-	signoff run signoff/rmf_top.toml
+	signoff run signoff/rmf_top.toml $(SIGNOFF_ARGS)
 
 # Wire capacitance of global routing against extraction, on nets of 100 um
 # and more. Both sides describe the routed database before the post-route

@@ -67,14 +67,20 @@ def summarize(block):
     capture_clock = None
     for line in capture:
         match = re.match(r"^\s+(-?[\d.]+)\s+(-?[\d.]+)\s+([v^])\s+(\S+)\s+\((\S+)\)", line)
-        if match and re.search(r"/(CLK|A_CLK|B_CLK|RESET_B)$", match.group(4)):
+        if match and re.search(r"/(CLK|A_CLK|B_CLK|RESET_B|GATE|GATE_N)$", match.group(4)):
             capture_clock = float(match.group(2))
-    uncertainty = float(field(r"(-?[\d.]+)\s+-?[\d.]+\s+clock uncertainty"))
-    pessimism = float(field(r"(-?[\d.]+)\s+-?[\d.]+\s+clock reconvergence pessimism"))
+    # A path under set_max_delay has no clock uncertainty and no library check
+    optional = lambda pattern: float(field(pattern)) if field(pattern) != "?" else None
+    uncertainty = optional(r"(-?[\d.]+)\s+-?[\d.]+\s+clock uncertainty")
+    pessimism = optional(r"(-?[\d.]+)\s+-?[\d.]+\s+clock reconvergence pessimism")
     check = field(r"(-?[\d.]+)\s+-?[\d.]+\s+library (?:setup|hold|removal|recovery) time")
     return dict(start=start, end=end, kind=kind, mode=mode, scene=scene, slack=slack, stages=stages, cell=cell,
                 wire=wire, launch=launch_clock, capture=capture_clock, uncertainty=uncertainty,
                 pessimism=pessimism, check=float(check) if check != "?" else None)
+
+
+def show(value):
+    return "none" if value is None else f"{value:.3f}"
 
 
 def main():
@@ -94,8 +100,8 @@ def main():
         launch = f"{path['launch']:.3f}" if path["launch"] is not None else "port"
         capture = f"{path['capture']:.3f}" if path["capture"] is not None else "port"
         say(f"  {path['stages']} cells {path['cell']:.3f} ns, wires {path['wire']:.3f} ns; clock at launch "
-            f"{launch} ns, at capture {capture} ns; uncertainty {path['uncertainty']:.3f}, "
-            f"pessimism removed {path['pessimism']:.3f}, library check {path['check']}")
+            f"{launch} ns, at capture {capture} ns; uncertainty {show(path['uncertainty'])}, "
+            f"pessimism removed {show(path['pessimism'])}, library check {show(path['check'])}")
 
 
 if __name__ == "__main__":
