@@ -174,3 +174,76 @@ Second review
        reg_ack through its D input.
      - Every bench run checks that reg_ack changes only right after a rising
        clk_reg edge, core_reset included.
+
+Closure findings
+----------------
+
+These findings come from the hand-off of the first full pass (runs
+part-route-14 and top-route-2) and from its rebuild (runs part-route-15 and
+top-route-4). They concern the flow and the checks, not the RTL, which stays
+frozen. The record "Closure of both levels" in ``runs/`` gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CF-1
+     - The layer values came from the routed partition alone and had none
+       for TopMetal1, so the top's 35.0% within 10% of extraction was
+       measured partly on the technology LEF's values.
+     - medium
+     - The values are fitted on both routed levels together, TopMetal1
+       included. The top reads 40.2% and the partition 31.6%, against 90%.
+       At both levels the spread follows each net's coupling, not its route,
+       so the item stays open with its best figures and no further fit is
+       tried.
+     - ``make rc-correlation`` at both levels, with the split by layer and
+       by cause. Pending row ``rc_correlation``.
+   * - CF-2
+     - The flow timed and repaired the functional mode only. Removal from
+       rst_core_n to the core reset synchronizer in shift mode passed by
+       +0.13 ns only because of where the synchronizer lay, and a block
+       that inherits the flow would see such a miss first at sign-off.
+     - high
+     - The clock tree, global route, post-route repair and routed timing
+       stages load a scene for each mode and corner, func at every corner
+       and shift at the slow and fast corners, and repair hold and removal
+       in both. Every stage report gives each scene's hold and removal
+       slack.
+     - Stage reports of runs part-route-15 and top-route-4, and sign-off's
+       hold and removal checks in shift mode.
+   * - CF-3
+     - The records gave the top's margins (setup +0.032 ns, hold +0.046 ns,
+       skew 0.631 ns) without the paths or sinks behind them.
+     - low
+     - ``make path-margins`` names each level's worst setup and hold paths
+       with their cell, wire and clock shares, and the record gives the
+       earliest and latest clock sinks and what limits each figure. The
+       post-route repair now leaves 50 ps of hold in every mode.
+     - ``make path-margins`` and ``make clock-insertion`` in
+       ``make signoff``.
+   * - CF-4
+     - The rebuilt top (run top-route-3) failed sign-off's clock slew at
+       the typical corner by 9.6 ps. One tree net of 870 um drove five far
+       sinks, among them the port register mag_value[8].
+     - medium
+     - The post-route repair counts register clock pins over 140 ps at the
+       typical corner and buffers the far loads of their nets.
+     - Sign-off clock checks of run top-route-4.
+   * - CF-5
+     - Ten mutants survived without a better test. The bench starts every
+       flop at a fixed value, so a lost reset was never seen, and some
+       mutants change only a clock gate enable or an internal register.
+     - medium
+     - Bound assertions on the specified behaviour (gated clocks rise with
+       the clock, the phase recurrence gate is closed between bins, FFT
+       frame order, the multiplier's 13 cycles) and a four-state run that
+       fails on any unknown signal after the reset sequence. The design and
+       the sign-off draw are unchanged.
+     - ``make assertions`` and ``make xcheck``, each with its bad input, in
+       CI. Section "Mutant survivors" of :doc:`verification`.

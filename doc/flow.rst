@@ -180,7 +180,7 @@ kit allows.
 Per-layer resistance and capacitance for placement and global routing come
 from ``flow/config/layer_rc.tcl``, which ``layer_rc_file`` in the Technology
 section names. The values are fitted to the extraction of the routed
-partition, as described under Wire parasitics. With an empty name the flow
+partition and top, as described under Wire parasitics. With an empty name the flow
 takes them from the technology LEF instead, as sheet resistance over the
 minimum width and the area capacitance at that width plus both edges, written
 to ``build/<level>/layer_rc.tcl``.
@@ -387,6 +387,29 @@ corner. Clocks are ideal at this stage and the derates and uncertainty are the
 SDC's. ``place.png`` shows flops in blue, buffers in orange, other cells in
 grey, macros and blocks in yellow and the top metal straps.
 
+Modes
+-----
+
+From the clock tree on, every stage times both modes at once. It defines one
+scene for each mode and corner, func at the slow, typical and fast corners
+(scenes ``slow``, ``typ`` and ``fast``) and each mode of ``check_modes`` at
+the corners listed there (here ``shift_slow`` and ``shift_fast``), and reads
+each mode's constraints into its own scenes. The functional constraints keep
+scan_en and test_mode free, as in placement. The shift constraints are read
+as sign-off reads them, so the paths that exist only in shift mode are
+timed: with test_mode high the reset synchronizers are bypassed and
+rst_core_n reaches the registers' reset pins from its port, with a removal
+check against the shift clock. Hold and removal repair then works on both
+modes, and setup repair keeps the shift mode's setup. Each stage report has
+a row for every scene with its setup, hold and removal slack.
+
+The tree itself is built with the functional constraints alone, so that the
+tree builder sees each clock once, and the shift constraints are read once
+it stands. The sign-off helper that the constraints source refuses a second
+input delay with a reference pin on a port, which guards one mode's
+constraints against a crash in OpenSTA. Each mode keeps its own input
+delays, so the flow clears that record before it reads the next mode.
+
 Clock tree
 ----------
 
@@ -494,9 +517,11 @@ only the nets of the changed cells are routed again.
 The route_eco stage first extracts ``routed.odb`` with ``flow/extract.tcl``
 (``STAGE=routed``). ``flow/route_eco.tcl`` then reads the database with the
 extraction of every corner and the constraints as sign-off reads them, and
-counts the pins over their slew, capacitance or fanout limit and the
-endpoints under ``eco_setup_margin`` or ``eco_hold_margin`` at each corner.
-Both margins are zero, because this timing is sign-off's. With no miss the
+counts the pins over their slew, capacitance or fanout limit, the register
+clock pins over ``eco_clock_slew`` (140 ps, against sign-off's 150 ps) at
+the typical corner, and the endpoints under ``eco_setup_margin`` (20 ps) or
+``eco_hold_margin`` (50 ps) in every scene, for the reasons given in the
+Route ECO section of the configuration. With no miss the
 routed database is saved unchanged as final. Otherwise one repair round
 follows:
 
@@ -506,10 +531,16 @@ follows:
    limits, on the estimate of the routed guides. If timing missed, the
    extraction is read again and setup and hold are repaired on it to the
    same margins as they were counted with.
-3. The new and resized cells are legalized while every other cell is locked.
-4. Every net of an added, resized or removed cell loses its wires and is
+3. Each clock net with a register clock pin over ``eco_clock_slew`` gets a
+   sg13g2_buf_16 at the centre of its loads over the target, which it then
+   drives. The buffer comes after timing repair, because the estimate of
+   the global routes cannot read a net that has no route yet, and the count
+   on the fresh extraction shows what its latency does to timing. SRAMs and
+   partitions are not registers here.
+4. The new and resized cells are legalized while every other cell is locked.
+5. Every net of an added, resized or removed cell loses its wires and is
    routed again, globally and then in detail.
-5. Antennas are repaired as in the detailed route stage, and the rows are
+6. Antennas are repaired as in the detailed route stage, and the rows are
    filled again.
 
 repair_design works on the estimate because with only the extraction
@@ -644,17 +675,18 @@ Wire parasitics
 
 Placement, the clock tree and global routing estimate each wire from
 per-layer resistance and capacitance. ``flow/fit_layer_rc.py`` fits them to
-the extraction of a routed partition: it sums each net's wire length on each
+the extraction of one or more routed levels. It sums each net's wire length on each
 layer and its vias from ``final.def``, and fits the capacitance per micron of
 every layer and per via by least squares on the relative error of the nets
 of 20 um and more, with the same for resistance and the kit's cut
 resistances held. It writes ``flow/config/layer_rc.tcl`` with the
 capacitance of each corner scaled as the extraction scales it, 1.12 times at
-the slow corner and 0.88 times at the fast one. To fit again on a routed
-partition::
+the slow corner and 0.88 times at the fast one. To fit again on the routed
+partition and top::
 
     python3 flow/fit_layer_rc.py --scale=slow=1.12,typ=1.0,fast=0.88 \
-      flow/config/layer_rc.tcl build/rmf_part/final.def build/rmf_part/final.typ.spef
+      flow/config/layer_rc.tcl build/rmf_part/final.def build/rmf_part/final.typ.spef \
+      build/rmf_top/final.def build/rmf_top/final.typ.spef
 
 The fitted capacitance is 36% to 58% above the technology LEF's, which leaves
 out the coupling to neighbouring wires. ``make rc-correlation LEVEL=rmf_part``
@@ -731,3 +763,248 @@ Hold is repaired to 0.1 ns at every corner after the tree and at global
 route. With 0.05 ns a run missed hold by 8.6 ps at the fast corner after
 extraction, on the partition's wr_data inputs. With 0.1 ns the fast corner
 kept 0.084 ns.
+
+Bringing up a new block
+-----------------------
+
+The stages, the technology setup, the checks and the sign-off command are
+shared, so a new block starts from its own design file, configuration,
+constraints and sign-off configuration. A few scripts and the Makefile still
+name Canal-RMF's two levels, and a new block must extend them as described
+at the end of this section before its first build.
+
+Files of the block
+^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``designs/<level>.json``
+     - the top module, the RTL files in order, clocks, resets, the
+       testbench and its runs, the macros, and the flow configuration and
+       SDC files that sign-off reads. Synthesis takes the file list from it.
+   * - ``flow/config/<level>.tcl``
+     - every setting of the flow, in sections by stage (Design, Technology,
+       Synthesis, Outline, Macros, Partitions, Pins, Scan, Power, Placement,
+       Clock tree, Global route, Detailed route, Route ECO, Extraction,
+       Abstract, Routing). Start from ``rmf_part.tcl`` for a level without
+       blocks and from ``rmf_top.tcl`` for a level that places blocks.
+   * - ``constraints/<level>.<mode>.sdc``, ``constraints/<level>.common.sdc``
+     - one file per mode (func and shift here) that sets the clocks, the
+       case analysis of the test ports and the mode's own exceptions, and
+       sources the common file, which holds the design rules, derates, port
+       environment, port budgets and crossings. ``sdc_files`` names the functional file,
+       ``sdc_modes`` the modes that ``make check-setup`` reads, and
+       ``check_modes`` the other modes, with their corners, that the stages
+       from the clock tree on time and repair beside func.
+   * - ``signoff/<level>.toml``, ``signoff/<level>.timing.toml``
+     - the sign-off configuration: views, corners, macros, port budgets
+       that the specification leaves to the implementation, crossings and
+       scan insertion
+   * - ``signoff/<level>.limits.toml``
+     - the specification's targets, kept under lock
+   * - ``signoff/pending``
+     - one row for each open miss, with its figure
+   * - ``tests/cases/``
+     - the bad inputs of the floorplan and constraint checks for the new
+       level
+
+Generated at build time
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Nothing of the kit is copied into the repository. These files are written
+into ``build/<level>/`` from the kit and the configuration on every build
+whose inputs changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - written by
+     - content
+   * - ``tech.tcl``
+     - ``flow/tech.tcl``
+     - the kit's views, the corners with their cell and SRAM Liberty, the
+       site, tracks, routing and pin layers, and the cell lists (do not use,
+       buffers, clock-tree buffers and root buffer, hold, tie and fill
+       cells, the flop, scan flop, lockup latch and clock gate)
+   * - ``layer_rc.tcl``
+     - ``flow/tech.tcl``
+     - per-layer R and C from the technology LEF, used only while
+       ``layer_rc_file`` is empty
+   * - ``tech.odb``, ``reports/tech.txt``
+     - ``flow/tech.tcl``
+     - the technology database and its summary
+   * - ``abc.constr``
+     - ``flow/synth.tcl``
+     - ABC's driver and load, from ``abc_driver`` and ``abc_load_ff``
+   * - ``scan_chains.json``
+     - ``flow/scan_stitch.py``
+     - the order of every chain, for the scan shift simulation
+   * - ``abstract/<level>.lef``, ``abstract/<level>.<corner>.lib``
+     - ``flow/views.tcl`` or ``flow/abstract.tcl``
+     - the views of a level that another level places
+   * - ``stamps/``
+     - ``flow/stamp.py``
+     - the hash of each stage's inputs
+
+The port delays take their reference from sign-off's SDC helper
+(``at_mean_arrival``) each time the constraints are read.
+
+Bring-up order
+^^^^^^^^^^^^^^
+
+The stage times below are those of the release run of commit 1e69a6f
+(``make -k signoff`` from a clean clone, 8 threads), read from the times at
+which its logs and sign-off reports were last written. They are Canal-RMF's,
+the partition at about 21,800 cells and four SRAMs and the top at about
+18,900 cells, two SRAMs and four blocks. Since commit 804f802 the stages from
+the clock tree on also time and repair the shift mode, which these times do
+not include. The second table gives the targets in the order in which you
+run them.
+
+.. list-table:: Stage run times, release run of commit 1e69a6f
+   :header-rows: 1
+
+   * - stage
+     - rmf_part
+     - rmf_top
+   * - tech, synth, floorplan, pdn
+     - 23 s
+     - 17 s
+   * - place_global
+     - 1 min 44 s
+     - 55 s
+   * - scan, place
+     - 36 s
+     - 39 s
+   * - cts
+     - 1 min 3 s
+     - 1 min 13 s
+   * - route_global
+     - 1 min 24 s
+     - 1 min 11 s
+   * - route_detail
+     - 7 min 47 s
+     - 13 min 23 s
+   * - extraction of ``routed.odb``, route_eco
+     - 3 min 52 s
+     - 5 min 9 s
+   * - gds, extract, route_timing
+     - 26 s
+     - 40 s
+   * - abstract views (LEF and three models)
+     - 25 s
+     -
+   * - ``signoff run``
+     - 11 min 22 s
+     - 20 min 30 s
+
+.. list-table:: Targets in order
+   :header-rows: 1
+
+   * - step
+     - command
+     - time
+   * - tests and early checks
+     - ``bash .ci/run`` (``make ci``)
+     - 12 to 13 min (clean clones of commits 8e88d53 and 5f6ca21, 4 cores)
+   * - one level to scan stitching, with its constraint and floorplan checks
+     - ``make check-setup check-floorplan LEVEL=<level>``
+     - 2 min for rmf_part
+   * - early sign-off
+     - ``signoff run signoff/<level>.toml --early build/<level>/scan.odb``
+     - 15 s to 25 s
+   * - detailed placement
+     - ``make place LEVEL=<level>``
+     - under 1 min after scan
+   * - routed, extracted and streamed
+     - ``make route_timing gds LEVEL=<level>``
+     - 17 min (rmf_part) and 23 min (rmf_top, after the partition) from an
+       empty build folder
+   * - wire parasitics
+     - ``make rc-correlation LEVEL=<level>``
+     - under 1 min
+   * - stage margins
+     - ``make stage-margins LEVEL=<level>``
+     - seconds
+   * - sign-off of one level
+     - ``make signoff-part``, ``make signoff-top``
+     - 11 min and 21 min after the build
+   * - everything, with the project's own checks
+     - ``make -k signoff``
+     - 1 h 23 min
+
+A level that places blocks needs their routed views, so its first stage
+after synthesis builds every block to its views first.
+
+Wire parasitics of the new block
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The specification asks for per-layer R and C fitted on the block's own
+routed databases. Build the block to ``route_timing`` with Canal-RMF's fit
+(``layer_rc_file flow/config/layer_rc.tcl``, fitted on the routed partition
+and top), which is closer than the technology LEF values because it
+includes the coupling that the LEF leaves out. Then fit the block's own
+values on its routed databases, one DEF and SPEF pair for each level, and
+name the new file in ``layer_rc_file``::
+
+    python3 flow/fit_layer_rc.py --scale=slow=1.12,typ=1.0,fast=0.88 \
+      flow/config/<level>_layer_rc.tcl build/<level>/final.def build/<level>/final.typ.spef
+
+The scale factors must match the ``rcx_capacitance_scale`` settings of the
+Extraction section. Rebuild from placement and hold the new estimate
+against the extraction with ``make rc-correlation LEVEL=<level>``, which
+prints the error by layer and by cause and fails unless 90% of the nets of
+100 um and more lie within 10%. On
+Canal-RMF it fails (see Wire parasitics), so expect to carry the same
+pending row until a better model of coupling exists.
+
+Stage margins of the new block
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Keep Canal-RMF's margins for the first routed runs (``place_stage_margin``
+0.5 ns in Placement, ``cts_stage_margin`` 0.85 ns in Clock tree,
+``grt_stage_margin`` 0.45 ns in Global route, ``drt_stage_margin`` 0 in
+Detailed route). After each routed run, ``make stage-margins
+LEVEL=<level>`` prints, for each stage, the largest drop of setup slack
+from the stage to the extraction over the endpoints that end within 0.5 ns
+of failing, and the best stage slack of any endpoint that fails after
+extraction. Set each margin above both, rounded up to 0.05 ns, over several
+routed runs (eight for rmf_part). The repair targets
+(``cts_setup_margin``, ``grt_setup_margin``) are separate settings and may
+stay below the margins, as explained under Margins.
+
+What still names Canal-RMF
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These parts of the flow were written for the two levels of this design and
+must be extended for a new block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what names the levels
+     - what a new block adds
+   * - ``Makefile``
+     - the list ``rmf_part rmf_top`` that makes the stage rules, the
+       ``part-`` and ``top-`` aliases, the partition's abstract rules and
+       the targets ``final``, ``signoff``, the scan shift, flat timing,
+       clock insertion and the bad-input checks
+     - its level in that list, abstract rules if another level places it,
+       and its own sign-off and check targets
+   * - ``flow/floorplan.py``
+     - macro and partition placement in one branch per level (the ping
+       macro block, the partition slots and the accumulator macros)
+     - a branch that places its own macros by query. Pins, rows and
+       blockages need no change.
+   * - ``scripts/check_floorplan.py``
+     - the floorplan targets of each level
+     - its own targets
+   * - ``scripts/flat_timing/``, ``scripts/clock_insertion/``,
+       ``scripts/scanshift/``, ``scripts/xcheck/``
+     - the hierarchy and the testbench of rmf_top and rmf_part
+     - its own hierarchy and reset sequence
