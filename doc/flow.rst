@@ -919,23 +919,39 @@ run them.
      - 15 s to 25 s
    * - detailed placement
      - ``make place LEVEL=<level>``
-     - under 1 min after scan
+     - under 1 min after scan (release run of commit 1e69a6f)
    * - routed, extracted and streamed
      - ``make route_timing gds LEVEL=<level>``
      - 17 min (rmf_part) and 23 min (rmf_top, after the partition) from an
-       empty build folder
+       empty build folder (release run of commit 1e69a6f)
    * - wire parasitics
      - ``make rc-correlation LEVEL=<level>``
-     - under 1 min
+     - under 1 min (14 s for rmf_part in ``make -k signoff`` of commit
+       b643279)
    * - stage margins
      - ``make stage-margins LEVEL=<level>``
-     - seconds
+     - seconds (``make -k signoff`` of commit b643279)
+   * - worst setup and hold paths by cell, wire and clock
+     - ``make path-margins LEVEL=<level>``
+     - 29 s for rmf_part and about 35 s for rmf_top (``make -k signoff``
+       of commit b643279)
    * - sign-off of one level
      - ``make signoff-part``, ``make signoff-top``
-     - 11 min and 21 min after the build
+     - 11 min and 21 min after the build (release run of commit 1e69a6f)
+   * - the testbench with the bound assertions, and its bad input
+     - ``make assertions``
+     - 1 min 11 s (``make -k signoff`` of commit b643279)
+   * - hand-off views of both levels
+     - ``make handoff``
+     - 4 min 25 s, 1 min 56 s of it for rmf_part (``make -k signoff`` of
+       commit b643279, with the scripts of commit bea2df6)
+   * - the top's Liberty against flat timing
+     - ``make liberty-check``
+     - 1 min 55 s with its bad input (``make -k signoff`` of commit
+       b643279, with the scripts of commit bea2df6)
    * - everything, with the project's own checks
      - ``make -k signoff``
-     - 1 h 23 min
+     - 1 h 23 min (release run of commit 1e69a6f)
 
 A level that places blocks needs their routed views, so its first stage
 after synthesis builds every block to its views first.

@@ -10,23 +10,22 @@ need to place it in the sonar chip, connect it and time it against the
 front end and the detector. The ports and registers themselves are
 specified in :doc:`interface`.
 
-Every figure below names the run that made it. Runs part-route-14 and
-top-route-2 are the routed partition and top of commit db7cb73, whose
-records are in ``runs/`` (record "First full pass of both levels"). The
-release run of commit 1e69a6f rebuilt both to the same netlists and GDS, so
-its sign-off reports are quoted for the same build. When the design is
-rebuilt, only the tables change.
+Every figure below names the run that made it. Runs part-route-15 and
+top-route-4 are the routed partition and top of ``make -k signoff`` at
+commit b643279, whose hand-off step ran the scripts of commit bea2df6. Their
+records are in ``runs/`` (record "Closure of both levels"). When the design
+is rebuilt, only the tables change.
 
 Outline and pins
 ----------------
 
 The outline, the pin edges and the layers follow :doc:`plan`, section
 Floorplan, and ``flow/config/rmf_top.tcl``. The positions below are
-read from the final DEF of run top-route-2, and the hand-off LEF is written
+read from the final DEF of run top-route-4, and the hand-off LEF is written
 from the same final database. x runs east from the west edge and y north from the south
 edge. The centre line of the die is x = 1,530 um.
 
-.. list-table:: Outline, run top-route-2
+.. list-table:: Outline, run top-route-4
    :header-rows: 1
 
    * - item
@@ -34,14 +33,15 @@ edge. The centre line of the die is x = 1,530 um.
    * - die
      - 3,060.00 um by 2,039.94 um (6.242 mm^2), long side east-west
    * - core margin
-     - 5.04 um
+     - 5.04 um, with the rows snapped to the site grid from x = 5.28 um to
+       3,054.72 um and y = 7.56 um to 2,029.86 um
    * - partitions
      - 1,395.84 um by 805.98 um, columns at x = 114.24 um and 1,549.92 um,
        with a channel of 39.84 um between them
    * - band
      - 330 um high, centred, between the two partition rows
 
-.. list-table:: Pin map, run top-route-2
+.. list-table:: Pin map, run top-route-4
    :header-rows: 1
 
    * - interface
@@ -53,7 +53,7 @@ edge. The centre line of the die is x = 1,530 um.
      - 35
      - west
      - Metal3 and Metal5, alternating
-     - y = 1,012.62 um to 1,027.32 um
+     - y = 1,012.62 um to 1,026.90 um
    * - image output (img_valid, img_sow, img_eol, img_data, img_ready)
      - 36
      - east
@@ -97,14 +97,14 @@ west and east edges and one every 0.48 um on the north edge. The TopMetal1
 pins are 1.64 um square and stand between the partitions' TopMetal1 straps,
 within 302 um of the centre line.
 
-The first cell behind every data, reset and test port stands within 55 um
+The first cell behind every data, reset and test port stands within 46 um
 of its pin, so your driver sees a short wire. The north port buffers stand
 in the row strip between the north partitions and the die edge. The clocks
 are the exception. clk_core drives a root buffer at its pin and a second one
-148 um down the channel, and the root buffer of clk_reg stands 928 um from its pin,
-in the band, so your clk_reg driver sees that wire. Both met sign-off's
-slew limit of 1.0 ns with the sg13g2_buf_4 that the constraints put on every
-input.
+146 um down the channel, and the root buffer of clk_reg stands 917 um south
+of its pin, in the band, so your clk_reg driver sees that wire. Both met
+sign-off's slew limits at every corner with the sg13g2_buf_4 that the
+constraints put on every input. Note that reg_wdata[31:24] drive no cell.
 
 Supplies
 --------
@@ -133,17 +133,20 @@ below leave out the drop of your own grid up to the TopMetal2 straps.
      - value
      - run
    * - static drop, rmf_top, VDD
-     - 0.117% (1.41 mV), limit 1.5%
-     - top-route-2, sign-off
+     - 0.075% (0.90 mV), limit 1.5%
+     - top-route-4, sign-off
    * - static drop, rmf_top, VSS
-     - 0.094% (1.13 mV), limit 1.5%
-     - top-route-2, sign-off
-   * - static drop, rmf_part
-     - 0.061% (0.73 mV), limit 1.5%
-     - part-route-14, sign-off
+     - 0.100% (1.20 mV), limit 1.5%
+     - top-route-4, sign-off
+   * - static drop, rmf_part, VDD
+     - 0.109% (1.31 mV), limit 1.5%
+     - part-route-15, sign-off
+   * - static drop, rmf_part, VSS
+     - 0.054% (0.65 mV), limit 1.5%
+     - part-route-15, sign-off
    * - power of the block, workload run, typical corner (estimate)
-     - 252.7 mW, of which 51.98 mW in each partition
-     - top-route-2, sign-off of the release run of commit 1e69a6f
+     - 254.3 mW, of which 52.37 mW in each partition
+     - top-route-4, sign-off
 
 The power figure is an estimate. The top counts each partition with the
 power of its own sign-off run rather than from its netlist, and the
@@ -160,10 +163,10 @@ and of the four partitions, so the figures below are the whole insertion
 delay that you balance against the front end and the detector on the same
 root. They come from ``make clock-insertion``, which times the routed
 netlists of both levels flat with their extracted parasitics and the
-functional constraints, and counts from the block pin. Each arrival is the mean of its early and late
-arrival.
+functional constraints, and counts from the block pin. Each arrival is the
+mean of its early and late arrival.
 
-.. list-table:: Clock insertion delay in func mode, run top-route-2
+.. list-table:: Clock insertion delay in func mode, runs top-route-4 and part-route-15
    :header-rows: 1
 
    * - corner
@@ -176,54 +179,58 @@ arrival.
    * - slow
      - clk_core
      - 14,491
-     - 2.318
-     - 2.774
-     - 2.949
-     - 0.631
+     - 2.354
+     - 2.851
+     - 2.982
+     - 0.627
    * - typ
      - clk_core
      - 14,491
-     - 1.481
-     - 1.813
-     - 1.923
-     - 0.443
+     - 1.504
+     - 1.876
+     - 1.973
+     - 0.469
    * - fast
      - clk_core
      - 14,491
-     - 1.033
-     - 1.274
-     - 1.353
-     - 0.320
+     - 1.048
+     - 1.329
+     - 1.396
+     - 0.348
    * - slow
      - clk_reg
      - 75
-     - 0.809
-     - 0.816
-     - 0.821
-     - 0.012
+     - 0.828
+     - 0.832
+     - 0.835
+     - 0.007
    * - typ
      - clk_reg
      - 75
-     - 0.508
-     - 0.512
-     - 0.515
-     - 0.007
+     - 0.519
+     - 0.522
+     - 0.524
+     - 0.005
    * - fast
      - clk_reg
      - 75
-     - 0.341
-     - 0.344
-     - 0.346
-     - 0.006
+     - 0.348
+     - 0.350
+     - 0.352
+     - 0.005
 
 The specification's limits are 5.1 ns of insertion and 0.7 ns of skew. The
 earliest clk_core sinks are the top's two-port SRAMs, which the flow
-clocks about 0.4 ns ahead of the registers on purpose, and the latest are
-line FIFO registers of the top. The partitions' registers lie between
-2.608 ns and 2.926 ns at the slow corner. The means are taken over every
-sink in the list that ``make clock-insertion`` writes. The port budgets
-below count from the mean arrival at the block's registers, so balance your
-tree to that mean and not to the latest sink.
+clocks about 0.35 ns ahead of the top's registers on purpose, and the
+latest are ping memory capture registers of the partitions. The
+partitions' registers lie between 2.705 ns and 2.982 ns at the slow corner.
+The means of the table are taken over every sink in the list that
+``make clock-insertion`` writes, and the clk_reg sinks include the lockup
+latch of chain 19. The port budgets below count from the mean arrival at
+the top's own registers, which sign-off gives as 2.718 ns (slow),
+1.752 ns (typ) and 1.228 ns (fast) for clk_core and 0.832 ns (slow) for
+clk_reg in top-route-4. Balance your tree to that mean and not to the
+latest sink.
 
 Resets
 ------
@@ -317,22 +324,29 @@ are asynchronous in func mode.
      - value
      - run
    * - worst setup slack, func, slow corner (estimate)
-     - +0.032 ns, TNS 0
-     - top-route-2, sign-off
+     - +0.075 ns, TNS 0
+     - top-route-4, sign-off and the flow's routed timing report
    * - worst hold slack, func, fast corner (estimate)
-     - +0.046 ns
-     - top-route-2, sign-off
+     - +0.078 ns
+     - top-route-4, sign-off
+   * - worst removal slack, shift mode, fast corner (estimate)
+     - +0.127 ns
+     - top-route-4, sign-off and the flow's routed timing report
    * - worst setup and hold slack, flat through the hierarchy
-     - +0.032 ns and +0.046 ns in func mode, +3.086 ns and +0.046 ns in
-       shift mode
-     - ``make flat-timing`` on top-route-2
+     - +0.066 ns and +0.063 ns in func mode, +2.914 ns and +0.063 ns in
+       shift mode, TNS 0
+     - ``make flat-timing`` on top-route-4 and part-route-15
    * - spread of the port registers' clock arrival (sign-off's port skew)
-     - 0.250 ns
-     - top-route-2, sign-off
+     - 0.148 ns
+     - top-route-4, sign-off
 
 The top's sign-off times the partitions through their timing models, which
 is why its slacks are marked as estimates. Flat timing reads every
-netlist with its extracted parasitics and finds the same worst slacks.
+netlist with its extracted parasitics. Its worst paths are at the image
+port (img_ready to img_data[30] for setup, img_data[5] to its pin for
+hold), and it finds them 9 ps and 15 ps below sign-off's worst slacks,
+which lie elsewhere. The cause of that difference has not been analysed,
+so take the lower figures.
 
 Scan
 ----
@@ -344,7 +358,7 @@ mode are 25% of the 40 ns period, and every functional port keeps its func
 mode budget. scan_out is 0 in the RTL and is connected only by the flow's
 scan stitching.
 
-.. list-table:: Scan chains, run top-route-2
+.. list-table:: Scan chains, runs top-route-4 and part-route-15
    :header-rows: 1
 
    * - chains
@@ -366,13 +380,13 @@ scan stitching.
    * - 19
      - scan_in[19] to scan_out[19]
      - 844
-     - 75 clk_reg flops, then a lockup latch, then 769 clk_core flops
+     - 74 clk_reg flops, then a lockup latch, then 770 clk_core flops
 
 The lockup latch of chain 19 (an sg13g2_dllrq_1, open while clk_reg is low)
 lets the chain pass from clk_reg to clk_core, so its output is on clk_core.
 A shift of every chain takes 845 cycles. The scan shift simulation
 (``make scan-shift-top``) shifted a pattern through all 20 chains of the
-routed netlists of top-route-2 and part-route-14 without a failure.
+routed netlists of top-route-4 and part-route-15 without a failure.
 Capture is not specified and is not timed.
 
 Keep-outs
@@ -387,39 +401,56 @@ reserves no space outside its die.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level into
-``build/<level>/handoff/``, with a manifest that lists every file and its
-size. You integrate rmf_top from these.
+``make handoff`` writes the views of each level from its final database
+into ``build/rmf_top/handoff/`` and ``build/rmf_part/handoff/``. Each folder
+holds a ``manifest.json`` that lists every file with its kind, corner or
+mode, size, SHA-256 and the commit that wrote it. The folders described
+here come from runs top-route-4 and part-route-15, and their manifests
+record commit bea2df6 with a modified working tree. You integrate rmf_top
+from ``build/rmf_top/handoff/``. The partition's folder is there for a
+flat check of the partitions and is not needed to place the block.
 
-.. list-table::
+.. list-table:: Files of ``build/rmf_top/handoff/``
    :header-rows: 1
 
    * - view
+     - file
      - content
      - use
    * - GDS
+     - ``rmf_top.gds``
      - the routed top with the partitions', the SRAMs' and the standard
        cells' layouts merged in
      - chip assembly, chip DRC and LVS
    * - LEF
+     - ``rmf_top.lef``
      - outline, pins, obstructions and antenna figures of every pin
      - chip placement, routing and antenna checks
-   * - Liberty, slow, typ and fast
+   * - Liberty
+     - ``rmf_top.slow.lib``, ``rmf_top.typ.lib``, ``rmf_top.fast.lib``
      - a timing model of each corner, each written with that corner alone
        loaded, from the extracted parasitics
      - chip timing with the block as one cell (slow for setup, fast for
        hold, typ for power)
    * - Verilog
-     - the routed netlist with supply pins, and one without
+     - ``rmf_top.pg.v`` (with supply pins), ``rmf_top.v`` (without)
+     - the routed netlist
      - LVS and power-aware simulation with supplies, timing and
        gate-level simulation without
-   * - SPEF, slow, typ and fast
+   * - SPEF
+     - ``rmf_top.slow.spef``, ``rmf_top.typ.spef``, ``rmf_top.fast.spef``
      - the extracted parasitics of each corner
-     - chip timing flat through the block, with the Verilog without
-       supplies
-   * - SDC, func and shift
-     - the block's constraints of each mode, standalone
+     - chip timing flat through the block, with ``rmf_top.v``
+   * - SDC
+     - ``rmf_top.func.sdc``, ``rmf_top.shift.sdc``
+     - the block's constraints of each mode
      - timing the block alone, and the reference for its port budgets
+
+``build/rmf_part/handoff/`` holds the same set for the partition, named
+``rmf_part.*``. Its GDS, netlist without supplies and SPEF are the files
+that flat timing, clock insertion and the scan shift simulation read
+(``rmf_top.gds`` and ``rmf_part.gds`` also match the GDS that sign-off
+read), which the manifests' SHA-256 figures show.
 
 Each corner's views use the kit's SRAM Liberty of that corner, as
 ``flow/tech.tcl`` names them and each build's ``tech.tcl`` records them.
@@ -446,15 +477,40 @@ No corner uses a typical-only SRAM model.
      - 0.88
 
 The kit has no SRAM view at -40 C, so the fast corner times the SRAMs at
--55 C. The Liberty models are abstracts of the routed block. Timing through
-them is an estimate that flat timing on the netlists and SPEF confirms.
+-55 C.
+
+The Liberty models of the top are abstracts of the routed block, so timing
+through them is an estimate. ``make liberty-check`` compares them with flat
+timing of the netlists and SPEF at every corner, for named ports of each
+interface (sp_valid, sp_sow, sp_data[0], sp_data[31], sp_ready, img_ready,
+img_valid, img_eol, img_data[0], img_data[31], reg_req, reg_we,
+reg_addr[0], reg_wdata[0], reg_ack, reg_rdata[0] and reg_rdata[31]).
+In runs top-route-4 and part-route-15 all 156 setup, hold and
+clock-to-output figures agree within 20 ps, and the largest difference is
+2 ps (reg_ack and reg_rdata, model faster than flat). The scan ports are
+not compared.
+
+Note these weaknesses of the views:
+
+- The Liberty models carry no OCV derate. The SDC files apply 5% early and
+  late, so you must apply the derate to the block's arcs in your own
+  chip timing.
+- The partition's own models (``build/rmf_part/abstract/``, which the top
+  was built and signed off with) still count the 0.025 pF port load twice
+  on their outputs, so their clock-to-output figures are pessimistic. The
+  Liberty files in ``build/rmf_part/handoff/`` are the same files, with
+  the same SHA-256. The top's own models count the load once.
+- The hand-off SDC files give internal clock pins of the block (for
+  example ``u_coef.queue[1][1]_reg/CLK``) as reference pins of the port
+  delays, so they must be read with the netlist of the block and cannot
+  be applied to the Liberty model alone.
 
 What is not signed off
 ----------------------
 
-Both levels give ``SIGNOFF PASS`` (runs part-route-14 and top-route-2, and
-again in the release run of commit 1e69a6f). The block is still not signed
-off by the project's own rule, because one of its flow targets misses. Each
+Both levels give ``SIGNOFF PASS`` (runs part-route-15 and top-route-4 in
+``make -k signoff`` of commit b643279). The block is still not signed off
+by the project's own rule, because one of its flow targets misses. Each
 open item stands below with its row in ``signoff/pending`` where it has one.
 
 .. list-table::
@@ -465,26 +521,27 @@ open item stands below with its row in ``signoff/pending`` where it has one.
      - pending row
    * - layer R and C of global routing against extraction, nets of 100 um
        and more
-     - 40.7% of 2,460 nets (rmf_part, part-route-14) and 35.0% of 3,551
-       nets (rmf_top, top-route-2) within 10%, against 90%
+     - best figures 40.7% of 2,460 nets (rmf_part, part-route-14, with the
+       values fitted on the partition) and 40.2% of 3,613 nets (rmf_top,
+       top-route-4) within 10%, against 90%. With the values fitted on both
+       levels the partition reads 31.6% of 2,403 nets (part-route-15).
      - ``rc_correlation``
    * - the top's own cells against the plan
-     - 18,896 against the planned 14,000 (top-route-2). The plan is
+     - 18,896 against the planned 14,000 (top-route-4). The plan is
        corrected to 19,000, see :doc:`plan`, section Size of the top.
-     - none, within sign-off's ceiling of 28,000
-   * - removal from the reset pins in shift mode
-     - not timed by the flow, which cuts it in func mode. Sign-off times it
-       and it passes in this floorplan.
-     - none
+     - none, within sign-off's ceiling of 42,000
    * - hold from the lockup latch of chain 19 into clk_core
      - cut with the other crossings, covered by the scan shift simulation
      - none
    * - dynamic drop and electromigration
      - not analysed. Sign-off checks the static drop only.
      - none
-   * - hand-off views of ``make handoff``
-     - not yet checked against the views that sign-off read
+   * - the hand-off LEF, netlist with supplies and SDC
+     - not compared with the views that sign-off read. The top's Liberty
+       is checked against flat timing only (see Hand-off views).
      - none
 
-The figures of this page come from the flow's own views of the routed
-databases. The views of ``make handoff`` were not read for it.
+The figures of this page come from sign-off, the flow's reports of the
+routed databases and the project's checks on them. Of the views of
+``make handoff``, only the manifests and the Liberty check were read for
+it.

@@ -11,7 +11,10 @@ overflow. Area is the cell and macro area in the core. Runs named with a
 letter ran on a copy of a database in a scratch folder, to settle one
 question. The routed runs of commit f3e6284 ran the new stages of the flow
 from the working tree, before they were committed, each as its record
-describes. A record of each run that decided something is beside this file.
+describes. Shift hold and the removal slack at the asynchronous reset pins,
+in func and in shift mode, are at the fast corner. The flow times the shift
+mode beside func from commit 804f802 on, and earlier runs did not report
+them. A record of each run that decided something is beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +26,8 @@ describes. A record of each run that decided something is beside this file.
      - WNS (ns)
      - TNS (ns)
      - hold (ns)
+     - shift hold (ns)
+     - removal, func and shift (ns)
      - overflow
      - DRC
      - area (um^2)
@@ -34,6 +39,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.073
      - 0
      - -0.33
+     - not reported
+     - not reported
      - not routed
      - not routed
      - not kept
@@ -45,6 +52,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.623
      - 0
      - -0.328
+     - not reported
+     - not reported
      - not routed
      - not routed
      - 575,894
@@ -56,6 +65,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.219
      - 0
      - +0.048
+     - not reported
+     - not reported
      - not routed
      - not routed
      - 608,714
@@ -67,6 +78,8 @@ describes. A record of each run that decided something is beside this file.
      - -3.017
      - -135.4
      - +0.013
+     - not reported
+     - not reported
      - 0
      - 0
      - 613,276
@@ -78,6 +91,8 @@ describes. A record of each run that decided something is beside this file.
      - -0.758
      - -18.35
      - +0.035
+     - not reported
+     - not reported
      - 0
      - 0
      - 617,262
@@ -89,6 +104,8 @@ describes. A record of each run that decided something is beside this file.
      - -0.759
      - -10.98
      - +0.028
+     - not reported
+     - not reported
      - 0
      - 0
      - 620,560
@@ -100,6 +117,8 @@ describes. A record of each run that decided something is beside this file.
      - -0.225
      - -2.19
      - +0.041
+     - not reported
+     - not reported
      - 0
      - 0
      - 614,903
@@ -111,6 +130,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.034
      - 0
      - +0.022
+     - not reported
+     - not reported
      - 0
      - 0
      - 619,403
@@ -122,6 +143,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.059
      - 0
      - +0.018
+     - not reported
+     - not reported
      - 0
      - 0
      - not kept
@@ -133,6 +156,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.016
      - 0
      - +0.025
+     - not reported
+     - not reported
      - 0
      - 0
      - 622,453
@@ -144,6 +169,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.242
      - 0
      - +0.037
+     - not reported
+     - not reported
      - 0
      - 0
      - 622,867
@@ -155,6 +182,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.112
      - 0
      - +0.003
+     - not reported
+     - not reported
      - 0
      - 0
      - 622,317
@@ -166,6 +195,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.123
      - 0
      - +0.004
+     - not reported
+     - not reported
      - 0
      - 0
      - 622,476
@@ -177,6 +208,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.109
      - 0
      - +0.048
+     - not reported
+     - not reported
      - not reached
      - not routed
      - 619,187
@@ -188,6 +221,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.087
      - 0
      - +0.001
+     - not reported
+     - not reported
      - 0
      - 0
      - 622,571
@@ -199,6 +234,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.064
      - 0
      - +0.084
+     - not reported
+     - not reported
      - 0
      - 0
      - 626,463
@@ -210,6 +247,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.069
      - 0
      - +0.086
+     - not reported
+     - not reported
      - 0
      - 0
      - 626,501
@@ -221,6 +260,8 @@ describes. A record of each run that decided something is beside this file.
      - not timed
      - not timed
      - not timed
+     - not reported
+     - not reported
      - 0
      - 0
      - 626,501
@@ -232,6 +273,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.065
      - 0
      - +0.086
+     - not reported
+     - not reported
      - 0
      - 0
      - 626,530
@@ -243,6 +286,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.013
      - 0
      - +0.067
+     - not reported
+     - not reported
      - 0
      - 0
      - 626,660
@@ -254,6 +299,8 @@ describes. A record of each run that decided something is beside this file.
      - -1.200
      - -5.47
      - -0.69
+     - not reported
+     - not reported
      - not routed
      - not routed
      - not kept
@@ -265,6 +312,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.371
      - 0
      - -0.694
+     - not reported
+     - not reported
      - not routed
      - not routed
      - 5,537,004
@@ -276,6 +325,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.224
      - 0
      - +0.041
+     - not reported
+     - not reported
      - 6,027
      - not routed
      - 5,593,688
@@ -287,6 +338,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.224
      - 0
      - +0.041
+     - not reported
+     - not reported
      - 2,187
      - not routed
      - 5,593,688
@@ -298,6 +351,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.230
      - 0
      - +0.047
+     - not reported
+     - not reported
      - 2,863
      - not routed
      - 5,596,774
@@ -309,6 +364,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.145
      - 0
      - +0.047
+     - not reported
+     - not reported
      - 138
      - not routed
      - 5,600,599
@@ -320,6 +377,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.179
      - 0
      - +0.047
+     - not reported
+     - not reported
      - 20
      - not routed
      - not kept
@@ -328,6 +387,8 @@ describes. A record of each run that decided something is beside this file.
      - a50e14e, port buffers at the channel
      - rmf_top
      - global route repair, stopped after 96 min
+     - not reported
+     - not reported
      - not reported
      - not reported
      - not reported
@@ -342,6 +403,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.002
      - 0
      - +0.100
+     - not reported
+     - not reported
      - 0
      - not routed
      - 5,606,428
@@ -353,6 +416,8 @@ describes. A record of each run that decided something is beside this file.
      - -0.026
      - -0.026
      - +0.086
+     - not reported
+     - not reported
      - 0
      - 0 (router)
      - 5,607,840
@@ -364,6 +429,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.071
      - 0
      - +0.085
+     - not reported
+     - not reported
      - 0
      - 0
      - 5,608,203
@@ -375,6 +442,8 @@ describes. A record of each run that decided something is beside this file.
      - +0.241
      - 0
      - +0.078
+     - not reported
+     - not reported
      - 0
      - 0
      - 624,066
@@ -386,7 +455,74 @@ describes. A record of each run that decided something is beside this file.
      - +0.032
      - 0
      - +0.046
+     - not reported
+     - not reported
      - 0
      - 0
      - 5,166,921
      - :doc:`full-pass-a`
+   * - top-modes-a
+     - 804f802
+     - rmf_top
+     - routed timing of top-route-2, copy
+     - +0.032
+     - 0
+     - +0.046
+     - +0.046
+     - +0.294, +0.109
+     - 0
+     - 0
+     - not changed
+     - :doc:`closure-a`
+   * - part-route-15
+     - 58ad618
+     - rmf_part
+     - extracted, sign-off
+     - +0.163
+     - 0
+     - +0.079
+     - +0.079
+     - +0.327, +0.327
+     - 0
+     - 0
+     - 627,326
+     - :doc:`closure-a`
+   * - top-route-3
+     - 58ad618
+     - rmf_top
+     - extracted, sign-off (clock slew fails)
+     - +0.075
+     - 0
+     - +0.073
+     - +0.073
+     - +0.259, +0.127
+     - 0
+     - 0
+     - 5,167,950
+     - :doc:`closure-a`
+   * - top-eco-a
+     - a9a5070
+     - rmf_top
+     - post-route repair of top-route-3, copy
+     - +0.075
+     - 0
+     - +0.073
+     - +0.073
+     - +0.259, +0.127
+     - 0
+     - 0
+     - 5,168,046
+     - :doc:`closure-a`
+   * - top-route-4
+     - b643279
+     - rmf_top
+     - extracted, sign-off
+     - +0.075
+     - 0
+     - +0.073
+     - +0.073
+     - +0.259, +0.127
+     - 0
+     - 0
+     - 5,168,001
+     - :doc:`closure-a`
