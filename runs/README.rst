@@ -526,3 +526,29 @@ them. A record of each run that decided something is beside this file.
      - 0
      - 5,168,001
      - :doc:`closure-a`
+   * - release-1.0-part
+     - d0559f2
+     - rmf_part
+     - extracted, sign-off, clean clone
+     - +0.163
+     - 0
+     - +0.079
+     - +0.079
+     - +0.327, +0.327
+     - 0
+     - 0
+     - 627,326
+     - :doc:`release-1.0`
+   * - release-1.0-top
+     - d0559f2
+     - rmf_top
+     - extracted, sign-off, clean clone
+     - +0.075
+     - 0
+     - +0.073
+     - +0.073
+     - +0.259, +0.127
+     - 0
+     - 0
+     - 5,168,001
+     - :doc:`release-1.0`

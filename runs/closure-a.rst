@@ -469,3 +469,29 @@ row says. ``make path-margins`` stopped on the top, on a path under
 set_max_delay, which has no clock uncertainty line; commit 255beaa reads
 such paths, and the path table above comes from its script run on the same
 database. Every other check of the run passed.
+
+Not checked, and weaknesses found
+---------------------------------
+
+- The partition's timing models (``flow/views.tcl``), which the top is
+  built and signed off with, count the 0.025 pF port load twice on their
+  outputs, as the top's hand-off model did before commit bea2df6. Their
+  clock-to-output figures are therefore pessimistic, by up to about 0.1 ns
+  at the slow corner on the top's outputs before the fix. The partition
+  models were not corrected in this release, because that changes the
+  views that the top was built from. Its size was not measured.
+- Flat timing reads the top's output hold at img_data[5] as +0.063 ns,
+  against +0.157 ns for that path in the top's sign-off. A likely cause is
+  that flat timing counts the port budgets from the mean arrival of every
+  register in the hierarchy (2.851 ns at the slow corner, partitions
+  included) and the top from its own registers (2.718 ns); this was not
+  verified.
+- The hand-off LEF, the netlist with supply pins and the SDC files were
+  checked by the hand-off script (pins and size against the top's database,
+  no reference outside the file, the SDC read alone to the same slack), not
+  by an integrator's tools.
+- The scan ports are not among the ports that the Liberty check compares.
+- The top's sign-off reads the partition's abstract LEF, which has no
+  antenna figures, so sign-off's antenna check does not see the gates
+  inside the partition. The flow puts a diode beside each partition input
+  at the top.
