@@ -96,8 +96,29 @@ if {$annotated} {
 
 # Read the mode's constraints with the clock tree built
 # The port delays count from the mean clock arrival, which the SDC takes
-# from the propagated clocks once ::clock_tree_built is set.
+# from the propagated clocks once ::clock_tree_built is set. Sign-off takes
+# that mean over the top's own registers, with the partitions as Liberty
+# models and the SRAMs as macros, so the helper's register list leaves out
+# the partitions' registers and the SRAMs while the SDC is read.
 set ::clock_tree_built 1
+set ::flat_blocks [lmap block $blocks {get_full_name $block}]
+rename ::sta::all_registers ::sta::all_registers_of_hierarchy
+proc ::sta::all_registers {args} {
+  set registers [::sta::all_registers_of_hierarchy {*}$args]
+  if {[uplevel 1 {namespace current}] ne "::clock_arrival"} {
+    return $registers
+  }
+  lmap pin $registers {
+    set instance [$pin instance]
+    if {[get_property [$instance liberty_cell] is_memory]
+        || [lsearch -exact $::flat_blocks [lindex [split [get_full_name $instance] /] 0]] >= 0} {
+      continue
+    }
+    set pin
+  }
+}
 puts "flat: reading $flat(sdc)"
 read_sdc $flat(sdc)
+rename ::sta::all_registers {}
+rename ::sta::all_registers_of_hierarchy ::sta::all_registers
 set_propagated_clock [all_clocks]
