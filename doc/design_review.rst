@@ -247,3 +247,69 @@ frozen. The record "Closure of both levels" in ``runs/`` gives the figures.
        the sign-off draw are unchanged.
      - ``make assertions`` and ``make xcheck``, each with its bad input, in
        CI. Section "Mutant survivors" of :doc:`verification`.
+
+ECO 1 review
+------------
+
+The plan of ECO 1 (:doc:`eco`) was reviewed before its script was final, by a
+reviewer who had only the requirements, :doc:`interface` and the plan, and
+who worked the resets, the read path, the scan chains and the clock tree
+through it on the ECO's first databases. The reset cases, the list of
+registers and the read path held. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ER-1
+     - The new registers were grouped six, six and five by location rank.
+       line_seen, placed beside the image port at the east edge, shared a
+       group with five count registers 1.5 mm west, so its clock, reset and
+       scan enable came from buffers 1.7 mm away: a slow clock pin, a late
+       capture on a port register, and 2.1 ns of slew on the scan enable.
+     - high
+     - A group takes only registers within the tree's cluster diameter
+       (60 um) of its first, so line_seen has its own leaf copy beside the
+       image port's leaf.
+     - ECO report groups, sign-off clock and electrical checks of the ECO.
+   * - ER-2
+     - The setup target of +0.050 ns did not follow from the plan. The
+       post-route repair stops at 20 ps, so a path left between +0.020 and
+       +0.050 ns fails the goal, and the first run left img_ready to
+       img_data[30] at -0.039 ns because the new gate loaded the inverter
+       of img_ready far from the port.
+     - medium
+     - The ECO's repair aims at 50 ps (``eco_setup_margin``), and the gate
+       on the port's cone is placed beside line_seen at the port.
+     - Goal on the ECO's setup slack, sign-off timing of the ECO.
+   * - ER-3
+     - Adding each group to the chain of its nearest flop put 11 flops into
+       chain 16 and 6 into chain 19 (856, 844, 844, 850), against the
+       project's balance target of one flop.
+     - medium
+     - The new registers are shared out so that every chain reaches the
+       mean length (849, 848, 848, 849), each going to the chain with room
+       whose flop is nearest.
+     - ``check_floorplan.py`` on the ECO database and the scan shift of
+       every chain, both in ``make eco1-checks``.
+   * - ER-4
+     - The ECO report traced chains forward and gave no scan output for
+       any of them.
+     - medium
+     - Chains are traced back from each scan output, as the floorplan
+       check does, and the stage stops if one does not reach its scan
+       input. The report gives every chain's length before and after.
+     - ECO report, ``make eco1-checks``.
+   * - ER-5
+     - The plan named ``make clock-insertion`` and ``make scan-shift-eco1``
+       for the ECO's figures. The first measures release 1.0's top and the
+       second did not exist.
+     - low
+     - The plan names ``make eco1-checks``, which runs each check on the
+       ECO's netlist and parasitics.
+     - :doc:`eco`, section Clock, reset and scan.

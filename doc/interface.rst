@@ -221,6 +221,11 @@ Registers
 Addresses are word addresses. Fields not listed read 0 and ignore writes. An
 address not in the table reads 0, ignores writes and sets STATUS.ADDR_ERR.
 
+The table is that of release 1.1. Release 1.0 reads ID as 0x524D4601 and has
+no LINES register, so an access to 0x09 there reads 0, ignores a write and
+sets STATUS.ADDR_ERR, as at any address not in the table. Software tells the
+two apart by ID.
+
 .. list-table::
    :header-rows: 1
 
@@ -232,7 +237,7 @@ address not in the table reads 0, ignores writes and sets STATUS.ADDR_ERR.
    * - 0x00
      - ID
      - RO
-     - 0x524D4601
+     - 0x524D4602
      - identification word
    * - 0x01
      - CTRL
@@ -275,6 +280,11 @@ address not in the table reads 0, ignores writes and sets STATUS.ADDR_ERR.
      - RW
      - 0x00000010
      - [4:0] slices per window, 1 to 16
+   * - 0x09
+     - LINES
+     - RO
+     - 0x00000000
+     - [15:0] image lines sent
 
 Notes on the registers:
 
@@ -283,6 +293,11 @@ Notes on the registers:
   goes on filling until both banks are full.
 - STATUS.WINDOWS counts windows whose last line has left the image port. It
   wraps at 2^16.
+- LINES counts image lines whose last word (img_eol high) has moved at the
+  image port, that is in a clk_core cycle with img_valid and img_ready high,
+  since the core reset. The count rises one clk_core cycle after that word
+  moves and wraps at 2^16. A write to LINES is ignored and sets no flag.
+  Together with STATUS.WINDOWS it tells a lost line from a late one.
 - A flag that the core sets in the same cycle as a write of 1 clears it stays
   set, so no event is lost.
 - RANGE_ERR is set when a slice range R0 + s*RS falls below 0.25 m. That
@@ -311,7 +326,8 @@ after the reset.
    * - core logic, register file, banks, FIFOs
      - Reset while rst_core_n is low and for two clk_core cycles after it
        rises. Every window in flight and every word in the line FIFO is lost.
-       The registers take their reset values, CTRL.ENABLE = 0 among them.
+       The registers take their reset values, CTRL.ENABLE = 0 among them,
+       and STATUS.WINDOWS and LINES count again from 0.
    * - spectral input
      - sp_ready is low during the reset. It rises within 4 clk_core cycles of
        rst_core_n rising. A sample offered in the first cycle after the reset
@@ -344,7 +360,9 @@ after the reset.
        held or raised after the reset is captured once the port is idle, in
        the first clk_reg cycle after the reset ends at the earliest.
    * - core, spectral input, image output
-     - Not affected. Focusing and both streams go on.
+     - Not affected. Focusing and both streams go on, and the register file
+       keeps its values, STATUS.WINDOWS and LINES included, which go on
+       counting.
 
 Test ports
 ----------

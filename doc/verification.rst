@@ -671,3 +671,216 @@ given. Clock slew at the sinks and the port registers' distance from the mean
 arrival are judged by sign-off at each level, not here. Until both levels are
 routed, the script has run only on placed views, whose clock nets have no
 tree, and on the routed partition alone.
+
+ECO 1 tests
+-----------
+
+ECO 1 adds the read-only register LINES at 0x09, which counts the image lines
+sent since the core reset, and changes ID to 0x524D4602 (specification,
+Registers and Resets). The RTL and testbench of release 1.0 stay as they are.
+The changes are patches in ``eco/``: ``make eco1-src`` copies ``rtl/`` and
+``tb/`` to ``build/rmf_top_eco1/src/`` and applies ``eco/rtl.patch`` and then
+``eco/tb.patch``. The sign-off configuration ``signoff/rmf_top_eco1.toml``
+runs the patched testbench on the patched RTL::
+
+    make eco1-src
+    signoff run signoff/rmf_top_eco1.toml --only lock,design,bench
+
+Testbench changes
+^^^^^^^^^^^^^^^^^
+
+The testbench counts every word with img_eol high that moves at the image
+port (img_valid and img_ready high) and clears the count when rst_core_n
+falls. A read of LINES is taken at some moment of its access, so its value
+must lie between the counts at the two ends of the access, modulo 2^16, as
+for STATUS.WINDOWS. Bits 31 to 16 must read 0. Every check of all registers
+now includes LINES. At the end of each run, and wherever the image port is
+idle, both counts are equal and the check is exact. The testbench keeps its
+ten runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run
+   * - ID reads 0x524D4602 after bring-up, after every reset and in every
+       check of all registers.
+     - all ten
+   * - LINES after each of the five windows of 16 slices, and at the end.
+     - workload
+   * - LINES read back to back through the three windows of one slice.
+     - extremes
+   * - LINES with img_ready low at random, including cycles in which the last
+       word of a line waits, and in random reads of every register.
+     - random, backpressure
+   * - After each of the 14 core resets in mid-line, LINES reads 0 plus the
+       lines sent since. The 13th reset falls after seven lines of a window,
+       and the run fails unless some reset meets more than one counted line.
+     - core_reset
+   * - A read held through the end of the core reset, so that it is captured
+       in the first clk_reg cycle in which the port leaves reset. It reads
+       LINES after the odd resets and ID after the even ones.
+     - core_reset
+   * - Three resets of the register port alone, one window apart with lines
+       leaving, each with a read of LINES raised as rst_reg_n rises. The read
+       must not fall below the count before the reset.
+     - reg_reset
+   * - A read of 0x09 and writes of 0xFFFFFFFF and 0 to it, first with LINES
+       at 0 and again with lines counted. LINES keeps its value and STATUS
+       shows no flag. The unmapped addresses read and written are now 0x0A,
+       0x3F, 0x80, 0xF3 and 0xFF.
+     - errors
+
+All ten runs pass on the patched sources in about 4.5 seconds of simulation,
+as ``rtl_simulation_s`` in the report of the command above gives.
+
+Register file testbench
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The wrap of LINES at 2^16 needs 65,536 lines. At one line per slice of 512
+cycles that is 33 million clk_core cycles, far beyond the time of the
+testbench. The patch therefore adds ``tb/rmf_regs_lines_tb.sv``, a testbench
+of rmf_regs alone, which drives line_sent and window_done directly and
+reads through the register port protocol. The clocks run at 7.407 ns and 40
+ns, as at the top.
+
+.. list-table:: Sequence
+   :header-rows: 1
+
+   * - step
+     - checks
+   * - reset values
+     - ID is 0x524D4602, LINES and STATUS read 0.
+   * - count delay
+     - A pulse is placed at clk_core edge 1 to 8 after the clk_reg edge that
+       captures a read, once on window_done with a read of STATUS and once on
+       line_sent with a read of LINES. Each read must show the count before
+       the pulse or one more. STATUS.WINDOWS counts window_done at the edge
+       that sees it, so LINES, which rises one cycle after its line, must see
+       pulses up to one edge less than STATUS.WINDOWS does.
+   * - writes and flags
+     - Writes of 0xFFFFFFFF and 0 to LINES leave it unchanged and set no
+       flag. A read of 0x0A sets ADDR_ERR, which shows that the flag can be
+       seen, and a write of 1 clears it.
+   * - reads in flight
+     - Twelve reads of LINES while line_sent pulses one to four cycles
+       apart, sometimes in consecutive cycles.
+   * - wrap
+     - After 65,535 lines LINES reads 0x0000FFFF, after one more 0, and after
+       five more 5.
+   * - rst_reg_n alone
+     - Lines keep moving through the reset. A read of LINES raised as
+       rst_reg_n rises must not fall below the count before the reset.
+   * - rst_core_n alone
+     - A line in the last cycle before the reset is not counted. A read of
+       LINES held through the reset, with lines from the first cycle after
+       it, reads 0 plus the lines since. ID is read once more.
+
+The testbench connects rmf_regs by name with ``.*``, so it also builds
+against the rmf_regs of release 1.0, which has no line_sent input.
+
+Running it
+^^^^^^^^^^
+
+After ``make eco1-src``::
+
+    python3 scripts/lines_wrap/lines_wrap.py
+    python3 scripts/lines_wrap/lines_wrap.py --case release_1_0
+
+The script builds the testbench with ``rtl/rmf_sync.sv`` and
+``rtl/rmf_regs.sv`` of the patched copy in Verilator (4 jobs), runs it and
+prints its progress. It ends with ``lines_wrap: PASS`` or ``FAIL`` and a
+non-zero exit code. A missing file or tool, a build error, a crash or a run
+that has not ended after 300 seconds fails. The build and the run take about
+10 seconds, in ``build/lines_wrap/<name>/``, which holds each command and its
+log. ``--source DIR`` names another patched copy and ``--work DIR`` another
+folder.
+
+Bad input
+^^^^^^^^^
+
+With ``--case release_1_0`` the script builds the same testbench against
+``rtl/rmf_regs.sv`` and ``rtl/rmf_sync.sv`` of release 1.0, and passes only
+if the testbench fails with ID read as 524d4601 and with LINES read as 0. A
+build error or a crash fails the case.
+
+Hand mutants
+^^^^^^^^^^^^
+
+Each changed line of the RTL was changed by hand in a copy of the patched
+sources, and the copy was run through the register file testbench and all
+ten runs of the patched testbench (``scripts/assertions/assertions.py
+--design designs/rmf_top_eco1.json --source COPY`` with the ten tests).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - register file testbench
+     - testbench runs that fail
+   * - ID bit 0 inverted (0x524D4603)
+     - fails
+     - all ten
+   * - ID bit 1 inverted (0x524D4600)
+     - fails
+     - all ten
+   * - LINES decoded at 0x0B
+     - fails
+     - all ten
+   * - LINES left out of the decode
+     - fails
+     - all ten
+   * - increment of 0
+     - fails
+     - all ten
+   * - increment of 3
+     - fails
+     - all ten
+   * - line_seen bypassed, so the count rises with its line
+     - fails on the count delay
+     - none
+   * - line_seen stuck at 1
+     - fails
+     - all ten
+   * - line_seen without reset
+     - fails on the line before the core reset
+     - core_reset
+   * - LINES reset to 1
+     - fails
+     - all ten
+   * - LINES without reset
+     - fails
+     - all ten, from the random start values
+   * - bit 16 of the read set
+     - fails
+     - all ten
+   * - img_valid left out of line_sent
+     - not run (rmf_top)
+     - all ten
+   * - img_ready left out of line_sent
+     - not run (rmf_top)
+     - backpressure, random
+   * - img_eol left out of line_sent
+     - not run (rmf_top)
+     - all ten
+
+The draw of sign-off on the patched sources (``signoff run
+signoff/rmf_top_eco1.toml --only lock,design,bench,mutants``) catches 27 of
+30 mutants over all modules and 19 of 20 in control logic, with 2 proved
+equivalent. One of its mutants falls in the changed lines (the AND of
+img_valid and img_ready in line_sent inverted), and burst5 catches it. The
+four survivors are those of release 1.0 in the table above (the clock gate
+pin, the busy logic of the multiplier and the two in rmf_phase), in RTL that
+the ECO does not change.
+
+Not tested
+^^^^^^^^^^
+
+The wrap of LINES at 2^16 is checked only in the register file testbench,
+for the reason above. The one-cycle delay of the count is not visible at the
+ports of rmf_top, because a read lasts several cycles, so it too is checked
+only there, and only against STATUS.WINDOWS. A line whose last word moves in
+the cycle in which rst_core_n falls is not tested at the top. The four-state
+run was not run on the patched sources. Its testbench still expects the ID of
+release 1.0, so it fails on them until it gets its own patch. Gate-level runs
+of the patched testbench wait for the netlists of the ECO.

@@ -89,8 +89,9 @@ layer_order = [layer.getName() for layer in tech.getLayers() if layer.getType() 
 
 # Utilization at the start of placement
 # Cells after scan replacement and macros over the core, read from the
-# floorplan before any repair buffer is added.
-start = load(f"{build_dir}/floorplan.odb")
+# floorplan before any repair buffer is added. An ECO's floorplan is that
+# of the build it starts from (FLOORPLAN_DIR).
+start = load(f"{os.environ.get('FLOORPLAN_DIR') or build_dir}/floorplan.odb")
 start_core = start.getCoreArea()
 used = 0
 for inst in start.getInsts():

@@ -8,7 +8,7 @@ module rmf_xcheck_tb;
   localparam realtime CORE_DRIVE = 1.0ns;
   localparam realtime REG_DRIVE = 2.0ns;
   localparam int REPORT_LIMIT = 3;
-  localparam logic [31:0] ID_VALUE = 32'h524D4601;
+  parameter logic [31:0] ID_VALUE = 32'h524D4601;
   localparam int WINDOW_SAMPLES = 2048;
   localparam int LINE_WORDS = 32;
   localparam int DRAIN_CYCLES = 4000;
