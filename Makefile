@@ -355,7 +355,10 @@ $(foreach corner,$(CORNERS),$(ECO1)/final.$(corner).spef) &: $(ECO1)/stamps/extr
 $(ECO1)/reports/route_detail_timing.txt: $(foreach corner,$(CORNERS),$(ECO1)/final.$(corner).spef) \
     flow/route_timing.tcl flow/report.tcl $(rmf_top_sdc) $(rmf_top_block_views)
 	$(eco1_run) $(OPENROAD) -log $(ECO1)/logs/route_timing.log flow/route_timing.tcl
-eco1: $(ECO1)/final.gds $(ECO1)/reports/route_detail_timing.txt $(ECO1)/reports/final.png
+# Picture of the ECO's cells among the start cells
+$(ECO1)/reports/eco.png: $(ECO1)/final.odb flow/eco_image.py
+	$(eco1_run) $(OPENROAD_PYTHON) -log $(ECO1)/logs/eco_image.log flow/eco_image.py
+eco1: $(ECO1)/final.gds $(ECO1)/reports/route_detail_timing.txt $(ECO1)/reports/final.png $(ECO1)/reports/eco.png
 
 # Sign-off of the ECO and the project's own checks on the ECO's top
 # The frozen check's exceptions name the cells that the ECO removed, which

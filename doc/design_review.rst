@@ -293,7 +293,7 @@ registers and the read path held. The findings:
        project's balance target of one flop.
      - medium
      - The new registers are shared out so that every chain reaches the
-       mean length (849, 848, 848, 849), each going to the chain with room
+       mean length (849, 849, 848, 848), each going to the chain with room
        whose flop is nearest.
      - ``check_floorplan.py`` on the ECO database and the scan shift of
        every chain, both in ``make eco1-checks``.

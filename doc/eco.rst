@@ -162,8 +162,9 @@ on the buffer's input net, placed beside the group, drives the new pins.
 Scan. The top's four chains have 845, 844, 844 and 844 flops in release
 1.0, and the project's target is a difference of one flop at most. The
 chains are traced back from their scan outputs, and the 17 new registers
-are shared out so that each chain reaches the mean: 4, 4, 4 and 5, for 849,
-848, 848 and 849 flops. Each register, the most remote first, goes to the
+are shared out so that each chain reaches the mean: 4, 5, 4 and 4, for 849,
+849, 848 and 848 flops (each register goes to the shortest chain, the first
+of equals, until all are placed). Each register, the most remote first, goes to the
 chain with room whose clk_core flop is nearest, and each chain's share goes
 in ahead of that chain's flop nearest to it, in a path of nearest
 neighbours. Chain 19 starts on clk_reg and passes to clk_core behind its

@@ -107,6 +107,9 @@ Running the flow
      - both levels to GDS, with their extracted timing
    * - ``make signoff-part``, ``make signoff-top``
      - one level to GDS, then the sign-off command on it
+   * - ``make eco1``, ``make signoff-eco1``, ``make eco1-checks``
+     - functional ECO 1 on the routed top, its sign-off and the project's
+       own checks on it (:doc:`eco`)
    * - ``make ci``
      - the checks of continuous integration, described under Checks
    * - ``make clean``

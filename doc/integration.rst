@@ -10,22 +10,43 @@ need to place it in the sonar chip, connect it and time it against the
 front end and the detector. The ports and registers themselves are
 specified in :doc:`interface`.
 
-Every figure below names the run that made it. Runs part-route-15 and
-top-route-4 are the routed partition and top of ``make -k signoff`` at
-commit b643279, whose hand-off step ran the scripts of commit bea2df6. Their
-records are in ``runs/`` (record "Closure of both levels"). When the design
-is rebuilt, only the tables change.
+Take the views of release 1.1: the top's from ``build/rmf_top_eco1/handoff/``
+and the partition's from ``build/rmf_part/handoff/``. Release 1.1 is release
+1.0 with functional ECO 1 alone, which adds the register LINES at 0x09 and
+changes the ID to 0x524D4602 (:doc:`interface`, section Registers). The ECO
+is a script on release 1.0's routed top and is described in :doc:`eco`. The
+ports, the pins and their order and the outline are those of release 1.0,
+and the partition's views are written from the same routed partition
+(run part-route-15). The ECO's sign-off check of the frozen design found
+no change to ports, pins, pin order, outline, placement or clock tree
+beyond the ECO's own exceptions (105 removed cells, 17 new clock sinks and
+3 new clock buffers).
+
+Every figure below names the run that made it. Figures of the top come from
+run eco1-d, the ECO's build in ``build/rmf_top_eco1/`` (record "ECO 1 on the
+routed top" in ``runs/``), from the project's checks on it and from a
+sign-off run on it that ran the checks equiv, frozen, electrical, slack and
+clocks. Figures of the partition come from run part-route-15, the routed
+partition of ``make -k signoff`` at commit b643279 (record "Closure of both
+levels"), which the ECO does not touch. Run top-route-4 is release 1.0's top
+from the same ``make -k signoff``. It is named below where a figure was read
+on it and found unchanged in eco1-d, and where eco1-d was not measured.
+Section Differences from release 1.0 lists the figures that the ECO
+changed. When the design is rebuilt, only the tables change.
 
 Outline and pins
 ----------------
 
 The outline, the pin edges and the layers follow :doc:`plan`, section
-Floorplan, and ``flow/config/rmf_top.tcl``. The positions below are
-read from the final DEF of run top-route-4, and the hand-off LEF is written
-from the same final database. x runs east from the west edge and y north from the south
-edge. The centre line of the die is x = 1,530 um.
+Floorplan, and ``flow/config/rmf_top.tcl``. The positions below were
+read from the final DEF of run top-route-4. The final DEF of run eco1-d has
+the same die area, rows, partition and SRAM placements and TopMetal2 supply
+straps, the same 194 pins with their shapes and layers, and the same cells
+on every port net. Its hand-off LEF is identical to release 1.0's, byte for
+byte. x runs east from the west edge and y north from the south edge. The
+centre line of the die is x = 1,530 um.
 
-.. list-table:: Outline, run top-route-4
+.. list-table:: Outline, runs top-route-4 and eco1-d
    :header-rows: 1
 
    * - item
@@ -41,7 +62,7 @@ edge. The centre line of the die is x = 1,530 um.
    * - band
      - 330 um high, centred, between the two partition rows
 
-.. list-table:: Pin map, run top-route-4
+.. list-table:: Pin map, runs top-route-4 and eco1-d
    :header-rows: 1
 
    * - interface
@@ -102,9 +123,11 @@ of its pin, so your driver sees a short wire. The north port buffers stand
 in the row strip between the north partitions and the die edge. The clocks
 are the exception. clk_core drives a root buffer at its pin and a second one
 146 um down the channel, and the root buffer of clk_reg stands 917 um south
-of its pin, in the band, so your clk_reg driver sees that wire. Both met
-sign-off's slew limits at every corner with the sg13g2_buf_4 that the
-constraints put on every input. Note that reg_wdata[31:24] drive no cell.
+of its pin, in the band, so your clk_reg driver sees that wire. No cell of
+release 1.0 moved in the ECO, so these distances hold in run eco1-d. Both
+clock inputs met sign-off's slew limits at every corner in run eco1-d with
+the sg13g2_buf_4 that the constraints put on every input. Note that
+reg_wdata[31:24] drive no cell.
 
 Supplies
 --------
@@ -134,10 +157,10 @@ below leave out the drop of your own grid up to the TopMetal2 straps.
      - run
    * - static drop, rmf_top, VDD
      - 0.075% (0.90 mV), limit 1.5%
-     - top-route-4, sign-off
+     - top-route-4 (release 1.0), sign-off
    * - static drop, rmf_top, VSS
      - 0.100% (1.20 mV), limit 1.5%
-     - top-route-4, sign-off
+     - top-route-4 (release 1.0), sign-off
    * - static drop, rmf_part, VDD
      - 0.109% (1.31 mV), limit 1.5%
      - part-route-15, sign-off
@@ -146,7 +169,14 @@ below leave out the drop of your own grid up to the TopMetal2 straps.
      - part-route-15, sign-off
    * - power of the block, workload run, typical corner (estimate)
      - 254.3 mW, of which 52.37 mW in each partition
-     - top-route-4, sign-off
+     - top-route-4 (release 1.0), sign-off
+
+Static drop and power of the top were not measured on run eco1-d, because
+the sign-off run on it left out the checks ir and power. The figures of the
+top above are therefore release 1.0's. A full sign-off run of trial eco1-c,
+whose database differs from eco1-d only in the ECO's scan-enable buffers,
+passed the IR check and gave 254.4 mW. The ECO adds 271 cells to the top
+and removes 105.
 
 The power figure is an estimate. The top counts each partition with the
 power of its own sign-off run rather than from its netlist, and the
@@ -158,15 +188,16 @@ Clocks
 
 clk_core (135 MHz) and clk_reg (25 MHz, asynchronous to clk_core) each have
 one root, the pin at the north end of the channel. The tree of each clock
-runs from that pin through the top to every register and SRAM of the top
-and of the four partitions, so the figures below are the whole insertion
-delay that you balance against the front end and the detector on the same
-root. They come from ``make clock-insertion``, which times the routed
-netlists of both levels flat with their extracted parasitics and the
+runs from that pin through the top to every register and SRAM of the top and
+of the four partitions, so the figures below are the whole insertion delay
+that you balance against the front end and the detector on the same root.
+They come from the clock insertion check, which ``make clock-insertion``
+runs for release 1.0 and ``make eco1-checks`` for the ECO. It times the
+routed netlists of both levels flat with their extracted parasitics and the
 functional constraints, and counts from the block pin. Each arrival is the
 mean of its early and late arrival.
 
-.. list-table:: Clock insertion delay in func mode, runs top-route-4 and part-route-15
+.. list-table:: Clock insertion delay in func mode, runs eco1-d and part-route-15
    :header-rows: 1
 
    * - corner
@@ -178,59 +209,60 @@ mean of its early and late arrival.
      - skew (ns)
    * - slow
      - clk_core
-     - 14,491
+     - 14,508
      - 2.354
-     - 2.851
-     - 2.982
-     - 0.627
+     - 2.853
+     - 2.984
+     - 0.629
    * - typ
      - clk_core
-     - 14,491
+     - 14,508
      - 1.504
-     - 1.876
-     - 1.973
-     - 0.469
+     - 1.877
+     - 1.974
+     - 0.470
    * - fast
      - clk_core
-     - 14,491
-     - 1.048
-     - 1.329
-     - 1.396
-     - 0.348
+     - 14,508
+     - 1.049
+     - 1.330
+     - 1.397
+     - 0.349
    * - slow
      - clk_reg
      - 75
-     - 0.828
-     - 0.832
-     - 0.835
-     - 0.007
+     - 0.830
+     - 0.834
+     - 0.839
+     - 0.009
    * - typ
      - clk_reg
      - 75
-     - 0.519
-     - 0.522
-     - 0.524
-     - 0.005
+     - 0.520
+     - 0.523
+     - 0.527
+     - 0.006
    * - fast
      - clk_reg
      - 75
      - 0.348
      - 0.350
-     - 0.352
+     - 0.353
      - 0.005
 
 The specification's limits are 5.1 ns of insertion and 0.7 ns of skew. The
 earliest clk_core sinks are the top's two-port SRAMs, which the flow
 clocks about 0.35 ns ahead of the top's registers on purpose, and the
 latest are ping memory capture registers of the partitions. The
-partitions' registers lie between 2.705 ns and 2.982 ns at the slow corner.
-The means of the table are taken over every sink in the list that
-``make clock-insertion`` writes, and the clk_reg sinks include the lockup
-latch of chain 19. The port budgets below count from the mean arrival at
-the top's own registers, which sign-off gives as 2.718 ns (slow),
-1.752 ns (typ) and 1.228 ns (fast) for clk_core and 0.832 ns (slow) for
-clk_reg in top-route-4. Balance your tree to that mean and not to the
-latest sink.
+partitions' registers lie between 2.707 ns and 2.984 ns at the slow corner.
+The clk_core sinks include the ECO's 17 new registers, which take copies of
+the nearest leaf buffers of the tree. The means of the table are taken
+over every sink in the list that the check writes, and the
+clk_reg sinks include the lockup latch of chain 19. The port budgets below
+count from the mean arrival at the top's own registers, which sign-off gives
+as 2.720 ns (slow), 1.754 ns (typ) and 1.229 ns (fast) for clk_core and
+0.834 ns (slow) for clk_reg in eco1-d. Balance your tree to that mean and
+not to the latest sink.
 
 Resets
 ------
@@ -317,36 +349,108 @@ The register port crosses into clk_core inside the block through its own
 synchronizers, so you need not relate clk_reg to clk_core. The reset pins
 are asynchronous in func mode.
 
-.. list-table:: Timing at the ports and through the block
+.. list-table:: Worst slack of the top, run eco1-d, in ns (estimates)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, sign-off
+     - hold, sign-off
+     - setup, flow
+     - hold, flow
+   * - func
+     - slow
+     - +0.074
+     - +0.264
+     - +0.074
+     - +0.252
+   * - func
+     - typ
+     - +1.554
+     - +0.164
+     - +1.571
+     - +0.147
+   * - func
+     - fast
+     - +2.266
+     - +0.077
+     - +2.277
+     - +0.076
+   * - shift
+     - slow
+     - +2.531
+     - +0.264
+     - +2.531
+     - +0.252
+   * - shift
+     - typ
+     - +4.513
+     - +0.164
+     - not timed
+     - not timed
+   * - shift
+     - fast
+     - +5.609
+     - +0.077
+     - +5.609
+     - +0.076
+
+The sign-off columns come from the sign-off run on eco1-d and the flow
+columns from the flow's routed timing report of eco1-d. The total negative
+slack is 0 in every mode and corner. Sign-off's worst setup path (func,
+slow) runs from u_coef.part_q[27]_reg to cf_data[27]_reg, and its worst
+hold path (fast) from u_mag.x_last[15]_reg to the scan input of
+u_mag.x_last[13]_reg.
+
+.. list-table:: Worst slack flat through the hierarchy, runs eco1-d and part-route-15, in ns
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - slow
+     - +0.074
+     - +0.264
+   * - func
+     - fast
+     - +2.266
+     - +0.077
+   * - shift
+     - slow
+     - +2.531
+     - +0.264
+   * - shift
+     - fast
+     - +5.609
+     - +0.077
+
+The flat figures come from the flat timing check of ``make eco1-checks``,
+and the total negative slack is 0 there too.
+
+.. list-table:: Other figures at the ports
    :header-rows: 1
 
    * - figure
      - value
      - run
-   * - worst setup slack, func, slow corner (estimate)
-     - +0.075 ns, TNS 0
-     - top-route-4, sign-off and the flow's routed timing report
-   * - worst hold slack, func, fast corner (estimate)
-     - +0.078 ns
-     - top-route-4, sign-off
    * - worst removal slack, shift mode, fast corner (estimate)
-     - +0.127 ns
-     - top-route-4, sign-off and the flow's routed timing report
-   * - worst setup and hold slack, flat through the hierarchy
-     - +0.066 ns and +0.063 ns in func mode, +2.914 ns and +0.063 ns in
-       shift mode, TNS 0
-     - ``make flat-timing`` on top-route-4 and part-route-15
+     - +0.126 ns
+     - eco1-d, sign-off and the flow's routed timing report
    * - spread of the port registers' clock arrival (sign-off's port skew)
-     - 0.148 ns
-     - top-route-4, sign-off
+     - 0.147 ns
+     - eco1-d, sign-off
 
 The top's sign-off times the partitions through their timing models, which
 is why its slacks are marked as estimates. Flat timing reads every
-netlist with its extracted parasitics. Its worst paths are at the image
-port (img_ready to img_data[30] for setup, img_data[5] to its pin for
-hold), and it finds them 9 ps and 15 ps below sign-off's worst slacks,
-which lie elsewhere. The cause of that difference has not been analysed,
-so take the lower figures.
+netlist with its extracted parasitics. In eco1-d it finds the same worst
+setup and hold paths as sign-off, and the slacks agree within 1 ps. Flat
+timing's port budgets now count from the mean clock arrival at the top's
+own registers, as sign-off's do. Until this release they counted from the
+mean over every register and SRAM of the hierarchy, so the flat figures
+read for release 1.0 (+0.066 ns setup and +0.063 ns hold, both at the image
+port) are not comparable with those of eco1-d.
 
 Scan
 ----
@@ -358,7 +462,7 @@ mode are 25% of the 40 ns period, and every functional port keeps its func
 mode budget. scan_out is 0 in the RTL and is connected only by the flow's
 scan stitching.
 
-.. list-table:: Scan chains, runs top-route-4 and part-route-15
+.. list-table:: Scan chains, runs eco1-d and part-route-15
    :header-rows: 1
 
    * - chains
@@ -369,25 +473,28 @@ scan stitching.
      - scan_in[15:0] to scan_out[15:0]
      - 698
      - clk_core
-   * - 16
-     - scan_in[16] to scan_out[16]
-     - 845
+   * - 16, 17
+     - scan_in[16], scan_in[17] to scan_out[16], scan_out[17]
+     - 849
      - clk_core
-   * - 17, 18
-     - scan_in[17], scan_in[18] to scan_out[17], scan_out[18]
-     - 844
+   * - 18
+     - scan_in[18] to scan_out[18]
+     - 848
      - clk_core
    * - 19
      - scan_in[19] to scan_out[19]
-     - 844
-     - 74 clk_reg flops, then a lockup latch, then 770 clk_core flops
+     - 848
+     - 74 clk_reg flops, then a lockup latch, then 774 clk_core flops
 
 The lockup latch of chain 19 (an sg13g2_dllrq_1, open while clk_reg is low)
 lets the chain pass from clk_reg to clk_core, so its output is on clk_core.
-A shift of every chain takes 845 cycles. The scan shift simulation
-(``make scan-shift-top``) shifted a pattern through all 20 chains of the
-routed netlists of top-route-4 and part-route-15 without a failure.
-Capture is not specified and is not timed.
+A shift of every chain takes 849 cycles. The ECO's 17 registers were shared
+out over the top's four chains and joined only their clk_core parts. The
+scan shift simulation of ``make eco1-checks`` shifted a pattern through all
+20 chains of the routed netlists of eco1-d and part-route-15 without a
+failure, and the floorplan check of the same target found every one of the
+top's 3,394 scan flops on a chain. Capture is not specified and is not
+timed.
 
 Keep-outs
 ---------
@@ -401,16 +508,19 @@ reserves no space outside its die.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level from its final database
-into ``build/rmf_top/handoff/`` and ``build/rmf_part/handoff/``. Each folder
-holds a ``manifest.json`` that lists every file with its kind, corner or
-mode, size, SHA-256 and the commit that wrote it. The folders described
-here come from runs top-route-4 and part-route-15, and their manifests
-record commit bea2df6 with a modified working tree. You integrate rmf_top
-from ``build/rmf_top/handoff/``. The partition's folder is there for a
-flat check of the partitions and is not needed to place the block.
+The hand-off step writes the views of each level from its final database.
+For release 1.1 ``make eco1-checks`` runs it and writes them into
+``build/rmf_top_eco1/handoff/`` (from run eco1-d) and
+``build/rmf_part/handoff/`` (from run part-route-15). Each folder holds a
+``manifest.json`` that lists every file with its kind, corner or mode,
+size, SHA-256 and the commit that wrote it. Both manifests record commit
+8d25ca6 with a modified working tree. You integrate rmf_top from
+``build/rmf_top_eco1/handoff/``. Release 1.0's folder
+``build/rmf_top/handoff/`` holds the top without ECO 1. The
+partition's folder is there for a flat check of the partitions and is not
+needed to place the block.
 
-.. list-table:: Files of ``build/rmf_top/handoff/``
+.. list-table:: Files of ``build/rmf_top_eco1/handoff/``
    :header-rows: 1
 
    * - view
@@ -446,11 +556,50 @@ flat check of the partitions and is not needed to place the block.
      - the block's constraints of each mode
      - timing the block alone, and the reference for its port budgets
 
+The sizes below are those that the manifest records for run eco1-d, and
+``ls -l`` gives the same.
+
+.. list-table:: Sizes of the top's views, run eco1-d
+   :header-rows: 1
+
+   * - file
+     - bytes
+   * - ``rmf_top.gds``
+     - 59,862,266
+   * - ``rmf_top.lef``
+     - 44,744
+   * - ``rmf_top.slow.lib``
+     - 147,273
+   * - ``rmf_top.typ.lib``
+     - 147,274
+   * - ``rmf_top.fast.lib``
+     - 147,275
+   * - ``rmf_top.pg.v``
+     - 3,995,864
+   * - ``rmf_top.v``
+     - 3,210,604
+   * - ``rmf_top.slow.spef``
+     - 25,242,176
+   * - ``rmf_top.typ.spef``
+     - 25,242,175
+   * - ``rmf_top.fast.spef``
+     - 25,242,176
+   * - ``rmf_top.func.sdc``
+     - 79,296
+   * - ``rmf_top.shift.sdc``
+     - 79,844
+
 ``build/rmf_part/handoff/`` holds the same set for the partition, named
-``rmf_part.*``. Its GDS, netlist without supplies and SPEF are the files
-that flat timing, clock insertion and the scan shift simulation read
-(``rmf_top.gds`` and ``rmf_part.gds`` also match the GDS that sign-off
-read), which the manifests' SHA-256 figures show.
+``rmf_part.*``. The top's GDS, netlist without supplies and SPEF, and the
+partition's, are the files that flat timing, clock insertion and the scan
+shift simulation read, which their SHA-256 figures show. ``rmf_top.gds`` is
+the GDS that the ECO's sign-off configuration names, but DRC and LVS have
+not been run on it (see What is not signed off). The partition's views were
+written again from the unchanged database of part-route-15. Their GDS,
+netlist without supplies and SPEF are identical to that run's final files,
+and their Liberty files to those in ``build/rmf_part/abstract/``. They were
+not compared with the files of release 1.0's partition folder, whose
+manifest the new one replaced.
 
 Each corner's views use the kit's SRAM Liberty of that corner, as
 ``flow/tech.tcl`` names them and each build's ``tech.tcl`` records them.
@@ -480,15 +629,15 @@ The kit has no SRAM view at -40 C, so the fast corner times the SRAMs at
 -55 C.
 
 The Liberty models of the top are abstracts of the routed block, so timing
-through them is an estimate. ``make liberty-check`` compares them with flat
-timing of the netlists and SPEF at every corner, for named ports of each
-interface (sp_valid, sp_sow, sp_data[0], sp_data[31], sp_ready, img_ready,
-img_valid, img_eol, img_data[0], img_data[31], reg_req, reg_we,
-reg_addr[0], reg_wdata[0], reg_ack, reg_rdata[0] and reg_rdata[31]).
-In runs top-route-4 and part-route-15 all 156 setup, hold and
-clock-to-output figures agree within 20 ps, and the largest difference is
-2 ps (reg_ack and reg_rdata, model faster than flat). The scan ports are
-not compared.
+through them is an estimate. The Liberty check, which ``make eco1-checks``
+runs on the views of eco1-d, compares them with flat timing of the netlists
+and SPEF at every corner, for named ports of each interface (sp_valid,
+sp_sow, sp_data[0], sp_data[31], sp_ready, img_ready, img_valid, img_eol,
+img_data[0], img_data[31], reg_req, reg_we, reg_addr[0], reg_wdata[0],
+reg_ack, reg_rdata[0] and reg_rdata[31]). In runs eco1-d and part-route-15
+all 156 setup, hold and clock-to-output figures agree within 20 ps, and the
+largest difference is 2 ps (reg_ack and reg_rdata, model faster than flat).
+The scan ports are not compared.
 
 Note these weaknesses of the views:
 
@@ -505,13 +654,89 @@ Note these weaknesses of the views:
   delays, so they must be read with the netlist of the block and cannot
   be applied to the Liberty model alone.
 
+Differences from release 1.0
+----------------------------
+
+These figures changed with ECO 1. The release 1.0 figures are those of run
+top-route-4 (and part-route-15 for flat timing and clock insertion), and
+the release 1.1 figures those of run eco1-d. Slacks are in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup slack, func, slow, sign-off (estimate)
+     - +0.075
+     - +0.074
+   * - hold slack, func, fast, sign-off (estimate)
+     - +0.078
+     - +0.077
+   * - setup slack, shift, slow, sign-off (estimate)
+     - +2.914
+     - +2.531
+   * - hold slack, shift, fast, sign-off (estimate)
+     - +0.078
+     - +0.077
+   * - removal slack, shift, fast, sign-off (estimate)
+     - +0.127
+     - +0.126
+   * - setup and hold slack, func, flat
+     - +0.066 and +0.063, older port reference
+     - +0.074 and +0.077
+   * - setup and hold slack, shift, flat
+     - +2.914 and +0.063, older port reference
+     - +2.531 and +0.077
+   * - clk_core sinks, latest sink and skew, slow corner
+     - 14,491, 2.982 ns, 0.627 ns
+     - 14,508, 2.984 ns, 0.629 ns
+   * - clk_reg latest sink and skew, slow corner
+     - 0.835 ns, 0.007 ns
+     - 0.839 ns, 0.009 ns
+   * - mean clk_core arrival at the top's registers, slow corner
+     - 2.718 ns
+     - 2.720 ns
+   * - port skew, sign-off
+     - 0.148 ns
+     - 0.147 ns
+   * - top's scan chains 16 to 19
+     - 845, 844, 844, 844 flops
+     - 849, 849, 848, 848 flops
+   * - top's own cells in the synthesized netlist
+     - 18,896
+     - 18,843
+
+The worst setup path in shift mode runs from u_regs.addr_capture[6]_reg to
+the read data register u_regs.rdata_core (bit 9 in release 1.0, bit 2 in
+release 1.1), through the read logic that the ECO rebuilt, so its slack
+fell. The cell counts are those of the synthesized netlists without the
+SRAMs and partitions (sign-off of top-route-4, synthesis report of
+eco1-d). Synthesis of the patched RTL gives fewer cells, but the routed top
+is release 1.0's with 105 cells removed and 271 added (sign-off's frozen
+check on eco1-d).
+
 What is not signed off
 ----------------------
 
-Both levels give ``SIGNOFF PASS`` (runs part-route-15 and top-route-4 in
-``make -k signoff`` of commit b643279). The block is still not signed off
-by the project's own rule, because one of its flow targets misses. Each
-open item stands below with its row in ``signoff/pending`` where it has one.
+Release 1.0 gives ``SIGNOFF PASS`` at both levels (runs part-route-15 and
+top-route-4 in ``make -k signoff`` of commit b643279). Release 1.1 does not
+yet, because the top's sign-off under the ECO's own configuration has not
+been run in full on eco1-d. The run on eco1-d passed the checks equiv,
+frozen, electrical, slack and clocks. Its goals check reported an error,
+because the figures of two goals (the window cycles of the bench and the
+die area) come from checks that the run left out. The seven goals that it
+did measure, the ECO's targets for changed cells, rerouted nets and slack,
+passed. The checks lock, design, bench, coverage, mutants, gatesim, size,
+rtl, structure, crossings, placement, macros, grid, routing, antenna,
+power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions,
+rebuilt, levels, faults and record were not run on eco1-d. A full run on
+trial eco1-c, which differs from eco1-d only in the scan-enable buffers of
+the new registers, passed every check that applied except electrical (8
+slew misses on those buffers, which eco1-d removes) and record (no row
+yet). The block is also not signed off by the project's own rule, because
+one of its flow targets misses. Each open item stands below with its row in
+``signoff/pending`` where it has one.
 
 .. list-table::
    :header-rows: 1
@@ -519,19 +744,27 @@ open item stands below with its row in ``signoff/pending`` where it has one.
    * - item
      - figure
      - pending row
+   * - full sign-off of the top of release 1.1
+     - partial run on eco1-d, see above
+     - none
    * - layer R and C of global routing against extraction, nets of 100 um
        and more
      - best figures 40.7% of 2,460 nets (rmf_part, part-route-14, with the
        values fitted on the partition) and 40.2% of 3,613 nets (rmf_top,
        top-route-4) within 10%, against 90%. With the values fitted on both
-       levels the partition reads 31.6% of 2,403 nets (part-route-15).
+       levels the partition reads 31.6% of 2,403 nets (part-route-15). Not
+       measured again on eco1-d.
      - ``rc_correlation``
    * - the top's own cells against the plan
-     - 18,896 against the planned 14,000 (top-route-4). The plan is
+     - 18,843 in the synthesized netlist of eco1-d (synthesis report, not
+       sign-off's size check) against the planned 14,000. The plan is
        corrected to 19,000, see :doc:`plan`, section Size of the top.
      - none, within sign-off's ceiling of 42,000
    * - hold from the lockup latch of chain 19 into clk_core
      - cut with the other crossings, covered by the scan shift simulation
+     - none
+   * - static drop and power of the top of release 1.1
+     - not measured on eco1-d, see Supplies
      - none
    * - dynamic drop and electromigration
      - not analysed. Sign-off checks the static drop only.
@@ -542,6 +775,6 @@ open item stands below with its row in ``signoff/pending`` where it has one.
      - none
 
 The figures of this page come from sign-off, the flow's reports of the
-routed databases and the project's checks on them. Of the views of
-``make handoff``, only the manifests and the Liberty check were read for
-it.
+routed databases and the project's checks on them. Of the views of the
+hand-off step, only the manifests, the file sizes and the Liberty check
+were read for it, and the top's LEF was compared with release 1.0's.

@@ -511,11 +511,19 @@ recovery and clock gating checks, hold covers removal. The run passes only if
 no slack of any session is negative. The 5% derate and the uncertainties come
 from the SDC, as at sign-off.
 
-Note that in a flat OpenSTA session the SDC takes the mean clock arrival over
-every register and SRAM clock pin of the hierarchy, whereas sign-off at the
-top takes only the top's own registers. Port paths in the flat run therefore
-move by the difference between the two means. The port budgets themselves
-are judged by sign-off.
+The port budgets count from the mean clock arrival at the top's own
+registers, as at sign-off. In a flat session the SDC's helper would take the
+mean over every register and SRAM clock pin of the hierarchy, 94 ps later at
+the fast corner and up to 145 ps later at the slow one, which made output
+hold and input setup read pessimistic and output setup and input hold
+optimistic (release 1.0 read the img_data[5] output hold at +0.063 ns
+against sign-off's +0.157 ns). While the SDC is read, the script therefore
+hides the partitions' registers and the SRAMs from that helper. The case
+``port_mean`` raises the image output budget to 6.52 ns, which the top's own
+mean turns into a setup miss of about 70 ps at the slow corner and the
+hierarchy-wide mean would not, and the run must fail on it::
+
+    python3 scripts/flat_timing/flat_timing.py --case port_mean --modes func --corners slow
 
 Running it
 ^^^^^^^^^^
@@ -880,7 +888,30 @@ The wrap of LINES at 2^16 is checked only in the register file testbench,
 for the reason above. The one-cycle delay of the count is not visible at the
 ports of rmf_top, because a read lasts several cycles, so it too is checked
 only there, and only against STATUS.WINDOWS. A line whose last word moves in
-the cycle in which rst_core_n falls is not tested at the top. The four-state
-run was not run on the patched sources. Its testbench still expects the ID of
-release 1.0, so it fails on them until it gets its own patch. Gate-level runs
-of the patched testbench wait for the netlists of the ECO.
+the cycle in which rst_core_n falls is not tested at the top. The reviewed
+plan works that case through (:doc:`design_review`, ECO 1 review): line_seen
+is cleared by the same reset and the count reads 0.
+
+Checks on the ECO top
+^^^^^^^^^^^^^^^^^^^^^
+
+``make eco1-checks`` runs the project's own checks on the ECO's netlist,
+parasitics and views, each as for release 1.0:
+
+- the four-state run on the patched RTL with the new ID (``xcheck.py
+  --design designs/rmf_top_eco1.json --id 524D4602``), and the same run with
+  release 1.0's ID, which must fail;
+- the testbench with the bound assertions on the patched sources;
+- the register file testbench, and its release 1.0 case, which must fail;
+- the floorplan and scan targets on the ECO database, with release 1.0's
+  floorplan as the start (``FLOORPLAN_DIR``);
+- the scan shift through all 20 chains of the ECO netlist with the
+  partitions' netlist;
+- flat timing, clock insertion through the hierarchy and the Liberty check
+  of the ECO top's hand-off model, on its netlist and parasitics.
+
+Gate-level runs of the patched testbench on the synthesized and final
+netlists are sign-off's (gatesim of ``signoff/rmf_top_eco1.toml``).
+``make release-1.0-check`` compares the final netlists and DEFs of both
+levels with the hashes of the release 1.0 run and must fail on a record with
+one hash altered (``tests/cases/release_1_0_altered.sha256``).

@@ -14,7 +14,9 @@ from the working tree, before they were committed, each as its record
 describes. Shift hold and the removal slack at the asynchronous reset pins,
 in func and in shift mode, are at the fast corner. The flow times the shift
 mode beside func from commit 804f802 on, and earlier runs did not report
-them. A record of each run that decided something is beside this file.
+them. The ECO trials eco1-a to eco1-d ran from the working tree
+before commit 8d25ca6, which holds the stage of eco1-d; their level
+rmf_top_eco1 is the top after ECO 1. A record of each run that decided something is beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -552,3 +554,55 @@ them. A record of each run that decided something is beside this file.
      - 0
      - 5,168,001
      - :doc:`release-1.0`
+   * - eco1-a
+     - 8d25ca6 (trial)
+     - rmf_top_eco1
+     - ECO, repair, extracted
+     - -0.039
+     - -0.039
+     - +0.079
+     - +0.079
+     - +0.263, +0.127
+     - 0
+     - 0
+     - not kept
+     - :doc:`eco1`
+   * - eco1-b
+     - 8d25ca6 (trial)
+     - rmf_top_eco1
+     - ECO, repair, extracted
+     - +0.075
+     - 0
+     - +0.075
+     - +0.075
+     - +0.263, +0.127
+     - 0
+     - 0
+     - not kept
+     - :doc:`eco1`
+   * - eco1-c
+     - 8d25ca6 (trial)
+     - rmf_top_eco1
+     - ECO, repair, extracted, scratch sign-off
+     - +0.075
+     - 0
+     - +0.075
+     - +0.075
+     - not kept
+     - 0
+     - 0
+     - not kept
+     - :doc:`eco1`
+   * - eco1-d
+     - 8d25ca6 (trial)
+     - rmf_top_eco1
+     - ECO, repair, extracted, sign-off checks
+     - +0.074
+     - 0
+     - +0.076
+     - +0.076
+     - +0.262, +0.126
+     - 0
+     - 0
+     - 5,170,746
+     - :doc:`eco1`
