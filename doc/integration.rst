@@ -24,9 +24,11 @@ beyond the ECO's own exceptions (105 removed cells, 17 new clock sinks and
 
 Every figure below names the run that made it. Figures of the top come from
 run eco1-d, the ECO's build in ``build/rmf_top_eco1/`` (record "ECO 1 on the
-routed top" in ``runs/``), from the project's checks on it and from a
-sign-off run on it that ran the checks equiv, frozen, electrical, slack and
-clocks. Figures of the partition come from run part-route-15, the routed
+routed top" in ``runs/``), and from the project's checks on it. The release
+run of commit 8d25ca6 (record "Release 1.1") rebuilt eco1-d to the same
+netlist, DEF and reports, ran every project check on it again with the same
+results, and gave ``SIGNOFF PASS rmf_top_eco1``; sign-off figures below come
+from that run. Figures of the partition come from run part-route-15, the routed
 partition of ``make -k signoff`` at commit b643279 (record "Closure of both
 levels"), which the ECO does not touch. Run top-route-4 is release 1.0's top
 from the same ``make -k signoff``. It is named below where a figure was read
@@ -171,12 +173,9 @@ below leave out the drop of your own grid up to the TopMetal2 straps.
      - 254.3 mW, of which 52.37 mW in each partition
      - top-route-4 (release 1.0), sign-off
 
-Static drop and power of the top were not measured on run eco1-d, because
-the sign-off run on it left out the checks ir and power. The figures of the
-top above are therefore release 1.0's. A full sign-off run of trial eco1-c,
-whose database differs from eco1-d only in the ECO's scan-enable buffers,
-passed the IR check and gave 254.4 mW. The ECO adds 271 cells to the top
-and removes 105.
+The figures of the top above are release 1.0's. The release 1.1 top reads
+a static drop of 0.100% (1.20 mV) and 254.42 mW in the release run of
+8d25ca6. The ECO adds 271 cells to the top and removes 105.
 
 The power figure is an estimate. The top counts each partition with the
 power of its own sign-off run rather than from its netlist, and the
@@ -719,24 +718,12 @@ check on eco1-d).
 What is not signed off
 ----------------------
 
-Release 1.0 gives ``SIGNOFF PASS`` at both levels (runs part-route-15 and
-top-route-4 in ``make -k signoff`` of commit b643279). Release 1.1 does not
-yet, because the top's sign-off under the ECO's own configuration has not
-been run in full on eco1-d. The run on eco1-d passed the checks equiv,
-frozen, electrical, slack and clocks. Its goals check reported an error,
-because the figures of two goals (the window cycles of the bench and the
-die area) come from checks that the run left out. The seven goals that it
-did measure, the ECO's targets for changed cells, rerouted nets and slack,
-passed. The checks lock, design, bench, coverage, mutants, gatesim, size,
-rtl, structure, crossings, placement, macros, grid, routing, antenna,
-power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions,
-rebuilt, levels, faults and record were not run on eco1-d. A full run on
-trial eco1-c, which differs from eco1-d only in the scan-enable buffers of
-the new registers, passed every check that applied except electrical (8
-slew misses on those buffers, which eco1-d removes) and record (no row
-yet). The block is also not signed off by the project's own rule, because
-one of its flow targets misses. Each open item stands below with its row in
-``signoff/pending`` where it has one.
+Release 1.0 gives ``SIGNOFF PASS`` at both levels, and release 1.1 gives
+``SIGNOFF PASS rmf_top_eco1`` (31 checks, frozen and equivalence among
+them) beside ``SIGNOFF PASS`` for the partition and release 1.0's top, all
+in the release run of commit 8d25ca6. The block is still not signed off by
+the project's own rule, because one of its flow targets misses. Each open
+item stands below with its row in ``signoff/pending`` where it has one.
 
 .. list-table::
    :header-rows: 1
@@ -744,9 +731,6 @@ one of its flow targets misses. Each open item stands below with its row in
    * - item
      - figure
      - pending row
-   * - full sign-off of the top of release 1.1
-     - partial run on eco1-d, see above
-     - none
    * - layer R and C of global routing against extraction, nets of 100 um
        and more
      - best figures 40.7% of 2,460 nets (rmf_part, part-route-14, with the

@@ -606,3 +606,42 @@ rmf_top_eco1 is the top after ECO 1. A record of each run that decided something
      - 0
      - 5,170,746
      - :doc:`eco1`
+   * - release-1.1-part
+     - 8d25ca6
+     - rmf_part
+     - extracted, sign-off, clean clone
+     - +0.163
+     - 0
+     - +0.079
+     - +0.079
+     - +0.327, +0.327
+     - 0
+     - 0
+     - 627,326
+     - :doc:`release-1.1`
+   * - release-1.1-top
+     - 8d25ca6
+     - rmf_top
+     - extracted, sign-off, clean clone
+     - +0.075
+     - 0
+     - +0.073
+     - +0.073
+     - +0.259, +0.127
+     - 0
+     - 0
+     - 5,168,001
+     - :doc:`release-1.1`
+   * - release-1.1-eco1
+     - 8d25ca6
+     - rmf_top_eco1
+     - ECO, repair, extracted, sign-off, clean clone
+     - +0.074
+     - 0
+     - +0.076
+     - +0.076
+     - +0.262, +0.126
+     - 0
+     - 0
+     - 5,170,746
+     - :doc:`release-1.1`

@@ -26,3 +26,17 @@ rmf_top,setup_slack_ns,0.075185
 rmf_top,synth_cells,18896
 rmf_top,timed_endpoints,15552
 rmf_top,wire_length_um,1.42549e+06
+rmf_top_eco1,bench_window_cycles,8192
+rmf_top_eco1,cell_area_um2,478136
+rmf_top_eco1,core_area_um2,6.16688e+06
+rmf_top_eco1,die_area_um2,6.24222e+06
+rmf_top_eco1,excepted_endpoints,809
+rmf_top_eco1,exceptions,11
+rmf_top_eco1,hold_slack_ns,0.07735
+rmf_top_eco1,max_delays_ns,47.407
+rmf_top_eco1,period_ns,7.407
+rmf_top_eco1,power_mw,254.42
+rmf_top_eco1,setup_slack_ns,0.073863
+rmf_top_eco1,synth_cells,18843
+rmf_top_eco1,timed_endpoints,15654
+rmf_top_eco1,wire_length_um,1.45383e+06

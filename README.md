@@ -23,6 +23,69 @@ levels after placement, from the first full pass, in
 
 ## Targets and results
 
+**Release 1.1 is commit 8d25ca6.** It is release 1.0 with one functional
+change, made as an ECO on release 1.0's routed top: the read-only register
+LINES at 0x09, which counts the image lines sent since the core reset, and
+ID 0x524D4602 ([doc/interface.rst](doc/interface.rst), section Registers).
+The ECO copies the new logic from the patched RTL's netlist into the routed
+top, with every other cell locked in place, and leaves the partitions and
+their views untouched ([doc/eco.rst](doc/eco.rst)). The integrator takes the
+top's views from `build/rmf_top_eco1/handoff/` and the partition's from
+`build/rmf_part/handoff/` ([doc/integration.rst](doc/integration.rst)).
+
+`make -k signoff` in a clean clone of 8d25ca6, with the locked limits beside
+it, rebuilt release 1.0 and then ECO 1 on its routed top in 2 h 21 min at 8
+threads, and gave `SIGNOFF PASS rmf_part`, `SIGNOFF PASS rmf_top` and
+`SIGNOFF PASS rmf_top_eco1`, the ECO's frozen and equivalence checks among
+its 31 (record "Release 1.1" in [runs/](runs/README.rst)). Release 1.0's
+final netlists and DEFs of both levels came out byte for byte as in its own
+release run, and the ECO's build equals trial eco1-d. Every project check
+passed on both tops but the layer RC correlation, the one pending row, so
+the design is still not signed off by the project's own rule. CI passed 20
+of 20 steps on 8d25ca6. Commits after it change documents and run records,
+and add the picture of the ECO's cells (`flow/eco_image.py`, drawn by
+`make eco1`).
+
+| ECO figure | target | measured |
+|---|---|---|
+| cells added | at most 300 | 271: 17 registers, 193 gates, 3 clock, 3 reset and 4 scan enable buffers, 51 cells of the post-route repair |
+| cells removed | at most 150 | 105 gates of the old fan-in (39 of its gates reused) |
+| cells resized, moved | at most 20, none | 0, 0 |
+| nets rerouted | at most 1,000 | 764 |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the ECO's own cells | pass |
+| equivalence with the patched RTL's netlist | proved | pass, 6 of 6 |
+| scan chains of the top | balanced within one flop | 849, 849, 848, 848 (were 845, 844, 844, 844) |
+
+| timing of the top, sign-off | release 1.0 (top-route-4) | release 1.1 (release run of 8d25ca6) |
+|---|---|---|
+| func setup slow / typ / fast | +0.075 / +1.524 / +2.228 ns | +0.074 / +1.554 / +2.266 ns |
+| func hold slow / typ / fast | +0.258 / +0.151 / +0.078 ns | +0.264 / +0.164 / +0.077 ns |
+| shift setup slow / typ / fast | +2.914 / +4.694 / +5.698 ns | +2.531 / +4.513 / +5.609 ns |
+| shift hold slow / typ / fast | +0.258 / +0.151 / +0.078 ns | +0.264 / +0.164 / +0.077 ns |
+| TNS, every mode and corner | 0 | 0 |
+| flat, func setup slow / hold fast | +0.075 / +0.078 ns | +0.074 / +0.077 ns |
+| flat, shift setup slow / hold fast | +2.914 / +0.078 ns | +2.531 / +0.077 ns |
+| clk_core insertion / skew through the hierarchy, slow | 2.982 / 0.627 ns | 2.984 / 0.629 ns |
+| IR drop, DRC, LVS | 0.100%, 0, clean | 0.100%, 0, clean |
+
+![ECO 1's cells among the routed top's](doc/images/rmf_top_eco1_cells.png)
+
+The ECO's cells in the routed top (run eco1-d, drawn by `flow/eco_image.py`
+from x = 1,304 to 3,073 um and y = 979 to 1,194 um): new gates red, new
+registers blue, new clock, reset and scan-enable buffers orange, start
+cells grey. The count and the read multiplexer stand beside the register
+file's read path, line_seen beside the image port at the east edge.
+
+The flat figures of release 1.0 in this table come from the release run of
+8d25ca6, with the corrected check. The worst setup path of release 1.1 is
+still release 1.0's,
+u_coef.part_q[27] to cf_data[27]; the ECO's own paths were repaired to 50 ps
+(record "ECO 1 on the routed top" in [runs/](runs/README.rst), which also
+keeps the failed trials). The flat-timing figures of both releases count the
+port budgets from the top's own registers, as sign-off does; before this
+release the flat check took the mean over the whole hierarchy and read the
+image output hold 94 ps low.
+
 **Release 1.0 is commit d0559f2.** `make -k signoff` in a clean clone of it,
 with the locked limits beside it, rebuilt both levels from the RTL to GDS and
 the hand-off views in 1 h 31 min at 8 threads, and gave
@@ -30,9 +93,11 @@ the hand-off views in 1 h 31 min at 8 threads, and gave
 [runs/](runs/README.rst), figures in `runs/signoff.csv`). Every project check
 passed in it but the layer RC correlation, the one pending row. The design is
 therefore not signed off by the project's own rule while that row stands.
-Commits after d0559f2 change documents and run records only.
+`make release-1.0-check` shows that a build of any later commit still gives
+release 1.0's final netlists and DEFs of both levels, byte for byte.
 
-The figures below are from runs part-route-15 and top-route-4, the build of
+The table below gives release 1.0's figures, which release 1.1 keeps for the
+partition. The figures below are from runs part-route-15 and top-route-4, the build of
 `make -k signoff` of commit b643279 (record "Closure of both levels"), which
 the release run rebuilt to the same netlists, parasitics and reports.
 
@@ -83,6 +148,15 @@ margins and the Liberty check pass on the routed views. Every mutant that
 survives sign-off's draw is caught by a project check
 ([doc/verification.rst](doc/verification.rst)).
 
+Release 1.1 closes ECO 1: the patches in `eco/`, the ECO stage
+(`flow/eco.py`) on release 1.0's routed top, its own sign-off configuration
+(`signoff/rmf_top_eco1.toml`) with a [frozen] table and the ECO's targets,
+the tests of LINES (the patched testbench, a unit testbench for the wrap at
+2^16, and the four-state run with the new ID), and the project's checks on
+the ECO top. Flat timing now counts port budgets from the top's own
+registers, as sign-off does, and the img_data[5] output hold that it read
+94 ps low in release 1.0 was that reference, not a margin.
+
 Open, with its figure in `signoff/pending`:
 
 - The layer RC correlation reaches at best 40.7% (partition) and 40.2%
@@ -101,10 +175,6 @@ Known weaknesses, not failing any check:
   flow has no useful-skew step yet.
 - The top is 35% above the plan's first estimate of its cells; the plan is
   corrected, and area recovery waits until after release 1.0.
-- Flat timing reads one output hold path of the top (img_data[5]) at
-  +0.063 ns, against +0.157 ns in the top's sign-off; the likely cause, the
-  mean arrival over the whole hierarchy that flat timing counts port budgets
-  from, is not verified.
 - The hand-off LEF, netlists and SDC are checked by the hand-off script
   (pins and size against the database, the SDC read alone to the same
   slack), not by an integrator's tools, and the scan ports are not in the
@@ -123,11 +193,13 @@ is streamed with `$PYTHON_EXE`, which must have the klayout module.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: everything CI checks, about 13 minutes |
-| `make -k signoff` | both levels to GDS, the sign-off command on each, the hand-off views and the project's own checks (about 1 h 40 min at 8 threads) |
+| `bash .ci/run` | the test command: everything CI checks, about 15 minutes |
+| `make -k signoff` | both levels and ECO 1 to GDS, the sign-off command on each, the hand-off views and the project's own checks (about 2 h 20 min at 8 threads) |
 | `make final` | both levels to GDS, with the partition's views and each level's layout picture |
 | `make handoff`, `make liberty-check` | the hand-off views of both levels in `build/<level>/handoff/`, and the top's Liberty against flat timing |
 | `make flat-timing`, `make clock-insertion`, `make scan-shift-top` | the project's own checks through the hierarchy, on the routed levels |
+| `make eco1`, `make signoff-eco1`, `make eco1-checks` | ECO 1 on release 1.0's routed top, its sign-off, and the project's own checks on it (about 25, 25 and 15 minutes) |
+| `make release-1.0-check` | release 1.0's final netlists and DEFs of both levels against the release run's hashes |
 | `make LEVEL=<level> rc-correlation stage-margins path-margins` | a routed level's layer RC against extraction, its stage margins and its worst paths |
 | `make xcheck`, `make assertions` | the four-state reset simulation and the testbench with bound assertions, each with its bad input |
 | `make check-setup check-floorplan` | the partition through scan stitching, held to its constraints and floorplan targets (about 2 minutes) |
@@ -143,6 +215,7 @@ is streamed with `$PYTHON_EXE`, which must have the klayout module.
 |---|---|
 | [doc/plan.rst](doc/plan.rst) | the specification: data flow, number formats, latency, clocks, floorplan, budgets |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, error cases and resets, as seen from outside |
+| [doc/eco.rst](doc/eco.rst) | how a functional ECO is made on a routed level, with ECO 1 as the example: plan, placement, clock, scan, repair and targets |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings, their fixes and the tests that cover them |
 | [doc/constraints.rst](doc/constraints.rst) | the port budgets and the reason for every timing exception |
 | [doc/flow.rst](doc/flow.rst) | the physical flow, its stages, settings and margins, and how to bring up a new block with it (section "Bringing up a new block") |
