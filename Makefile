@@ -29,7 +29,7 @@ CORNERS := slow typ fast
 # Settings that make needs from a level's configuration
 setting = $(shell LEVEL=$(1) CONFIG=$(CONFIG_$(1)) tclsh flow/config_dump.tcl $(2))
 
-.PHONY: FORCE all final signoff release-1.0-check eco1-src eco1-synth eco1 signoff-eco1 eco1-checks signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation path-margins handoff liberty-check assertions stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
+.PHONY: FORCE all final signoff lines-wrap signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation path-margins handoff liberty-check assertions stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
   early-part early-top clean \
   $(STAGES)
 all: build/rmf_part/reports/place.png build/rmf_top/reports/place.png
@@ -250,6 +250,15 @@ xcheck:
 	python3 scripts/xcheck/xcheck.py
 	python3 scripts/xcheck/xcheck.py --case no_reset
 	python3 scripts/xcheck/xcheck.py --case stepping_reset
+	@if python3 scripts/xcheck/xcheck.py --id 524D4601 --name id_release_1_0; then \
+	  echo "xcheck: the run passed with release 1.0's ID"; exit 1; \
+	fi
+	@echo "xcheck: the run failed on release 1.0's ID, as it must"
+
+# Unit testbench of LINES through its wrap, and its bad input
+lines-wrap:
+	python3 scripts/lines_wrap/lines_wrap.py
+	python3 scripts/lines_wrap/lines_wrap.py --case release_1_0
 
 # Testbench with the bound assertions, and its bad input
 assertions:
@@ -290,129 +299,16 @@ clock-insertion: $(hier_views)
 	python3 scripts/clock_insertion/clock_insertion.py
 	python3 scripts/clock_insertion/clock_insertion.py --case tight --corners slow
 
-# Functional ECO 1 on the routed top
-# The patched RTL and testbench are copies under the ECO's build folder, so
-# that rtl/ and tb/ stay those of release 1.0.
-ECO1 := build/rmf_top_eco1
-eco1_config := flow/config/rmf_top_eco1.tcl
-eco1_run := LEVEL=rmf_top CONFIG=$(eco1_config) BUILD_DIR=$(ECO1)
-eco1_patches := eco/rtl.patch $(wildcard eco/tb.patch)
-$(ECO1)/stamps/src: FORCE
-	@$(STAMP) $@ $(eco1_patches) $(wildcard rtl/*.sv tb/*)
-$(ECO1)/src/patched: $(ECO1)/stamps/src
-	rm -rf $(ECO1)/src
-	mkdir -p $(ECO1)/src
-	cp -r rtl tb $(ECO1)/src/
-	for patch in $(eco1_patches); do patch -d $(ECO1)/src -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
-eco1-src: $(ECO1)/src/patched
-
-$(ECO1)/stamps/synth: build/rmf_top/tech.odb $(ECO1)/src/patched FORCE
-	@$(STAMP) $@ flow/synth.tcl flow/load_config.tcl $(rmf_top_config)@Design,Synthesis $(eco1_config) \
-	  build/rmf_top/tech.tcl designs/rmf_top_eco1.json $(wildcard $(ECO1)/src/rtl/*.sv)
-$(ECO1)/synth.v: $(ECO1)/stamps/synth
-	@mkdir -p $(ECO1)/logs $(ECO1)/reports
-	cp build/rmf_top/tech.tcl $(ECO1)/tech.tcl
-	$(eco1_run) $(YOSYS) -l $(ECO1)/logs/synth.log -c flow/synth.tcl
-eco1-synth: $(ECO1)/synth.v
-
-$(ECO1)/synth.json: $(ECO1)/synth.v flow/eco_netlist.tcl
-	$(eco1_run) $(YOSYS) -l $(ECO1)/logs/eco_netlist.log -c flow/eco_netlist.tcl
-
-# Netlist change, placement, clock, scan and route on release 1.0's top
-$(ECO1)/stamps/eco: $(ECO1)/synth.json build/rmf_top/final.odb FORCE
-	@$(STAMP) $@ flow/eco.py flow/setup.tcl $(COMMON) $(eco1_config) $(rmf_top_config) build/rmf_top/final.odb \
-	  $(ECO1)/synth.json $(rmf_top_block_views)
-$(ECO1)/routed.odb: $(ECO1)/stamps/eco
-	$(eco1_run) $(OPENROAD_PYTHON) -log $(ECO1)/logs/eco.log flow/eco.py
-$(ECO1)/routed.def: $(ECO1)/routed.odb
-
-# Repair in every mode and corner, as for a level
-$(ECO1)/stamps/extract_routed: $(ECO1)/routed.odb FORCE
-	@$(STAMP) $@ flow/extract.tcl $(COMMON) $(ECO1)/routed.odb $(rmf_top_config)@Design,Extraction
-$(foreach corner,$(CORNERS),$(ECO1)/routed.$(corner).spef) &: $(ECO1)/stamps/extract_routed
-	$(eco1_run) STAGE=routed $(OPENROAD) -log $(ECO1)/logs/extract_routed.log flow/extract.tcl
-$(ECO1)/stamps/route_eco: $(foreach corner,$(CORNERS),$(ECO1)/routed.$(corner).spef) FORCE
-	@$(STAMP) $@ flow/route_eco.tcl flow/report.tcl $(COMMON) $(ECO1)/routed.odb \
-	  $(foreach corner,$(CORNERS),$(ECO1)/routed.$(corner).spef) $(rmf_top_sdc) $(rmf_top_rc) $(rmf_top_block_views) \
-	  $(eco1_config) '$(rmf_top_config)@Design,Technology,Global route,Detailed route,Extraction,Route ECO,Routing'
-$(ECO1)/final.odb: $(ECO1)/stamps/route_eco
-	$(eco1_run) $(OPENROAD) -log $(ECO1)/logs/route_eco.log flow/route_eco.tcl
-$(ECO1)/final.def $(ECO1)/final.v: $(ECO1)/final.odb
-
-$(ECO1)/stamps/gds: $(ECO1)/final.def FORCE
-	@$(STAMP) $@ flow/gds.py flow/flowconfig.py $(ECO1)/final.def $(rmf_top_config)@Design \
-	  build/rmf_part/final.gds build/rmf_part/abstract/rmf_part.lef
-$(ECO1)/final.gds: $(ECO1)/stamps/gds
-	set -o pipefail; $(eco1_run) $(KLAYOUT_PYTHON) flow/gds.py 2>&1 | tee $(ECO1)/logs/gds.log
-$(ECO1)/reports/final.png: $(ECO1)/final.gds flow/layout_image.py
-	$(eco1_run) $(KLAYOUT_PYTHON) flow/layout_image.py
-
-$(ECO1)/stamps/extract: $(ECO1)/final.odb FORCE
-	@$(STAMP) $@ flow/extract.tcl $(COMMON) $(ECO1)/final.odb $(rmf_top_config)@Design,Extraction
-$(foreach corner,$(CORNERS),$(ECO1)/final.$(corner).spef) &: $(ECO1)/stamps/extract
-	$(eco1_run) STAGE=final $(OPENROAD) -log $(ECO1)/logs/extract.log flow/extract.tcl
-$(ECO1)/reports/route_detail_timing.txt: $(foreach corner,$(CORNERS),$(ECO1)/final.$(corner).spef) \
-    flow/route_timing.tcl flow/report.tcl $(rmf_top_sdc) $(rmf_top_block_views)
-	$(eco1_run) $(OPENROAD) -log $(ECO1)/logs/route_timing.log flow/route_timing.tcl
-# Picture of the ECO's cells among the start cells
-$(ECO1)/reports/eco.png: $(ECO1)/final.odb flow/eco_image.py
-	$(eco1_run) $(OPENROAD_PYTHON) -log $(ECO1)/logs/eco_image.log flow/eco_image.py
-eco1: $(ECO1)/final.gds $(ECO1)/reports/route_detail_timing.txt $(ECO1)/reports/final.png $(ECO1)/reports/eco.png
-
-# Sign-off of the ECO and the project's own checks on the ECO's top
-# The frozen check's exceptions name the cells that the ECO removed, which
-# flow/eco_frozen.py writes into the sign-off file (ECO1_FROZEN=write) and
-# otherwise checks against the ECO's report.
-eco1_frozen_args := $(ECO1)/eco.json signoff/rmf_top_eco1.toml --prefix eco1 \
-  --registers 'u_regs.lines*' 'u_regs.line_seen*'
-signoff-eco1: $(ECO1)/final.gds $(ECO1)/reports/route_detail_timing.txt build/rmf_part/final.gds $(rmf_part_views)
-	python3 flow/eco_frozen.py $(eco1_frozen_args) $(if $(filter write,$(ECO1_FROZEN)),,--check)
-	signoff run signoff/rmf_top_eco1.toml $(SIGNOFF_ARGS)
-eco1_views := $(ECO1)/final.v build/rmf_part/final.v $(foreach corner,$(CORNERS),$(ECO1)/final.$(corner).spef \
-  build/rmf_part/final.$(corner).spef)
-eco1_hier := --netlist $(ECO1)/final.v build/rmf_part/final.v --spef '$(ECO1)/final.{corner}.spef' \
-  'build/rmf_part/final.{corner}.spef'
-$(ECO1)/handoff/manifest.json: $(call handoff_inputs,rmf_top_eco1) $(rmf_top_sdc) $(rmf_part_views) \
-    build/rmf_part/handoff/manifest.json
-	set -o pipefail; $(eco1_run) THREADS=$(THREADS) python3 flow/handoff.py 2>&1 | tee $(ECO1)/logs/handoff.log
-eco1-checks: $(eco1_views) $(ECO1)/handoff/manifest.json $(ECO1)/src/patched
-	python3 scripts/xcheck/xcheck.py --design designs/rmf_top_eco1.json --id 524D4602 --name eco1_rtl
-	@if python3 scripts/xcheck/xcheck.py --design designs/rmf_top_eco1.json --name eco1_release_1_0_id; then \
-	  echo "xcheck: the ECO's RTL passed with release 1.0's ID"; exit 1; \
-	fi
-	@echo "xcheck: the ECO's RTL failed on release 1.0's ID, as it must"
-	python3 scripts/assertions/assertions.py --design designs/rmf_top_eco1.json --name eco1_rtl
-	python3 scripts/lines_wrap/lines_wrap.py
-	python3 scripts/lines_wrap/lines_wrap.py --case release_1_0
-	$(eco1_run) STAGE=final FLOORPLAN_DIR=build/rmf_top $(OPENROAD_PYTHON) -log $(ECO1)/logs/check_floorplan.log \
-	  scripts/check_floorplan.py
-	python3 scripts/scanshift/scan_shift.py --netlist $(ECO1)/final.v --netlist build/rmf_part/final.v \
-	  --work build/scanshift/rmf_top_eco1 --name rmf_top_eco1
-	python3 scripts/flat_timing/flat_timing.py $(eco1_hier) --out build/hier/flat_timing_eco1
-	python3 scripts/clock_insertion/clock_insertion.py $(eco1_hier) --out build/hier/clock_insertion_eco1
-	python3 scripts/liberty_check/liberty_check.py $(eco1_hier) --liberty '$(ECO1)/handoff/rmf_top.{corner}.lib' \
-	  --out build/hier/liberty_check_eco1
-
-
 # Everything from a clean checkout: both levels to GDS, the sign-off
 # command on each, and the project's own checks. Run it with make -k to see
 # every miss in one pass.
-signoff: signoff-part signoff-top signoff-eco1 eco1-checks release-1.0-check xcheck assertions scan-shift-part scan-shift-top flat-timing clock-insertion \
+signoff: signoff-part signoff-top xcheck lines-wrap assertions scan-shift-part scan-shift-top flat-timing clock-insertion \
   handoff liberty-check stage-margins-bad check-floorplan-bad build/rmf_part/reports/final.png build/rmf_top/reports/final.png
 	@failed=0; \
 	for level in rmf_part rmf_top; do \
 	  $(MAKE) -k LEVEL=$$level CHECK_STAGE=final check-floorplan stage-margins path-margins rc-correlation || failed=1; \
 	done; \
 	exit $$failed
-
-# Release 1.0's final netlists and DEFs rebuilt exactly, and the bad input
-release-1.0-check: build/rmf_part/final.def build/rmf_top/final.def
-	grep -v '^#' runs/release-1.0.sha256 | sha256sum --strict -c -
-	@if grep -v '^#' tests/cases/release_1_0_altered.sha256 | sha256sum --strict -c - > /dev/null 2>&1; then \
-	  echo "release-1.0-check: tests/cases/release_1_0_altered.sha256 passed"; exit 1; \
-	fi
-	@echo "release-1.0-check: the altered record failed, as it must"
 
 # Checks of the placed design against the floorplan and scan targets
 CHECK_STAGE ?= scan

@@ -47,6 +47,7 @@ module rmf_top
   logic              nosow_err;
   logic              range_err;
   logic              window_done;
+  logic              line_sent;
 
   logic              bank_full;
   logic              focus_bank;
@@ -126,8 +127,12 @@ module rmf_top
     .sow_err         (sow_err),
     .nosow_err       (nosow_err),
     .range_err       (range_err),
-    .window_done     (window_done)
+    .window_done     (window_done),
+    .line_sent       (line_sent)
   );
+
+  // Last word of a line moving at the image port
+  assign line_sent = img_valid && img_ready && img_eol;
 
   // Spectral input into the ping memories
   rmf_input u_input (

@@ -49,18 +49,15 @@ step cases python3 tb/gen_cases.py --check
 step function_top signoff run signoff/rmf_top.toml --only lock,design,bench,coverage,mutants --out "$out/function_top"
 step function_part signoff run signoff/rmf_part.toml --only lock,design,bench,coverage,mutants --out "$out/function_part"
 
-# Function of ECO 1 on its patched RTL and testbench
-step eco1_src make eco1-src
-step function_eco1 signoff run signoff/rmf_top_eco1.toml --only lock,design,bench --out "$out/function_eco1"
+# LINES through its wrap
 step lines_wrap python3 scripts/lines_wrap/lines_wrap.py
 step lines_wrap_bad python3 scripts/lines_wrap/lines_wrap.py --case release_1_0
-step xcheck_eco1 python3 scripts/xcheck/xcheck.py --design designs/rmf_top_eco1.json --id 524D4602 --name eco1_rtl
-step_fails xcheck_eco1_bad python3 scripts/xcheck/xcheck.py --design designs/rmf_top_eco1.json --name eco1_release_1_0_id
 
 # Four-state reset simulation
 step xcheck python3 scripts/xcheck/xcheck.py
 step xcheck_bad python3 scripts/xcheck/xcheck.py --case no_reset
 step xcheck_reset_bad python3 scripts/xcheck/xcheck.py --case stepping_reset
+step_fails xcheck_id_bad python3 scripts/xcheck/xcheck.py --id 524D4601 --name id_release_1_0
 
 # Testbench with the bound assertions
 step assertions python3 scripts/assertions/assertions.py

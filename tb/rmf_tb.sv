@@ -12,8 +12,9 @@ module rmf_tb;
   localparam logic [7:0] ADDR_RANGE_START = 8'h06;
   localparam logic [7:0] ADDR_RANGE_STEP = 8'h07;
   localparam logic [7:0] ADDR_SLICES = 8'h08;
-  localparam int REGISTERS = 9;
-  localparam logic [31:0] ID_VALUE = 32'h524D_4601;
+  localparam logic [7:0] ADDR_LINES = 8'h09;
+  localparam int REGISTERS = 10;
+  localparam logic [31:0] ID_VALUE = 32'h524D_4602;
 
   // STATUS flags
   localparam int SOW_ERR = 0;
@@ -152,6 +153,7 @@ module rmf_tb;
   int out_word = 0;
   int windows_done = 0;
   int windows_out = 0;
+  int lines_sent = 0;
   longint words_seen = 0;
   longint sow_out_cycle [MAX_SEGMENTS];
   bit img_stalled = 1'b0;
@@ -171,6 +173,7 @@ module rmf_tb;
   // Reset bench bookkeeping
   int resets_with_ack_high = 0;
   int resets_with_request_open = 0;
+  int resets_with_lines = 0;
 
   // Assert both resets by a falling edge before the first clock edge, so
   // that the asynchronous resets act at once on a netlist with a random start
@@ -212,7 +215,8 @@ module rmf_tb;
 
   function automatic void finish_run();
     if (errors == 0) begin
-      $display("rmf_tb: %s: %0d image words checked, %0d windows", test, words_seen, windows_done);
+      $display("rmf_tb: %s: %0d image words checked, %0d windows, %0d lines", test, words_seen, windows_done,
+               lines_sent);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %s: %0d errors", test, errors);
@@ -316,7 +320,7 @@ module rmf_tb;
 
   function automatic void model_write(input logic [7:0] address, input logic [31:0] data);
     case (address)
-      ADDR_ID: ;
+      ADDR_ID, ADDR_LINES: ;
       ADDR_CTRL: model_reg[1] = {31'b0, data[0]};
       ADDR_STATUS: begin
         for (int f = 0; f < FLAGS; f++) begin
@@ -333,11 +337,13 @@ module rmf_tb;
     endcase
   endfunction
 
-  // STATUS.WINDOWS is read at some moment of the access, so it lies between the counts at its two ends.
+  // STATUS.WINDOWS and LINES are read at some moment of the access, so each lies between the counts at its two ends.
   function automatic void check_read(input logic [7:0] address, input logic [31:0] value,
-                                     input int windows_low, input int windows_high);
+                                     input int windows_low, input int windows_high,
+                                     input int lines_low, input int lines_high);
     logic [31:0] expected;
     logic [15:0] windows;
+    logic [15:0] lines;
     if (address >= REGISTERS) begin
       if (value != 0) fail($sformatf("unmapped address %h read %h", address, value));
       return;
@@ -353,6 +359,13 @@ module rmf_tb;
       windows = value[31:16];
       if (16'(windows - 16'(windows_low)) > 16'(windows_high - windows_low))
         fail($sformatf("STATUS.WINDOWS %0d, expected %0d to %0d", windows, windows_low, windows_high));
+      return;
+    end
+    if (address == ADDR_LINES) begin
+      if (value[31:16] != 0) fail($sformatf("LINES %h: unused bits set", value));
+      lines = value[15:0];
+      if (16'(lines - 16'(lines_low)) > 16'(lines_high - lines_low))
+        fail($sformatf("LINES %0d, expected %0d to %0d", lines, lines_low, lines_high));
       return;
     end
     expected = (address == ADDR_ID) ? ID_VALUE : model_reg[address];
@@ -440,11 +453,15 @@ module rmf_tb;
     bit acked;
     int low;
     int high;
+    int lines_low;
+    int lines_high;
     low = windows_done;
+    lines_low = lines_sent;
     reg_transfer(1'b0, address, random_word(), value, acked);
     high = windows_done;
+    lines_high = lines_sent;
     if (acked && rst_core_n) begin
-      check_read(address, value, low, high);
+      check_read(address, value, low, high, lines_low, lines_high);
       if (address >= REGISTERS) flag_set(ADDR_ERR);
     end
   endtask
@@ -630,6 +647,7 @@ module rmf_tb;
             fail("image word changed while img_ready was low");
         end
         if (img_valid && img_ready) take_word();
+        if (img_valid && img_ready && img_eol) lines_sent++;
         img_stalled = img_valid && !img_ready;
         stalled_data = img_data;
         stalled_sow = img_sow;
@@ -676,6 +694,7 @@ module rmf_tb;
     windows_done = 0;
     windows_filled = 0;
     windows_out = 0;
+    lines_sent = 0;
     pending_samples = 0;
   endtask
 
@@ -734,6 +753,7 @@ module rmf_tb;
         for (int k = 1; k <= segment_count; k++) begin
           wait_windows(k);
           reg_read_check(ADDR_STATUS);
+          reg_read_check(ADDR_LINES);
         end
       end
     join
@@ -875,8 +895,8 @@ module rmf_tb;
     for (int i = 0; i < 14; i++) begin
       odd = i % 2 == 1;
 
-      // Write in flight as the running window's first line leaves
-      wait_taken(window_segment, 1);
+      // Write in flight as the running window's first line leaves, or its seventh, so that LINES is well above 0
+      wait_taken(window_segment, (i == 12) ? 6 * LINE_WORDS + 1 : 1);
       address = odd ? ADDR_PITCH2 : ADDR_CTRL;
       data = odd ? 32'h00A5_0000 + 32'(i) : 32'h1;
       fork
@@ -888,15 +908,16 @@ module rmf_tb;
       #(core_period_ns * (0.2 + 0.05 * i));
       if (reg_ack) resets_with_ack_high++;
       else if (reg_req) resets_with_request_open++;
-      $display("rmf_tb: core_reset: reset %0d at offset %0d, reg_req %b reg_ack %b, cycle %0d",
-               i, i, reg_req, reg_ack, cycle);
+      if (lines_sent > 1) resets_with_lines++;
+      $display("rmf_tb: core_reset: reset %0d at offset %0d, reg_req %b reg_ack %b, %0d lines, cycle %0d",
+               i, i, reg_req, reg_ack, lines_sent, cycle);
       core_reset_begin();
 
       // Accesses already waiting on every port when the reset ends
       repeat (7) @(posedge clk_reg);
       if (!reg_busy) begin
         fork
-          reg_read_check(ADDR_ID);
+          reg_read_check(odd ? ADDR_LINES : ADDR_ID);
         join_none
       end
       @(posedge clk_reg);
@@ -922,10 +943,50 @@ module rmf_tb;
     end
     wait_output_done();
     check_all_registers();
-    $display("rmf_tb: core_reset: %0d resets met reg_ack high, %0d an open request",
-             resets_with_ack_high, resets_with_request_open);
+    $display("rmf_tb: core_reset: %0d resets met reg_ack high, %0d an open request, %0d more than one line counted",
+             resets_with_ack_high, resets_with_request_open, resets_with_lines);
     if (resets_with_ack_high == 0 || resets_with_request_open == 0)
       fail("the resets did not meet both an open request and a high reg_ack");
+    if (resets_with_lines == 0) fail("no core reset met more than one line counted");
+  endtask
+
+  // Pulses rst_reg_n and raises a read of LINES as it rises. LINES must not drop with the clk_reg reset.
+  task automatic reg_reset_read_lines(input int index);
+    logic [31:0] value;
+    int low;
+    int edges;
+    cfg_acquire();
+    reg_acquire();
+    low = lines_sent;
+    if (low == 0 || out_segment >= segment_count) fail("clk_reg reset with LINES read not in mid-traffic");
+    @(negedge clk_reg);
+    $display("rmf_tb: reg_reset: reset with LINES read %0d, %0d lines, cycle %0d", index, low, cycle);
+    rst_reg_n = 1'b0;
+    repeat (3) @(posedge clk_reg);
+    #(REG_HALF_NS * (0.3 + 0.2 * index));
+    reg_we = 1'b0;
+    reg_addr = ADDR_LINES;
+    reg_wdata = random_word();
+    reg_req = 1'b1;
+    rst_reg_n = 1'b1;
+    edges = 0;
+    forever begin
+      @(posedge clk_reg);
+      if (reg_ack) break;
+      edges++;
+      if (edges > ACK_TIMEOUT) begin
+        fail("LINES read after the clk_reg reset not acknowledged");
+        break;
+      end
+    end
+    value = reg_rdata;
+    check_read(ADDR_LINES, value, windows_done, windows_done, low, lines_sent);
+    fork
+      reg_finish();
+    join_none
+    reg_acquire();
+    reg_busy = 1'b0;
+    cfg_release();
   endtask
 
   // Register port reset during a write, core traffic running on
@@ -1019,6 +1080,13 @@ module rmf_tb;
       reg_busy = 1'b0;
       cfg_release();
     end
+
+    // LINES read raised as the clk_reg reset ends, one window apart, lines still leaving
+    for (int i = 0; i < 3; i++) begin
+      wait_windows(2 + i);
+      wait_cycles(300 * i);
+      reg_reset_read_lines(i);
+    end
     wait_output_done();
     check_all_registers();
   endtask
@@ -1095,12 +1163,18 @@ module rmf_tb;
     reg_read_check(ADDR_SLICES);
     reg_read_check(ADDR_STATUS);
 
+    // LINES, whose read and write set no flag
+    reg_read_check(ADDR_LINES);
+    reg_write(ADDR_LINES, 32'hFFFF_FFFF);
+    reg_read_check(ADDR_LINES);
+    reg_read_check(ADDR_STATUS);
+
     // Unmapped addresses, the read-only ID and STATUS.WINDOWS
-    reg_read_check(8'h09);
+    reg_read_check(8'h0A);
     reg_read_check(8'h3F);
     reg_read_check(8'h80);
     reg_read_check(8'hFF);
-    reg_write(8'h09, 32'hFFFF_FFFF);
+    reg_write(8'h0A, 32'hFFFF_FFFF);
     reg_write(8'hF3, 32'h1234_5678);
     reg_write(ADDR_ID, 32'h0);
     reg_write(ADDR_STATUS, 32'hFFFF_0000);
@@ -1145,6 +1219,14 @@ module rmf_tb;
     reg_write(ADDR_STATUS, (32'h1 << SOW_ERR) | (32'h1 << NOSOW_ERR));
     reg_read_check(ADDR_STATUS);
 
+    // Writes to LINES once lines are counted
+    if (lines_sent == 0) fail("no lines counted before the writes to LINES");
+    reg_write(ADDR_LINES, 32'h0);
+    reg_read_check(ADDR_LINES);
+    reg_write(ADDR_LINES, 32'hFFFF_FFFF);
+    reg_read_check(ADDR_LINES);
+    reg_read_check(ADDR_STATUS);
+
     // Field widths, and SLICES at its limits
     reg_write(ADDR_CTRL, 32'hFFFF_FFFF);
     for (int i = 0; i < 5; i++) cfg_write(8'(3 + i), 32'hFFFF_FFFF);
@@ -1162,6 +1244,13 @@ module rmf_tb;
     bring_up(1'b1);
     fork
       send_segments(0, segment_count - 1, 1);
+      begin
+        // LINES read back to back through the three one-slice windows
+        while (windows_done < 3) begin
+          reg_read_check(ADDR_LINES);
+          repeat (int'(random_word() % 4)) @(posedge clk_reg);
+        end
+      end
       begin
         wait_windows(8);
         reg_read_check(ADDR_STATUS);

@@ -9,15 +9,14 @@ import sys
 import threading
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-ECO_SOURCE = "build/rmf_top_eco1/src"
 BENCH = "tb/rmf_regs_lines_tb.sv"
 TOP = "rmf_regs_lines_tb"
 RTL = ["rtl/rmf_sync.sv", "rtl/rmf_regs.sv"]
 
-# Bad inputs: the folder that the RTL comes from, and the failures that the bench must report
+# Bad inputs: the patch that gives the register file a bad input, and the failures that the bench must report
 CASES = {
     "release_1_0": {
-        "rtl": ".",
+        "patch": "tests/cases/lines_wrap_release_1_0/rmf_regs.patch",
         "expect": ["register 00 read 524d4601, expected 524d4602", "LINES read 0"],
     },
 }
@@ -34,7 +33,7 @@ def finish(passed, summary):
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Unit testbench of rmf_regs for LINES, through its wrap at 2^16")
-    parser.add_argument("--source", default=ECO_SOURCE, help=f"patched copy of rtl/ and tb/ ({ECO_SOURCE})")
+    parser.add_argument("--source", default=".", help="folder that holds rtl/ and tb/ (the checkout)")
     parser.add_argument("--case", choices=sorted(CASES), help="bad input that the bench must fail on")
     parser.add_argument("--work", help="folder for the run (default build/lines_wrap/NAME)")
     parser.add_argument("--jobs", type=int, default=4, help="compile jobs (4)")
@@ -73,24 +72,36 @@ def run(command, log_path, timeout, echo=False):
 def main():
     args = parse_arguments()
     os.chdir(ROOT)
-    name = args.case or "eco1"
+    name = args.case or "rtl"
     work = args.work or os.path.join("build", "lines_wrap", name)
+    if os.path.isdir(work):
+        shutil.rmtree(work)
+    os.makedirs(work)
 
-    # Sources: the bench always from the patched copy, the RTL from it or from the bad input
-    rtl_folder = CASES[args.case]["rtl"] if args.case else args.source
-    files = [os.path.join(rtl_folder, path) for path in RTL] + [os.path.join(args.source, BENCH)]
+    # Sources, with the bad input applied to a copy of the RTL
+    files = [os.path.join(args.source, path) for path in RTL + [BENCH]]
     missing = [path for path in files if not os.path.isfile(path)]
     if missing:
-        finish(False, f"missing {', '.join(missing)} (make eco1-src writes the patched copy)")
+        finish(False, f"missing {', '.join(missing)}")
+    if args.case:
+        patch = CASES[args.case]["patch"]
+        copy = os.path.join(work, "source")
+        for path in RTL:
+            os.makedirs(os.path.join(copy, os.path.dirname(path)), exist_ok=True)
+            shutil.copy(os.path.join(args.source, path), os.path.join(copy, path))
+        say(f"applying {patch}")
+        with open(patch) as handle:
+            result = subprocess.run(["patch", "-p1", "--batch", "--forward", "-d", copy], stdin=handle,
+                                    capture_output=True, text=True)
+        if result.returncode != 0:
+            finish(False, f"case {args.case}: {patch} does not apply: {result.stdout.strip()}")
+        files = [os.path.join(copy, path) for path in RTL] + [os.path.join(args.source, BENCH)]
     verilator = shutil.which("verilator")
     if not verilator:
         finish(False, "verilator not found")
     say(f"run {name}: {' '.join(files)}")
 
     # Build
-    if os.path.isdir(work):
-        shutil.rmtree(work)
-    os.makedirs(work)
     build = [verilator, "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-j", str(args.jobs), "--Mdir", os.path.join(work, "obj"), "--top-module", TOP, "-o", TOP] + files
     say("building with Verilator")

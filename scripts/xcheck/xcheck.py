@@ -127,7 +127,7 @@ def parse_arguments():
     parser.add_argument("--q-delay", type=float, default=None,
                         help="delay in ns on every flop and latch output of the cell models "
                              "(default 0.1 with a netlist, else 0)")
-    parser.add_argument("--id", default="524D4601", help="ID register value that the run must read, in hex")
+    parser.add_argument("--id", default="524D4602", help="ID register value that the run must read, in hex")
     parser.add_argument("--case", help="bad input under tests/cases/xcheck_CASE that the run must fail on")
     parser.add_argument("--samples", type=int, default=2048, help="samples offered on sp_* from one window start")
     parser.add_argument("--work", help="folder for the run (default build/xcheck/NAME)")

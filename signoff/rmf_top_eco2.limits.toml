@@ -1,4 +1,4 @@
-# rmf_top_eco1: rmf_top after its first functional ECO, with four rmf_part partitions.
+# rmf_top_eco2: rmf_top after a metal-only ECO on spare cells, with four rmf_part partitions.
 # Limits from the Canal-RMF specification, the same as for rmf_top.
 kind = "block"
 kit = "ihp-sg13g2"
