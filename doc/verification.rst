@@ -339,34 +339,154 @@ simulate one flattened module, which no ``bind`` reaches, and its testbench
 may not look inside dut. A survivor that only these assertions catch
 therefore stays a survivor there. The runs use the RTL only.
 
+Partition testbench
+-------------------
+
+rmf_tb sees rmf_part only through rmf_top. ``tb/rmf_part_tb.sv`` is a
+testbench of rmf_part alone, which sign-off runs as an extra bench of the
+partition (``[[extra_bench]]`` in ``signoff/rmf_part.toml``, runs ``+seed=1``
+and ``+seed=2``). Sign-off counts it for coverage and mutants, but not in the
+bench check and not at a release, where only the design's own bench binds.
+
+The testbench plays the top's side of the partition ports (specification,
+Partition ports). clk_core runs at the period of ``+period_ns`` (7.407 ns by
+default), inputs change 0.5 ns after the rising edge, and scan_en and
+test_mode stay at 0.
+
+.. list-table:: Stimulus
+   :header-rows: 1
+
+   * - port group
+     - what the testbench drives
+   * - wr_*
+     - A window of 512 samples into the fill bank, element-major, at
+       {local bin, element}, in about five cycles of eight. The samples are
+       random 16-bit I and Q, never 0, and a function of the seed and of the
+       window's content, so the content of window w comes back in window
+       w + 3. The bank alternates with the window. A bank is filled only
+       after the last ctl_go of its previous window, plus the 80 cycles that
+       the sequencer waits.
+   * - cf_*
+     - The three seeds of the next bin in random order and random cycles
+       after the current bin's ctl_go, and a write to select 3 with random
+       data among them. The seeds are random, never 0, and a function of
+       the content, the slice and the bin. cf_sel and cf_data carry random
+       values while cf_en is low.
+   * - ctl_*
+     - One ctl_go per local bin, 0 to 7, twice over each window (two
+       slices), 64 cycles apart or more (up to 94), and only once the
+       window is filled and the seeds are written.
+   * - rst_core_n
+     - Asserted at 0.5 ns, before the first edge, and released 0.5 ns after
+       the fourth rising edge. In windows 4, 7 and 10 it is asserted again
+       during the second slice, in mid-frame (once each in beam slots 1 to
+       20, 21 to 41 and 42 to 61, at the first beam from there with both
+       parts non-zero), 1.70, 3.48 and 5.78 ns after a rising edge. It is
+       held 3 to 6 cycles and released 0.5 ns after a rising edge, as from
+       the top's synchronizer. The testbench then fills the next window,
+       with its first sample and its first seed in the first cycle after
+       the reset ends.
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - frame
+     - bm_valid is high for 64 consecutive cycles for each ctl_go, in the
+       order of the ctl_go pulses, and never without one outstanding.
+   * - beam number
+     - bm_beam in slot p of a frame is bitrev6(p).
+   * - bm_last
+     - High on every beam of the frame of local bin 7, low on every other
+       beam.
+   * - delay
+     - The first beam leaves the same number of edges after the edge that
+       registers ctl_go in every frame (85 in the runs), and the last beam
+       at most 156 edges after it (78 to the last read, then the read data
+       register, 3 in the multiply, 73 in the FFT and the output register).
+   * - beams
+     - No frame has every beam at 0. A frame of a content, slice and bin
+       that came before must equal the earlier one beam for beam, and after
+       each reset at least one such frame must come.
+   * - reset
+     - bm_valid, bm_last, bm_beam, bm_re and bm_im are 0 at 10 ps after the
+       assertion, at every edge of the clock while the reset is held, and at
+       every rising edge after the release until the first beam.
+
+A run takes about 16,000 cycles and 0.1 to 0.25 s of simulation, and ends
+with ``BENCH PASS``, or with ``BENCH FAIL`` lines and a count of errors. A
+watchdog fails the run at 40,000 cycles. The testbench has no model of the
+arithmetic, so it finds an error in the beam values only where it differs
+between two frames of the same content. rmf_tb checks the values through
+rmf_top.
+
+Bad input
+^^^^^^^^^
+
+On a copy of the RTL in which bm_im has no reset (mutant 6 below), a
+sign-off run of that copy with ``--only design,bench,coverage`` fails in the
+coverage check with::
+
+    BENCH FAIL seed 1: cycle 5669: 10 ps after the reset was asserted: bm_valid 0 bm_last 0 bm_beam 0 bm_re 000 bm_im 06f, all must be 0
+
+On a copy in which a seed write with select 3 also loads delta2, built with
+the Verilator options of sign-off but outside it, both runs fail at the
+first frame of a content that comes back, starting with ``content 0 slice 0
+bin 0 slot 0: beam (-31, 6), earlier (-47, -3)`` in the run of seed 1.
+Neither copy is kept in the repository.
+
 Mutant survivors
 ----------------
 
-The testbench passes the mutant bars at both levels. The last full draw
-(``signoff run signoff/<level>.toml --only lock,design,bench,coverage,mutants``
-on commit 5f6ca21) gives the figures below.
+Both levels have the testbench rmf_tb, which sees only the ports of rmf_top.
+For rmf_part, sign-off mutates the instance u_part0 inside it, so rmf_tb
+catches a mutant of the partition only when it shows at the ports of
+rmf_top. The partition testbench rmf_part_tb runs beside it as an extra
+bench of rmf_part and sees the partition's own ports. The last draw
+(``signoff run signoff/<level>.toml -j 4 --only
+lock,design,bench,coverage,mutants`` with signoff 1.6d, on the commit that
+lands the partition testbench) gives the figures below. Both levels pass
+both bars.
 
-.. list-table:: Mutant score of the last draw
+.. list-table:: Mutant score of the last draw, signoff 1.6d
    :header-rows: 1
 
    * - level
-     - all modules
-     - control logic
-   * - rmf_part
-     - 27 of 30 caught (90%), 3 proved equivalent, 3 set aside
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+   * - rmf_part, both benches
+     - 26 of 30 caught (86.7%), 2 proved equivalent, 2 set aside
      - 17 of 20 caught (85%), 3 proved equivalent
+   * - rmf_part, rmf_tb alone
+     - 25 of 30 caught (83.3%)
+     - 17 of 20 caught (85%)
    * - rmf_top
      - 27 of 30 caught (90%)
      - 19 of 20 caught (95%), 2 proved equivalent
 
-Each survivor was written as an edit of a copy of the RTL, which passes all
-ten runs of the testbench as the drawn mutant does, and was then run through
-the assertion run and the four-state run. The copies of 28 and 96 pass the
-testbench only without the assertion of rmf_phase, which sign-off leaves out
-of its mutants. Every survivor is caught by one of them. None is
-caught at the ports of rmf_top, because each changes only a clock gate enable,
-a register between uses, a register during reset, or a timing that the
-specification leaves free.
+Mutant 6 of rmf_part (bm_im never reset) is the one that rmf_part_tb
+catches and rmf_tb does not. Sign-off names the run of seed 2, and the run
+of seed 1 fails on it as well. Note that sign-off
+counts an extra bench only outside a release. At a release the score of
+rmf_part over all modules is that of rmf_tb alone, 25 of 30, which is under
+the bar, so ``signoff run signoff/rmf_part.toml --release`` will fail the
+mutant check. The four survivors of rmf_top are the same mutants as in the
+previous draw.
+
+Each survivor of rmf_part was written as an edit of a copy of the RTL, with
+a lost reset as a flop without reset that loads on every edge, as sign-off
+mutates it. Every copy passes all ten runs of rmf_tb and both runs of
+rmf_part_tb, as the drawn mutant does. The copies with a lost reset were
+then run through the four-state run (``python3 scripts/xcheck/xcheck.py
+--source COPY``), whose partition scan names the signals quoted below, and
+the copy of 99 through the assertion run. The four-state runs of 4, 6, 21
+and 29 were repeated for this draw. The copies of the rmf_top survivors were
+made for the previous draw (numbered 11, 19, 28 and 96 there) and were not
+run again. None of the survivors is caught at the ports of rmf_top, because
+each changes only a clock gate enable, a register between uses, a register
+during reset, a timing that the specification leaves free, or nothing at
+all.
 
 .. list-table:: rmf_top
    :header-rows: 1
@@ -398,7 +518,7 @@ specification leaves free.
        set up to 60 cycles later. The specification gives no time for it.
      - The multiplier schedule assertion, which fails in all four runs (done
        with no product running, 72 ns after the start).
-   * - 28: stepping stuck at 1 as the condition of ``else if (stepping)`` in
+   * - 29: stepping stuck at 1 as the condition of ``else if (stepping)`` in
        u_part1.u_phase
      - stepping is set again from step_count whenever it is low, so phase and
        delta keep stepping between bins and after the last bin. The next load
@@ -407,11 +527,27 @@ specification leaves free.
      - The phase recurrence gate assertion, which fails in all four runs (gate
        open with no load, right after reset).
    * - 96: ``step_count != 6'd62`` stuck at 1 in u_part3.u_phase
-     - stepping never falls after the first load, with the same effect as 28.
+     - stepping never falls after the first load, with the same effect as 29.
      - The assertion of rmf_phase itself (one load in 64 cycles) at the next
        load, in all four runs. With that assertion taken out of the copy, the
        phase recurrence gate assertion fails in all four runs after the last
        bin.
+
+Three of the four survivors of rmf_part over all modules are lost resets
+(4, 21 and 29). A flop without reset keeps its value from the assertion of
+rst_core_n until its next clock edge, or until its gate next opens, and in
+each case the logic behind it is in reset or ignores it until then, so no
+port of the partition shows it. Each is caught by the partition scan of the
+four-state run, which does not count in the score of sign-off. The fourth,
+3, is equivalent, and no test can catch it.
+
+Mutant 6, bm_im never reset, holds the last beam on bm_im from the
+assertion of the reset until the next edge. rmf_tb cannot see it, because
+at that edge the accumulator's input register takes the held value with
+in_valid low and no port of rmf_top changes. rmf_part_tb asserts the reset
+in mid-frame and finds bm_im non-zero 10 ps later, and at the falling and
+rising edges that follow, in both runs. The four-state run also finds it
+(bm_im unknown from 1.000 ns).
 
 .. list-table:: rmf_part
    :header-rows: 1
@@ -419,18 +555,28 @@ specification leaves free.
    * - mutant
      - what it changes
      - caught by
+   * - 3: bit 11 of the sum I*s + Q*c stuck at 1 ahead of the rounding add
+       in u_cmul (rounded_im)
+     - Nothing. Where bit 11 of the sum is 1, the sum stays the same. Where
+       it is 0, the mutant adds 2^11, which cannot carry out of bit 11, and
+       the rounding half enters at bit 15, so the kept bits 16 to 26 are the
+       same for every input. The mutant is equivalent, but the proof of
+       sign-off stops at its time limit without a verdict, so it counts as a
+       survivor.
+     - No test can catch it.
    * - 4: u_ping.captured_select never reset
-     - The register is unknown from the assertion of the reset until the
-       first clock edge of the reset, when it takes capture, which is reset.
-       Everything that it feeds is in reset until then, so no output of the
-       partition shows it.
-     - The partition scan of the four-state run: captured_select and
-       sample_valid unknown from 1.000 ns.
-   * - 6: bm_im never reset
-     - The output register is unknown from the assertion of the reset until
-       its first clock edge, when it takes beam_im, which is 0.
-     - The partition scan: bm_im unknown from 1.000 ns. It is the one of the
-       five lost resets that a partition output shows.
+     - The register holds its value from the assertion of the reset until
+       the first clock edge of the reset, when it takes capture, which is
+       reset. Everything that it feeds is in reset until then, so no output
+       of the partition shows it.
+     - The partition scan: captured_select, sample_valid and the in_valid
+       of u_cmul unknown from 1.000 ns.
+   * - 21: u_fft.u_tw1.out_re never reset
+     - The register holds its value until the first clock edge of the reset,
+       when it takes the rounded product of the reset product registers,
+       which is 0. u_bf3 behind it is in reset until then.
+     - The partition scan: out_re of u_tw1 and the in_re, partner_re,
+       sum_re, difference_re and push_re of u_bf3 unknown from 1.000 ns.
    * - 29: u_fft.u_bf1.delay_im never reset
      - The gate of the delay line is closed in reset, so the line keeps its
        start value until the first frame shifts it out. The first 32
@@ -442,21 +588,26 @@ specification leaves free.
      - The flag is unknown until the first clock edge of the reset, while the
        FFT behind it is still in reset.
      - The partition scan: out_valid and the shift enable of u_bf1 unknown
-       from 1.000 ns.
+       from 1.000 ns, the gated clock of its delay line from 3.704 ns.
    * - 105: u_phase.stepping never reset
      - stepping keeps its start value through the reset. At 1, the
        recurrence steps 63 times after the reset with phase and delta at 0,
        so no output changes.
-     - The partition scan (stepping unknown from 1.000 ns), and the phase
-       recurrence gate assertion in the three runs that start from ones or
-       random values.
+     - The partition scan (stepping and the recurrence gate enable unknown
+       from 1.000 ns), and the phase recurrence gate assertion in the three
+       runs that start from ones or random values.
    * - 99: u_fft.u_bf5.out_valid stuck at 1
      - u_bf6 sees a valid input in every cycle. Between frames its position
        stays 0, so u_bf6 only parks the input in its delay line, and the
        next frame overwrites it before use. Only the delay gate enable and
        the delay line contents of u_bf6 differ.
      - The FFT frame order assertion on u_bf6, which fails in all four runs
-       (position 0 after position 0, 72 ns after the start).
+       on a copy with the flag stuck in every partition (position 0 after
+       position 0, 64 ns after the start).
+
+The rows down to 29 are survivors over all modules, the rest survivors in
+control logic. The partition scan of the unchanged RTL finds none of 651
+signals of u_part0 unknown.
 
 Flat timing
 -----------
@@ -885,12 +1036,25 @@ Not tested
 ^^^^^^^^^^
 
 The wrap of LINES at 2^16 is checked only in the register file testbench,
-for the reason above. The one-cycle delay of the count is not visible at the
-ports of rmf_top, because a read lasts several cycles, so it too is checked
-only there, and only against STATUS.WINDOWS. A line whose last word moves in
-the cycle in which rst_core_n falls is not tested at the top. The reviewed
-plan works that case through (:doc:`design_review`, ECO 1 review): line_seen
-is cleared by the same reset and the count reads 0.
+for the reason above. The exact cycle in which the count rises is not
+visible at the ports of rmf_top, because the port does not show the clk_core
+edge at which a read samples. The extremes run therefore checks what the
+ports fix: it holds the last word of seven lines of its last window with
+img_ready and moves it from three clk_core edges before to three after the
+first clk_core edge that follows the clk_reg edge capturing a read of LINES.
+A line whose count rose before that capture edge (offset -2 or earlier) must
+be counted, and the counted offsets must end in one step. On the RTL the
+step lies at offset 0. A copy of the RTL whose count rises three cycles late
+fails this run, and one whose count rises with its line passes it, so the
+one-cycle delay itself is still checked only in the register file
+testbench, against STATUS.WINDOWS.
+
+The core_reset run ends with two more resets at the last word of a line.
+rst_core_n falls a quarter cycle before the edge at which the word would
+move, and the word must not move, then, in a second copy of the window, a
+third of a cycle after the edge at which it moved, while the count is due.
+LINES must read 0 after each. A copy of the RTL whose line_seen holds its
+value through the reset fails the second.
 
 Checks on the ECO top
 ^^^^^^^^^^^^^^^^^^^^^

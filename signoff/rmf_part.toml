@@ -14,6 +14,13 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# Testbench of the partition alone, which sees the partition's own ports
+[[extra_bench]]
+top = "rmf_part_tb"
+files = ["tb/rmf_part_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 # Cell views of the kit, as the flow reads them
 # By default sign-off reads an older copy of the cell Liberty and LEF
 # (revision 0.1.3, where the kit has 0.1.4). The two differ in input pin

@@ -56,6 +56,7 @@ module rmf_tb;
 
   // Bench timing
   localparam real REG_HALF_NS = 20.0;
+  localparam real RESET_SAMPLE_NS = 0.01;
   localparam int ACK_TIMEOUT = 400;
   localparam int SETTLE_CYCLES = 200;
   localparam int MAX_ERRORS = 8;
@@ -162,6 +163,9 @@ module rmf_tb;
   logic stalled_eol = 1'b0;
   bit core_settled = 1'b0;
   int since_release = 0;
+  longint line_end_cycle = -1;
+  realtime core_edge_time = 0;
+  realtime core_edge_period = 0;
 
   // Register port monitor state
   realtime reg_edge_time = 0;
@@ -195,6 +199,11 @@ module rmf_tb;
   end
 
   always @(posedge clk_core) cycle <= cycle + 1;
+
+  always @(posedge clk_core) begin
+    core_edge_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
 
   // Watchdog
   always @(posedge clk_core) begin
@@ -330,8 +339,8 @@ module rmf_tb;
       ADDR_PITCH2, ADDR_WAVENUM0, ADDR_WAVESTEP, ADDR_RANGE_START, ADDR_RANGE_STEP:
         model_reg[address] = {8'b0, data[23:0]};
       ADDR_SLICES: begin
-        if (data == 0 || data > 16) flag_set(CFG_ERR);
-        else model_reg[8] = data;
+        if (data[4:0] == 0 || data[4:0] > 16) flag_set(CFG_ERR);
+        else model_reg[8] = {27'b0, data[4:0]};
       end
       default: flag_set(ADDR_ERR);
     endcase
@@ -647,7 +656,10 @@ module rmf_tb;
             fail("image word changed while img_ready was low");
         end
         if (img_valid && img_ready) take_word();
-        if (img_valid && img_ready && img_eol) lines_sent++;
+        if (img_valid && img_ready && img_eol) begin
+          lines_sent++;
+          line_end_cycle = cycle;
+        end
         img_stalled = img_valid && !img_ready;
         stalled_data = img_data;
         stalled_sow = img_sow;
@@ -682,6 +694,24 @@ module rmf_tb;
       req_prev = reg_req;
       rdata_prev = reg_rdata;
       core_fall_edges = rst_core_n ? 0 : core_fall_edges + 1;
+    end
+  end
+
+  // Check the outputs that a reset holds low at the first sample after its
+  // assertion. Every reset of a run is asserted more than a nanosecond before
+  // the next edge of its clock, so the sample comes before any edge acts.
+  always @(negedge rst_core_n) begin
+    if (judge) begin
+      #(RESET_SAMPLE_NS);
+      if (img_valid) fail("img_valid high just after the core reset was asserted");
+      if (sp_ready) fail("sp_ready high just after the core reset was asserted");
+    end
+  end
+
+  always @(negedge rst_reg_n) begin
+    if (judge) begin
+      #(RESET_SAMPLE_NS);
+      if (reg_ack) fail("reg_ack high just after the clk_reg reset was asserted");
     end
   end
 
@@ -721,6 +751,149 @@ module rmf_tb;
 
   task automatic wait_output_done();
     while (out_segment < segment_count) @(posedge clk_core);
+  endtask
+
+  // Last word of a line
+  task automatic hold_last_word();
+    do begin
+      @(negedge clk_core);
+      img_ready = !(img_valid && img_eol);
+    end while (img_ready);
+  endtask
+
+  // Moves a held last word `offset` clk_core edges after the first edge that follows the capture of a LINES read.
+  // The capture edge is kept 0.5 ns from every clk_core edge, so that the order of the two edges is never a race.
+  task automatic lines_step_point(input int offset, output bit counted);
+    realtime capture;
+    longint first;
+    longint planned;
+    logic [31:0] value;
+    int lines_before;
+    int edges;
+    int k;
+    hold_last_word();
+    reg_acquire();
+    repeat (4) @(posedge clk_reg);
+
+    // Pick the capture edge
+    forever begin
+      @(posedge clk_reg);
+      capture = $realtime + 2.0 * REG_HALF_NS;
+      k = int'($floor((capture - core_edge_time) / core_edge_period)) + 1;
+      if ($realtime - core_edge_time >= 0.5
+          && core_edge_time + k * core_edge_period - capture >= 0.5
+          && capture - (core_edge_time + (k - 1) * core_edge_period) >= 0.5) break;
+    end
+    first = cycle + longint'(k) - 1;
+    planned = first + longint'(offset);
+    lines_before = lines_sent;
+
+    // Release the word at its planned edge
+    fork
+      begin
+        do @(negedge clk_core); while (cycle != planned);
+        img_ready = 1'b1;
+      end
+    join_none
+
+    // Read LINES, captured at the chosen edge
+    @(negedge clk_reg);
+    reg_we = 1'b0;
+    reg_addr = ADDR_LINES;
+    reg_wdata = random_word();
+    reg_req = 1'b1;
+    edges = 0;
+    forever begin
+      @(posedge clk_reg);
+      if (reg_ack) break;
+      edges++;
+      if (edges > ACK_TIMEOUT) begin
+        fail("LINES read of the count step not acknowledged");
+        break;
+      end
+    end
+    value = reg_rdata;
+    fork
+      reg_finish();
+    join_none
+
+    if (line_end_cycle != planned)
+      fail($sformatf("last word moved at cycle %0d, planned at %0d", line_end_cycle, planned));
+    if (value[31:16] != 0 || (value[15:0] != 16'(lines_before) && value[15:0] != 16'(lines_before + 1)))
+      fail($sformatf("LINES %h, expected %0d or %0d", value, lines_before, lines_before + 1));
+    counted = value[15:0] == 16'(lines_before + 1);
+    $display("rmf_tb: %s: LINES read captured before cycle %0d, last word at offset %0d, counted %b", test, first,
+             offset, counted);
+
+    // The count has risen one cycle after the word, before the capture edge
+    if (offset <= -2 && !counted)
+      fail($sformatf("LINES read missed a line whose count rose before its capture (offset %0d)", offset));
+  endtask
+
+  // Offsets -3 to 3 around the capture. A read must count every line up to some offset and none after it.
+  task automatic lines_step();
+    bit counted [7];
+    int last;
+    for (int i = 0; i < 7; i++) lines_step_point(i - 3, counted[i]);
+    last = -4;
+    for (int i = 0; i < 7; i++) if (counted[i]) last = i - 3;
+    for (int i = 0; i < 7; i++) begin
+      if (counted[i] != (i - 3 <= last)) fail($sformatf("LINES count step not monotonic at offset %0d", i - 3));
+    end
+    $display("rmf_tb: %s: LINES counts a line whose last word moves up to %0d clk_core edges after the capture", test,
+             last);
+  endtask
+
+  // A core reset at the last word of a line: before the edge at which the word would move, or in the cycle after
+  // it moved, as the count is about to rise. LINES must read 0 after the reset either way.
+  task automatic reset_at_last_word(input int segment, input int line, input bit after, input int next_segment,
+                                    input bit send_again);
+    longint planned;
+    wait_taken(segment, line * LINE_WORDS);
+    reg_acquire();
+    reg_busy = 1'b0;
+    hold_last_word();
+    repeat (2) @(negedge clk_core);
+    img_ready = 1'b1;
+    planned = cycle;
+    if (after) begin
+      @(posedge clk_core);
+      #(core_period_ns * 0.3);
+      if (line_end_cycle != planned) fail("last word did not move ahead of the core reset");
+    end else begin
+      #(core_period_ns * 0.25);
+    end
+    if (after)
+      $display("rmf_tb: %s: core reset after the last word of segment %0d line %0d moved, %0d lines, cycle %0d", test,
+               segment, line, lines_sent, cycle);
+    else
+      $display("rmf_tb: %s: core reset before the last word of segment %0d line %0d moves, %0d lines, cycle %0d", test,
+               segment, line, lines_sent, cycle);
+    core_reset_begin();
+    if (!after) begin
+      @(posedge clk_core);
+      if (line_end_cycle == planned) fail("last word moved in the core reset");
+    end
+
+    // A read of LINES held through the end of the reset
+    repeat (4) @(posedge clk_reg);
+    fork
+      reg_read_check(ADDR_LINES);
+    join_none
+    @(posedge clk_reg);
+    core_reset_end(next_segment);
+    if (send_again) begin
+      fork
+        send_segment(segment, 1);
+      join_none
+    end
+    @(posedge clk_core);
+    #(core_period_ns * 0.63);
+    rst_core_n = 1'b1;
+    reg_acquire();
+    reg_busy = 1'b0;
+    check_all_registers();
+    if (send_again) reg_write(ADDR_CTRL, 32'h1);
   endtask
 
   // Bring-up: both resets from time 0, judged once they have acted
@@ -885,7 +1058,7 @@ module rmf_tb;
     bit odd;
     logic [7:0] address;
     logic [31:0] data;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 70000;
     bring_up(1'b1);
     fork
       send_segments(0, 1, 1);
@@ -941,6 +1114,10 @@ module rmf_tb;
       check_all_registers();
       if (model_reg[ADDR_CTRL] == 0) reg_write(ADDR_CTRL, 32'h1);
     end
+
+    // Two more resets at a line's last word, the window sent again between them
+    reset_at_last_word(window_segment, 3, 1'b0, window_segment, 1'b1);
+    reset_at_last_word(window_segment, 2, 1'b1, segment_count, 1'b0);
     wait_output_done();
     check_all_registers();
     $display("rmf_tb: core_reset: %0d resets met reg_ack high, %0d an open request, %0d more than one line counted",
@@ -1257,6 +1434,11 @@ module rmf_tb;
         reg_write(ADDR_STATUS, 32'h1 << RANGE_ERR);
         wait_windows(9);
         reg_read_check(ADDR_STATUS);
+      end
+      begin
+        // Count step against the read's capture, on the lines of the last window
+        wait (out_segment == segment_count - 1);
+        lines_step();
       end
     join
     wait_output_done();
