@@ -22,14 +22,14 @@ KIT_VIEWS := $(wildcard $(KIT)/sg13g2_stdcell/lef/*.lef $(KIT)/sg13g2_stdcell/li
   $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT)/sg13g2_sram/lef/RM_IHPSG13_?P_256x32_c2_bm_bist.lef $(KIT)/sg13g2_sram/lib/RM_IHPSG13_?P_256x32_c2_bm_bist_*.lib)
 COMMON := flow/load_config.tcl flow/setup.tcl flow/config_dump.tcl flow/flowconfig.py
-STAGES := tech synth floorplan pdn place_global scan place abstract cts route_global route_detail route_eco gds \
+STAGES := tech synth floorplan pdn place_global spares scan place abstract cts route_global route_detail route_eco gds \
   extract route_timing
 CORNERS := slow typ fast
 
 # Settings that make needs from a level's configuration
 setting = $(shell LEVEL=$(1) CONFIG=$(CONFIG_$(1)) tclsh flow/config_dump.tcl $(2))
 
-.PHONY: FORCE all final signoff lines-wrap signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation path-margins handoff liberty-check assertions stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
+.PHONY: FORCE all final signoff lines-wrap spare-check eco2-src eco2-synth eco2-function signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation path-margins handoff liberty-check assertions stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
   early-part early-top clean \
   $(STAGES)
 all: build/rmf_part/reports/place.png build/rmf_top/reports/place.png
@@ -84,8 +84,13 @@ build/$(1)/stamps/place_global: build/$(1)/pdn.odb FORCE
 build/$(1)/place_global.odb: build/$(1)/stamps/place_global
 	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/place_global.log flow/place_global.tcl
 
-build/$(1)/stamps/scan: build/$(1)/place_global.odb FORCE
-	@$(STAMP) $$@ flow/scan_stitch.py $(COMMON) build/$(1)/place_global.odb $$($(1)_config)@Design,Scan
+build/$(1)/stamps/spares: build/$(1)/place_global.odb FORCE
+	@$(STAMP) $$@ flow/spares.py $(COMMON) build/$(1)/place_global.odb $$($(1)_config)@Design,Spares
+build/$(1)/spares.odb: build/$(1)/stamps/spares
+	$$($(1)_run) $(OPENROAD_PYTHON) -log $$($(1)_log)/spares.log flow/spares.py
+
+build/$(1)/stamps/scan: build/$(1)/spares.odb FORCE
+	@$(STAMP) $$@ flow/scan_stitch.py $(COMMON) build/$(1)/spares.odb $$($(1)_config)@Design,Scan
 build/$(1)/scan.odb: build/$(1)/stamps/scan
 	$$($(1)_run) $(OPENROAD_PYTHON) -log $$($(1)_log)/scan.log flow/scan_stitch.py
 
@@ -299,6 +304,41 @@ clock-insertion: $(hier_views)
 	python3 scripts/clock_insertion/clock_insertion.py
 	python3 scripts/clock_insertion/clock_insertion.py --case tight --corners slow
 
+# ECO 2: the patched RTL and testbench, and their synthesis
+# The patches apply to a copy under the ECO's build folder, so that rtl/
+# and tb/ stay those of the base. The metal-only stage on the base's routed
+# top is planned in doc/eco.rst and not written yet.
+ECO2 := build/rmf_top_eco2
+eco2_patches := eco/rtl.patch eco/tb.patch
+$(ECO2)/stamps/src: FORCE
+	@$(STAMP) $@ $(eco2_patches) $(wildcard rtl/*.sv tb/*)
+$(ECO2)/src/patched: $(ECO2)/stamps/src
+	rm -rf $(ECO2)/src
+	mkdir -p $(ECO2)/src
+	cp -r rtl tb $(ECO2)/src/
+	for patch in $(eco2_patches); do patch -d $(ECO2)/src -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+eco2-src: $(ECO2)/src/patched
+
+$(ECO2)/stamps/synth: build/rmf_top/tech.odb $(ECO2)/src/patched FORCE
+	@$(STAMP) $@ flow/synth.tcl flow/load_config.tcl $(rmf_top_config)@Design,Synthesis flow/config/rmf_top_eco2.tcl \
+	  build/rmf_top/tech.tcl designs/rmf_top_eco2.json $(wildcard $(ECO2)/src/rtl/*.sv)
+$(ECO2)/synth.v: $(ECO2)/stamps/synth
+	@mkdir -p $(ECO2)/logs $(ECO2)/reports
+	cp build/rmf_top/tech.tcl $(ECO2)/tech.tcl
+	LEVEL=rmf_top CONFIG=flow/config/rmf_top_eco2.tcl BUILD_DIR=$(ECO2) $(YOSYS) -l $(ECO2)/logs/synth.log -c flow/synth.tcl
+eco2-synth: $(ECO2)/synth.v
+
+# Function of the patched sources: four-state run with the new ID and
+# release 1.1's ID as its bad input, and the LINES unit testbench
+eco2-function: $(ECO2)/src/patched
+	python3 scripts/xcheck/xcheck.py --design designs/rmf_top_eco2.json --id 524D4603 --name eco2_rtl
+	@if python3 scripts/xcheck/xcheck.py --design designs/rmf_top_eco2.json --name eco2_base_id; then \
+	  echo "xcheck: the ECO's RTL passed with the base's ID"; exit 1; \
+	fi
+	@echo "xcheck: the ECO's RTL failed on the base's ID, as it must"
+	python3 scripts/lines_wrap/lines_wrap.py --source $(ECO2)/src --work build/lines_wrap/eco2
+
 # Everything from a clean checkout: both levels to GDS, the sign-off
 # command on each, and the project's own checks. Run it with make -k to see
 # every miss in one pass.
@@ -306,7 +346,7 @@ signoff: signoff-part signoff-top xcheck lines-wrap assertions scan-shift-part s
   handoff liberty-check stage-margins-bad check-floorplan-bad build/rmf_part/reports/final.png build/rmf_top/reports/final.png
 	@failed=0; \
 	for level in rmf_part rmf_top; do \
-	  $(MAKE) -k LEVEL=$$level CHECK_STAGE=final check-floorplan stage-margins path-margins rc-correlation || failed=1; \
+	  $(MAKE) -k LEVEL=$$level CHECK_STAGE=final check-floorplan spare-check stage-margins path-margins rc-correlation || failed=1; \
 	done; \
 	exit $$failed
 
@@ -315,6 +355,14 @@ CHECK_STAGE ?= scan
 check-floorplan: build/$(LEVEL)/$(CHECK_STAGE).odb
 	LEVEL=$(LEVEL) CONFIG=$(CONFIG_$(LEVEL)) STAGE=$(CHECK_STAGE) $(OPENROAD_PYTHON) \
 	  -log build/$(LEVEL)/logs/check_floorplan.log scripts/check_floorplan.py
+
+# Spare cells of a level: kept, tied, open and within reach of every cell,
+# and the bad input (a recorded cell moved)
+spare-check: build/$(LEVEL)/$(CHECK_STAGE).odb
+	LEVEL=$(LEVEL) CONFIG=$(CONFIG_$(LEVEL)) $(OPENROAD_PYTHON) -log build/$(LEVEL)/logs/spare_check.log \
+	  scripts/spares/spare_check.py --stage $(CHECK_STAGE)
+	LEVEL=$(LEVEL) CONFIG=$(CONFIG_$(LEVEL)) $(OPENROAD_PYTHON) -log build/$(LEVEL)/logs/spare_check_bad.log \
+	  scripts/spares/spare_check.py --stage $(CHECK_STAGE) --case moved
 
 # The check must fail on a configuration with the pin edge swapped
 check-floorplan-bad: build/rmf_part/scan.odb

@@ -313,3 +313,81 @@ registers and the read path held. The findings:
      - The plan names ``make eco1-checks``, which runs each check on the
        ECO's netlist and parasitics.
      - :doc:`eco`, section Clock, reset and scan.
+
+ECO 2 review
+------------
+
+The plan of ECO 2, the metal-only ECO on the new base's spare cells
+(:doc:`eco`, section Metal-only ECO, and :doc:`plan`, section Spare cells),
+was reviewed by a reviewer who had only the requirements,
+:doc:`interface` and the plan, before the ECO script was written. The
+reviewer worked the register file's read and flag paths, a spare gate's
+load, both resets, the scan shift and the grid arithmetic through it, on
+the synthesized base netlist (the routed base was not built yet). The
+exactness of both new terms, the reset cases, the scan shift, the tie
+loads and the spare counts held. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ER2-1
+     - The 0x09 decode net and the write qualifier of the synthesized base
+       each drive 8 loads behind a buffer, the Liberty fanout limit. The
+       plan took any net of the wanted function, so a spare gate input would
+       make fanout 9, which no metal-only repair can mend.
+     - medium
+     - Of the matching nets the script takes the one with the fewest loads,
+       then the most slew margin (here the gate outputs ahead of those
+       buffers, one load each), and stops on a fanout, slew or capacitance
+       miss.
+     - The ECO's report of the nets taken, and sign-off's electrical check
+       of the ECO top (not run yet: the ECO script is not written).
+   * - ER2-2
+     - The plan's worst case, with no net reused, counted 13 gates but needs
+       16 (access, the write qualifier and the AND into the select were
+       left out), with four NOR2 from four groups. An AND2 joining two of
+       them is at least 165 um from one, over the 150 um stop.
+     - medium
+     - Reuse of the decode, access and write nets is a precondition; a
+       change without it goes to the all-layer method. The nets target
+       follows from the five-gate case (13 touched nets).
+     - The plan (:doc:`eco`), and the ECO's nets rerouted goal.
+   * - ER2-3
+     - The grid gives 149.8 um to a node, but a group may stand up to half
+       the smaller pitch off its node. A cell at a grid-cell centre whose
+       group moved 82.5 um would lie 232 um from it.
+     - medium
+     - The reach is checked on the placed groups and every final cell, not
+       claimed from the grid. In the partition's base the groups moved up
+       to 74.8 um, and the farthest cell lies 140.5 um from a group.
+     - ``make spare-check`` on both levels' final databases, and in CI on
+       the partition's scan database.
+   * - ER2-4
+     - The new decode paths start at addr_capture and we_capture (clk_reg)
+       and end at clk_core registers, so they are the register file's
+       qualified crossing under ``set_max_delay 7.407`` with hold cut, not
+       clk_core paths with several nanoseconds of slack. status_flags[4]
+       loads every cycle, so the crossing is safe only while access gates
+       the term last.
+     - low
+     - The plan treats them as crossings, reports them against the maximum
+       delay, and keeps access or the write qualifier as the last gate of
+       each new term.
+     - The ECO's timing report and sign-off's crossings check of the ECO
+       top (not run yet).
+   * - ER2-5
+     - The plan named patches and a sign-off configuration that were not in
+       the repository, cited ID 0x524D4603 while :doc:`interface` gave
+       0x524D4602, and called the changing layers "above" where Metal1 to
+       Metal4 are the lower ones.
+     - low
+     - The patches, the ECO's design list and its sign-off configuration
+       are committed with the plan, :doc:`interface` specifies release 1.2,
+       and the reason names Metal1 to Metal4.
+     - The files themselves; the patched testbench's runs.

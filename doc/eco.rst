@@ -1,20 +1,34 @@
 Functional ECO
 ==============
 
+You make a functional ECO when a routed level must keep its sign-off
+everywhere but in the changed logic. The frozen design's RTL, testbench and
+stage scripts stay as they are, so that make still rebuilds its database.
+The change lives in ``eco/`` as patches, which make applies to a copy, and
+the ECO is a scripted stage on the routed database with a build folder and
+a sign-off configuration of its own.
+
+There are two methods. An all-layer ECO adds, removes and places cells and
+reroutes on every layer, so every mask of the level changes. ECO 1 (release
+1.1, commit 8d25ca6) was made so, on release 1.0's routed top, and is kept
+below as the worked example. A metal-only ECO uses the spare cells of the
+base (:doc:`plan`, section Spare cells) and changes only wires and vias on
+the layers that the rewire needs, so the base's cells and the masks below
+and above those layers stay as they are. ECO 2 (release 1.2) is planned so,
+on the new base that took ECO 1 into its RTL.
+
+All-layer ECO: ECO 1
+--------------------
+
 Release 1.1 of rmf_top is release 1.0 with one functional change, made as
 an ECO on the routed top: the register LINES at 0x09 and the ID 0x524D4602
-(:doc:`interface`, section Registers). This page is the plan of that ECO and
-the guide for the next one. You make a functional ECO with this flow when
-the routed database must stay as it is everywhere but in the changed logic,
-so that the partitions, their views and the rest of the top keep their
-sign-off.
-
-Release 1.0 stays buildable. Its RTL in ``rtl/``, its testbench in ``tb/``
-and its stage scripts are not edited. The change lives in ``eco/`` as
-patches, and make applies them to a copy in ``build/rmf_top_eco1/src/``.
+(:doc:`interface`, section Registers). The files, targets and scripts named
+in this section are those of commit 8d25ca6, which builds release 1.1 with
+``make eco1``. The new base took ECO 1 into ``rtl/`` and ``tb/``, so these
+files are no longer in the head.
 
 Files
------
+^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +53,7 @@ Files
      - the ECO's sign-off configuration, with its [frozen] table and targets
 
 Running it
-----------
+^^^^^^^^^^
 
 ``make eco1`` builds the ECO from release 1.0's routed top,
 ``build/rmf_top/final.odb``, which it builds first if needed. The stages
@@ -73,7 +87,7 @@ synthesized netlist is ``files.synth`` of the ECO's sign-off, so the
 equivalence check proves the ECO's netlist against the patched RTL.
 
 The change at gate level
-------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 No tool computes a functional patch, so the ECO script copies logic from
 the patched netlist. The configuration names the registers whose next
@@ -115,7 +129,7 @@ reused, about 200 gates are added and about 100 removed, with 17 new
 registers and a few clock, reset and scan-enable buffers.
 
 Placement
----------
+^^^^^^^^^
 
 The new cells are placed among the start cells, which are locked for the
 legalization, so that no start cell moves. The script finds the locations by
@@ -135,7 +149,7 @@ query:
 any start cell that moved, and the target is none.
 
 Clock, reset and scan
----------------------
+^^^^^^^^^^^^^^^^^^^^^
 
 The new registers are grouped by location, at most eight a group (the leaf
 cluster size of the clock tree), and a group takes only registers within
@@ -176,7 +190,7 @@ parasitics: insertion delay and skew through the hierarchy, a shift through
 every chain, and the floorplan and scan targets.
 
 Repair, route and views
------------------------
+^^^^^^^^^^^^^^^^^^^^^^^
 
 The script removes the fill, starts the incremental global route before the
 change, and takes the wires off every net whose pins changed: the nets of
@@ -195,7 +209,7 @@ GDS with the partitions merged, and the timing report follow as for the top.
 The partitions and their views are not touched.
 
 Targets
--------
+^^^^^^^
 
 The ECO's sign-off holds it to these targets, as [[goal]] entries in
 ``signoff/rmf_top_eco1.toml``:
@@ -240,7 +254,7 @@ cells that the plan removes (listed by name, as the ECO report gives them),
 the new registers as new sinks of the tree, and the new clock buffers.
 
 Limits of the method
---------------------
+^^^^^^^^^^^^^^^^^^^^
 
 The copy takes the patched netlist's gates as they are, so a cone that
 synthesis restructured elsewhere is not rebuilt smaller. A change that
@@ -248,3 +262,186 @@ reaches a partition pin, a macro or a constant is stopped by the script with
 a message, because it handles none of them. Registers keep their names only
 because the release's synthesis names each register after its signal, and
 the ECO relies on that.
+
+Metal-only ECO: ECO 2
+---------------------
+
+ECO 2 makes a write to ID (0x00) or LINES (0x09) set STATUS.ADDR_ERR, and
+ID reads 0x524D4603 (:doc:`interface`, section Registers). This section is
+the plan of the ECO. Its patches, design list and sign-off configuration
+are in the repository; the ECO stage itself is not written yet, so ``make
+signoff`` does not build release 1.2. It is made on
+the new base's routed top, ``build/rmf_top/final.odb``, with the base's spare
+cells and new wires alone: no cell is added, removed, resized or moved, and
+the partitions are not touched. The patches are ``eco/rtl.patch`` and
+``eco/tb.patch``, which make applies to a copy in
+``build/rmf_top_eco2/src/``. Synthesis of the patched copy with the release's
+script gives ``build/rmf_top_eco2/synth.v``, the ``files.synth`` of
+``signoff/rmf_top_eco2.toml``, so the equivalence check proves the rewired
+netlist against the patched RTL.
+
+The change at gate level
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both changes add a term to the next state of one register, and neither
+term can meet a clear of the same register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - next state after the ECO
+   * - ``u_regs.status_flags[4]`` (ADDR_ERR)
+     - the base's next state, or ``access and we_capture and (addr_capture
+       is 0x00 or 0x09)``. A clear needs a write to STATUS (0x02), so it
+       never meets the new term.
+   * - ``u_regs.rdata_core[0]``
+     - the base's next state, or ``access and addr_capture is 0x00``. The
+       base loads read_value[0] = 0 at address 0x00, so the term changes
+       exactly that load.
+
+The ECO script therefore breaks only the D input of these two registers. It
+joins each D pin to a spare gate whose output is the old D net or the new
+term. The terms need access, the write qualifier and the decode of the two
+addresses. Their nets are found by query rather than by name: the script
+evaluates the fan-in cone of the register file from its register outputs
+(addr_capture[7:0], we_capture, req_seen and done_core) in all 2,048 of
+their states, using the Liberty functions of the cells, and takes the nets
+whose values equal the wanted function in every state. Of the nets that
+match, it takes the one with the fewest loads and then the most slew
+margin, because a net at the fanout limit of 8 cannot take another load
+without a buffer. In the synthesized base, the decode of 0x00 and 0x09 and
+the write qualifier each appear on a gate output with one load, ahead of a
+buffer that drives eight.
+
+The change takes five gates of one group: an AOI21 and the inverter for
+``rdata_core[0]`` (access and the 0x00 decode, or the old D), an OR2 of the
+two decodes, an AND2 of it with the write qualifier, and the 2-to-1
+multiplexer for ``status_flags[4]``, which selects its data 1 input, held
+on the group's high tie, when the AND2 is high. Access or the write
+qualifier is the last gate ahead of each OR into D, so that the new term is
+0 while no access is under way (see Timing repair). Reuse of the decode,
+access and write nets is a precondition of the metal-only method here. A
+change that finds no such net, which would need up to 14 gates and at
+least four groups at 165 um and more apart, is made by the all-layer method
+instead, and the script stops with a message.
+
+Spare cells taken
+^^^^^^^^^^^^^^^^^
+
+The script takes the centroid of the pins that the change joins (the two D
+pins and the nets that it reuses) and queries the spare groups by distance
+from it, nearest first. Each gate of the change takes the nearest unused
+spare cell of its type. Every group has one cell of each type, so a change
+of five distinct types fits one group, and a change that needs two of a
+type spills into the next group. The script stops if a spare cell it takes
+lies more than 150 um from any pin that it joins, because the wire budget
+of a spare gate's output holds to that length (:doc:`plan`, section Spare
+cells).
+
+Nets broken and joined
+^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - change
+   * - each input of a taken spare gate
+     - leaves the group's tie net and joins its source net
+   * - each output of a taken spare gate
+     - a new net to its load (a D pin or the next spare gate)
+   * - the old D nets of the two registers
+     - lose the register's D pin and gain the spare gate's input
+   * - the reused decode, access and write nets
+     - gain one spare gate input each
+   * - the tie nets of the taken cells
+     - lose the inputs that were rewired
+
+That is 13 nets: five new outputs, the two old D nets, the two decode
+nets and the write and access nets, and the two tie nets of the group.
+Every other net keeps its wires exactly.
+
+Layers touched
+^^^^^^^^^^^^^^
+
+Spare cell pins are on Metal1. The base routes its tie nets within their
+groups on Metal1 to Metal3 (one partition tie net also on Metal4), so a
+break cuts a Metal2 or Metal3 wire and its via. The new connections run
+within 150 um on Metal2 to Metal4. The ECO's [frozen]
+table therefore lets Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4
+change and keeps Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2,
+with the base layers (every cell in its place, filler cells included). The
+routing of the ECO is limited to Metal1 through Metal4.
+
+Routing with every other wire held
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+OpenROAD's detailed router rips up and reroutes the neighbours of a net
+that it routes, and moves clock trunks, whatever the wire type, so an
+incremental route on the full database changes nets that the ECO did not
+touch. The script therefore routes in a scratch session. It reads the
+rewired database, makes every untouched net special with its shapes as
+special wires (the router treats them as fixed), takes the wires off the
+touched nets, and routes those alone between Metal1 and Metal4. It then
+copies the new wires of the touched nets into the rewired database, whose
+other wires were never removed. No fill is redrawn, because the base has no
+metal fill (the rows hold filler cells, which stay).
+
+Timing repair
+^^^^^^^^^^^^^
+
+The flow's repair commands add or resize cells, so they are not run. The
+script times the rewired database on its own extraction in every mode and
+corner. A miss is answered only by spare cells and wiring: a buffer or
+inverter pair from a spare group on the long net, or a spare gate of the
+same function nearer to the load. ``make eco2`` stops on any setup, hold,
+slew, capacitance or fanout miss.
+
+The decode paths start at addr_capture and we_capture, which clk_reg
+loads, and end at clk_core registers. They are the register file's
+qualified crossing, bounded by ``set_max_delay 7.407 -ignore_clock_latency``
+with hold cut (:doc:`constraints`), so a hold check never sees them. The
+crossing is safe because the captured request is stable while access is
+high, and access or the write qualifier is the last gate of each new term.
+The run record reports the new paths against the maximum delay, and the
+paths from req_seen and done_core as clk_core paths.
+
+Extraction, GDS and targets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Extraction, the GDS with the partitions merged, and the timing report run
+as for the top, in ``build/rmf_top_eco2/``. ``signoff/rmf_top_eco2.toml``
+includes the locked limits, reads the patched design, and holds the ECO to
+these targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - reason
+   * - cells added, removed, resized, moved
+     - 0
+     - a metal-only change
+   * - nets rerouted
+     - at most 30
+     - 13 touched nets, with room for a second group's nets where a
+       cell must come from it
+   * - [frozen] keeps
+     - ports, pins, pin order, outline, placement, clock tree and base
+       layers, with no exception
+     - the start is the base's routed top; only wires and vias on Metal1 to
+       Metal4 change
+
+Limits of the metal-only method
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A metal-only ECO can use only the spare cells of the base. It cannot add a
+register beyond the spare flops (one a group, on clk_core; a clk_reg
+register cannot be made), nor a change wider than the groups near the logic
+that it joins, nor one that needs a cell type that the mix lacks or a drive
+stronger than the spare cell's. A cone that reaches a partition pin changes
+the partition and is not a top ECO at all. The all-layer method of ECO 1
+has its own limit: its script stops on a cone that reaches a partition
+pin, a macro or a constant, because it handles none of them.

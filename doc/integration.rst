@@ -447,9 +447,10 @@ netlist with its extracted parasitics. In eco1-d it finds the same worst
 setup and hold paths as sign-off, and the slacks agree within 1 ps. Flat
 timing's port budgets now count from the mean clock arrival at the top's
 own registers, as sign-off's do. Until this release they counted from the
-mean over every register and SRAM of the hierarchy, so the flat figures
-read for release 1.0 (+0.066 ns setup and +0.063 ns hold, both at the image
-port) are not comparable with those of eco1-d.
+mean over every register and SRAM of the hierarchy, so release 1.0's
+flat figures are given here as the corrected check read them on release
+1.0's top, rebuilt exactly in the release run of 8d25ca6 (+0.075 ns setup
+and +0.078 ns hold).
 
 Scan
 ----
@@ -682,10 +683,10 @@ the release 1.1 figures those of run eco1-d. Slacks are in ns.
      - +0.127
      - +0.126
    * - setup and hold slack, func, flat
-     - +0.066 and +0.063, older port reference
+     - +0.075 and +0.078
      - +0.074 and +0.077
    * - setup and hold slack, shift, flat
-     - +2.914 and +0.063, older port reference
+     - +2.914 and +0.078
      - +2.531 and +0.077
    * - clk_core sinks, latest sink and skew, slow corner
      - 14,491, 2.982 ns, 0.627 ns

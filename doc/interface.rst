@@ -220,11 +220,35 @@ Registers
 
 Addresses are word addresses. Fields not listed read 0 and ignore writes. An
 address not in the table reads 0, ignores writes and sets STATUS.ADDR_ERR.
+As of release 1.2, a write to a read-only register (ID or LINES) is ignored
+and sets STATUS.ADDR_ERR too, so that software learns of the mistake. A read
+of ID or LINES sets no flag, and a write to any other register in the table
+sets no flag but CFG_ERR, as described in the notes below.
 
-The table is that of release 1.1. Release 1.0 reads ID as 0x524D4601 and has
-no LINES register, so an access to 0x09 there reads 0, ignores a write and
-sets STATUS.ADDR_ERR, as at any address not in the table. Software tells the
-two apart by ID.
+The table is that of release 1.2. The releases differ as follows, and
+software tells them apart by ID:
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - release
+     - ID
+     - differences from the table
+   * - 1.0
+     - 0x524D4601
+     - No LINES register. An access to 0x09 reads 0, ignores a write and
+       sets STATUS.ADDR_ERR, as at any address not in the table. A write to
+       ID is ignored and sets no flag.
+   * - 1.1
+     - 0x524D4602
+     - A write to ID or LINES is ignored and sets no flag.
+   * - 1.2
+     - 0x524D4603
+     - None.
+
+Release 1.2 is made from the base design, with spare cells, by a metal-only
+change. The base design itself behaves as release 1.1 and reads ID as
+0x524D4602.
 
 .. list-table::
    :header-rows: 1
@@ -237,8 +261,8 @@ two apart by ID.
    * - 0x00
      - ID
      - RO
-     - 0x524D4602
-     - identification word
+     - 0x524D4603
+     - identification word, per release as listed above
    * - 0x01
      - CTRL
      - RW
@@ -248,8 +272,9 @@ two apart by ID.
      - STATUS
      - RO, W1C
      - 0x00000000
-     - [0] SOW_ERR, [1] NOSOW_ERR, [2] RANGE_ERR, [3] CFG_ERR, [4] ADDR_ERR,
-       all sticky, cleared by writing 1; [31:16] WINDOWS, read-only
+     - [0] SOW_ERR, [1] NOSOW_ERR, [2] RANGE_ERR, [3] CFG_ERR, [4] ADDR_ERR
+       (an access to an address not in the table, or a write to ID or
+       LINES), all sticky, cleared by writing 1; [31:16] WINDOWS, read-only
    * - 0x03
      - PITCH2
      - RW
@@ -296,8 +321,11 @@ Notes on the registers:
 - LINES counts image lines whose last word (img_eol high) has moved at the
   image port, that is in a clk_core cycle with img_valid and img_ready high,
   since the core reset. The count rises one clk_core cycle after that word
-  moves and wraps at 2^16. A write to LINES is ignored and sets no flag.
-  Together with STATUS.WINDOWS it tells a lost line from a late one.
+  moves and wraps at 2^16. A read includes every line whose count has risen
+  by the clk_reg edge that captures the read, and may include those that
+  follow until reg_ack rises. A write to LINES is ignored and sets
+  STATUS.ADDR_ERR (release 1.1 sets no flag). Together with STATUS.WINDOWS
+  it tells a lost line from a late one.
 - A flag that the core sets in the same cycle as a write of 1 clears it stays
   set, so no event is lost.
 - RANGE_ERR is set when a slice range R0 + s*RS falls below 0.25 m. That

@@ -329,7 +329,9 @@ Partition ports
 ^^^^^^^^^^^^^^^
 
 Every partition port is registered on the partition side: inputs go into a
-register as they enter, and outputs leave from one.
+register as they enter, and outputs leave from one. rst_core_n clears the
+output registers asynchronously, so every output reads 0 from the assertion
+of the reset until the first beam after its release.
 
 .. list-table::
    :header-rows: 1
@@ -616,6 +618,99 @@ partition, and the top's own sinks balanced to the partition flops. The top's
 tree treats each partition clock pin as a sink with the partition's measured
 insertion. Port registers are clocked within 300 ps of the mean arrival
 (500 ps with macros), because the port budgets count from the mean.
+
+Spare cells
+^^^^^^^^^^^
+
+Both levels carry spare cells, so that a late fix can be made in metal
+alone (:doc:`eco`, section Metal-only ECO). They are placed in groups of
+one mix, chosen for the fixes that this block is likely to need: decode and
+flag terms of the register file and the sequencer, an inverted or muxed
+control bit, and a new one-bit register.
+
+.. list-table:: One group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - sg13g2_inv_2, sg13g2_buf_2
+     - 1 each
+     - inversion, and a buffer for a longer new wire
+   * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_and2_1, sg13g2_or2_1
+     - 1 each
+     - decode and flag terms
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - an OR or AND of a new term into an existing next state
+   * - sg13g2_mux2_1, sg13g2_xor2_1
+     - 1 each
+     - a selected or compared bit
+   * - sg13g2_sdfrbp_1
+     - 1
+     - a register on clk_core
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 2 and 1
+     - the inputs, at most 8 on each tie (the Liberty fanout limit)
+
+A group is 14 cells, 190.5 um^2, on two rows of 25 um. The flop's reset
+and seven gate inputs hang on the high tie, the other 15 inputs on the two
+low ties.
+
+Every standard cell must have a group within 150 um, so that a new gate
+can reach its logic with a short wire. The groups stand on a grid of 250 by
+165 um over each level's core, which puts every point within
+sqrt(125^2 + 82.5^2) = 149.8 um of a node. A node gets a group if a cell or
+a port lies within 150 um of it at global placement, at the free row space
+nearest to it within half the smaller pitch. A group moved off its node
+(by up to 74.8 um in the partition, beside the macros) no longer gives that
+bound, so the reach is checked on the placed groups and the final cells:
+``scripts/spares/spare_check.py`` measures each cell's distance to the
+nearest cell of a group. The partition's core of 1,376
+by 782 um holds 6 by 5 nodes, and all 30 get a group: 420 cells, 1.9% of
+its other cells. The count follows from the reach and the size from the
+mix, so the share comes out above the 1.5% that a group of the plan's size
+would give. The top's nodes outside its partitions that see a cell get a
+group, as the spare stage's report gives them.
+
+A wire of 150 um, or 212 um routed around a corner, on Metal2 has 34 fF and
+96 ohm at the slow corner with the flow's per-layer values. An
+sg13g2_and2_1 drives it with a pin load in 0.353 ns (slew 0.248 ns), from
+a 0.2 ns input, and the wire itself adds about 2 ps. A clk_core path of
+7.407 ns with a few gates of slack takes it unbuffered.
+
+The spare flop is on the clock tree and in a scan chain from the start. Its
+clock pin joins clk_core before the tree is built, so the tree builder
+clocks it like any other flop, and the scan stage stitches it into a chain
+by location. An ECO therefore clocks and scans it with no change. Its D
+input is tied low and its RESET_B high. An ECO breaks both ties and joins
+D to the new logic and RESET_B to the nearest net of the synchronized core
+reset, in metal alone. The cost is one sink of the tree per group, 30 in
+the partition against about 3,400 flops (0.9%). Their effect on insertion
+and skew is in the run record of the base. The other way, a spare clock buffer beside each
+flop, would have saved the sinks but an ECO would then change the clock
+tree, which the [frozen] check of a metal-only ECO keeps.
+
+Every spare cell is placed and fixed (FIRM) after global placement,
+ahead of scan stitching. The gates and tie cells and the tie nets are
+marked do-not-touch, so repair, legalization and the tree builder leave
+them alone; the flop stays free, because the tree builder must join its
+clock pin (a do-not-touch flop stops it). The gates' outputs stay open.
+Cell names begin with ``spare_`` and the group number, for example
+``spare_07_nand2``. ``scripts/spares/spare_check.py`` checks on the final
+database that every spare cell keeps its master, place and orientation,
+that every gate input is tied within its group and every output open, that
+the flop is on the clk_core tree and in a chain, and that every other cell
+lies within 150 um of a group.
+
+A tie connection is drawn by the detailed router. In the partition's
+routed base all 90 tie nets run on Metal1, Metal2 and Metal3 with Via1 and
+Via2, and one of them also on Metal4 (``routed.def`` of the base build). An
+input tie is therefore broken by cutting a Metal2 or Metal3 wire and its
+via, and the new wire runs on Metal2 to Metal4, so a rewire touches Metal1
+through Metal4 and Via1 through Via3. Via4, Metal5 and the top metals
+stay. The tie cell sits in the group beside its inputs, so that cut is a
+few microns from the pin it frees.
 
 Budgets
 -------

@@ -27,6 +27,15 @@ while {[check_antennas] > 0 && $round < $drt_antenna_rounds} {
 }
 check_antennas -report_file $report_dir/route_detail_antennas.txt
 
+# Fix the spare cells again
+# Antenna repair legalizes the cells beside its diodes and leaves them
+# PLACED, the spare flop among them. None of them moves.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # Fill the rows
 # Plain fill cells only. The kit's decap cells break rule M1.b of its deck.
 filler_placement $tech(fill_cells)

@@ -262,6 +262,15 @@ if {$rule_misses + $timing_misses > 0} {
   check_placement -verbose
 }
 
+# Fix the spare cells again
+# Antenna repair and legalization leave the cells that they pass PLACED,
+# the spare flop among them. None of them moves.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # Save the final database, DEF and netlist
 # They are written before any extraction, which drops the router's patches.
 save_stage final

@@ -15,7 +15,7 @@ build_dir = config["build_dir"]
 report_dir = config["report_dir"]
 tech = Tech()
 design = Design(tech)
-design.readDb(f"{build_dir}/place_global.odb")
+design.readDb(f"{build_dir}/spares.odb")
 block = design.getBlock()
 db = block.getDb()
 die = block.getDieArea()

@@ -49,6 +49,13 @@ step cases python3 tb/gen_cases.py --check
 step function_top signoff run signoff/rmf_top.toml --only lock,design,bench,coverage,mutants --out "$out/function_top"
 step function_part signoff run signoff/rmf_part.toml --only lock,design,bench,coverage,mutants --out "$out/function_part"
 
+# Function of ECO 2 on its patched RTL and testbench
+step eco2_src make eco2-src
+step function_eco2 signoff run signoff/rmf_top_eco2.toml --only lock,design,bench --out "$out/function_eco2"
+step xcheck_eco2 python3 scripts/xcheck/xcheck.py --design designs/rmf_top_eco2.json --id 524D4603 --name eco2_rtl
+step_fails xcheck_eco2_bad python3 scripts/xcheck/xcheck.py --design designs/rmf_top_eco2.json --name eco2_base_id
+step lines_wrap_eco2 python3 scripts/lines_wrap/lines_wrap.py --source build/rmf_top_eco2/src --work build/lines_wrap/eco2
+
 # LINES through its wrap
 step lines_wrap python3 scripts/lines_wrap/lines_wrap.py
 step lines_wrap_bad python3 scripts/lines_wrap/lines_wrap.py --case release_1_0
@@ -67,7 +74,7 @@ step assertions_bad python3 scripts/assertions/assertions.py --case phase_gate
 step stage_margins_bad make stage-margins-bad
 
 # Partition through global placement, constraints, floorplan
-step flow_part make LEVEL=rmf_part check-setup check-setup-bad check-floorplan check-floorplan-bad
+step flow_part make LEVEL=rmf_part check-setup check-setup-bad check-floorplan check-floorplan-bad spare-check
 step early_part make early-part
 step early_top make early-top
 

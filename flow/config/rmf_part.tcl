@@ -65,6 +65,22 @@ set scan_chains {
 set scan_enable scan_en
 set sync_first_stage *sync_meta*
 
+# Spares
+# Groups of one mix stand on a grid over the core, at each node that has a
+# cell within the reach. A grid of 250 x 165 um puts every point within
+# 149.8 um of a node. The flop is clocked by the tree and stitched into a
+# chain like any other, so that an ECO needs only metal to use it.
+set spare_cells {
+  {sg13g2_inv_2 inv} {sg13g2_buf_2 buf} {sg13g2_nand2_1 nand2} {sg13g2_nor2_1 nor2}
+  {sg13g2_and2_1 and2} {sg13g2_or2_1 or2} {sg13g2_a21oi_1 a21oi} {sg13g2_o21ai_1 o21ai}
+  {sg13g2_mux2_1 mux2} {sg13g2_xor2_1 xor2} {sg13g2_sdfrbp_1 flop}
+}
+set spare_pitch {250 165}
+set spare_reach 150
+set spare_rows 2
+set spare_tie_fanout 8
+set spare_clock clk_core
+
 # Power
 set pdn_rail_width 0.44
 set pdn_strap_layer TopMetal1
