@@ -29,7 +29,7 @@ CORNERS := slow typ fast
 # Settings that make needs from a level's configuration
 setting = $(shell LEVEL=$(1) CONFIG=$(CONFIG_$(1)) tclsh flow/config_dump.tcl $(2))
 
-.PHONY: FORCE all final signoff lines-wrap spare-check eco2-src eco2-synth eco2-function signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation path-margins handoff liberty-check assertions stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
+.PHONY: FORCE all final signoff base-check lines-wrap spare-check eco2-src eco2-synth eco2-function signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation path-margins handoff liberty-check assertions stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
   early-part early-top clean \
   $(STAGES)
 all: build/rmf_part/reports/place.png build/rmf_top/reports/place.png
@@ -342,13 +342,21 @@ eco2-function: $(ECO2)/src/patched
 # Everything from a clean checkout: both levels to GDS, the sign-off
 # command on each, and the project's own checks. Run it with make -k to see
 # every miss in one pass.
-signoff: signoff-part signoff-top xcheck lines-wrap assertions scan-shift-part scan-shift-top flat-timing clock-insertion \
+signoff: signoff-part signoff-top base-check eco2-function xcheck lines-wrap assertions scan-shift-part scan-shift-top flat-timing clock-insertion \
   handoff liberty-check stage-margins-bad check-floorplan-bad build/rmf_part/reports/final.png build/rmf_top/reports/final.png
 	@failed=0; \
 	for level in rmf_part rmf_top; do \
 	  $(MAKE) -k LEVEL=$$level CHECK_STAGE=final check-floorplan spare-check stage-margins path-margins rc-correlation || failed=1; \
 	done; \
 	exit $$failed
+
+# The base's final netlists and DEFs rebuilt exactly, and the bad input
+base-check: build/rmf_part/final.def build/rmf_top/final.def
+	grep -v '^#' runs/base.sha256 | sha256sum --strict -c -
+	@if grep -v '^#' tests/cases/base_altered.sha256 | sha256sum --strict -c - > /dev/null 2>&1; then \
+	  echo "base-check: tests/cases/base_altered.sha256 passed"; exit 1; \
+	fi
+	@echo "base-check: the altered record failed, as it must"
 
 # Checks of the placed design against the floorplan and scan targets
 CHECK_STAGE ?= scan

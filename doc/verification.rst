@@ -834,6 +834,13 @@ tree, and on the routed partition alone.
 ECO 1 tests
 -----------
 
+This section describes release 1.1 (commit 8d25ca6), whose make targets and
+ECO configuration left the head with the new base. The base took ECO 1's
+patches into ``rtl/`` and ``tb/``, so its tests now run on the base itself:
+``make lines-wrap`` runs the unit testbench on ``rtl/``, with release 1.0's
+register file as its bad input, and ``make xcheck`` expects ID 0x524D4602,
+with release 1.0's ID as a bad input.
+
 ECO 1 adds the read-only register LINES at 0x09, which counts the image lines
 sent since the core reset, and changes ID to 0x524D4602 (specification,
 Registers and Resets). The RTL and testbench of release 1.0 stay as they are.

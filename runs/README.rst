@@ -645,3 +645,29 @@ rmf_top_eco1 is the top after ECO 1. A record of each run that decided something
      - 0
      - 5,170,746
      - :doc:`release-1.1`
+   * - base-part-1
+     - 65a2ab7
+     - rmf_part
+     - repair, extracted, with spare cells
+     - +0.178
+     - 0
+     - +0.073
+     - +0.073
+     - +0.336, +0.336
+     - 0
+     - 0
+     - 634,535
+     - :doc:`base`
+   * - base-top-1
+     - 65a2ab7
+     - rmf_top
+     - repair, extracted, with spare cells
+     - +0.162
+     - 0
+     - +0.084
+     - +0.048
+     - +0.325, +0.048
+     - 0
+     - 0
+     - 5,179,178
+     - :doc:`base`

@@ -23,6 +23,62 @@ levels after placement, from the first full pass, in
 
 ## Targets and results
 
+**The head is the new base of release 1.2, not yet released.** It takes
+ECO 1 into `rtl/` and `tb/` (LINES at 0x09, ID 0x524D4602, commit 2b6944a,
+where the RTL freeze now stands) and adds spare cells to both levels, so
+that the next change, ECO 2, can be made in metal alone. Runs base-part-1
+and base-top-1 built both levels of commit 65a2ab7 (record "New base with
+spare cells" in [runs/](runs/README.rst), hashes in `runs/base.sha256`,
+checked by `make base-check`). They were built in the working tree, not by a
+release run from a clean clone.
+
+![rmf_top of the new base, drawn from its GDS](doc/images/rmf_top_base.png)
+
+The new base's top (run base-top-1), drawn from its GDS by
+`flow/layout_image.py`.
+
+| spare cells | rmf_part | rmf_top |
+|---|---|---|
+| groups on the 250 x 165 um grid | 30 | 40 |
+| cells, area | 420, 5,715 um2 | 560, 7,621 um2 |
+| share of the level's other cells | 1.69% of 24,904 | 2.15% of 26,102 |
+| leakage, typical Liberty | 71.9 nW | 95.8 nW |
+| farthest cell from a group (150 um) | 140.5 um, pass | 760.6 um, 107 cells beyond, open |
+
+Each group holds an inverter, a buffer, NAND2, NOR2, AND2, OR2, AOI21,
+OAI21, a 2-to-1 multiplexer, an XOR2, a scan flop on the clk_core tree and
+in a chain, and three tie cells ([doc/plan.rst](doc/plan.rst), section Spare
+cells). The share is above the plan's 1.5%, because the 150 um reach sets
+the number of groups and the mix their size.
+
+| timing after extraction, flow (ns) | rmf_part 1.1 | base-part-1 | rmf_top 1.1 | base-top-1 |
+|---|---|---|---|---|
+| func setup slow / typ / fast | +0.163 / - / - | +0.178 / +1.628 / +2.282 | +0.074 / +1.554 / +2.266 | +0.162 / +1.463 / +2.198 |
+| func hold fast | +0.079 | +0.073 | +0.077 | +0.084 |
+| shift setup slow, shift hold fast | +16.912, +0.079 | +16.736, +0.073 | +2.531, +0.077 | +2.444, +0.048 |
+| clk_core insertion / skew through the hierarchy, slow | - | - | 2.984 / 0.629 | 3.103 / 0.851, over 0.7, open |
+
+The 1.1 columns are the sign-off figures of release 1.1's release run; the
+base columns are the flow's own timing of runs base-part-1 and base-top-1,
+and the skew is `make clock-insertion` on them. SIGNOFF_RESULTS
+
+ECO 2 (a write to ID or LINES sets STATUS.ADDR_ERR, ID 0x524D4603) has its
+patches in `eco/`, its patched testbench runs, its sign-off configuration
+`signoff/rmf_top_eco2.toml` with a metal-only [frozen] table, and its plan
+and review in [doc/eco.rst](doc/eco.rst) and
+[doc/design_review.rst](doc/design_review.rst). The ECO stage itself is not
+written, so release 1.2 does not exist yet and `make signoff` builds the base
+only.
+
+Release 1.1's clean run fails rmf_part's mutant bar under the installed
+sign-off (signoff 1.6d: 25 of 30, where 26 are needed). Commit a481d0f
+restores it with a partition testbench (26 of 30, an extra bench, which
+sign-off does not count at a release). Release 1.1 itself is unchanged.
+To rebuild release 1.1 or 1.0, clone it at its commit (8d25ca6 or d0559f2)
+without the lock beside it and run `make -k signoff`; the lock at the head
+holds ECO 2's limits in place of ECO 1's, so `signoff lock` no longer
+matches release 1.1's checkout.
+
 **Release 1.1 is commit 8d25ca6.** It is release 1.0 with one functional
 change, made as an ECO on release 1.0's routed top: the read-only register
 LINES at 0x09, which counts the image lines sent since the core reset, and
@@ -105,7 +161,7 @@ the release run rebuilt to the same netlists, parasitics and reports.
 |---|---|---|---|
 | clk_core, rmf_part | 7.407 ns | func setup +0.163 ns (slow), hold +0.079 ns (fast); shift setup +16.912 ns, hold +0.079 ns; TNS 0 | part-route-15, sign-off |
 | clk_core and clk_reg, rmf_top | 7.407 ns and 40 ns | func setup +0.075 ns (slow), hold +0.078 ns (fast); shift setup +2.914 ns, hold +0.078 ns; TNS 0 | top-route-4, sign-off |
-| flat, through the hierarchy | 7.407 ns | func: setup +0.066 ns (slow), hold +0.063 ns (fast); shift: setup +2.914 ns, hold +0.063 ns; TNS 0 | `make flat-timing` on top-route-4 |
+| flat, through the hierarchy | 7.407 ns | func: setup +0.075 ns (slow), hold +0.078 ns (fast); shift: setup +2.914 ns, hold +0.078 ns; TNS 0 | `make flat-timing` with port budgets from the top's own registers (commit b008345), in the release run of 8d25ca6, which rebuilt top-route-4 exactly |
 | removal in shift mode, in the flow | no miss | +0.327 ns (rmf_part), +0.127 ns (rmf_top) at the fast corner, repaired and reported at every stage | part-route-15, top-route-4 |
 | throughput, steady state | 8,192 cycles a window | 8,192 (`bench_window_cycles`) | bench, workload run |
 | line latency | 100 cycles | 93 | RTL assertion, every bench run |
@@ -131,8 +187,9 @@ the release run rebuilt to the same netlists, parasitics and reports.
 
 ## Status
 
-RTL freeze: the RTL is frozen at commit a548582, the last commit that
-changed `rtl/`. From here an RTL change needs a reason from a report, a
+RTL freeze: the RTL is frozen at commit 2b6944a, which took ECO 1 into the
+new base and is the last commit that changed `rtl/` (release 1.0's freeze
+was a548582). From here an RTL change needs a reason from a report, a
 review or a failing test. The outlines of both levels are locked limits.
 
 Closed: the specification and its review table, the bit-exact reference
@@ -148,7 +205,7 @@ margins and the Liberty check pass on the routed views. Every mutant that
 survives sign-off's draw is caught by a project check
 ([doc/verification.rst](doc/verification.rst)).
 
-Release 1.1 closes ECO 1: the patches in `eco/`, the ECO stage
+Release 1.1 (commit 8d25ca6) closes ECO 1: its patches in `eco/`, the ECO stage
 (`flow/eco.py`) on release 1.0's routed top, its own sign-off configuration
 (`signoff/rmf_top_eco1.toml`) with a [frozen] table and the ECO's targets,
 the tests of LINES (the patched testbench, a unit testbench for the wrap at
@@ -157,7 +214,20 @@ the ECO top. Flat timing now counts port budgets from the top's own
 registers, as sign-off does, and the img_data[5] output hold that it read
 94 ps low in release 1.0 was that reference, not a margin.
 
+The new base adds the spare stage (`flow/spares.py`) and its check
+(`make spare-check`), ECO 2's patches, design list, synthesis target and
+sign-off configuration, and the tests of ECO 2 on the patched testbench.
+rmf_part meets its mutant bar again with the partition testbench
+`tb/rmf_part_tb.sv`.
+
 Open, with its figure in `signoff/pending`:
+
+- ECO 2's metal-only stage is planned, reviewed and not written, so
+  release 1.2 is not built.
+- The spare cells miss their 150 um reach at the top, in the channel
+  between the north partitions (`spare_check`).
+- clk_core skew through the hierarchy reads 0.851 ns against 0.7 ns on the
+  new base (`clock_insertion`).
 
 - The layer RC correlation reaches at best 40.7% (partition) and 40.2%
   (top) against 90%, after four fits. At both levels the spread follows
@@ -194,12 +264,14 @@ is streamed with `$PYTHON_EXE`, which must have the klayout module.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: everything CI checks, about 15 minutes |
-| `make -k signoff` | both levels and ECO 1 to GDS, the sign-off command on each, the hand-off views and the project's own checks (about 2 h 20 min at 8 threads) |
+| `make -k signoff` | both levels of the base to GDS, the sign-off command on each, ECO 2's patched sources, the hand-off views and the project's own checks (about 1 h 30 min at 8 threads) |
 | `make final` | both levels to GDS, with the partition's views and each level's layout picture |
 | `make handoff`, `make liberty-check` | the hand-off views of both levels in `build/<level>/handoff/`, and the top's Liberty against flat timing |
 | `make flat-timing`, `make clock-insertion`, `make scan-shift-top` | the project's own checks through the hierarchy, on the routed levels |
-| `make eco1`, `make signoff-eco1`, `make eco1-checks` | ECO 1 on release 1.0's routed top, its sign-off, and the project's own checks on it (about 25, 25 and 15 minutes) |
-| `make release-1.0-check` | release 1.0's final netlists and DEFs of both levels against the release run's hashes |
+| `make eco2-src`, `make eco2-synth`, `make eco2-function` | ECO 2's patched copy of `rtl/` and `tb/`, its synthesis, and its four-state run and LINES unit testbench |
+| `make base-check` | the base's final netlists and DEFs of both levels against `runs/base.sha256` |
+| `make LEVEL=<level> CHECK_STAGE=final spare-check` | the spare cells of a routed level: kept, tied, open, and within 150 um of every cell |
+| `make lines-wrap` | the unit testbench of LINES through its wrap, and its bad input |
 | `make LEVEL=<level> rc-correlation stage-margins path-margins` | a routed level's layer RC against extraction, its stage margins and its worst paths |
 | `make xcheck`, `make assertions` | the four-state reset simulation and the testbench with bound assertions, each with its bad input |
 | `make check-setup check-floorplan` | the partition through scan stitching, held to its constraints and floorplan targets (about 2 minutes) |
