@@ -60,7 +60,7 @@ the number of groups and the mix their size.
 
 The 1.1 columns are the sign-off figures of release 1.1's release run; the
 base columns are the flow's own timing of runs base-part-1 and base-top-1,
-and the skew is `make clock-insertion` on them. SIGNOFF_RESULTS
+and the skew is `make clock-insertion` on them.
 
 ECO 2 (a write to ID or LINES sets STATUS.ADDR_ERR, ID 0x524D4603) has its
 patches in `eco/`, its patched testbench runs, its sign-off configuration
