@@ -95,16 +95,29 @@ in ns, beside release 1.1's sign-off figures:
 
 The latest clock_core sink of the top is now a spare flop of the north
 strip (spare_38_flop, 3.287 ns in the top's own tree at the slow corner),
-and of the partition a ping register (1.957 ns). The spare flops are sinks
-at the edges of the logic, so they lengthen the tree's reach: the top's
-spread from the beam-sum SRAM to the latest sink is 1.169 ns in the flow's
-report. Sign-off, flat timing and the clock insertion through the hierarchy
-were started on these databases; their results are in the README where
-they finished before the commit, and are otherwise not measured.
+and of the partition a ping register (1.957 ns). ``make clock-insertion`` on
+both levels reads clk_core from 2.252 ns (the beam-sum SRAM) to 3.103 ns
+(spare_38_flop) at the slow corner, a skew of 0.851 ns against 0.7 ns; the
+partitions' registers reach 2.995 ns, so the base's tree misses by 0.043 ns
+without the spare flops as well. Release 1.1 read 2.984 ns and 0.629 ns.
+``make flat-timing`` passes: func setup +0.162 ns at the slow corner, hold
++0.051 ns in shift mode at the fast corner, and both bad inputs fail.
+
+Sign-off
+--------
+
+``signoff run signoff/rmf_part.toml`` on base-part-1 (signoff 1.6d, 5
+cores) passed 29 checks, among them equivalence, gatesim, mutants (26 of 30
+with the partition testbench), DRC, LVS and IR drop (0.0575%), and failed
+the record alone: the wire length is 1.0452e+06 um against 1.0105e+06
+recorded by release 1.1's run. The top's run beside it passed every check
+up to gatesim and mutants, and IR drop; its LVS stopped because the
+partition's report was not yet written, and its DRC had not finished when
+the record was written.
 
 Not checked
 -----------
 
-IR drop, DRC, LVS and the scan shift of the new base come from the sign-off
-runs and scripts named in the README, not from the flow. The release run of
-the base and ECO 2 has not been made.
+The scan shift, the hand-off views, the Liberty check and the stage margins
+were not run on the new base. The release run of the base and ECO 2 has not
+been made.

@@ -60,7 +60,19 @@ the number of groups and the mix their size.
 
 The 1.1 columns are the sign-off figures of release 1.1's release run; the
 base columns are the flow's own timing of runs base-part-1 and base-top-1,
-and the skew is `make clock-insertion` on them.
+and the skew is `make clock-insertion` on them. `make flat-timing` on the
+base passes: func setup +0.162 ns (slow), hold +0.051 ns (shift, fast).
+
+`signoff run signoff/rmf_part.toml` on base-part-1 passed 29 checks, its
+mutants among them, and failed only the record: the wire length is 3.4%
+above release 1.1's recorded figure, from the spare groups, and the record
+is rewritten by the next release run (pending row). The top's sign-off on
+base-top-1 had passed every check through mutants, IR drop (static) and
+gatesim when this commit was made; its LVS stopped because the partition's
+sign-off had not finished beside it, and its DRC was still running, so the
+top is not signed off yet. ECO 2's function checks on its patched sources
+pass: 27 of 30 mutants, 19 of 20 in control logic, no survivor in the
+changed lines. CI (`.ci/run` with an empty HOME, in a clean clone) passed 22 of 22 steps on commit c7057d7.
 
 ECO 2 (a write to ID or LINES sets STATUS.ADDR_ERR, ID 0x524D4603) has its
 patches in `eco/`, its patched testbench runs, its sign-off configuration
