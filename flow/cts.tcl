@@ -39,11 +39,37 @@ foreach inst [$block getInsts] {
     if {[llength [get_property $pin clocks]] == 0} {
       continue
     }
-    lappend early_pins [list $iterm $net]
+    lappend early_pins [list $iterm $net $cts_macro_clock_lead sram]
     disconnect_pin [sta::find_net [$net getName]] $pin
   }
 }
 puts "cts: [llength $early_pins] SRAM clock pins join the tree after it is built"
+
+# Take the spare flops' clock pins off their net as well
+# A spare flop stands where the grid puts it, often far from any logic, and
+# the tree builder would give it a branch of its own that ends later than
+# every register. It rejoins the built tree on the net whose arrival is
+# nearest the mean register arrival, so that it adds no skew, and an ECO
+# that uses it finds it clocked and in its chain. A flop farther than the
+# clock reach from that net's driver, in a channel or a strip, gets a leaf
+# buffer of its own beside it, so that the long wire drives one buffer
+# input and the flop's clock slew stays that of a leaf; its net is then
+# chosen for the mean arrival less the buffer's delay.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  lappend early_pins [list $iterm $net 0.0 spare]
+  disconnect_pin [sta::find_net [$net getName]] [sta::find_pin [$inst getName]/CLK]
+  incr spare_flops
+}
+puts "cts: $spare_flops spare flop clock pins join the tree after it is built"
 
 # Build the tree
 # Leaf clusters hold at most 8 sinks, because the Liberty fanout limit of 8
@@ -89,19 +115,38 @@ estimate_parasitics -placement
 # Find the mean register arrival at the slow corner
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
-  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
     lappend arrivals [get_property $pin arrival_max_rise]
   }
 }
 set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set target [expr {$mean_arrival - $cts_macro_clock_lead}]
-puts [format "cts: mean register arrival %.3f ns, SRAM clock target %.3f ns" $mean_arrival $target]
+puts [format "cts: mean register arrival %.3f ns, SRAM clock target %.3f ns" $mean_arrival \
+  [expr {$mean_arrival - $cts_macro_clock_lead}]]
 
-# Hang each SRAM clock pin on the tree net nearest its target
+# Hang each SRAM clock pin and spare flop on the tree net nearest its target
 # Only the buffered nets of its own clock, ahead of any clock gate, qualify,
 # and only while they drive fewer than 8 pins. Distance counts at 1 ps/um.
+# The tree net whose arrival is nearest the target; distance counts at
+# 1 ps/um
+proc best_candidate {candidates target} {
+  set best {}
+  set best_cost {}
+  foreach candidate $candidates {
+    lassign $candidate net arrival distance
+    set cost [expr {abs($arrival - $target) + 0.001 * $distance}]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+set spare_buffers 0
 foreach entry $early_pins {
-  lassign $entry iterm old_net
+  lassign $entry iterm old_net lead kind
+  set target [expr {$mean_arrival - $lead}]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set candidates {}
   set frontier [list $old_net]
@@ -126,8 +171,7 @@ foreach entry $early_pins {
         set arrival [get_property [sta::find_pin [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]
         lassign [$inst getLocation] x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        set cost [expr {abs($arrival - $target) + 0.001 * $distance}]
-        lappend candidates [list $cost $out_net $arrival $distance]
+        lappend candidates [list $out_net $arrival $distance]
       }
     }
     set frontier $next
@@ -135,11 +179,24 @@ foreach entry $early_pins {
   if {[llength $candidates] == 0} {
     error "cts: no tree net for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  lassign [lindex [lsort -real -index 0 $candidates] 0] cost net arrival distance
-  connect_pin [sta::find_net [$net getName]] [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  lassign [best_candidate $candidates $target] net arrival distance
+  set buffered [expr {$kind eq "spare" && $distance > $cts_spare_clock_reach}]
+  if {$buffered} {
+    lassign [best_candidate $candidates [expr {$target - $cts_spare_buffer_delay}]] net arrival distance
+  }
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  connect_pin [sta::find_net [$net getName]] $pin
   puts [format "cts: %s/%s on %s, %.3f ns at the driver, %.0f um away" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$net getName] $arrival $distance]
+  if {$buffered} {
+    set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    insert_buffer -buffer_cell [lindex $tech(cts_buffers) 0] -net [$net getName] -load_pins [list $pin] \
+      -location $location -buffer_name clkbuf_spare_$spare_buffers -net_name clknet_spare_$spare_buffers
+    puts "cts: clkbuf_spare_$spare_buffers at $location drives [[$iterm getInst] getName]/CLK"
+    incr spare_buffers
+  }
 }
+puts "cts: $spare_buffers leaf buffers for far spare flops"
 
 connect_supplies
 

@@ -134,6 +134,14 @@ def free_footprint(x0, row_index):
 row_ys = sorted({box[1] for box in row_boxes})
 
 
+def row_start(x, y0):
+    """Left edge of the row box at height y0 that holds x."""
+    for box in rows_by_y.get(y0, []):
+        if box[0] <= x < box[2]:
+            return box[0]
+    return None
+
+
 def place_near(x, y, limit):
     """Footprint nearest to a node, within limit of it."""
     best = None
@@ -149,7 +157,12 @@ def place_near(x, y, limit):
                 if distance > limit or (best is not None and distance >= best[0]):
                     continue
                 x0 = int(centre_x - group_width / 2)
-                origin = core.xMin() + ((x0 - core.xMin()) // site_width) * site_width
+                # Snap to the sites of the row under the footprint, since
+                # the rows of the channels start off the core's site grid
+                start = row_start(x0, y0)
+                if start is None:
+                    continue
+                origin = start + ((x0 - start) // site_width) * site_width
                 picked = free_footprint(origin, row_index)
                 if picked:
                     best = (distance, origin, row_index, picked)
@@ -159,16 +172,74 @@ def place_near(x, y, limit):
     return best
 
 
-# Points that a group must serve: cells and ports as global placement left them
+# Points that a group must serve: cells, ports and the signal pins of
+# blocks and macros, as global placement left them
+# A block's pins count because repair buffers the nets that reach them
+# beside them, in channels where global placement put no cell.
 points = []
 for inst in block.getInsts():
     if not inst.getMaster().isBlock():
         box = inst.getBBox()
         points.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+        continue
+    for iterm in inst.getITerms():
+        if iterm.getNet() is None or iterm.getSigType() != "SIGNAL":
+            continue
+        found, x, y = iterm.getAvgXY()
+        if found:
+            points.append((x, y))
 for term in block.getBTerms():
     found, x, y = term.getFirstPinLocation()
     if found:
         points.append((x, y))
+
+
+# Points along the nets that repair will buffer
+# A net whose load lies beyond the reach of its driver gets repeaters along
+# the way, in channels and strips where global placement put no cell, so
+# the line from driver to load counts too, in steps of a tenth of the reach.
+def term_point(iterm):
+    inst = iterm.getInst()
+    if inst.getMaster().isBlock():
+        found, x, y = iterm.getAvgXY()
+        return (x, y) if found else None
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+line_points = 0
+for net in block.getNets():
+    if net.getSigType() != "SIGNAL":
+        continue
+    driver = None
+    loads = []
+    for iterm in net.getITerms():
+        point = term_point(iterm)
+        if point is None:
+            continue
+        if iterm.isOutputSignal():
+            driver = point
+        else:
+            loads.append(point)
+    for term in net.getBTerms():
+        found, x, y = term.getFirstPinLocation()
+        if not found:
+            continue
+        if term.getIoType() == "INPUT":
+            driver = (x, y)
+        else:
+            loads.append((x, y))
+    if driver is None:
+        continue
+    for load in loads:
+        length = math.hypot(load[0] - driver[0], load[1] - driver[1])
+        if length <= reach:
+            continue
+        steps = math.ceil(length / (reach / 10))
+        for step in range(1, steps):
+            points.append((driver[0] + (load[0] - driver[0]) * step / steps,
+                           driver[1] + (load[1] - driver[1]) * step / steps))
+            line_points += 1
 
 
 # Nodes of the grid, centred on the core
@@ -179,6 +250,7 @@ def axis(low, high, pitch):
 
 
 nodes = [(x, y) for y in axis(core.yMin(), core.yMax(), pitch_y) for x in axis(core.xMin(), core.xMax(), pitch_x)]
+print(f"spares: {len(points)} points to serve, {line_points} of them along nets longer than the reach")
 print(f"spares: {len(nodes)} grid nodes at {pitch_x / units:.0f} x {pitch_y / units:.0f} um, "
       f"groups of {group_cells} cells, {group_width / units:.2f} um wide on {group_rows} rows")
 

@@ -117,6 +117,14 @@ set cts_branch_buffer_distance 10
 set cts_extra_args {-dont_use_dummy_load}
 set cts_early_macros {RM_IHPSG13_1P_256x32_c2_bm_bist}
 set cts_macro_clock_lead 0.4
+# A spare flop hangs on the tree net whose arrival is nearest the mean
+# register arrival; one farther than the clock reach from that net's driver
+# gets a leaf buffer beside it, whose delay at the slow corner is taken off
+# its target. At 257 um on a leaf net a spare flop's clock pin read 0.275 ns
+# of slew at the typical corner, against sign-off's 0.15 ns (trial of the
+# new base).
+set cts_spare_clock_reach 60
+set cts_spare_buffer_delay 0.12
 set cts_slew_margin 50
 set cts_cap_margin 20
 set cts_setup_margin 0.2

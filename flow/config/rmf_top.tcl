@@ -85,9 +85,12 @@ set sync_first_stage *sync_meta*
 
 # Spares
 # Groups of one mix stand on a grid over the core, at each node that has a
-# cell within the reach. A grid of 250 x 165 um puts every point within
-# 149.8 um of a node. The flop is clocked by the tree and stitched into a
-# chain like any other, so that an ECO needs only metal to use it.
+# cell, a pin or a net longer than the reach within the reach. A grid of
+# 250 x 165 um puts every point within 149.8 um of a node. The groups take
+# three rows here, 18.24 um wide, so that they fit the 19.68 um rows of the
+# channels between the partitions. The flop is clocked by the tree and
+# stitched into a chain like any other, so that an ECO needs only metal to
+# use it.
 set spare_cells {
   {sg13g2_inv_2 inv} {sg13g2_buf_2 buf} {sg13g2_nand2_1 nand2} {sg13g2_nor2_1 nor2}
   {sg13g2_and2_1 and2} {sg13g2_or2_1 or2} {sg13g2_a21oi_1 a21oi} {sg13g2_o21ai_1 o21ai}
@@ -95,7 +98,7 @@ set spare_cells {
 }
 set spare_pitch {250 165}
 set spare_reach 150
-set spare_rows 2
+set spare_rows 3
 set spare_tie_fanout 8
 set spare_clock clk_core
 
@@ -123,7 +126,11 @@ set place_stage_margin 0.5
 # Leaf clusters of at most 8 sinks keep the tree within the Liberty fanout
 # limit of 8. The partitions stay sinks of the tree builder, which balances
 # them by the clock tree path of their timing model. The SRAMs are clocked
-# ahead of the mean register arrival by the lead below. Slew and
+# ahead of the mean register arrival by the lead below. At 0.4 ns, as in
+# the partition, the top's SRAMs came 0.743 ns ahead of the partitions'
+# latest registers at the slow corner (run base-top-1), over the skew limit
+# of 0.7 ns; 0.25 ns keeps them about 0.6 ns ahead. The top's SRAM read
+# paths had 1.351 ns of setup slack to give in that run. Slew and
 # capacitance are repaired to the given percent below their limits, because
 # the estimate reads the long nets in the macro channels low. The setup
 # margin is what repair aims above zero after the tree, the hold margin what
@@ -135,7 +142,15 @@ set cts_buffer_distance 100
 set cts_branch_buffer_distance 10
 set cts_extra_args {-dont_use_dummy_load}
 set cts_early_macros {RM_IHPSG13_2P_256x32_c2_bm_bist}
-set cts_macro_clock_lead 0.4
+set cts_macro_clock_lead 0.25
+# A spare flop hangs on the tree net whose arrival is nearest the mean
+# register arrival; one farther than the clock reach from that net's driver
+# gets a leaf buffer beside it, whose delay at the slow corner is taken off
+# its target. At 257 um on a leaf net a spare flop's clock pin read 0.275 ns
+# of slew at the typical corner, against sign-off's 0.15 ns (trial of the
+# new base).
+set cts_spare_clock_reach 60
+set cts_spare_buffer_delay 0.12
 set cts_slew_margin 50
 set cts_cap_margin 20
 set cts_setup_margin 0.2
