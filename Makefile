@@ -29,7 +29,7 @@ CORNERS := slow typ fast
 # Settings that make needs from a level's configuration
 setting = $(shell LEVEL=$(1) CONFIG=$(CONFIG_$(1)) tclsh flow/config_dump.tcl $(2))
 
-.PHONY: FORCE all final signoff base-check lines-wrap spare-check eco2-src eco2-synth eco2-function signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation path-margins handoff liberty-check assertions stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
+.PHONY: FORCE all final signoff base-check lines-wrap spare-check eco2-src eco2-synth eco2-function eco2 signoff-eco2 signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation path-margins handoff liberty-check assertions stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
   early-part early-top clean \
   $(STAGES)
 all: build/rmf_part/reports/place.png build/rmf_top/reports/place.png
@@ -306,8 +306,7 @@ clock-insertion: $(hier_views)
 
 # ECO 2: the patched RTL and testbench, and their synthesis
 # The patches apply to a copy under the ECO's build folder, so that rtl/
-# and tb/ stay those of the base. The metal-only stage on the base's routed
-# top is planned in doc/eco.rst and not written yet.
+# and tb/ stay those of the base.
 ECO2 := build/rmf_top_eco2
 eco2_patches := eco/rtl.patch eco/tb.patch
 $(ECO2)/stamps/src: FORCE
@@ -329,6 +328,52 @@ $(ECO2)/synth.v: $(ECO2)/stamps/synth
 	LEVEL=rmf_top CONFIG=flow/config/rmf_top_eco2.tcl BUILD_DIR=$(ECO2) $(YOSYS) -l $(ECO2)/logs/synth.log -c flow/synth.tcl
 eco2-synth: $(ECO2)/synth.v
 
+# The metal-only stage on the base's routed top
+# eco_metal.py finds the nets and spare cells and rewires them; eco_route.py
+# routes the touched nets with every other wire held, round by round (exit
+# status 3 asks for another round with more nets released), and copies the
+# new wires into the rewired database. The partitions are not touched.
+eco2_config := flow/config/rmf_top_eco2.tcl
+eco2_run := LEVEL=rmf_top CONFIG=$(eco2_config) BUILD_DIR=$(ECO2)
+$(ECO2)/stamps/eco: build/rmf_top/final.odb FORCE
+	@mkdir -p $(ECO2)/stamps
+	@$(STAMP) $@ flow/eco_metal.py $(COMMON) $(eco2_config) $(rmf_top_config) build/rmf_top/final.odb \
+	  build/rmf_top/spares.json build/rmf_top/tech.tcl
+$(ECO2)/rewired.odb: $(ECO2)/stamps/eco
+	@mkdir -p $(ECO2)/logs $(ECO2)/reports
+	cp build/rmf_top/tech.tcl $(ECO2)/tech.tcl
+	$(eco2_run) $(OPENROAD_PYTHON) -log $(ECO2)/logs/eco.log flow/eco_metal.py
+$(ECO2)/stamps/eco_route: $(ECO2)/rewired.odb FORCE
+	@$(STAMP) $@ flow/eco_route.py $(COMMON) $(eco2_config) $(rmf_top_config) $(ECO2)/rewired.odb \
+	  build/rmf_top/tech.odb $(rmf_top_block_views)
+$(ECO2)/final.odb: $(ECO2)/stamps/eco_route
+	rm -f $(ECO2)/eco_release.txt $(ECO2)/eco_rounds.txt
+	round=0; while :; do round=$$((round + 1)); \
+	  $(eco2_run) THREADS=$(THREADS) $(OPENROAD_PYTHON) -log $(ECO2)/logs/eco_route_$$round.log flow/eco_route.py; \
+	  status=$$?; [ $$status -eq 3 ] || exit $$status; \
+	done
+$(ECO2)/final.def $(ECO2)/final.v &: $(ECO2)/final.odb flow/eco_views.tcl
+	$(eco2_run) $(OPENROAD) -log $(ECO2)/logs/eco_views.log flow/eco_views.tcl
+$(ECO2)/stamps/extract: $(ECO2)/final.odb FORCE
+	@$(STAMP) $@ flow/extract.tcl $(COMMON) $(ECO2)/final.odb $(rmf_top_config)@Design,Extraction
+$(foreach corner,$(CORNERS),$(ECO2)/final.$(corner).spef) &: $(ECO2)/stamps/extract
+	$(eco2_run) STAGE=final $(OPENROAD) -log $(ECO2)/logs/extract.log flow/extract.tcl
+$(ECO2)/reports/eco_timing.txt: $(foreach corner,$(CORNERS),$(ECO2)/final.$(corner).spef) \
+    flow/eco_timing.tcl flow/report.tcl $(rmf_top_sdc) $(rmf_top_block_views)
+	$(eco2_run) $(OPENROAD) -log $(ECO2)/logs/eco_timing.log flow/eco_timing.tcl
+$(ECO2)/stamps/gds: $(ECO2)/final.def FORCE
+	@$(STAMP) $@ flow/gds.py flow/flowconfig.py $(ECO2)/final.def $(rmf_top_config)@Design \
+	  build/rmf_part/final.gds build/rmf_part/abstract/rmf_part.lef
+$(ECO2)/final.gds: $(ECO2)/stamps/gds
+	set -o pipefail; $(eco2_run) $(KLAYOUT_PYTHON) flow/gds.py 2>&1 | tee $(ECO2)/logs/gds.log
+$(ECO2)/reports/final.png: $(ECO2)/final.gds flow/layout_image.py
+	$(eco2_run) $(KLAYOUT_PYTHON) flow/layout_image.py
+eco2: $(ECO2)/final.gds $(ECO2)/final.v $(ECO2)/reports/eco_timing.txt $(ECO2)/reports/final.png
+
+# Sign-off of the ECO top, which reads the partition's views
+signoff-eco2: eco2 $(ECO2)/synth.v build/rmf_part/final.gds $(rmf_part_views)
+	signoff run signoff/rmf_top_eco2.toml $(SIGNOFF_ARGS)
+
 # Function of the patched sources: four-state run with the new ID and
 # release 1.1's ID as its bad input, and the LINES unit testbench
 eco2-function: $(ECO2)/src/patched
@@ -342,7 +387,7 @@ eco2-function: $(ECO2)/src/patched
 # Everything from a clean checkout: both levels to GDS, the sign-off
 # command on each, and the project's own checks. Run it with make -k to see
 # every miss in one pass.
-signoff: signoff-part signoff-top base-check eco2-function xcheck lines-wrap assertions scan-shift-part scan-shift-top flat-timing clock-insertion \
+signoff: signoff-part signoff-top signoff-eco2 base-check eco2-function xcheck lines-wrap assertions scan-shift-part scan-shift-top flat-timing clock-insertion \
   handoff liberty-check stage-margins-bad check-floorplan-bad build/rmf_part/reports/final.png build/rmf_top/reports/final.png
 	@failed=0; \
 	for level in rmf_part rmf_top; do \

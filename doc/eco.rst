@@ -268,9 +268,9 @@ Metal-only ECO: ECO 2
 
 ECO 2 makes a write to ID (0x00) or LINES (0x09) set STATUS.ADDR_ERR, and
 ID reads 0x524D4603 (:doc:`interface`, section Registers). This section is
-the plan of the ECO. Its patches, design list and sign-off configuration
-are in the repository; the ECO stage itself is not written yet, so ``make
-signoff`` does not build release 1.2. It is made on
+the plan of the ECO and the description of its stage, ``make eco2``
+(``flow/eco_metal.py``, ``flow/eco_route.py`` and ``flow/eco_timing.tcl``,
+with the settings in ``flow/config/rmf_top_eco2.tcl``). It is made on
 the new base's routed top, ``build/rmf_top/final.odb``, with the base's spare
 cells and new wires alone: no cell is added, removed, resized or moved, and
 the partitions are not touched. The patches are ``eco/rtl.patch`` and
@@ -308,9 +308,10 @@ evaluates the fan-in cone of the register file from its register outputs
 (addr_capture[7:0], we_capture, req_seen and done_core) in all 2,048 of
 their states, using the Liberty functions of the cells, and takes the nets
 whose values equal the wanted function in every state. Of the nets that
-match, it takes the one with the fewest loads and then the most slew
-margin, because a net at the fanout limit of 8 cannot take another load
-without a buffer. In the synthesized base, the decode of 0x00 and 0x09 and
+match and drive fewer than 8 loads, it takes the one with the fewest loads
+and then the first by name, because a net at the fanout limit of 8 cannot
+take another load without a buffer; the slew that the new load adds is
+judged by the timing check below rather than at the choice. In the synthesized base, the decode of 0x00 and 0x09 and
 the write qualifier each appear on a gate output with one load, ahead of a
 buffer that drives eight.
 
@@ -334,10 +335,16 @@ pins and the nets that it reuses) and queries the spare groups by distance
 from it, nearest first. Each gate of the change takes the nearest unused
 spare cell of its type. Every group has one cell of each type, so a change
 of five distinct types fits one group, and a change that needs two of a
-type spills into the next group. The script stops if a spare cell it takes
-lies more than 150 um from any pin that it joins, because the wire budget
-of a spare gate's output holds to that length (:doc:`plan`, section Spare
-cells).
+type spills into the next group. The script reports the straight length of every wire that the change
+joins, from each source net's driver to the spare gate and from the gate to
+its loads. The plan's wire budget (:doc:`plan`, section Spare cells) holds
+a wire of 150 um unbuffered on a clk_core path; a longer one stands only if
+the extracted timing below meets every check, and the script stops at
+300 um (``eco_max_wire``), beyond which the change would need repeaters that
+a metal-only ECO does not have. The register file's D pins need not lie
+beside its decode: in the base of run base-top-1 the rdata_core[0] register
+stood about 190 um west of the decode gates, so whichever group served the
+decode left one wire near 200 um.
 
 Nets broken and joined
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -358,9 +365,13 @@ Nets broken and joined
    * - the tie nets of the taken cells
      - lose the inputs that were rewired
 
-That is 13 nets: five new outputs, the two old D nets, the two decode
-nets and the write and access nets, and the two tie nets of the group.
-Every other net keeps its wires exactly.
+That is 13 or 14 nets: five new outputs, the two old D nets, the two decode
+nets and the write and access nets, and the tie nets of the group whose
+loads change (two or three, as the base put the mux's data 1 input on a
+low or the high tie). Neighbours that the router must move to reach the
+new pins are rerouted as well (see below); every other net keeps its wires
+exactly, which ``flow/eco_route.py`` checks shape by shape against the
+base.
 
 Layers touched
 ^^^^^^^^^^^^^^
@@ -380,23 +391,38 @@ Routing with every other wire held
 OpenROAD's detailed router rips up and reroutes the neighbours of a net
 that it routes, and moves clock trunks, whatever the wire type, so an
 incremental route on the full database changes nets that the ECO did not
-touch. The script therefore routes in a scratch session. It reads the
-rewired database, makes every untouched net special with its shapes as
-special wires (the router treats them as fixed), takes the wires off the
-touched nets, and routes those alone between Metal1 and Metal4. It then
-copies the new wires of the touched nets into the rewired database, whose
-other wires were never removed. No fill is redrawn, because the base has no
-metal fill (the rows hold filler cells, which stay).
+touch. The script therefore routes in a scratch session, started from the
+rewired DEF on the level's technology and libraries (from the database,
+the router's access point update stopped with a segmentation fault in
+dbITerm::setAccessPoint). It makes every untouched signal net special with
+a copy of its shapes as special wires, which the router keeps as fixed
+shapes, takes the wires and old guides off the touched nets, and routes
+those alone between Metal1 and Metal4.
+
+A spare cell's pins were free in the base, and a neighbour's Metal2 wire
+may run over them. Such a net is released from the start: every held net
+with a shape on a pin's layer or the two layers above it, within 0.3 um of
+a pin whose connection the change makes, is rerouted with the touched nets.
+A held net that the router reports in a violation with a rerouted net is
+released for the next round, which starts again from the DEF (a second
+global route in the same session left guides unconnected, DRT-0218), up to
+three rounds. The script then copies the new wires of the rerouted nets
+into the rewired database, whose other wires were never removed, and checks
+that every other signal net has the base's shapes. No fill is redrawn,
+because the base has no metal fill (the rows hold filler cells, which
+stay).
 
 Timing repair
 ^^^^^^^^^^^^^
 
-The flow's repair commands add or resize cells, so they are not run. The
-script times the rewired database on its own extraction in every mode and
-corner. A miss is answered only by spare cells and wiring: a buffer or
-inverter pair from a spare group on the long net, or a spare gate of the
-same function nearer to the load. ``make eco2`` stops on any setup, hold,
-slew, capacitance or fanout miss.
+The flow's repair commands add or resize cells, so they are not run.
+``flow/eco_timing.tcl`` times the ECO's database on its own extraction in
+every mode and corner, and ``make eco2`` stops on any setup, hold, slew,
+capacitance or fanout miss. It lists the worst setup and hold path through
+each taken spare cell in ``reports/eco_timing.txt``. A miss would be
+answered only by spare cells and wiring (a buffer or inverter pair from a
+spare group on the long net, or a spare gate of the same function nearer to
+the load), by a change of the ECO's edits; the script makes none by itself.
 
 The decode paths start at addr_capture and we_capture, which clk_reg
 loads, and end at clk_core registers. They are the register file's
@@ -426,8 +452,8 @@ these targets:
      - a metal-only change
    * - nets rerouted
      - at most 30
-     - 13 touched nets, with room for a second group's nets where a
-       cell must come from it
+     - 13 or 14 touched nets and the neighbours released beside the new
+       pins (10 in the trial on the base of run base-top-1)
    * - [frozen] keeps
      - ports, pins, pin order, outline, placement, clock tree and base
        layers, with no exception

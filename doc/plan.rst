@@ -653,16 +653,24 @@ control bit, and a new one-bit register.
      - 2 and 1
      - the inputs, at most 8 on each tie (the Liberty fanout limit)
 
-A group is 14 cells, 190.5 um^2, on two rows of 25 um. The flop's reset
+A group is 14 cells, 190.5 um^2, on two rows of 25.9 um in the partition
+and on three rows of 18.2 um at the top, where a group must fit the 19.68 um
+rows of the channels between the partitions. The flop's reset
 and seven gate inputs hang on the high tie, the other 15 inputs on the two
 low ties.
 
 Every standard cell must have a group within 150 um, so that a new gate
 can reach its logic with a short wire. The groups stand on a grid of 250 by
 165 um over each level's core, which puts every point within
-sqrt(125^2 + 82.5^2) = 149.8 um of a node. A node gets a group if a cell or
-a port lies within 150 um of it at global placement, at the free row space
-nearest to it within half the smaller pitch. A group moved off its node
+sqrt(125^2 + 82.5^2) = 149.8 um of a node. A node gets a group if a cell,
+a port, a signal pin of a block or macro, or a point on the straight line
+between the driver and a load of a net longer than 150 um lies within
+150 um of it at global placement, at the free row space nearest to it
+within half the smaller pitch. The pins and the long nets count because
+repair buffers such nets in the channels and strips where global placement
+put no cell: in run base-top-1, which counted cells and ports alone, the
+channel between the north partitions had no group and 107 cells there lay
+beyond 150 um of one (up to 760.6 um). A group moved off its node
 (by up to 74.8 um in the partition, beside the macros) no longer gives that
 bound, so the reach is checked on the placed groups and the final cells:
 ``scripts/spares/spare_check.py`` measures each cell's distance to the
@@ -679,15 +687,31 @@ sg13g2_and2_1 drives it with a pin load in 0.353 ns (slew 0.248 ns), from
 a 0.2 ns input, and the wire itself adds about 2 ps. A clk_core path of
 7.407 ns with a few gates of slack takes it unbuffered.
 
-The spare flop is on the clock tree and in a scan chain from the start. Its
-clock pin joins clk_core before the tree is built, so the tree builder
-clocks it like any other flop, and the scan stage stitches it into a chain
-by location. An ECO therefore clocks and scans it with no change. Its D
+The spare flop is on the clock tree and in a scan chain from the start.
+The scan stage stitches it into a chain by location. Its clock pin is on
+clk_core. A flop with a register within 60 um of it at placement is taken
+off before the tree is built and hung afterwards on the tree net whose
+arrival at the slow corner is nearest the mean register arrival (distance
+counting at 1 ps/um), as the SRAMs are with their lead; if that net's
+driver lies more than 60 um away, the flop gets one leaf buffer
+(sg13g2_buf_4) beside it, and its net is chosen for the mean less 0.12 ns,
+the buffer's delay. A flop with no register near it, in a channel or a
+strip, stays on clk_core for the tree builder, since no tree net passes
+near it. In run base-top-1 the tree builder clocked every spare flop, gave
+those in the north strip a branch of their own, and the latest of them
+(spare_38_flop, 3.103 ns) with the top's SRAMs at 2.252 ns set the skew
+through the hierarchy to 0.851 ns against 0.7 ns. A spare flop hung at the
+mean cannot widen the skew. Hung on the far tree instead, a strip flop read
+0.275 ns of clock slew at the typical corner against sign-off's 0.15 ns, or
+needed a 966 um wire, so the far ones keep their branches, and the top's
+SRAMs lead the mean by 0.2 ns rather than 0.4 ns to leave room for them.
+An ECO therefore clocks and scans any spare flop with no change. Its D
 input is tied low and its RESET_B high. An ECO breaks both ties and joins
 D to the new logic and RESET_B to the nearest net of the synchronized core
 reset, in metal alone. The cost is one sink of the tree per group, 30 in
-the partition against about 3,400 flops (0.9%). Their effect on insertion
-and skew is in the run record of the base. The other way, a spare clock buffer beside each
+the partition against about 3,400 flops (0.9%), and one leaf buffer for
+each far flop, whose clock power the run record of the base gives with the
+insertion and skew. The other way, a spare clock buffer beside each
 flop, would have saved the sinks but an ECO would then change the clock
 tree, which the [frozen] check of a metal-only ECO keeps.
 
