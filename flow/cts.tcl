@@ -46,16 +46,26 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $early_pins] SRAM clock pins join the tree after it is built"
 
 # Take the spare flops' clock pins off their net as well
-# A spare flop stands where the grid puts it, often far from any logic, and
-# the tree builder would give it a branch of its own that ends later than
-# every register. It rejoins the built tree on the net whose arrival is
-# nearest the mean register arrival, so that it adds no skew, and an ECO
-# that uses it finds it clocked and in its chain. A flop farther than the
-# clock reach from that net's driver, in a channel or a strip, gets a leaf
-# buffer of its own beside it, so that the long wire drives one buffer
-# input and the flop's clock slew stays that of a leaf; its net is then
-# chosen for the mean arrival less the buffer's delay.
+# A spare flop stands where the grid puts it, and the tree builder would
+# give it a branch of its own that ends later than every register. A flop
+# with a register within the clock reach rejoins the built tree on the net
+# whose arrival is nearest the mean register arrival, so that it adds no
+# skew, and an ECO that uses it finds it clocked and in its chain; if that
+# net's driver lies beyond the reach, the flop gets a leaf buffer beside
+# it, so that the long wire drives one buffer input and the flop's clock
+# slew stays that of a leaf, and its net is chosen for the mean arrival
+# less the buffer's delay. A flop in a channel or strip with no register
+# near it stays on clk_core for the tree builder, since no tree net passes
+# near it: hung on the far tree, one such flop read 0.275 ns of clock slew
+# at the typical corner (against 0.15 ns) or needed a wire of 966 um.
+set register_points {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend register_points [$inst getLocation]
+  }
+}
 set spare_flops 0
+set spare_far 0
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} {
     continue
@@ -64,12 +74,26 @@ foreach inst [$block getInsts] {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     continue
   }
+  # A flop with no register within the clock reach, in a channel or a
+  # strip, stays for the tree builder, since no tree net will pass near it
+  lassign [$inst getLocation] x y
+  set near 0
+  foreach point $register_points {
+    if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $cts_spare_clock_reach * $dbu} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    incr spare_far
+    continue
+  }
   set net [$iterm getNet]
   lappend early_pins [list $iterm $net 0.0 spare]
   disconnect_pin [sta::find_net [$net getName]] [sta::find_pin [$inst getName]/CLK]
   incr spare_flops
 }
-puts "cts: $spare_flops spare flop clock pins join the tree after it is built"
+puts "cts: $spare_flops spare flop clock pins join the tree after it is built, $spare_far far from any register stay"
 
 # Build the tree
 # Leaf clusters hold at most 8 sinks, because the Liberty fanout limit of 8
@@ -143,7 +167,7 @@ proc best_candidate {candidates target} {
   return $best
 }
 
-set spare_buffers 0
+set far_flops {}
 foreach entry $early_pins {
   lassign $entry iterm old_net lead kind
   set target [expr {$mean_arrival - $lead}]
@@ -189,12 +213,21 @@ foreach entry $early_pins {
   puts [format "cts: %s/%s on %s, %.3f ns at the driver, %.0f um away" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$net getName] $arrival $distance]
   if {$buffered} {
-    set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
-    insert_buffer -buffer_cell [lindex $tech(cts_buffers) 0] -net [$net getName] -load_pins [list $pin] \
-      -location $location -buffer_name clkbuf_spare_$spare_buffers -net_name clknet_spare_$spare_buffers
-    puts "cts: clkbuf_spare_$spare_buffers at $location drives [[$iterm getInst] getName]/CLK"
-    incr spare_buffers
+    lappend far_flops [list $net $pin [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]]
   }
+}
+
+# Buffer the hung spare flops far from their net's driver
+# The buffer goes in once the tree's parasitics are estimated again, since
+# insert_buffer stops on the state that the reconnections left (EST-0104).
+estimate_parasitics -placement
+set spare_buffers 0
+foreach far $far_flops {
+  lassign $far net pin location
+  insert_buffer -buffer_cell [lindex $tech(cts_buffers) 0] -net [$net getName] -load_pins [list $pin] \
+    -location $location -buffer_name clkbuf_spare_$spare_buffers -net_name clknet_spare_$spare_buffers
+  puts "cts: clkbuf_spare_$spare_buffers at $location drives [get_full_name $pin]"
+  incr spare_buffers
 }
 puts "cts: $spare_buffers leaf buffers for far spare flops"
 

@@ -122,7 +122,27 @@ def crosses_pins(shapes):
 
 # Hold every other signal net
 # A net that an earlier round found in a violation with a touched net is
-# released from the start.
+# released from the start. A net with a shape above the routing range is
+# never released, since its reroute would change a layer that the ECO
+# keeps.
+route_layers = set()
+layer = tech.getDB().getTech().findLayer(low_layer)
+while layer is not None:
+    route_layers.add(layer.getName())
+    if layer.getName() == high_layer:
+        break
+    layer = layer.getUpperLayer()
+
+
+def within_range(shapes):
+    for kind, item, *rest in shapes:
+        names = [box.getTechLayer().getName() for box in item.getBoxes() if box.getTechLayer() is not None] \
+            if kind == "via" else [item.getName()]
+        if any(name not in route_layers for name in names):
+            return False
+    return True
+
+
 release_file = f"{build_dir}/eco_release.txt"
 earlier = set()
 if os.path.exists(release_file):
@@ -139,8 +159,8 @@ for net in block.getNets():
     shapes = wire_shapes(wire)
     rects = [rest for kind, item, *rest in shapes if kind == "rect"] or [[rest[0], rest[1]] * 2 for kind, item, *rest in shapes]
     box = (min(r[0] for r in rects), min(r[1] for r in rects), max(r[2] for r in rects), max(r[3] for r in rects))
-    if net.getName() in earlier or (overlaps((box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin),
-                                             region) and crosses_pins(shapes)):
+    if within_range(shapes) and (net.getName() in earlier or (overlaps(
+            (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin), region) and crosses_pins(shapes))):
         released.add(net.getName())
         continue
     before[net.getName()] = signature(shapes)

@@ -129,7 +129,8 @@ set place_stage_margin 0.5
 # ahead of the mean register arrival by the lead below. At 0.4 ns, as in
 # the partition, the top's SRAMs came 0.743 ns ahead of the partitions'
 # latest registers at the slow corner (run base-top-1), over the skew limit
-# of 0.7 ns; 0.25 ns keeps them about 0.6 ns ahead. The top's SRAM read
+# of 0.7 ns; 0.2 ns keeps them about 0.55 ns ahead, with room for the far
+# spare flops that the tree builder clocks late. The top's SRAM read
 # paths had 1.351 ns of setup slack to give in that run. Slew and
 # capacitance are repaired to the given percent below their limits, because
 # the estimate reads the long nets in the macro channels low. The setup
@@ -142,7 +143,7 @@ set cts_buffer_distance 100
 set cts_branch_buffer_distance 10
 set cts_extra_args {-dont_use_dummy_load}
 set cts_early_macros {RM_IHPSG13_2P_256x32_c2_bm_bist}
-set cts_macro_clock_lead 0.25
+set cts_macro_clock_lead 0.2
 # A spare flop hangs on the tree net whose arrival is nearest the mean
 # register arrival; one farther than the clock reach from that net's driver
 # gets a leaf buffer beside it, whose delay at the slow corner is taken off

@@ -23,12 +23,24 @@ def finish(passed, summary):
 parser = argparse.ArgumentParser(description="Spare cells of a level against the record of its spare stage")
 parser.add_argument("--stage", default="final", help="database of the level to check (final)")
 parser.add_argument("--case", choices=["moved"], help="bad input that the check must fail on")
+parser.add_argument("--record", help="record of the spare stage (the level's own spares.json)")
+parser.add_argument("--odb", help="database to check (the level's STAGE.odb)")
+parser.add_argument("--used", help="record of a metal-only ECO (eco.json): its spare cells are in use, so only "
+                                   "their master, place and orientation are checked")
 args = parser.parse_args()
 
 config = flowconfig.Config()
 build_dir = config["build_dir"]
-record_path = f"{build_dir}/spares.json"
-odb_path = f"{build_dir}/{args.stage}.odb"
+record_path = args.record or f"{build_dir}/spares.json"
+odb_path = args.odb or f"{build_dir}/{args.stage}.odb"
+used = set()
+if args.used:
+    if not os.path.isfile(args.used):
+        finish(False, f"missing {args.used}")
+    with open(args.used) as handle:
+        used = set(json.load(handle)["spares"])
+    if not used:
+        finish(False, f"{args.used} names no spare cell in use")
 for path in (record_path, odb_path):
     if not os.path.isfile(path):
         finish(False, f"missing {path}")
@@ -106,6 +118,7 @@ def group_box(group):
 
 # Each recorded cell: same master, place, orientation and status
 names = set()
+used_found = set()
 for group in record["groups"]:
     for cell in group["cells"]:
         names.add(cell["name"])
@@ -122,6 +135,10 @@ for group in record["groups"]:
             fault(f"{cell['name']} is {inst.getPlacementStatus()}, not fixed")
 
         # Connections: gates and ties keep open outputs and tied inputs
+        # A cell that an ECO uses is joined to the logic instead.
+        if cell["name"] in used:
+            used_found.add(cell["name"])
+            continue
         master = inst.getMaster()
         for term in inst.getITerms():
             if term.getSigType() != "SIGNAL":
@@ -156,6 +173,11 @@ for group in record["groups"]:
                 if not driver or driver[0].getInst().getMaster().getName() not in tie_masters or \
                         not driver[0].getInst().getName().startswith(group["name"] + "_"):
                     fault(f"{cell['name']}/{pin} is not tied within its group")
+
+if used - used_found:
+    fault(f"the ECO's spare cells {', '.join(sorted(used - used_found))} are not in the record")
+if used:
+    say(f"{len(used_found)} spare cells in use by the ECO, checked for master, place and orientation only")
 
 # Coverage: every other standard cell within the reach of a group's nearest cell
 group_boxes = [group_box(group) for group in record["groups"]]
@@ -196,5 +218,6 @@ if args.case:
     finish(False, f"case {args.case}: the check passed on the bad input")
 if faults:
     finish(False, f"{len(faults)} faults in {args.stage}.odb")
-finish(True, f"{spare_count} spare cells in {len(record['groups'])} groups unchanged, tied and open in "
-       f"{args.stage}.odb, every cell within {reach:.0f} um of a group")
+finish(True, f"{spare_count} spare cells in {len(record['groups'])} groups unchanged, "
+       f"{spare_count - len(used_found)} of them tied and open, in {odb_path}, every cell within {reach:.0f} um "
+       f"of a group")
