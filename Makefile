@@ -29,7 +29,7 @@ CORNERS := slow typ fast
 # Settings that make needs from a level's configuration
 setting = $(shell LEVEL=$(1) CONFIG=$(CONFIG_$(1)) tclsh flow/config_dump.tcl $(2))
 
-.PHONY: FORCE all final signoff base-check lines-wrap spare-check eco2-src eco2-synth eco2-function eco2 signoff-eco2 eco2-checks signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation path-margins handoff liberty-check assertions stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
+.PHONY: FORCE all final signoff base-check lines-wrap spare-check eco2-src eco2-synth eco2-function eco2 signoff-eco2 eco2-checks eco2-bad signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation path-margins handoff liberty-check assertions stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
   early-part early-top clean \
   $(STAGES)
 all: build/rmf_part/reports/place.png build/rmf_top/reports/place.png
@@ -370,6 +370,25 @@ $(ECO2)/reports/final.png: $(ECO2)/final.gds flow/layout_image.py
 	$(eco2_run) $(KLAYOUT_PYTHON) flow/layout_image.py
 eco2: $(ECO2)/final.gds $(ECO2)/final.v $(ECO2)/reports/eco_timing.txt $(ECO2)/reports/final.png
 
+# The ECO's own checks on bad inputs: a term that no net carries stops the
+# net search, and a clock that no path meets stops the timing check
+eco2-bad: $(ECO2)/reports/eco_timing.txt
+	@mkdir -p $(ECO2)/bad_case/reports $(ECO2)/bad_case/logs
+	@cp build/rmf_top/tech.tcl $(ECO2)/bad_case/tech.tcl
+	@if $(eco2_run) BUILD_DIR=$(ECO2)/bad_case ECO_CASE=no_term $(OPENROAD_PYTHON) flow/eco_metal.py \
+	    > $(ECO2)/logs/eco_bad.log 2>&1; then \
+	  echo "eco2-bad: the net search passed a term that no net carries"; exit 1; \
+	fi
+	@grep -q "no net carries the term addr_lines" $(ECO2)/bad_case/reports/eco.txt || \
+	  { echo "eco2-bad: the net search stopped for another reason"; exit 1; }
+	@echo "eco2-bad: the net search stopped on a term that no net carries, as it must"
+	@if $(eco2_run) ECO_CASE=tight $(OPENROAD) flow/eco_timing.tcl > $(ECO2)/logs/eco_timing_bad.log 2>&1; then \
+	  echo "eco2-bad: the timing check passed with 7 ns of uncertainty"; exit 1; \
+	fi
+	@grep -q "eco_timing: .* misses" $(ECO2)/logs/eco_timing_bad.log || \
+	  { echo "eco2-bad: the timing check failed for another reason"; exit 1; }
+	@echo "eco2-bad: the timing check failed with 7 ns of uncertainty, as it must"
+
 # Sign-off of the ECO top, which reads the partition's views
 signoff-eco2: eco2 $(ECO2)/synth.v build/rmf_part/final.gds $(rmf_part_views)
 	signoff run signoff/rmf_top_eco2.toml $(SIGNOFF_ARGS)
@@ -382,7 +401,7 @@ eco2_hier := --netlist $(ECO2)/final.v build/rmf_part/final.v --spef '$(ECO2)/fi
 $(ECO2)/handoff/manifest.json: $(call handoff_inputs,rmf_top_eco2) $(rmf_top_sdc) $(rmf_part_views) \
     build/rmf_part/handoff/manifest.json
 	set -o pipefail; $(eco2_run) THREADS=$(THREADS) python3 flow/handoff.py 2>&1 | tee $(ECO2)/logs/handoff.log
-eco2-checks: eco2 $(ECO2)/handoff/manifest.json
+eco2-checks: eco2 eco2-bad $(ECO2)/handoff/manifest.json
 	$(eco2_run) STAGE=final FLOORPLAN_DIR=build/rmf_top $(OPENROAD_PYTHON) -log $(ECO2)/logs/check_floorplan.log \
 	  scripts/check_floorplan.py
 	$(rmf_top_run) $(OPENROAD_PYTHON) -log $(ECO2)/logs/spare_check.log scripts/spares/spare_check.py \

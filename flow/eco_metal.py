@@ -11,6 +11,7 @@
 
 import json
 import math
+import os
 import re
 import sys
 
@@ -296,8 +297,13 @@ def point_of(iterm):
 
 terms = {}
 report.append("Terms reused")
-for entry in config.list("eco_terms"):
-    name, expression = flowconfig.split(entry)
+term_entries = [flowconfig.split(entry) for entry in config.list("eco_terms")]
+# Bad input: a decode of an address that the register file never decodes
+# alone, which no net carries, so the script must stop
+if os.environ.get("ECO_CASE") == "no_term":
+    term_entries[-1][1] = "equals(vector('a0', 'a1', 'a2', 'a3', 'a4', 'a5', 'a6', 'a7'), 0xA5)"
+    report.append("case no_term: the last term is the decode of 0xA5")
+for name, expression in term_entries:
     wanted = eval(expression, {"equals": equals, "vector": vector}, dict(labels)).value
     matches = []
     for net_id, value in net_value.items():

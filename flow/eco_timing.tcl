@@ -15,8 +15,18 @@ set ::clock_tree_built 1
 read_mode_constraints {}
 sta::set_recovery_removal_checks_enabled 1
 
-# The stage report, as for the top
-report_stage_timing route_detail_timing
+# Bad input: 7 ns of setup uncertainty, which every clk_core path misses,
+# so the check must fail; the stage report is then not written
+set bad_case [expr {[info exists ::env(ECO_CASE)] && $::env(ECO_CASE) eq "tight"}]
+if {$bad_case} {
+  set_clock_uncertainty -setup 7.0 [get_clocks clk_core]
+  set report_dir [file join $build_dir bad_case]
+  file mkdir $report_dir
+  puts "eco_timing: case tight, 7 ns of setup uncertainty on clk_core"
+} else {
+  # The stage report, as for the top
+  report_stage_timing route_detail_timing
+}
 
 # Misses
 set misses 0
