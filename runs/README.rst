@@ -16,7 +16,9 @@ in func and in shift mode, are at the fast corner. The flow times the shift
 mode beside func from commit 804f802 on, and earlier runs did not report
 them. The ECO trials eco1-a to eco1-d ran from the working tree
 before commit 8d25ca6, which holds the stage of eco1-d; their level
-rmf_top_eco1 is the top after ECO 1. A record of each run that decided something is beside this file.
+rmf_top_eco1 is the top after ECO 1. Trial base-a and the ECO 2 trials ran
+from the working tree as their records say; rmf_top_eco2 is the top after
+ECO 2, and its DRC column is the router's count on the rerouted nets. A record of each run that decided something is beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -671,3 +673,42 @@ rmf_top_eco1 is the top after ECO 1. A record of each run that decided something
      - 0
      - 5,179,178
      - :doc:`base`
+   * - base-a
+     - between ec21889 and 2d12266
+     - rmf_part
+     - repair, extracted, every spare flop hung on the tree
+     - +0.110
+     - 0
+     - +0.076
+     - +0.076
+     - +0.342, +0.342
+     - 0
+     - 0
+     - not kept
+     - :doc:`spare-trial`
+   * - base-a
+     - between ec21889 and 2d12266
+     - rmf_top
+     - repair, extracted, every spare flop hung on the tree
+     - +0.040
+     - 0
+     - +0.041
+     - +0.041
+     - +0.336, +0.164
+     - 0
+     - 0
+     - 5,179,212
+     - :doc:`spare-trial`
+   * - eco2-h
+     - between 8e893bc and dc2b34c
+     - rmf_top_eco2
+     - metal-only ECO on base-top-1, extracted
+     - +0.162
+     - 0
+     - +0.084
+     - +0.048
+     - not reported
+     - not global-routed
+     - 0
+     - 5,179,178
+     - :doc:`eco2`

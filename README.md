@@ -276,7 +276,9 @@ is streamed with `$PYTHON_EXE`, which must have the klayout module.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: everything CI checks, about 15 minutes |
-| `make -k signoff` | both levels of the base to GDS, the sign-off command on each, ECO 2's patched sources, the hand-off views and the project's own checks (about 1 h 30 min at 8 threads) |
+| `make -k signoff` | both levels of the base to GDS, ECO 2 in metal on the base's routed top, the sign-off command on all three, the hand-off views and the project's own checks |
+| `make eco2`, `make signoff-eco2` | ECO 2: the net search and rewire on the spare cells, the route with every other wire held, extraction, timing check and GDS in `build/rmf_top_eco2/`, and its sign-off |
+| `make eco2-checks`, `make eco2-bad` | the project's checks on the ECO top (floorplan, spare cells, scan shift, flat timing, clock insertion, hand-off and Liberty check), and the ECO's own checks on their bad inputs |
 | `make final` | both levels to GDS, with the partition's views and each level's layout picture |
 | `make handoff`, `make liberty-check` | the hand-off views of both levels in `build/<level>/handoff/`, and the top's Liberty against flat timing |
 | `make flat-timing`, `make clock-insertion`, `make scan-shift-top` | the project's own checks through the hierarchy, on the routed levels |
@@ -299,7 +301,7 @@ is streamed with `$PYTHON_EXE`, which must have the klayout module.
 |---|---|
 | [doc/plan.rst](doc/plan.rst) | the specification: data flow, number formats, latency, clocks, floorplan, budgets |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, error cases and resets, as seen from outside |
-| [doc/eco.rst](doc/eco.rst) | how a functional ECO is made on a routed level, with ECO 1 as the example: plan, placement, clock, scan, repair and targets |
+| [doc/eco.rst](doc/eco.rst) | how a functional ECO is made on a routed level: all layers, with ECO 1 as the example, and in metal alone on the spare cells, with ECO 2 |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings, their fixes and the tests that cover them |
 | [doc/constraints.rst](doc/constraints.rst) | the port budgets and the reason for every timing exception |
 | [doc/flow.rst](doc/flow.rst) | the physical flow, its stages, settings and margins, and how to bring up a new block with it (section "Bringing up a new block") |
