@@ -1066,23 +1066,34 @@ value through the reset fails the second.
 Checks on the ECO top
 ^^^^^^^^^^^^^^^^^^^^^
 
-``make eco1-checks`` runs the project's own checks on the ECO's netlist,
-parasitics and views, each as for release 1.0:
+``make eco2-function`` runs the four-state run on ECO 2's patched RTL with
+its ID (``xcheck.py --design designs/rmf_top_eco2.json --id 524D4603``),
+the same run with the base's ID, which must fail, and the LINES unit
+testbench on the patched copy. ``make eco2-checks`` runs the project's own
+checks on the ECO's netlist, parasitics and views, each as for the base:
 
-- the four-state run on the patched RTL with the new ID (``xcheck.py
-  --design designs/rmf_top_eco1.json --id 524D4602``), and the same run with
-  release 1.0's ID, which must fail;
-- the testbench with the bound assertions on the patched sources;
-- the register file testbench, and its release 1.0 case, which must fail;
-- the floorplan and scan targets on the ECO database, with release 1.0's
+- the floorplan and scan targets on the ECO database, with the base's
   floorplan as the start (``FLOORPLAN_DIR``);
+- the spare cell check with the ECO's record (``spare_check.py --used``),
+  which holds the five spare cells in use to their master, place and
+  orientation and every other spare cell to its ties and open outputs;
 - the scan shift through all 20 chains of the ECO netlist with the
   partitions' netlist;
 - flat timing, clock insertion through the hierarchy and the Liberty check
   of the ECO top's hand-off model, on its netlist and parasitics.
 
-Gate-level runs of the patched testbench on the synthesized and final
-netlists are sign-off's (gatesim of ``signoff/rmf_top_eco1.toml``).
-``make release-1.0-check`` compares the final netlists and DEFs of both
-levels with the hashes of the release 1.0 run and must fail on a record with
-one hash altered (``tests/cases/release_1_0_altered.sha256``).
+The ECO stage checks itself: ``flow/eco_route.py`` stops unless every
+signal net that it did not reroute has the base's wires shape by shape, and
+``flow/eco_timing.tcl`` stops on any timing or design rule miss. ``make
+eco2-bad`` shows the net search and the timing check failing on bad inputs:
+a term that no net carries (the decode of 0xA5), and 7 ns of setup
+uncertainty on clk_core. The copy check of ``eco_route.py`` has no bad
+input of its own. Gate-level runs of the patched testbench on the
+synthesized and final netlists are sign-off's (gatesim of
+``signoff/rmf_top_eco2.toml``).
+
+``make base-check`` compares the base's final netlists and DEFs of both
+levels with ``runs/base.sha256`` and must fail on a record with one hash
+altered (``tests/cases/base_altered.sha256``).
+Release 1.0 and 1.1 are rebuilt from their own commits; the head no longer
+compares with their hashes, since the base's netlists differ from theirs.
