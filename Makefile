@@ -29,7 +29,7 @@ CORNERS := slow typ fast
 # Settings that make needs from a level's configuration
 setting = $(shell LEVEL=$(1) CONFIG=$(CONFIG_$(1)) tclsh flow/config_dump.tcl $(2))
 
-.PHONY: FORCE all final signoff base-check lines-wrap spare-check eco2-src eco2-synth eco2-function eco2 signoff-eco2 eco2-checks eco2-bad signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation path-margins handoff liberty-check assertions stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
+.PHONY: FORCE all final signoff base-check pin-check lines-wrap spare-check eco2-src eco2-synth eco2-function eco2 signoff-eco2 eco2-checks eco2-bad signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation path-margins handoff liberty-check assertions stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
   early-part early-top clean \
   $(STAGES)
 all: build/rmf_part/reports/place.png build/rmf_top/reports/place.png
@@ -441,6 +441,30 @@ base-check: build/rmf_part/final.def build/rmf_top/final.def
 	  echo "base-check: tests/cases/base_altered.sha256 passed"; exit 1; \
 	fi
 	@echo "base-check: the altered record failed, as it must"
+
+# Pins of both levels against release 1.1, and the bad input
+# PIN_REFERENCE is the build folder of a clone of commit 8d25ca6 (release
+# 1.1) built through the floorplan at both levels, whose floorplan
+# databases are the reference, because pins do not move after the
+# floorplan. Each level's final database and hand-off LEF are compared
+# with them.
+PIN_REFERENCE ?=
+pin-check: build/rmf_part/handoff/manifest.json build/rmf_top/handoff/manifest.json
+	@test -n "$(PIN_REFERENCE)" || { echo "pin-check: set PIN_REFERENCE to the build folder of release 1.1"; exit 1; }
+	@failed=0; \
+	for level in rmf_part rmf_top; do \
+	  for view in build/$$level/final.odb build/$$level/handoff/$$level.lef; do \
+	    $(OPENROAD_PYTHON) scripts/pins/pin_compare.py $(PIN_REFERENCE)/$$level/floorplan.odb $$view || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+	@if $(OPENROAD_PYTHON) scripts/pins/pin_compare.py $(PIN_REFERENCE)/rmf_part/floorplan.odb build/rmf_part/final.odb \
+	    --case shifted > build/rmf_part/logs/pin_compare_shifted.log 2>&1; then \
+	  echo "pin-check: the comparison passed a pin moved by one track"; exit 1; \
+	fi
+	@grep -q "differs: .* shapes" build/rmf_part/logs/pin_compare_shifted.log || \
+	  { echo "pin-check: the comparison with a pin moved failed for another reason"; exit 1; }
+	@echo "pin-check: the comparison failed on a pin moved by one track, as it must"
 
 # Checks of the placed design against the floorplan and scan targets
 CHECK_STAGE ?= scan
