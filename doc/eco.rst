@@ -378,12 +378,15 @@ Layers touched
 
 Spare cell pins are on Metal1. The base routes its tie nets within their
 groups on Metal1 to Metal3 (one partition tie net also on Metal4), so a
-break cuts a Metal2 or Metal3 wire and its via. The new connections run
-within 150 um on Metal2 to Metal4. The ECO's [frozen]
-table therefore lets Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4
-change and keeps Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2,
-with the base layers (every cell in its place, filler cells included). The
-routing of the ECO is limited to Metal1 through Metal4.
+break cuts a Metal2 or Metal3 wire and its via. The new connections run on
+Metal2 to Metal4. A neighbour that must move off a new pin is rerouted
+whole, and some of those reach Metal5: in the release run, the top's
+scan-in net of a partition (net9869) crossed the pins of group spare_31 on
+Metal2 and had one Metal5 wire, and with the route held to Metal4 three
+rounds left the same two shorts. The routing of the ECO is therefore
+limited to Metal1 through Metal5, and the [frozen] table keeps TopVia1,
+TopMetal1, TopVia2 and TopMetal2, with the base layers (every cell in its
+place, filler cells included).
 
 Routing with every other wire held
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -397,7 +400,7 @@ the router's access point update stopped with a segmentation fault in
 dbITerm::setAccessPoint). It makes every untouched signal net special with
 a copy of its shapes as special wires, which the router keeps as fixed
 shapes, takes the wires and old guides off the touched nets, and routes
-those alone between Metal1 and Metal4.
+those alone between Metal1 and Metal5.
 
 A spare cell's pins were free in the base, and a neighbour's Metal2 wire
 may run over them. Such a net is released from the start: every held net
@@ -458,7 +461,7 @@ these targets:
      - ports, pins, pin order, outline, placement, clock tree and base
        layers, with no exception
      - the start is the base's routed top; only wires and vias on Metal1 to
-       Metal4 change
+       Metal5 change
 
 Limits of the metal-only method
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -731,9 +731,10 @@ A tie connection is drawn by the detailed router. In the partition's
 routed base all 90 tie nets run on Metal1, Metal2 and Metal3 with Via1 and
 Via2, and one of them also on Metal4 (``routed.def`` of the base build). An
 input tie is therefore broken by cutting a Metal2 or Metal3 wire and its
-via, and the new wire runs on Metal2 to Metal4, so a rewire touches Metal1
-through Metal4 and Via1 through Via3. Via4, Metal5 and the top metals
-stay. The tie cell sits in the group beside its inputs, so that cut is a
+via, and the new wire runs on Metal2 to Metal4, so a rewire itself touches
+Metal1 through Metal4 and Via1 through Via3. A neighbouring net that must
+make room is rerouted whole and can reach Metal5 and Via4; the top metals
+stay (:doc:`eco`, section Layers touched). The tie cell sits in the group beside its inputs, so that cut is a
 few microns from the pin it frees.
 
 Budgets

@@ -56,11 +56,11 @@ start = "build/rmf_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 # The check compares the wires, vias and fill of each listed layer with the
 # start, and fails on any change there (run so-eco2-a, which listed the
-# rewired layers Metal1 to Metal4, failed on the ECO's own wires). It
-# therefore lists the layers that the plan leaves alone: everything above
-# Metal4 (Canal-RMF ECOs, section Layers touched).
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "ECO 2 is a metal-only change on the spare cells placed in the base, rewired on Metal1 to Metal4 alone, so no cell, place, base layer or layer above Metal4 may change"
+# rewired layers, failed on the ECO's own wires). It therefore lists the
+# layers that the plan leaves alone: everything above Metal5 (Canal-RMF
+# ECOs, section Layers touched).
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "ECO 2 is a metal-only change on the spare cells placed in the base, rewired on Metal1 to Metal5 alone, so no cell, place, base layer or top metal may change"
 
 # The ECO's own targets
 [[goal]]

@@ -197,10 +197,13 @@ set drt_stage_margin 0.0
 # picoseconds worse than the block alone.
 set eco_setup_margin 0.02
 set eco_hold_margin 0.05
-# Register clock pins are held 10 ps under sign-off's 150 ps clock slew at
+# Register clock pins are held 20 ps under sign-off's 150 ps clock slew at
 # the typical corner. The tree of top-route-3 drove five far sinks on one
-# 870 um net, and a port register's clock pin read 159.6 ps.
-set eco_clock_slew 0.14
+# 870 um net, and a port register's clock pin read 159.6 ps. With 10 ps,
+# the release run of the new base buffered four spare flops of the north
+# strip, and the buffer's load on the net above pushed a fifth from under
+# the target to 151.7 ps.
+set eco_clock_slew 0.13
 set eco_clock_slew_corner typ
 set eco_slew_margin 50
 set eco_cap_margin 20

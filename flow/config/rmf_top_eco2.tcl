@@ -40,7 +40,7 @@ set eco_edits {
     {mux2 {{A0 old} {A1 high} {S gate1}}}}}
 }
 # Routing of the touched nets, with every other net held
-set eco_route_layers {Metal1 Metal4}
+set eco_route_layers {Metal1 Metal5}
 # A held net whose wires stand within the margin of a touched pin is
 # rerouted with the touched nets, and so is a held net in a violation with
 # them after a round of routing.
