@@ -712,3 +712,29 @@ ECO 2, and its DRC column is the router's count on the rerouted nets. A record o
      - 0
      - 5,179,178
      - :doc:`eco2`
+   * - release-1.2-a
+     - dc2b34c
+     - rmf_part
+     - release run, sign-off
+     - +0.020
+     - 0
+     - +0.068
+     - +0.068
+     - +0.323, +0.323
+     - 0
+     - 0
+     - 1,076,400 core, 435,534 cells
+     - :doc:`release-1.2-a`
+   * - release-1.2-a
+     - dc2b34c
+     - rmf_top
+     - release run, stopped in sign-off
+     - +0.078
+     - 0
+     - +0.062
+     - +0.062
+     - +0.335, +0.211
+     - 0
+     - not reached
+     - not kept
+     - :doc:`release-1.2-a`

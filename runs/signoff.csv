@@ -1,17 +1,17 @@
 name,figure,value
 rmf_part,bench_window_cycles,8192
-rmf_part,cell_area_um2,429372
+rmf_part,cell_area_um2,435534
 rmf_part,core_area_um2,1.07641e+06
 rmf_part,die_area_um2,1.12502e+06
 rmf_part,excepted_endpoints,0
 rmf_part,exceptions,2
-rmf_part,hold_slack_ns,0.079026
+rmf_part,hold_slack_ns,0.068343
 rmf_part,period_ns,7.407
-rmf_part,power_mw,52.3653
-rmf_part,setup_slack_ns,0.163462
+rmf_part,power_mw,52.7435
+rmf_part,setup_slack_ns,0.020031
 rmf_part,synth_cells,21756
-rmf_part,timed_endpoints,17196
-rmf_part,wire_length_um,1.01054e+06
+rmf_part,timed_endpoints,17256
+rmf_part,wire_length_um,1.03233e+06
 rmf_top,bench_window_cycles,8192
 rmf_top,cell_area_um2,475391
 rmf_top,core_area_um2,6.16688e+06

@@ -26,11 +26,15 @@ levels after placement, from the first full pass, in
 **The head is the new base of release 1.2, not yet released.** It takes
 ECO 1 into `rtl/` and `tb/` (LINES at 0x09, ID 0x524D4602, commit 2b6944a,
 where the RTL freeze now stands) and adds spare cells to both levels, so
-that the next change, ECO 2, can be made in metal alone. Runs base-part-1
-and base-top-1 built both levels of commit 65a2ab7 (record "New base with
-spare cells" in [runs/](runs/README.rst), hashes in `runs/base.sha256`,
-checked by `make base-check`). They were built in the working tree, not by a
-release run from a clean clone.
+that ECO 2 can be made in metal alone. The first release run (commit
+dc2b34c, record "Release 1.2, first run" in [runs/](runs/README.rst)) gave
+`SIGNOFF PASS rmf_part`; the top failed sign-off's clock slew on one spare
+flop (151.71 ps against 150 ps) and its reset crossing (a scan chain leaves
+the reset synchronizer's first stage into a lockup latch), and ECO 2's
+route left two shorts. Commit 61c53a4 answers the slew and the route and
+has not run; the crossing is not fixed. The figures below the picture are
+from runs base-part-1 and base-top-1 (commit 65a2ab7) unless a line names
+the release run.
 
 ![rmf_top of the new base, drawn from its GDS](doc/images/rmf_top_base.png)
 
@@ -75,12 +79,13 @@ pass: 27 of 30 mutants, 19 of 20 in control logic, no survivor in the
 changed lines. CI (`.ci/run` with an empty HOME, in a clean clone) passed 22 of 22 steps on commit c7057d7.
 
 ECO 2 (a write to ID or LINES sets STATUS.ADDR_ERR, ID 0x524D4603) has its
-patches in `eco/`, its patched testbench runs, its sign-off configuration
-`signoff/rmf_top_eco2.toml` with a metal-only [frozen] table, and its plan
-and review in [doc/eco.rst](doc/eco.rst) and
-[doc/design_review.rst](doc/design_review.rst). The ECO stage itself is not
-written, so release 1.2 does not exist yet and `make signoff` builds the base
-only.
+patches in `eco/`, its sign-off configuration `signoff/rmf_top_eco2.toml`,
+and its metal-only stage (`make eco2`: `flow/eco_metal.py`,
+`flow/eco_route.py`, `flow/eco_timing.tcl`), planned in
+[doc/eco.rst](doc/eco.rst). On the base of run base-top-1 (trials in record
+"ECO 2 trials", [runs/](runs/README.rst)) it used five spare cells of one
+group, added, removed, resized and moved no cell, rerouted 23 nets, and
+passed sign-off's frozen check (13 of 13) and equiv check (6 of 6).
 
 Release 1.1's clean run fails rmf_part's mutant bar under the installed
 sign-off (signoff 1.6d: 25 of 30, where 26 are needed). Commit a481d0f
@@ -234,12 +239,13 @@ rmf_part meets its mutant bar again with the partition testbench
 
 Open, with its figure in `signoff/pending`:
 
-- ECO 2's metal-only stage is planned, reviewed and not written, so
-  release 1.2 is not built.
-- The spare cells miss their 150 um reach at the top, in the channel
-  between the north partitions (`spare_check`).
-- clk_core skew through the hierarchy reads 0.851 ns against 0.7 ns on the
-  new base (`clock_insertion`).
+- rmf_top on the new base: clock slew at spare_43_flop (151.71 ps of 150)
+  and the rst_core_n crossing through a scan lockup, from the first
+  release run; ECO 2 is neither routed nor signed off on that base, so
+  release 1.2 does not exist.
+- The spare check of the release run's top was not reached, and
+  `make base-check` holds base-top-1's hashes, which the base no longer
+  matches.
 
 - The layer RC correlation reaches at best 40.7% (partition) and 40.2%
   (top) against 90%, after four fits. At both levels the spread follows
