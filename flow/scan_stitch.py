@@ -146,21 +146,25 @@ left = sum(len(flops) for flops in groups.values())
 if left:
     sys.exit(f"scan: {left} flops found no room in the chains")
 
-# Order each chain from its scan input and keep synchronizer first stages off its end
+# Order each chain from its scan input and keep synchronizer first stages
+# off the end of every segment, since the last flop of a segment feeds a
+# lockup latch or the scan output beside its own second stage
 for chain in chains:
     segments = [segment for segment in chain["segments"] if segment]
     if len(segments) == 1 and distance(centre(segments[0][-1]), port_location(chain["scan_in"])) < \
             distance(centre(segments[0][0]), port_location(chain["scan_in"])):
         segments[0].reverse()
     chain["segments"] = segments
-    last = segments[-1]
-    if fnmatch.fnmatchcase(plain(last[-1].getName()), first_stage):
+    for last in segments:
+        if not fnmatch.fnmatchcase(plain(last[-1].getName()), first_stage):
+            continue
         for index in range(len(last) - 2, -1, -1):
             if not fnmatch.fnmatchcase(plain(last[index].getName()), first_stage):
                 last.append(last.pop(index))
                 break
         else:
-            sys.exit(f"scan: chain to {chain['scan_out']} can only end on a synchronizer first stage")
+            sys.exit(f"scan: a segment of the chain to {chain['scan_out']} can only end on a synchronizer "
+                     f"first stage")
 
 # Stitch
 # A lockup latch, open while the launching clock is low, sits wherever a
