@@ -31,8 +31,8 @@ dc2b34c, record "Release 1.2, first run" in [runs/](runs/README.rst)) gave
 `SIGNOFF PASS rmf_part`; the top failed sign-off's clock slew on one spare
 flop (151.71 ps against 150 ps) and its reset crossing (a scan chain leaves
 the reset synchronizer's first stage into a lockup latch), and ECO 2's
-route left two shorts. Commit 61c53a4 answers the slew and the route and
-has not run; the crossing is not fixed. The figures below the picture are
+route left two shorts. Commits 61c53a4 (slew target, ECO route to Metal5)
+and 5c41542 (scan stitch) answer them; no full run has used them yet. The figures below the picture are
 from runs base-part-1 and base-top-1 (commit 65a2ab7) unless a line names
 the release run.
 
@@ -241,7 +241,7 @@ Open, with its figure in `signoff/pending`:
 
 - rmf_top on the new base: clock slew at spare_43_flop (151.71 ps of 150)
   and the rst_core_n crossing through a scan lockup, from the first
-  release run; ECO 2 is neither routed nor signed off on that base, so
+  release run, with fixes committed and not yet run; ECO 2 is neither routed nor signed off on that base, so
   release 1.2 does not exist.
 - The spare check of the release run's top was not reached, and
   `make base-check` holds base-top-1's hashes, which the base no longer
