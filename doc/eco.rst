@@ -383,10 +383,21 @@ Metal2 to Metal4. A neighbour that must move off a new pin is rerouted
 whole, and some of those reach Metal5: in the release run, the top's
 scan-in net of a partition (net9869) crossed the pins of group spare_31 on
 Metal2 and had one Metal5 wire, and with the route held to Metal4 three
-rounds left the same two shorts. The routing of the ECO is therefore
-limited to Metal1 through Metal5, and the [frozen] table keeps TopVia1,
-TopMetal1, TopVia2 and TopMetal2, with the base layers (every cell in its
-place, filler cells included).
+rounds left the same two shorts. A net with shapes up to Metal5 can
+therefore be released, and the [frozen] table keeps TopVia1, TopMetal1,
+TopVia2 and TopMetal2, with the base layers (every cell in its place,
+filler cells included).
+
+The new wires themselves stay on Metal1 to Metal4. In the second release
+run, three released input nets of about 1,000 um each (net9840, net9846,
+net9852), rerouted up to Metal5, came back with a Metal5 bridge between
+their driver and a long Metal4 run on a NOR2 input, and broke the
+cumulative antenna ratio on Metal4 (701 and 657 against 200). A diode would
+be a new cell, and the kit's jumper repair found no place for one, since
+the long runs are upright and Metal5 runs across. With nothing routed
+above Metal4, every piece of a rerouted wire joins its driver's diffusion
+by the time Metal4 is etched; the released nets' Metal5 wires are removed,
+so Metal5 counts among the layers that the ECO touches.
 
 Routing with every other wire held
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -400,7 +411,9 @@ the router's access point update stopped with a segmentation fault in
 dbITerm::setAccessPoint). It makes every untouched signal net special with
 a copy of its shapes as special wires, which the router keeps as fixed
 shapes, takes the wires and old guides off the touched nets, and routes
-those alone between Metal1 and Metal5.
+those alone between Metal1 and Metal4. The antenna repair after global
+routing may insert jumpers only, and any antenna violation left after the
+detailed route stops the stage.
 
 A spare cell's pins were free in the base, and a neighbour's Metal2 wire
 may run over them. Such a net is released from the start: every held net

@@ -24,6 +24,7 @@ build_dir = config["build_dir"]
 report_dir = config["report_dir"]
 threads = os.environ.get("THREADS", "8")
 low_layer, high_layer = config.list("eco_route_layers")
+release_low, release_high = config.list("eco_release_layers")
 
 tech = Tech()
 design = Design(tech)
@@ -122,14 +123,16 @@ def crosses_pins(shapes):
 
 # Hold every other signal net
 # A net that an earlier round found in a violation with a touched net is
-# released from the start. A net with a shape above the routing range is
+# released from the start. A net with a shape above the release range is
 # never released, since its reroute would change a layer that the ECO
-# keeps.
+# keeps. The new wires stay one layer below that range: with no bridge
+# above the top routing layer, every piece of a rerouted wire joins its
+# driver's diffusion by the time that layer is etched.
 route_layers = set()
-layer = tech.getDB().getTech().findLayer(low_layer)
+layer = tech.getDB().getTech().findLayer(release_low)
 while layer is not None:
     route_layers.add(layer.getName())
-    if layer.getName() == high_layer:
+    if layer.getName() == release_high:
         break
     layer = layer.getUpperLayer()
 
@@ -202,6 +205,12 @@ for name in sorted(touched | released):
     if net.getWire() is not None:
         odb.dbWire.destroy(net.getWire())
 tcl("global_route")
+
+# Lift parts of long new wires to the layer above
+# A diode would be a new cell, so the antenna repair inserts jumpers only,
+# which leave less lower metal on a gate while the layers are etched.
+tcl(f"repair_antennas -jumper_only -iterations {config['eco_antenna_iterations']} "
+    f"-ratio_margin {config['eco_antenna_margin']}")
 tcl(f"detailed_route -output_drc {drc_report} -droute_end_iter {config['eco_route_iterations']} -verbose 1")
 offenders = set()
 markers = 0
@@ -223,7 +232,7 @@ if markers and offenders and round_index + 1 < int(config["eco_route_rounds"]):
         handle.write("\n".join(sorted(earlier | released | offenders)) + "\n")
     print(f"eco_route: {len(offenders)} more nets released for round {round_index + 2}")
     sys.exit(3)
-antennas = int(tcl("check_antennas") or 0)
+antennas = int(tcl(f"check_antennas -report_violating_nets -report_file {report_dir}/eco_route_antennas.txt") or 0)
 
 # Give the held nets back their own wires
 for net in held.values():

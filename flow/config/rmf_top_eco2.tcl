@@ -40,10 +40,18 @@ set eco_edits {
     {mux2 {{A0 old} {A1 high} {S gate1}}}}}
 }
 # Routing of the touched nets, with every other net held
-set eco_route_layers {Metal1 Metal5}
+# A held net may be released up to Metal5, and the new wires are held to
+# Metal4, so that a long released net keeps no Metal5 bridge that leaves
+# its lower metal on a gate alone while Metal4 is etched
+set eco_release_layers {Metal1 Metal5}
+set eco_route_layers {Metal1 Metal4}
 # A held net whose wires stand within the margin of a touched pin is
 # rerouted with the touched nets, and so is a held net in a violation with
 # them after a round of routing.
 set eco_release_margin 0.3
 set eco_route_rounds 3
 set eco_route_iterations 20
+# Antenna repair of the new wires, by jumpers alone, with the margin in
+# percent of the kit's ratio as at the base's global route
+set eco_antenna_iterations 5
+set eco_antenna_margin 10
