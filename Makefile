@@ -29,7 +29,7 @@ CORNERS := slow typ fast
 # Settings that make needs from a level's configuration
 setting = $(shell LEVEL=$(1) CONFIG=$(CONFIG_$(1)) tclsh flow/config_dump.tcl $(2))
 
-.PHONY: FORCE all final signoff base-check pin-check lines-wrap spare-check eco2-src eco2-synth eco2-function eco2 signoff-eco2 eco2-checks eco2-bad signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation path-margins handoff liberty-check assertions stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
+.PHONY: FORCE all final signoff base-check pin-check lines-wrap spare-check eco2-src eco2-synth eco2-function eco2 signoff-eco2 eco2-checks eco2-floorplan eco2-spares eco2-scan eco2-flat eco2-insertion eco2-liberty eco2-bad level-checks signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation path-margins handoff liberty-check assertions stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
   early-part early-top clean \
   $(STAGES)
 all: build/rmf_part/reports/place.png build/rmf_top/reports/place.png
@@ -401,15 +401,21 @@ eco2_hier := --netlist $(ECO2)/final.v build/rmf_part/final.v --spef '$(ECO2)/fi
 $(ECO2)/handoff/manifest.json: $(call handoff_inputs,rmf_top_eco2) $(rmf_top_sdc) $(rmf_part_views) \
     build/rmf_part/handoff/manifest.json
 	set -o pipefail; $(eco2_run) THREADS=$(THREADS) python3 flow/handoff.py 2>&1 | tee $(ECO2)/logs/handoff.log
-eco2-checks: eco2 eco2-bad $(ECO2)/handoff/manifest.json
+eco2-checks: eco2-floorplan eco2-spares eco2-scan eco2-flat eco2-insertion eco2-liberty
+eco2-floorplan: eco2
 	$(eco2_run) STAGE=final FLOORPLAN_DIR=build/rmf_top $(OPENROAD_PYTHON) -log $(ECO2)/logs/check_floorplan.log \
 	  scripts/check_floorplan.py
+eco2-spares: eco2
 	$(rmf_top_run) $(OPENROAD_PYTHON) -log $(ECO2)/logs/spare_check.log scripts/spares/spare_check.py \
 	  --odb $(ECO2)/final.odb --used $(ECO2)/eco.json
+eco2-scan: eco2
 	python3 scripts/scanshift/scan_shift.py --netlist $(ECO2)/final.v --netlist build/rmf_part/final.v \
 	  --work build/scanshift/rmf_top_eco2 --name rmf_top_eco2
+eco2-flat: eco2
 	python3 scripts/flat_timing/flat_timing.py $(eco2_hier) --out build/hier/flat_timing_eco2
+eco2-insertion: eco2
 	python3 scripts/clock_insertion/clock_insertion.py $(eco2_hier) --out build/hier/clock_insertion_eco2
+eco2-liberty: eco2 eco2-bad $(ECO2)/handoff/manifest.json
 	python3 scripts/liberty_check/liberty_check.py $(eco2_hier) --liberty '$(ECO2)/handoff/rmf_top.{corner}.lib' \
 	  --out build/hier/liberty_check_eco2
 
@@ -427,7 +433,11 @@ eco2-function: $(ECO2)/src/patched
 # command on each, and the project's own checks. Run it with make -k to see
 # every miss in one pass.
 signoff: signoff-part signoff-top signoff-eco2 eco2-checks base-check eco2-function xcheck lines-wrap assertions scan-shift-part scan-shift-top flat-timing clock-insertion \
-  handoff liberty-check stage-margins-bad check-floorplan-bad build/rmf_part/reports/final.png build/rmf_top/reports/final.png
+  handoff liberty-check stage-margins-bad check-floorplan-bad level-checks build/rmf_part/reports/final.png \
+  build/rmf_top/reports/final.png
+
+# Checks of each level's final database
+level-checks: final
 	@failed=0; \
 	for level in rmf_part rmf_top; do \
 	  $(MAKE) -k LEVEL=$$level CHECK_STAGE=final check-floorplan spare-check stage-margins path-margins rc-correlation || failed=1; \
