@@ -4,6 +4,7 @@ import argparse
 import json
 import math
 import os
+import re
 import sys
 
 sys.path.insert(0, "flow")
@@ -211,6 +212,26 @@ say(f"coverage: {count} cells, the farthest ({worst[1]}) {worst[0]:.1f} um from 
 spare_count = len(names)
 share = 100.0 * spare_count / count
 say(f"{len(record['groups'])} groups, {spare_count} spare cells, {share:.2f}% of the {count} other cells")
+
+# Area and typical leakage of the spare cells
+leakage = {}
+for path in flowconfig.split(config["tech(lib,typ)"]):
+    with open(path) as handle:
+        text = handle.read()
+    unit = re.search(r'leakage_power_unit\s*:\s*"1(\w+)"', text)
+    scale = {"pW": 1e-3, "nW": 1.0, "uW": 1e3}[unit.group(1)] if unit else None
+    for chunk in re.split(r"\n\s*cell\s*\(", text)[1:]:
+        cell = re.match(r'\s*"?(\w+)"?\s*\)', chunk)
+        value = re.search(r"cell_leakage_power\s*:\s*([-\d.eE+]+)", chunk)
+        if cell and value and scale is not None:
+            leakage[cell.group(1)] = float(value.group(1)) * scale
+spare_masters = [block.findInst(name).getMaster() for name in names if block.findInst(name) is not None]
+missing = sorted({master.getName() for master in spare_masters if master.getName() not in leakage})
+if missing:
+    fault(f"no typical leakage for {', '.join(missing)}")
+area = sum(master.getWidth() * master.getHeight() for master in spare_masters) / units / units
+say(f"spare cells: {area:.1f} um2, leakage {sum(leakage.get(master.getName(), 0.0) for master in spare_masters):.1f} nW "
+    f"at {config['tech(corner,typ)']}")
 
 if args.case:
     if faults:
