@@ -45,8 +45,39 @@ eco = json.load(open(f"{build_dir}/eco.json"))
 touched = set(eco["touched"])
 
 
+def wire_patches(wire):
+    """Patches of a wire (the router's RECT shapes): layer and box.
+
+    dbWirePathItr leaves them out. The decoder gives a patch's offsets only
+    through reference arguments, which the Python binding lacks, so they
+    are read from the wire's data: the RECT opcode and the three operands
+    after it hold the offsets from the last point."""
+    patches = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    points = {}
+    current = (0, 0)
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        junction = decoder.getJunctionId()
+        if opcode in (odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            current = points[decoder.getJunctionValue()]
+        elif opcode == odb.dbWireDecoder.POINT:
+            current = tuple(decoder.getPoint())
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            current = tuple(decoder.getPoint_ext()[:2])
+        elif opcode == odb.dbWireDecoder.RECT:
+            x1, y1, x2, y2 = (wire.getData(junction + offset) for offset in range(4))
+            patches.append(("rect", decoder.getLayer(), current[0] + x1, current[1] + y1,
+                            current[0] + x2, current[1] + y2))
+        points[junction] = current
+    return patches
+
+
 def wire_shapes(wire):
-    """Shapes of a wire: layer or via name and box, in order."""
+    """Shapes of a wire: layer or via name and box, in order, then its patches."""
     shapes = []
     paths = odb.dbWirePathItr()
     paths.begin(wire)
@@ -61,7 +92,7 @@ def wire_shapes(wire):
                 shapes.append(("via", via, x, y))
             else:
                 shapes.append(("rect", box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    return shapes
+    return shapes + wire_patches(wire)
 
 
 def signature(shapes):
@@ -347,12 +378,8 @@ def replay(source_net, net):
             ids[junction] = encoder.addVia(target_via(decoder.getVia()))
             points[junction] = current
         elif opcode == odb.dbWireDecoder.RECT:
-            # The decoder gives a patch only through reference arguments,
-            # which the Python binding lacks; the wire's shape gives it
-            shape = odb.dbShape()
-            source.getShape(junction, shape)
-            ids[junction] = encoder.addRect(shape.xMin() - current[0], shape.yMin() - current[1],
-                                            shape.xMax() - current[0], shape.yMax() - current[1])
+            # The offsets are the wire's data, as in wire_patches
+            ids[junction] = encoder.addRect(*(source.getData(junction + offset) for offset in range(4)))
             points[junction] = current
         elif opcode == odb.dbWireDecoder.ITERM:
             iterm = decoder.getITerm()
