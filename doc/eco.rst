@@ -469,7 +469,7 @@ these targets:
    * - nets rerouted
      - at most 30
      - 13 or 14 touched nets and the neighbours released beside the new
-       pins (10 in the trial on the base of run base-top-1)
+       pins: 25 in release 1.2 (run eco2-m, 14 touched and 11 released)
    * - [frozen] keeps
      - ports, pins, pin order, outline, placement, clock tree and base
        layers, with no exception

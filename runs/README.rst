@@ -738,3 +738,81 @@ ECO 2, and its DRC column is the router's count on the rerouted nets. A record o
      - not reached
      - not kept
      - :doc:`release-1.2-a`
+   * - base-part-2
+     - 0f96e23
+     - rmf_part
+     - release run, extracted, sign-off
+     - +0.020
+     - 0
+     - +0.068
+     - +0.068
+     - +0.323, +0.323
+     - 0
+     - 0
+     - 1,076,415 core, 435,534 cells
+     - :doc:`release-1.2`
+   * - base-top-2
+     - 0f96e23
+     - rmf_top
+     - release run, extracted, sign-off
+     - +0.048
+     - 0
+     - +0.080
+     - +0.080
+     - +0.327, +0.152
+     - 0
+     - @@DRCBASE
+     - 5,181,162
+     - :doc:`release-1.2`
+   * - eco2-j
+     - between 440256e and e356372 (route stage of 440256e)
+     - rmf_top_eco2
+     - ECO route on a copy of the release run's rewired top
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - not global-routed
+     - 0, no antenna violation
+     - 5,181,162
+     - :doc:`release-1.2`
+   * - eco2-k
+     - 440256e
+     - rmf_top_eco2
+     - release run, metal-only ECO on base-top-2, extracted, sign-off failed routing
+     - +0.033
+     - 0
+     - +0.064
+     - +0.064
+     - not reported
+     - not global-routed
+     - 24 at sign-off
+     - 5,181,162
+     - :doc:`release-1.2`
+   * - eco2-l
+     - between 440256e and e356372 (route stage of e356372)
+     - rmf_top_eco2
+     - ECO route on a copy of the rewired top, sign-off routing check
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - not global-routed
+     - 0 (routing check 7 of 7)
+     - 5,181,162
+     - :doc:`release-1.2`
+   * - eco2-m
+     - e356372
+     - rmf_top_eco2
+     - release run, metal-only ECO on base-top-2, extracted, sign-off
+     - +0.033
+     - 0
+     - +0.067
+     - +0.067
+     - not reported
+     - not global-routed
+     - @@DRCECO
+     - 5,181,162
+     - :doc:`release-1.2`

@@ -1,0 +1,206 @@
+Release 1.2
+===========
+
+``make -j3 -k signoff SIGNOFF_ARGS="--record -j 5"`` ran in a clean clone of
+commit 0f96e23, with an empty build folder and the locked limits beside it,
+at 8 threads, from 02:43. It built the base of both levels (runs
+base-part-2 and base-top-2) in about 1 h 40 min, signed off the partition
+and built ECO 2 on the base's routed top. A second clean clone of the same
+commit built ``make final`` beside it at a lower priority.
+
+ECO 2's route failed in that run, and its sign-off failed once after the
+fix, so the clone moved twice and ``make -k signoff`` ran again each time:
+to commit 440256e at 05:01 and to commit e356372 at 06:02. Both commits
+change only ECO 2's route stage, the pending rows, the base's hashes and
+checks that read the build; every stage of the base kept its stamp and was
+not rebuilt, and the partition's and the top's sign-off ran again on the
+same databases. The last pass gives the verdicts below. The ECO's build of
+that pass is run eco2-m.
+
+Base rebuilt exactly
+--------------------
+
+The second clone's ``make final`` gave the same final netlists and DEFs of
+both levels, byte for byte. ``runs/base.sha256`` holds their hashes, and
+``make base-check`` in either clone::
+
+    build/rmf_part/final.v: OK
+    build/rmf_part/final.def: OK
+    build/rmf_top/final.v: OK
+    build/rmf_top/final.def: OK
+    base-check: the altered record failed, as it must
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS rmf_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   @@TOP
+   @@ECO
+
+The partition passed in all three passes. In the first pass the top
+failed only on the pending rows of its clock slew and reset crossing,
+which had nothing left to fail under them (commits 61c53a4 and 5c41542
+fixed both), and the rows were removed in 440256e.
+
+ECO 2's route and sign-off
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - what happened
+     - fix
+   * - first pass (eco2-i's stage at commit 0f96e23)
+     - one round, no router violation, but two antenna violations: the
+       released input nets net9846 and net9852 (about 1,000 um each,
+       from the north input buffers to NOR2 inputs) came back with a
+       Metal5 bridge between their driver and a long Metal4 run, a
+       cumulative Metal4 ratio of 701 and 657 against 200. The kit's
+       jumper repair inserted none, since the long runs are upright and
+       Metal5 runs across
+     - new wires held to Metal1 to Metal4, nets up to Metal5 still
+       released; jumpers only; the antenna report names the nets
+       (trial eco2-j on a copy of the rewired top: one round, no
+       violation, no antenna violation)
+   * - second pass (eco2-k, commit 440256e)
+     - route clean; sign-off frozen 11 of 11 and equiv 6 of 6 passed,
+       routing failed: 21 Metal2 and 1 Metal3 minimum-area faults on the
+       rerouted nets and two Metal2 spacing faults of net9852
+     - ``dbWire.getShape`` gives an empty box for a router patch (RECT),
+       so every patch was copied empty, and the path iterator leaves
+       patches out, so the held nets' special wires lacked theirs and
+       the new route ran into them. Patches are read from the wire's
+       data, held, compared and copied (trial eco2-l: sign-off's routing
+       check 7 of 7)
+   * - third pass (eco2-m, commit e356372)
+     - @@ECOPASS
+     -
+
+Only ECO 2's own stages ran again in each pass.
+
+Figures
+-------
+
+Spare cells, from ``make spare-check`` (the level checks of the run) and
+``reports/spares.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base-part-2
+     - base-top-2
+   * - grid nodes, groups
+     - 30, 30
+     - 169, 44 (112 serve no cell, 13 have no room)
+   * - spare cells, area, typical leakage
+     - 420, 5,715.4 um^2, 71.9 nW
+     - 616, 8,382.5 um^2, 105.4 nW
+   * - share of the level's other final cells
+     - 1.69% of 24,829
+     - 2.35% of 26,253
+   * - farthest cell from a group
+     - 140.5 um, pass
+     - 758.7 um, 11 cells beyond 150 um, fail (pending row)
+
+The top's 11 cells: wire10082, wire10058, wire10005, wire10009, wire10081,
+wire11698 and wire11699 (repair buffers) and ANTENNA_13 and ANTENNA_14 in
+the strip north of the partitions (y = 2,005 to 2,020 um), wire10080 at
+the east edge (y = 1,544 um), and clkbuf_1_0_4_clk_core_regs in the
+channel between the south partitions (281.6 um). base-top-1 had 107.
+
+ECO 2 (eco2-m), from ``reports/eco.txt`` and ``reports/eco_route.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+   * - terms found
+     - access on _04469_, write on _04264_, address 0x00 on _04441_,
+       address 0x09 on net8801 (2,048 states of 11 register outputs, 3,566
+       nets evaluated)
+   * - spare cells taken
+     - spare_31_a21oi, spare_31_inv, spare_31_or2, spare_31_and2,
+       spare_31_mux2, 97.2 um from the centroid of the joined pins; 2 of
+       15 new connections are longer than 150 um in a straight line
+   * - nets touched, new
+     - 14, 5
+   * - nets rerouted
+     - 25: 14 touched, 11 released (net9840, net9846, net9852, net9977,
+       net10955, net11006, _04436_, _04498_, part_beam[4],
+       u_regs.rdata_core[3], u_regs.rdata_core[10])
+   * - layers of the new wires
+     - Metal1 to Metal4, Via1 to Via3; the released nets lose their Metal5
+       and Via4 wires
+   * - routing rounds, router violations, antenna violations
+     - 1, 0, 0
+   * - other signal nets
+     - 29,586 keep the base's wires exactly, patches included
+   * - timing on the ECO's extraction (``reports/eco_timing.txt``)
+     - setup +0.033 ns (func, slow), hold +0.067 ns (fast), shift hold
+       +0.067 ns; paths through the spare cells at least +3.054 ns setup
+       and +0.340 ns hold
+
+The rerouted input nets run beside the clock root: clknet_0_clk_core has
+0.240 pF in eco2-m against 0.194 pF in base-top-2 (slow SPEF), and the
+clk_core insertion through the hierarchy rises from 3.093 to 3.137 ns
+with the same skew (0.689 ns).
+
+Project checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - ECO top (eco2-m)
+   * - four-state runs, assertions, LINES bench
+     - pass with ID 0x524D4602, bad inputs fail
+     - pass with ID 0x524D4603; the base's ID fails as it must
+   * - scan shift
+     - pass: partition 4 chains (706, 706, 705, 705); top 20 chains
+       (860, 860, 859, 859 of its own); broken netlist fails
+     - pass, the same chains
+   * - flat timing
+     - pass: setup +0.020 ns, hold +0.064 ns; tight and port-mean cases
+       fail as they must
+     - pass: setup +0.020 ns, hold +0.064 ns
+   * - clock insertion through the hierarchy
+     - pass: 3.093 ns, skew 0.689 ns; tight case fails
+     - pass: 3.137 ns, skew 0.689 ns
+   * - Liberty check of the hand-off views
+     - pass: 156 figures within 2 ps; altered arc fails
+     - @@LIBECO
+   * - hand-off
+     - pass at both levels
+     - pass
+   * - pins against release 1.1 (``scripts/pins/pin_compare.py``)
+     - equal: 121 pins of rmf_part and 192 of rmf_top, final databases and
+       hand-off LEFs; a pin moved by one track fails
+     - equal: 192 pins of the hand-off LEF
+   * - floorplan check
+     - pass at both levels
+     - pass
+   * - spare check
+     - rmf_part pass; rmf_top fails on coverage (above)
+     - fails on the same coverage; the 5 cells in use keep master, place
+       and orientation
+   * - stage margins, path margins
+     - stage margins: rmf_top pass (565 endpoints), rmf_part fails: u_phase.delta[23]_reg/D fell 0.859 ns from the clock tree stage to extraction, 9 ps beyond the 0.850 ns margin (pending row); path margins reported
+     - not applicable (no stages)
+   * - layer RC correlation
+     - rmf_part 32.8% of 2,436 nets within 10%, rmf_top 40.1%, against 90% (pending row)
+     - not measured (no global route)
+
+The pins were compared with the floorplans of a clean clone of release
+1.1's commit 8d25ca6, built to the floorplan of both levels at 4 threads;
+pin placement does not depend on the thread count.
+
+What was not run or not met
+---------------------------
+
+@@OPEN
