@@ -37,7 +37,7 @@ Verdicts
 
    SIGNOFF PASS rmf_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    @@TOP
-   @@ECO
+   SIGNOFF PASS rmf_top_eco2: 31 passed; not applicable: rebuilt, faults, record
 
 The partition passed in all three passes. In the first pass the top
 failed only on the pending rows of its clock slew and reset crossing,
@@ -76,10 +76,64 @@ ECO 2's route and sign-off
        data, held, compared and copied (trial eco2-l: sign-off's routing
        check 7 of 7)
    * - third pass (eco2-m, commit e356372)
-     - @@ECOPASS
-     -
+     - one round, no violation; ``SIGNOFF PASS rmf_top_eco2``, among its
+       31 checks frozen 11 of 11 (ports, pins, pin order, outline,
+       placement, clock tree, base layers, TopVia1 to TopMetal2 with no
+       change), equiv 6 of 6 (69 outputs, 3,394 registers), goals (cells
+       added, removed, resized and moved 0, nets rerouted 25 of at most
+       30), routing 7 of 7, DRC 0, LVS clean
+     - none
 
 Only ECO 2's own stages ran again in each pass.
+
+Timing
+------
+
+Sign-off's worst slack by mode and corner (ns), with release 1.1's
+sign-off figures beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 top
+     - base-top-2
+     - eco2-m
+   * - func setup slow / typ / fast
+     - +0.074 / +1.554 / +2.266
+     - +0.046 / +1.387 / +2.133
+     - +0.036 / +1.380 / +2.127
+   * - func hold slow / typ / fast
+     - +0.264 / +0.164 / +0.077
+     - +0.283 / +0.174 / +0.077
+     - +0.287 / +0.175 / +0.067
+   * - shift setup slow / typ / fast
+     - +2.531 / +4.513 / +5.609
+     - +2.569 / +4.502 / +5.580
+     - +2.569 / +4.501 / +5.580
+   * - shift hold slow / typ / fast
+     - +0.264 / +0.164 / +0.077
+     - +0.283 / +0.174 / +0.077
+     - +0.287 / +0.175 / +0.067
+   * - worst setup path, func slow
+     - u_coef.part_q[27] to cf_data[27]
+     - img_ready to img_data[3]
+     - img_ready to img_data[3]
+   * - worst hold path, func fast
+     - not recorded
+     - sp_sow to u_input.port_count[0]
+     - mag_value[2] to u_output.g_entry[29].word[18]
+   * - TNS
+     - 0
+     - 0
+     - 0
+
+The base top's figures were read from sign-off's timing reports of each
+mode and corner (``timing/<mode>/<corner>/setup.rpt`` and ``hold.rpt``,
+path groups of the clocks and of the register read path), the ECO top's
+from its report; the ECO top's figures read the same way agree with its
+report to 0.1 ps. base-part-2: func setup +0.020 / +1.844 / +2.445, hold
++0.299 / +0.150 / +0.068, shift setup +17.066 / +18.141 / +18.742.
 
 Figures
 -------
@@ -174,7 +228,7 @@ Project checks:
      - pass: 3.137 ns, skew 0.689 ns
    * - Liberty check of the hand-off views
      - pass: 156 figures within 2 ps; altered arc fails
-     - @@LIBECO
+     - pass: 156 figures within 2 ps
    * - hand-off
      - pass at both levels
      - pass
@@ -203,4 +257,14 @@ pin placement does not depend on the thread count.
 What was not run or not met
 ---------------------------
 
-@@OPEN
+- The top's 11 cells beyond the spare groups' reach, the partition's
+  stage margin miss (9 ps) and the layer RC correlation stand in
+  ``signoff/pending``.
+- The last pass ran at commit e356372 on the base that the clone built at
+  0f96e23; the base was not rebuilt at e356372. The exact rebuild is shown
+  for 0f96e23.
+- The first pass's top sign-off and eco2-k's sign-off were stopped in
+  their DRC when the clone moved on; their other checks are not recorded
+  here beyond the failures above.
+- The release 1.1 pin reference was built at 4 threads, not the flow's 8.
+- The hand-off views were not read by an integrator's tools.

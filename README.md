@@ -23,69 +23,112 @@ levels after placement, from the first full pass, in
 
 ## Targets and results
 
-**The head is the new base of release 1.2, not yet released.** It takes
-ECO 1 into `rtl/` and `tb/` (LINES at 0x09, ID 0x524D4602, commit 2b6944a,
-where the RTL freeze now stands) and adds spare cells to both levels, so
-that ECO 2 can be made in metal alone. The first release run (commit
-dc2b34c, record "Release 1.2, first run" in [runs/](runs/README.rst)) gave
-`SIGNOFF PASS rmf_part`; the top failed sign-off's clock slew on one spare
-flop (151.71 ps against 150 ps) and its reset crossing (a scan chain leaves
-the reset synchronizer's first stage into a lockup latch), and ECO 2's
-route left two shorts. Commits 61c53a4 (slew target, ECO route to Metal5)
-and 5c41542 (scan stitch) answer them; no full run has used them yet. The figures below the picture are
-from runs base-part-1 and base-top-1 (commit 65a2ab7) unless a line names
-the release run.
+**Release 1.2 is commit e356372.** It is a new base of both levels with
+spare cells, and ECO 2 made on the base's routed top in metal alone:
 
-![rmf_top of the new base, drawn from its GDS](doc/images/rmf_top_base.png)
+- The base takes ECO 1 into `rtl/` and `tb/` (LINES at 0x09, ID
+  0x524D4602, commit 2b6944a, where the RTL freeze stands), and adds a
+  spare stage to both levels. Outlines, pins and pin order are release
+  1.1's.
+- ECO 2: a write to ID (0x00) or LINES (0x09) is ignored and sets
+  STATUS.ADDR_ERR, and ID reads 0x524D4603
+  ([doc/interface.rst](doc/interface.rst), section Registers). It rewires
+  five spare gates and reroutes 25 nets. No cell is added, removed, resized
+  or moved, and the partitions are not touched
+  ([doc/eco.rst](doc/eco.rst), section on the metal-only method).
 
-The new base's top (run base-top-1), drawn from its GDS by
-`flow/layout_image.py`.
+The integrator takes the top's views from `build/rmf_top_eco2/handoff/`
+and the partition's from `build/rmf_part/handoff/`
+([doc/integration.rst](doc/integration.rst)).
+
+`make -j3 -k signoff` in a clean clone of 0f96e23, with the locked limits
+beside it, built the base of both levels (runs base-part-2 and base-top-2)
+and ECO 2. ECO 2's route and then its sign-off failed, and the clone moved
+to 440256e and then to e356372, which change only ECO 2's route stage, and
+ran `make -k signoff` again each time; the base kept its stamps. The last
+pass gave `SIGNOFF PASS rmf_part` and `SIGNOFF PASS rmf_top_eco2`, whose 31 checks
+include the frozen and equivalence checks; the top's sign-off had passed
+every check but DRC, which was still running, when this commit was made (record "Release 1.2" in [runs/](runs/README.rst), the
+failed attempts with it). A second clean clone of 0f96e23 rebuilt the
+base's final netlists and DEFs of both levels byte for byte, and
+`make base-check` compares them with `runs/base.sha256`. Figures below are
+from that run unless a line names another.
+
+![rmf_top of release 1.2, drawn from its GDS](doc/images/rmf_top_eco2.png)
+
+The top of release 1.2 (run eco2-m), drawn from its GDS by
+`flow/layout_image.py`. The base's top (run base-top-2) is in
+[doc/images/rmf_top_base.png](doc/images/rmf_top_base.png).
 
 | spare cells | rmf_part | rmf_top |
 |---|---|---|
-| groups on the 250 x 165 um grid | 30 | 40 |
-| cells, area | 420, 5,715 um2 | 560, 7,621 um2 |
-| share of the level's other cells | 1.69% of 24,904 | 2.15% of 26,102 |
-| leakage, typical Liberty | 71.9 nW | 95.8 nW |
-| farthest cell from a group (150 um) | 140.5 um, pass | 760.6 um, 107 cells beyond, open |
+| grid pitch | 250 x 165 um | 250 x 165 um |
+| groups, cells | 30, 420 | 44, 616 |
+| area | 5,715.4 um2 | 8,382.5 um2 |
+| leakage, typical Liberty | 71.9 nW | 105.4 nW |
+| share of the level's other final cells | 1.69% of 24,829 | 2.35% of 26,253 |
+| farthest cell from a group (150 um) | 140.5 um, pass | 758.7 um, 11 cells beyond, open |
 
 Each group holds an inverter, a buffer, NAND2, NOR2, AND2, OR2, AOI21,
 OAI21, a 2-to-1 multiplexer, an XOR2, a scan flop on the clk_core tree and
 in a chain, and three tie cells ([doc/plan.rst](doc/plan.rst), section Spare
-cells). The share is above the plan's 1.5%, because the 150 um reach sets
-the number of groups and the mix their size.
+cells). The figures come from `make spare-check` on each final database.
+The share is above the plan's 1.5%, because the 150 um reach sets the
+number of groups and the mix their size.
 
-| timing after extraction, flow (ns) | rmf_part 1.1 | base-part-1 | rmf_top 1.1 | base-top-1 |
-|---|---|---|---|---|
-| func setup slow / typ / fast | +0.163 / - / - | +0.178 / +1.628 / +2.282 | +0.074 / +1.554 / +2.266 | +0.162 / +1.463 / +2.198 |
-| func hold fast | +0.079 | +0.073 | +0.077 | +0.084 |
-| shift setup slow, shift hold fast | +16.912, +0.079 | +16.736, +0.073 | +2.531, +0.077 | +2.444, +0.048 |
-| clk_core insertion / skew through the hierarchy, slow | - | - | 2.984 / 0.629 | 3.103 / 0.851, over 0.7, open |
+| ECO 2 | target | measured (eco2-m) |
+|---|---|---|
+| spare cells used | nearest group with the types needed | 5 of group spare_31 (AOI21, inverter, OR2, AND2, mux), 97 um from the joined pins |
+| cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (sign-off goals pass) |
+| nets broken | | the D nets of rdata_core[0] and status_flags[4] (now spare inputs), and 11 spare inputs taken off the group's tie nets |
+| nets joined | | access, write, address 0x00 and address 0x09 terms, the two old D nets, and 5 new nets between the spare cells and the two registers |
+| nets rerouted | at most 30 | 25 (14 touched, 11 neighbours released beside the new pins) |
+| layers touched | Metal1 to Metal5 and their vias | new wires on Metal1 to Metal4 (Via1 to Via3); Metal5 and Via4 lose the released nets' old wires; TopVia1 to TopMetal2 unchanged |
+| frozen: ports, pins, pin order, outline, placement, clock tree, base layers, TopVia1 to TopMetal2 | unchanged, no exception | pass, 11 of 11 |
+| equivalence with the patched RTL's netlist | proved | pass, 6 of 6: 69 outputs and 3,394 registers |
 
-The 1.1 columns are the sign-off figures of release 1.1's release run; the
-base columns are the flow's own timing of runs base-part-1 and base-top-1,
-and the skew is `make clock-insertion` on them. `make flat-timing` on the
-base passes: func setup +0.162 ns (slow), hold +0.051 ns (shift, fast).
+| timing (ns), sign-off and flat | release 1.1 | base (base-part-2, base-top-2) | ECO 2 (eco2-m) |
+|---|---|---|---|
+| top, func setup slow / typ / fast | +0.074 / +1.554 / +2.266 | +0.046 / +1.387 / +2.133 | +0.036 / +1.380 / +2.127 |
+| top, func hold slow / typ / fast | +0.264 / +0.164 / +0.077 | +0.283 / +0.174 / +0.077 | +0.287 / +0.175 / +0.067 |
+| top, shift setup slow / typ / fast | +2.531 / +4.513 / +5.609 | +2.569 / +4.502 / +5.580 | +2.569 / +4.501 / +5.580 |
+| top, shift hold slow / typ / fast | +0.264 / +0.164 / +0.077 | +0.283 / +0.174 / +0.077 | +0.287 / +0.175 / +0.067 |
+| top, worst setup path (func, slow) | u_coef.part_q[27] to cf_data[27] | img_ready to img_data[3] | img_ready to img_data[3] |
+| top, worst hold path (func, fast) | not recorded | sp_sow to u_input.port_count[0] | mag_value[2] to u_output.g_entry[29].word[18] |
+| top, worst shift setup path | u_regs.addr_capture[6] to u_regs.rdata_core[2] | u_regs.addr_capture[7] to u_regs.rdata_core[9] | the same |
+| partition, func setup slow / typ / fast | +0.163 / - / - | +0.020 / +1.844 / +2.445 | the base's |
+| partition, func hold slow / typ / fast | - / - / +0.079 | +0.299 / +0.150 / +0.068 | the base's |
+| partition, shift setup slow / typ / fast | +16.912 / - / - | +17.066 / +18.141 / +18.742 | the base's |
+| flat, func setup slow / fast | +0.074 / - | +0.020 / +2.133 | +0.020 / +2.127 |
+| flat, func hold slow / fast | - / +0.077 | +0.283 / +0.064 | +0.287 / +0.064 |
+| flat, shift setup slow / fast | +2.531 / - | +2.569 / +5.580 | +2.569 / +5.580 |
+| flat, shift hold slow / fast | - / +0.077 | +0.283 / +0.064 | +0.287 / +0.064 |
+| flat, worst setup path (func, slow) | u_coef.part_q[27] to cf_data[27] | u_part0/u_phase.delta[0] to u_part0/phase[27] | the same |
+| flat, worst hold path (fast) | not recorded | u_part2/spare_01_flop to u_part2/u_fft.u_bf1.delay_re[215] (SCD) | the same |
+| TNS, every mode and corner | 0 | 0 | 0 |
 
-`signoff run signoff/rmf_part.toml` on base-part-1 passed 29 checks, its
-mutants among them, and failed only the record: the wire length is 3.4%
-above release 1.1's recorded figure, from the spare groups, and the record
-is rewritten by the next release run (pending row). The top's sign-off on
-base-top-1 had passed every check through mutants, IR drop (static) and
-gatesim when this commit was made; its LVS stopped because the partition's
-sign-off had not finished beside it, and its DRC was still running, so the
-top is not signed off yet. ECO 2's function checks on its patched sources
-pass: 27 of 30 mutants, 19 of 20 in control logic, no survivor in the
-changed lines. CI (`.ci/run` with an empty HOME, in a clean clone) passed 22 of 22 steps on commit c7057d7.
+The top's and the partition's figures are sign-off's (its timing reports
+of each mode and corner), the 1.1 figures release 1.1's sign-off and flat
+figures, where its records give them. Flat timing (`make flat-timing`,
+`make eco2-checks`) times both netlists with their parasitics at the slow
+and fast corners. The worst flat paths lie in the partition, whose setup
+margin is 20 ps at the slow corner. The worst hold path of the flat view
+runs from a spare flop's output, which is tied into its chain, to the scan
+input of the next flop.
 
-ECO 2 (a write to ID or LINES sets STATUS.ADDR_ERR, ID 0x524D4603) has its
-patches in `eco/`, its sign-off configuration `signoff/rmf_top_eco2.toml`,
-and its metal-only stage (`make eco2`: `flow/eco_metal.py`,
-`flow/eco_route.py`, `flow/eco_timing.tcl`), planned in
-[doc/eco.rst](doc/eco.rst). On the base of run base-top-1 (trials in record
-"ECO 2 trials", [runs/](runs/README.rst)) it used five spare cells of one
-group, added, removed, resized and moved no cell, rerouted 23 nets, and
-passed sign-off's frozen check (13 of 13) and equiv check (6 of 6).
+| clock and test | release 1.1 | base (base-top-2) | ECO 2 (eco2-m) |
+|---|---|---|---|
+| clk_core insertion / skew through the hierarchy, slow | 2.984 / 0.629 ns | 3.093 / 0.689 ns | 3.137 / 0.689 ns |
+| scan chains: 16 through the partitions, 4 of the top's own | 698 flops each; 849, 849, 848, 848 | 706, 706, 705, 705 in each partition; 860, 860, 859, 859 | same as the base |
+| scan shift of every chain (`make scan-shift-top`, `make eco2-checks`) | pass | pass | pass |
+| static IR drop, top | 0.100% | 0.088% (1.06 mV) | 0.088% (1.06 mV) |
+| DRC, LVS | 0, clean | DRC running, LVS clean | 0, clean |
+
+The limits of the clock are 5.1 ns and 0.7 ns. The latest clk_core sink is
+the spare flop of a partition's group (u_part2/spare_29_flop), the earliest
+a partition SRAM. ECO 2 reroutes three 1,000 um input nets beside the
+clock root, which adds 46 fF of coupling to clknet_0_clk_core and 44 ps of
+insertion; the skew stays 0.689 ns.
 
 Release 1.1's clean run fails rmf_part's mutant bar under the installed
 sign-off (signoff 1.6d: 25 of 30, where 26 are needed). Commit a481d0f
@@ -231,22 +274,30 @@ the ECO top. Flat timing now counts port budgets from the top's own
 registers, as sign-off does, and the img_data[5] output hold that it read
 94 ps low in release 1.0 was that reference, not a margin.
 
-The new base adds the spare stage (`flow/spares.py`) and its check
-(`make spare-check`), ECO 2's patches, design list, synthesis target and
-sign-off configuration, and the tests of ECO 2 on the patched testbench.
-rmf_part meets its mutant bar again with the partition testbench
-`tb/rmf_part_tb.sv`.
+Release 1.2 (commit e356372) closes the new base and ECO 2: the spare stage
+(`flow/spares.py`) and its check (`make spare-check`) in both levels, the
+base's hashes in `runs/base.sha256` with `make base-check`, ECO 2's patches,
+its metal-only stage (`flow/eco_metal.py`, `flow/eco_route.py`,
+`flow/eco_timing.tcl`) with its own sign-off configuration, and the tests of
+ECO 2 on the patched testbench. rmf_part meets its mutant bar again with the
+partition testbench `tb/rmf_part_tb.sv`. Both levels' LEF pins were
+compared with release 1.1's (`make pin-check`).
 
 Open, with its figure in `signoff/pending`:
 
-- rmf_top on the new base: clock slew at spare_43_flop (151.71 ps of 150)
-  and the rst_core_n crossing through a scan lockup, from the first
-  release run, with fixes committed and not yet run; ECO 2 is neither routed nor signed off on that base, so
-  release 1.2 does not exist.
-- The spare check of the release run's top was not reached, and
-  `make base-check` holds base-top-1's hashes, which the base no longer
-  matches.
-
+- The spare check of the top: 11 of 26,253 cells lie beyond 150 um of a
+  group (worst 758.7 um): nine repair buffers and antenna diodes in the
+  strip between the north partitions and the die's north edge, where the
+  spare stage finds no room for a group of three rows, a repair buffer at
+  the east edge and a clock buffer in the channel between the south
+  partitions. The partition
+  passes. The fix is a base change and is not made.
+- The stage margin check of the partition: one endpoint's setup estimate
+  after the clock tree fell 0.859 ns to extraction, 9 ps beyond the
+  written margin of 0.850 ns. No endpoint fails at sign-off. A larger
+  margin changes the base and is not made in this release.
+- The sign-off verdict of the base's top: its DRC was still running when
+  this commit was made.
 - The layer RC correlation reaches at best 40.7% (partition) and 40.2%
   (top) against 90%, after four fits. At both levels the spread follows
   each net's coupling to its neighbours, which one value per layer cannot
@@ -254,13 +305,29 @@ Open, with its figure in `signoff/pending`:
 
 Known weaknesses, not failing any check:
 
+- The clk_core skew through the hierarchy is 0.689 ns of 0.7 ns at the
+  slow corner, in the base and after ECO 2; the latest sink is a spare flop
+  of a partition, the earliest a partition SRAM. A tree change of the base
+  that adds 11 ps breaks it.
+- ECO 2 releases three input nets of about 1,000 um that cross its new
+  pins and routes them again on Metal1 to Metal4. They now run beside the
+  clock root for most of their length, which adds 46 fF to
+  clknet_0_clk_core and 44 ps to the insertion, and the func setup slack of
+  the top at the slow corner falls from +0.048 to +0.033 ns in the flow's
+  timing. A later metal-only ECO near the register file will release
+  the same nets.
+- Release 1.2's last `make -k signoff` pass ran at commit e356372 on the
+  base that the clone built at 0f96e23, since the commits between them
+  change only ECO 2's stage; the base was not rebuilt at e356372, and the
+  second clean build that shows the exact rebuild is of 0f96e23.
 - The partition's timing models, which the top is built from, count the
   0.025 pF port load twice on their outputs, so the top reads their
   clock-to-output up to about 0.1 ns pessimistic. The top's hand-off model
   is corrected for it.
-- The top's worst setup path (+0.075 ns) and the skew through the hierarchy
-  (0.627 ns of 0.7 ns) have their causes and next steps in the record; the
-  flow has no useful-skew step yet.
+- The top's worst setup slack is +0.036 ns in release 1.2 (img_ready to
+  img_data[3], an input whose budget counts from the port registers'
+  clock) and was +0.075 ns in release 1.0; the flow has no useful-skew step
+  yet.
 - The top is 35% above the plan's first estimate of its cells; the plan is
   corrected, and area recovery waits until after release 1.0.
 - The hand-off LEF, netlists and SDC are checked by the hand-off script
@@ -284,13 +351,14 @@ is streamed with `$PYTHON_EXE`, which must have the klayout module.
 | `bash .ci/run` | the test command: everything CI checks, about 15 minutes |
 | `make -k signoff` | both levels of the base to GDS, ECO 2 in metal on the base's routed top, the sign-off command on all three, the hand-off views and the project's own checks |
 | `make eco2`, `make signoff-eco2` | ECO 2: the net search and rewire on the spare cells, the route with every other wire held, extraction, timing check and GDS in `build/rmf_top_eco2/`, and its sign-off |
-| `make eco2-checks`, `make eco2-bad` | the project's checks on the ECO top (floorplan, spare cells, scan shift, flat timing, clock insertion, hand-off and Liberty check), and the ECO's own checks on their bad inputs |
+| `make eco2-checks`, `make eco2-bad` | the project's checks on the ECO top, each a target of its own (`eco2-floorplan`, `eco2-spares`, `eco2-scan`, `eco2-flat`, `eco2-insertion`, `eco2-liberty`, the last with the hand-off views), and the ECO's own checks on their bad inputs |
+| `make level-checks` | floorplan, spare, stage margin, path margin and layer RC checks of both levels' final databases |
 | `make final` | both levels to GDS, with the partition's views and each level's layout picture |
 | `make handoff`, `make liberty-check` | the hand-off views of both levels in `build/<level>/handoff/`, and the top's Liberty against flat timing |
 | `make flat-timing`, `make clock-insertion`, `make scan-shift-top` | the project's own checks through the hierarchy, on the routed levels |
 | `make eco2-src`, `make eco2-synth`, `make eco2-function` | ECO 2's patched copy of `rtl/` and `tb/`, its synthesis, and its four-state run and LINES unit testbench |
 | `make base-check` | the base's final netlists and DEFs of both levels against `runs/base.sha256` |
-| `make LEVEL=<level> CHECK_STAGE=final spare-check` | the spare cells of a routed level: kept, tied, open, and within 150 um of every cell |
+| `make LEVEL=<level> CHECK_STAGE=final spare-check` | the spare cells of a routed level: kept, tied, open, within 150 um of every cell, with their area and typical leakage |
 | `make lines-wrap` | the unit testbench of LINES through its wrap, and its bad input |
 | `make LEVEL=<level> rc-correlation stage-margins path-margins` | a routed level's layer RC against extraction, its stage margins and its worst paths |
 | `make xcheck`, `make assertions` | the four-state reset simulation and the testbench with bound assertions, each with its bad input |
