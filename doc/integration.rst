@@ -10,45 +10,49 @@ need to place it in the sonar chip, connect it and time it against the
 front end and the detector. The ports and registers themselves are
 specified in :doc:`interface`.
 
-Take the views of release 1.1: the top's from ``build/rmf_top_eco1/handoff/``
-and the partition's from ``build/rmf_part/handoff/``. Release 1.1 is release
-1.0 with functional ECO 1 alone, which adds the register LINES at 0x09 and
-changes the ID to 0x524D4602 (:doc:`interface`, section Registers). The ECO
-is a script on release 1.0's routed top and is described in :doc:`eco`. The
-ports, the pins and their order and the outline are those of release 1.0,
-and the partition's views are written from the same routed partition
-(run part-route-15). The ECO's sign-off check of the frozen design found
-no change to ports, pins, pin order, outline, placement or clock tree
-beyond the ECO's own exceptions (105 removed cells, 17 new clock sinks and
-3 new clock buffers).
+Take the views of release 1.2: the top's from ``build/rmf_top_eco2/handoff/``
+and the partition's from ``build/rmf_part/handoff/``. Release 1.2 is a new
+base of both levels, built with spare cells (:doc:`plan`, section Spare
+cells), and functional ECO 2 made in metal alone on the base's routed top
+(:doc:`eco`, section Metal-only ECO: ECO 2). The base takes ECO 1 of release
+1.1 into its RTL, so it holds the register LINES at 0x09 and reads ID as
+0x524D4602. After ECO 2 a write to ID (0x00) or LINES (0x09) is ignored
+and sets STATUS.ADDR_ERR, and ID reads 0x524D4603 (:doc:`interface`, section
+Registers). The ECO joins five spare cells of the top with new wires, adds,
+removes and moves no cell, and does not touch the partitions. The
+outline, the ports, the pins and their order are those of release 1.1
+(commit 8d25ca6) at both levels.
 
-Every figure below names the run that made it. Figures of the top come from
-run eco1-d, the ECO's build in ``build/rmf_top_eco1/`` (record "ECO 1 on the
-routed top" in ``runs/``), and from the project's checks on it. The release
-run of commit 8d25ca6 (record "Release 1.1") rebuilt eco1-d to the same
-netlist, DEF and reports, ran every project check on it again with the same
-results, and gave ``SIGNOFF PASS rmf_top_eco1``; sign-off figures below come
-from that run. Figures of the partition come from run part-route-15, the routed
-partition of ``make -k signoff`` at commit b643279 (record "Closure of both
-levels"), which the ECO does not touch. Run top-route-4 is release 1.0's top
-from the same ``make -k signoff``. It is named below where a figure was read
-on it and found unchanged in eco1-d, and where eco1-d was not measured.
-Section Differences from release 1.0 lists the figures that the ECO
-changed. When the design is rebuilt, only the tables change.
+Every figure below names the run that made it. Runs base-part-2 and
+base-top-2 are the base of both levels, built by the release run in a clean
+clone of commit 0f96e23 (record "Release 1.2" in ``runs/``). A second clean
+build of the same commit gave byte-identical final netlists and DEFs. The
+release run then moved its clone to commit 440256e and on to e356372, whose
+changes to the flow after 0f96e23 touch only ECO 2's route stage, and ran
+``make -k signoff`` again each time without rebuilding the base. Run eco2-m
+is ECO 2 as the last of these passes built it in ``build/rmf_top_eco2/``, at
+commit e356372. Figures of the top come from eco2-m and from the project's
+checks on it (``make eco2-checks``), and figures of the partition from
+base-part-2, which the ECO does not touch. Run base-top-2 is named where a
+figure was read on it. Section Differences from release 1.1 lists the
+figures that changed.
+When the design is rebuilt, only the tables change.
 
 Outline and pins
 ----------------
 
 The outline, the pin edges and the layers follow :doc:`plan`, section
-Floorplan, and ``flow/config/rmf_top.tcl``. The positions below were
-read from the final DEF of run top-route-4. The final DEF of run eco1-d has
-the same die area, rows, partition and SRAM placements and TopMetal2 supply
-straps, the same 194 pins with their shapes and layers, and the same cells
-on every port net. Its hand-off LEF is identical to release 1.0's, byte for
-byte. x runs east from the west edge and y north from the south edge. The
-centre line of the die is x = 1,530 um.
+Floorplan, and ``flow/config/rmf_top.tcl``. They are release 1.1's and did
+not change. The positions below were read from the final DEF of run eco2-m,
+whose die area, cells, partitions and SRAMs in their places, TopMetal2
+supply straps and 194 pins with their shapes and layers are those of
+base-top-2's final DEF. The pin comparison (``make pin-check``) found the
+121 signal pins of rmf_part and the 192 of rmf_top equal to release 1.1's
+floorplans on an earlier build of the same floorplan. Its result for this
+release build is reported in the README. x runs east from the west edge and
+y north from the south edge. The centre line of the die is x = 1,530 um.
 
-.. list-table:: Outline, runs top-route-4 and eco1-d
+.. list-table:: Outline, run eco2-m (unchanged from release 1.1)
    :header-rows: 1
 
    * - item
@@ -64,7 +68,7 @@ centre line of the die is x = 1,530 um.
    * - band
      - 330 um high, centred, between the two partition rows
 
-.. list-table:: Pin map, runs top-route-4 and eco1-d
+.. list-table:: Pin map, run eco2-m (unchanged from release 1.1)
    :header-rows: 1
 
    * - interface
@@ -120,15 +124,18 @@ west and east edges and one every 0.48 um on the north edge. The TopMetal1
 pins are 1.64 um square and stand between the partitions' TopMetal1 straps,
 within 302 um of the centre line.
 
-The first cell behind every data, reset and test port stands within 46 um
-of its pin, so your driver sees a short wire. The north port buffers stand
-in the row strip between the north partitions and the die edge. The clocks
-are the exception. clk_core drives a root buffer at its pin and a second one
-146 um down the channel, and the root buffer of clk_reg stands 917 um south
-of its pin, in the band, so your clk_reg driver sees that wire. No cell of
-release 1.0 moved in the ECO, so these distances hold in run eco1-d. Both
-clock inputs met sign-off's slew limits at every corner in run eco1-d with
-the sg13g2_buf_4 that the constraints put on every input. Note that
+The first cell behind every data, reset and test port stands within 65 um
+of its pin (cell centre, read from the final DEF of eco2-m), so your driver
+sees a short wire. The farthest are the image output buffers, and every
+other port has its cell within 46 um. The north port buffers stand in the
+row strip between the north partitions and the die edge. The clocks are the
+exception. clk_core drives a root buffer 13 um from its pin and a second
+buffer 83 um down the channel, and the root buffer of clk_reg stands 934 um
+south of its pin, in the band, so your clk_reg driver sees that wire. The
+ECO moved no cell, so these distances are base-top-2's too. The ECO's
+timing check found no slew, capacitance or fanout miss in eco2-m in any
+mode and corner, with the sg13g2_buf_4 that the constraints put on every
+input, so both clock inputs meet their slew limits. Note that
 reg_wdata[31:24] drive no cell.
 
 Supplies
@@ -158,29 +165,28 @@ below leave out the drop of your own grid up to the TopMetal2 straps.
      - value
      - run
    * - static drop, rmf_top, VDD
-     - 0.075% (0.90 mV), limit 1.5%
-     - top-route-4 (release 1.0), sign-off
+     - 0.067% (0.80 mV), limit 1.5%
+     - eco2-m, sign-off
    * - static drop, rmf_top, VSS
-     - 0.100% (1.20 mV), limit 1.5%
-     - top-route-4 (release 1.0), sign-off
+     - 0.088% (1.06 mV), limit 1.5%
+     - eco2-m, sign-off
    * - static drop, rmf_part, VDD
-     - 0.109% (1.31 mV), limit 1.5%
-     - part-route-15, sign-off
+     - 0.101% (1.21 mV), limit 1.5%
+     - base-part-2, sign-off
    * - static drop, rmf_part, VSS
-     - 0.054% (0.65 mV), limit 1.5%
-     - part-route-15, sign-off
+     - 0.069% (0.83 mV), limit 1.5%
+     - base-part-2, sign-off
+   * - power of one partition, workload run, typical corner (estimate)
+     - 52.74 mW
+     - base-part-2, sign-off
    * - power of the block, workload run, typical corner (estimate)
-     - 254.3 mW, of which 52.37 mW in each partition
-     - top-route-4 (release 1.0), sign-off
+     - 256.49 mW, of which 52.74 mW in each partition
+     - eco2-m, sign-off
 
-The figures of the top above are release 1.0's. The release 1.1 top reads
-a static drop of 0.100% (1.20 mV) and 254.42 mW in the release run of
-8d25ca6. The ECO adds 271 cells to the top and removes 105.
-
-The power figure is an estimate. The top counts each partition with the
-power of its own sign-off run rather than from its netlist, and the
-activity comes from a simulation without cell delays, so glitch power is
-left out.
+Both power figures are estimates, because the activity comes from a
+simulation without cell delays, so glitch power is left out. The top's
+sign-off counts each partition with the power of its own sign-off run
+rather than from its netlist.
 
 Clocks
 ------
@@ -190,13 +196,12 @@ one root, the pin at the north end of the channel. The tree of each clock
 runs from that pin through the top to every register and SRAM of the top and
 of the four partitions, so the figures below are the whole insertion delay
 that you balance against the front end and the detector on the same root.
-They come from the clock insertion check, which ``make clock-insertion``
-runs for release 1.0 and ``make eco1-checks`` for the ECO. It times the
-routed netlists of both levels flat with their extracted parasitics and the
-functional constraints, and counts from the block pin. Each arrival is the
-mean of its early and late arrival.
+They come from the clock insertion check, which ``make eco2-checks`` runs on
+the ECO top. It times the routed netlists of both levels flat with their
+extracted parasitics and the functional constraints, and counts from the
+block pin. Each arrival is the mean of its early and late arrival.
 
-.. list-table:: Clock insertion delay in func mode, runs eco1-d and part-route-15
+.. list-table:: Clock insertion delay in func mode, runs eco2-m and base-part-2
    :header-rows: 1
 
    * - corner
@@ -208,60 +213,63 @@ mean of its early and late arrival.
      - skew (ns)
    * - slow
      - clk_core
-     - 14,508
-     - 2.354
-     - 2.853
-     - 2.984
-     - 0.629
+     - 14,672
+     - 2.448
+     - 2.901
+     - 3.137
+     - 0.689
    * - typ
      - clk_core
-     - 14,508
-     - 1.504
-     - 1.877
-     - 1.974
-     - 0.470
+     - 14,672
+     - 1.648
+     - 1.918
+     - 2.093
+     - 0.445
    * - fast
      - clk_core
-     - 14,508
-     - 1.049
-     - 1.330
-     - 1.397
-     - 0.349
+     - 14,672
+     - 1.161
+     - 1.365
+     - 1.503
+     - 0.342
    * - slow
      - clk_reg
      - 75
-     - 0.830
-     - 0.834
-     - 0.839
-     - 0.009
+     - 0.840
+     - 0.844
+     - 0.850
+     - 0.010
    * - typ
      - clk_reg
      - 75
-     - 0.520
-     - 0.523
      - 0.527
-     - 0.006
+     - 0.530
+     - 0.534
+     - 0.007
    * - fast
      - clk_reg
      - 75
-     - 0.348
-     - 0.350
      - 0.353
+     - 0.355
+     - 0.358
      - 0.005
 
-The specification's limits are 5.1 ns of insertion and 0.7 ns of skew. The
-earliest clk_core sinks are the top's two-port SRAMs, which the flow
-clocks about 0.35 ns ahead of the top's registers on purpose, and the
-latest are ping memory capture registers of the partitions. The
-partitions' registers lie between 2.707 ns and 2.984 ns at the slow corner.
-The clk_core sinks include the ECO's 17 new registers, which take copies of
-the nearest leaf buffers of the tree. The means of the table are taken
-over every sink in the list that the check writes, and the
-clk_reg sinks include the lockup latch of chain 19. The port budgets below
-count from the mean arrival at the top's own registers, which sign-off gives
-as 2.720 ns (slow), 1.754 ns (typ) and 1.229 ns (fast) for clk_core and
-0.834 ns (slow) for clk_reg in eco1-d. Balance your tree to that mean and
-not to the latest sink.
+The specification's limits are 5.1 ns of insertion and 0.7 ns of skew, so
+the clk_core skew at the slow corner keeps 11 ps. The earliest clk_core
+sinks are now the partitions' ping memories (2.448 ns to 2.541 ns at the
+slow corner), and the latest is a spare flop of a partition
+(u_part2/spare_29_flop, 3.137 ns). The partitions' registers lie between
+2.760 ns and 3.137 ns, and the top's between 2.575 ns and 3.084 ns, at the
+slow corner. The clk_core sinks include the spare flops, 44 at the top and
+30 in each partition, which ECO 2 does not use, and the clk_reg sinks
+include the lockup latch of chain 19. The means of the table are taken
+over every sink in the list that the check writes.
+
+The port budgets below count from the mean arrival at the top's own
+registers, which sign-off gives as 2.842 ns (slow), 1.841 ns (typ) and
+1.297 ns (fast) for clk_core and 0.844 ns (slow) for clk_reg in eco2-m.
+The top's own registers in the list of the clock insertion check give the
+same means. Balance your tree to that mean and not to the latest sink.
 
 Resets
 ------
@@ -348,7 +356,7 @@ The register port crosses into clk_core inside the block through its own
 synchronizers, so you need not relate clk_reg to clk_core. The reset pins
 are asynchronous in func mode.
 
-.. list-table:: Worst slack of the top, run eco1-d, in ns (estimates)
+.. list-table:: Worst slack of the top, run eco2-m, in ns (estimates)
    :header-rows: 1
 
    * - mode
@@ -359,49 +367,54 @@ are asynchronous in func mode.
      - hold, flow
    * - func
      - slow
-     - +0.074
-     - +0.264
-     - +0.074
-     - +0.252
+     - +0.036
+     - +0.287
+     - +0.033
+     - +0.287
    * - func
      - typ
-     - +1.554
-     - +0.164
-     - +1.571
-     - +0.147
+     - +1.380
+     - +0.175
+     - +1.378
+     - +0.175
    * - func
      - fast
-     - +2.266
-     - +0.077
-     - +2.277
-     - +0.076
+     - +2.127
+     - +0.067
+     - +2.122
+     - +0.067
    * - shift
      - slow
-     - +2.531
-     - +0.264
-     - +2.531
-     - +0.252
+     - +2.569
+     - +0.287
+     - +2.569
+     - +0.287
    * - shift
      - typ
-     - +4.513
-     - +0.164
+     - +4.501
+     - +0.175
      - not timed
      - not timed
    * - shift
      - fast
-     - +5.609
-     - +0.077
-     - +5.609
-     - +0.076
+     - +5.580
+     - +0.067
+     - +5.580
+     - +0.067
 
-The sign-off columns come from the sign-off run on eco1-d and the flow
-columns from the flow's routed timing report of eco1-d. The total negative
-slack is 0 in every mode and corner. Sign-off's worst setup path (func,
-slow) runs from u_coef.part_q[27]_reg to cf_data[27]_reg, and its worst
-hold path (fast) from u_mag.x_last[15]_reg to the scan input of
-u_mag.x_last[13]_reg.
+The sign-off columns come from the sign-off run on eco2-m. The flow
+columns come from the ECO's timing check (``reports/eco_timing.txt`` of
+eco2-m), which times the ECO top on its own extraction in every mode and
+corner that the flow times, and agree with the flow's routed timing report
+of eco2-m. Both read the partitions through their timing models, which is
+why the slacks are marked as estimates. The total negative slack is 0 in
+every mode and corner. The worst setup path (func, slow) runs from the
+img_ready input to img_data[3]_reg, on the image port's budget of 3.70 ns,
+in both, and sign-off reads 3 ps more slack on it. Sign-off's worst hold
+path (fast) runs from mag_value[2]_reg to
+u_output.g_entry[29].word[18]_reg.
 
-.. list-table:: Worst slack flat through the hierarchy, runs eco1-d and part-route-15, in ns
+.. list-table:: Worst slack flat through the hierarchy, runs eco2-m and base-part-2, in ns
    :header-rows: 1
 
    * - mode
@@ -410,23 +423,37 @@ u_mag.x_last[13]_reg.
      - hold
    * - func
      - slow
-     - +0.074
-     - +0.264
+     - +0.020
+     - +0.287
    * - func
      - fast
-     - +2.266
-     - +0.077
+     - +2.127
+     - +0.064
    * - shift
      - slow
-     - +2.531
-     - +0.264
+     - +2.569
+     - +0.287
    * - shift
      - fast
-     - +5.609
-     - +0.077
+     - +5.580
+     - +0.064
 
-The flat figures come from the flat timing check of ``make eco1-checks``,
-and the total negative slack is 0 there too.
+The flat figures come from the flat timing check of ``make eco2-checks``,
+and the total negative slack is 0 there too. Flat timing reads every
+netlist with its extracted parasitics, so it also sees the partitions'
+own paths. Its worst setup path (func, slow) lies inside a partition, from
+u_part0/u_phase.delta[0]_reg to u_part0/phase[27]_reg, and is the
+partition's own worst path in base-part-2's sign-off (+0.020 ns). Its worst
+hold path (func, fast) runs from the spare flop u_part2/spare_01_flop to the
+scan input of u_part2/u_fft.u_bf1.delay_re[215]_reg.
+
+The top's own paths agree with the ECO's timing check. At the fast corner
+flat timing's worst setup path is the image port's, from img_ready to
+img_data[8]_reg, at +2.127 ns against +2.122 ns in the ECO's timing check
+and +2.127 ns in sign-off. The
+shift setup at the slow corner (+2.569 ns, from u_regs.addr_capture[7]_reg
+to u_regs.rdata_core[9]_reg) and the func hold at the slow corner
+(+0.287 ns) are the same figures in both.
 
 .. list-table:: Other figures at the ports
    :header-rows: 1
@@ -435,22 +462,12 @@ and the total negative slack is 0 there too.
      - value
      - run
    * - worst removal slack, shift mode, fast corner (estimate)
-     - +0.126 ns
-     - eco1-d, sign-off and the flow's routed timing report
+     - +0.158 ns
+     - eco2-m, sign-off and the flow's routed timing report
    * - spread of the port registers' clock arrival (sign-off's port skew)
-     - 0.147 ns
-     - eco1-d, sign-off
-
-The top's sign-off times the partitions through their timing models, which
-is why its slacks are marked as estimates. Flat timing reads every
-netlist with its extracted parasitics. In eco1-d it finds the same worst
-setup and hold paths as sign-off, and the slacks agree within 1 ps. Flat
-timing's port budgets now count from the mean clock arrival at the top's
-own registers, as sign-off's do. Until this release they counted from the
-mean over every register and SRAM of the hierarchy, so release 1.0's
-flat figures are given here as the corrected check read them on release
-1.0's top, rebuilt exactly in the release run of 8d25ca6 (+0.075 ns setup
-and +0.078 ns hold).
+     - 0.250 ns, from the shift mode's clk_core registers at the slow
+       corner. In func mode the clk_core port registers read 0.205 ns.
+     - eco2-m, sign-off
 
 Scan
 ----
@@ -462,7 +479,7 @@ mode are 25% of the 40 ns period, and every functional port keeps its func
 mode budget. scan_out is 0 in the RTL and is connected only by the flow's
 scan stitching.
 
-.. list-table:: Scan chains, runs eco1-d and part-route-15
+.. list-table:: Scan chains, runs eco2-m and base-part-2
    :header-rows: 1
 
    * - chains
@@ -471,30 +488,30 @@ scan stitching.
      - clocks
    * - 0 to 15, four in each partition
      - scan_in[15:0] to scan_out[15:0]
-     - 698
+     - 706, 706, 705 and 705 in each partition
      - clk_core
    * - 16, 17
      - scan_in[16], scan_in[17] to scan_out[16], scan_out[17]
-     - 849
+     - 860
      - clk_core
    * - 18
      - scan_in[18] to scan_out[18]
-     - 848
+     - 859
      - clk_core
    * - 19
      - scan_in[19] to scan_out[19]
-     - 848
-     - 74 clk_reg flops, then a lockup latch, then 774 clk_core flops
+     - 859
+     - 74 clk_reg flops, then a lockup latch, then 785 clk_core flops
 
 The lockup latch of chain 19 (an sg13g2_dllrq_1, open while clk_reg is low)
 lets the chain pass from clk_reg to clk_core, so its output is on clk_core.
-A shift of every chain takes 849 cycles. The ECO's 17 registers were shared
-out over the top's four chains and joined only their clk_core parts. The
-scan shift simulation of ``make eco1-checks`` shifted a pattern through all
-20 chains of the routed netlists of eco1-d and part-route-15 without a
-failure, and the floorplan check of the same target found every one of the
-top's 3,394 scan flops on a chain. Capture is not specified and is not
-timed.
+A shift of every chain takes 860 cycles. The spare flops are on the chains
+(44 on the top's four, 30 on each partition's four), and ECO 2 changed no
+chain. The scan shift simulation of ``make eco2-checks`` shifted a pattern
+of 1,244 cycles through all 20 chains of the routed netlists of eco2-m and
+base-part-2 without a failure, and the floorplan check of the same target
+found every one of the top's 3,438 scan flops on a chain. Capture is not
+specified and is not timed.
 
 Keep-outs
 ---------
@@ -509,18 +526,19 @@ Hand-off views
 --------------
 
 The hand-off step writes the views of each level from its final database.
-For release 1.1 ``make eco1-checks`` runs it and writes them into
-``build/rmf_top_eco1/handoff/`` (from run eco1-d) and
-``build/rmf_part/handoff/`` (from run part-route-15). Each folder holds a
-``manifest.json`` that lists every file with its kind, corner or mode,
-size, SHA-256 and the commit that wrote it. Both manifests record commit
-8d25ca6 with a modified working tree. You integrate rmf_top from
-``build/rmf_top_eco1/handoff/``. Release 1.0's folder
-``build/rmf_top/handoff/`` holds the top without ECO 1. The
-partition's folder is there for a flat check of the partitions and is not
-needed to place the block.
+For release 1.2 the release run wrote them into
+``build/rmf_top_eco2/handoff/`` (from run eco2-m, ``make eco2-checks``) and
+``build/rmf_part/handoff/`` (from run base-part-2, ``make handoff``). Each
+folder holds a ``manifest.json`` that lists every file with its kind, corner
+or mode, size, SHA-256 and the commit that wrote it. The top's manifest
+records commit e356372 and the partition's commit 0f96e23, both with a
+clean working tree. You integrate rmf_top from
+``build/rmf_top_eco2/handoff/``. The base's folder ``build/rmf_top/handoff/``
+holds the top without ECO 2, which reads ID as 0x524D4602. The partition's
+folder is there for a flat check of the partitions and is not needed to
+place the block.
 
-.. list-table:: Files of ``build/rmf_top_eco1/handoff/``
+.. list-table:: Files of ``build/rmf_top_eco2/handoff/``
    :header-rows: 1
 
    * - view
@@ -556,50 +574,68 @@ needed to place the block.
      - the block's constraints of each mode
      - timing the block alone, and the reference for its port budgets
 
-The sizes below are those that the manifest records for run eco1-d, and
-``ls -l`` gives the same.
+The sizes below are those that the two manifests record.
 
-.. list-table:: Sizes of the top's views, run eco1-d
+.. list-table:: Sizes of the views in bytes, runs eco2-m and base-part-2
    :header-rows: 1
 
-   * - file
-     - bytes
-   * - ``rmf_top.gds``
-     - 59,862,266
-   * - ``rmf_top.lef``
+   * - view
+     - ``rmf_top.*`` (eco2-m)
+     - ``rmf_part.*`` (base-part-2)
+   * - ``.gds``
+     - 60,507,656
+     - 27,516,246
+   * - ``.lef``
      - 44,744
-   * - ``rmf_top.slow.lib``
-     - 147,273
-   * - ``rmf_top.typ.lib``
+     - 27,255
+   * - ``.slow.lib``
      - 147,274
-   * - ``rmf_top.fast.lib``
-     - 147,275
-   * - ``rmf_top.pg.v``
-     - 3,995,864
-   * - ``rmf_top.v``
-     - 3,210,604
-   * - ``rmf_top.slow.spef``
-     - 25,242,176
-   * - ``rmf_top.typ.spef``
-     - 25,242,175
-   * - ``rmf_top.fast.spef``
-     - 25,242,176
-   * - ``rmf_top.func.sdc``
-     - 79,296
-   * - ``rmf_top.shift.sdc``
-     - 79,844
+     - 86,550
+   * - ``.typ.lib``
+     - 147,271
+     - 86,563
+   * - ``.fast.lib``
+     - 147,276
+     - 86,574
+   * - ``.pg.v``
+     - 4,080,445
+     - 3,734,377
+   * - ``.v``
+     - 3,274,095
+     - 2,976,629
+   * - ``.slow.spef``
+     - 25,726,637
+     - 22,631,065
+   * - ``.typ.spef``
+     - 25,726,636
+     - 22,631,064
+   * - ``.fast.spef``
+     - 25,726,637
+     - 22,631,065
+   * - ``.func.sdc``
+     - 79,652
+     - 50,572
+   * - ``.shift.sdc``
+     - 80,202
+     - 50,691
 
-``build/rmf_part/handoff/`` holds the same set for the partition, named
-``rmf_part.*``. The top's GDS, netlist without supplies and SPEF, and the
-partition's, are the files that flat timing, clock insertion and the scan
-shift simulation read, which their SHA-256 figures show. ``rmf_top.gds`` is
-the GDS that the ECO's sign-off configuration names, but DRC and LVS have
-not been run on it (see What is not signed off). The partition's views were
-written again from the unchanged database of part-route-15. Their GDS,
-netlist without supplies and SPEF are identical to that run's final files,
-and their Liberty files to those in ``build/rmf_part/abstract/``. They were
-not compared with the files of release 1.0's partition folder, whose
-manifest the new one replaced.
+The top's GDS, netlist without supplies and SPEF have the SHA-256 of
+eco2-m's final files, and the partition's those of base-part-2's final
+files, which flat timing, clock insertion and the scan shift simulation
+read. The partition's Liberty files are the files of
+``build/rmf_part/abstract/``, with the same SHA-256. ``rmf_top.gds`` is the
+GDS that the ECO's sign-off configuration names. In the sign-off of eco2-m
+its DRC ran 862 KLayout rules with no violation, and LVS compared 96,290
+instances, 30,156 nets and 194 ports with no fault. Both read rmf_part and
+the kit's two-port SRAM as black boxes, and the partition passed its own
+DRC and LVS in the sign-off of base-part-2. Density was not checked.
+
+The top's LEF is byte for byte base-top-2's hand-off LEF, since the ECO
+changes no pin. Its obstructions cover every layer from Metal1 to TopMetal2
+from y = 6.93 um to the north edge, so a strip of 6.93 um along the south
+edge is left open. Its 192 signal pins, with their layers and shapes,
+equal those of release 1.1's floorplan (``make pin-check``, run on the
+release build).
 
 Each corner's views use the kit's SRAM Liberty of that corner, as
 ``flow/tech.tcl`` names them and each build's ``tech.tcl`` records them.
@@ -629,12 +665,12 @@ The kit has no SRAM view at -40 C, so the fast corner times the SRAMs at
 -55 C.
 
 The Liberty models of the top are abstracts of the routed block, so timing
-through them is an estimate. The Liberty check, which ``make eco1-checks``
-runs on the views of eco1-d, compares them with flat timing of the netlists
+through them is an estimate. The Liberty check, which ``make eco2-checks``
+runs on the views of eco2-m, compares them with flat timing of the netlists
 and SPEF at every corner, for named ports of each interface (sp_valid,
 sp_sow, sp_data[0], sp_data[31], sp_ready, img_ready, img_valid, img_eol,
 img_data[0], img_data[31], reg_req, reg_we, reg_addr[0], reg_wdata[0],
-reg_ack, reg_rdata[0] and reg_rdata[31]). In runs eco1-d and part-route-15
+reg_ack, reg_rdata[0] and reg_rdata[31]). In runs eco2-m and base-part-2
 all 156 setup, hold and clock-to-output figures agree within 20 ps, and the
 largest difference is 2 ps (reg_ack and reg_rdata, model faster than flat).
 The scan ports are not compared.
@@ -647,84 +683,137 @@ Note these weaknesses of the views:
 - The partition's own models (``build/rmf_part/abstract/``, which the top
   was built and signed off with) still count the 0.025 pF port load twice
   on their outputs, so their clock-to-output figures are pessimistic. The
-  Liberty files in ``build/rmf_part/handoff/`` are the same files, with
-  the same SHA-256. The top's own models count the load once.
+  Liberty files in ``build/rmf_part/handoff/`` are the same files. The
+  top's own models count the load once.
 - The hand-off SDC files give internal clock pins of the block (for
-  example ``u_coef.queue[1][1]_reg/CLK``) as reference pins of the port
-  delays, so they must be read with the netlist of the block and cannot
-  be applied to the Liberty model alone.
+  example ``u_coef.slice_range[0]_reg/CLK``) as reference pins of the port
+  delays, so they must be read with the netlist of the block and cannot be
+  applied to the Liberty model alone. Each names the register nearest the
+  mean clock arrival in its own extraction, so eco2-m's SDC names other
+  reference pins than base-top-2's.
 
-Differences from release 1.0
+Differences from release 1.1
 ----------------------------
 
-These figures changed with ECO 1. The release 1.0 figures are those of run
-top-route-4 (and part-route-15 for flat timing and clock insertion), and
-the release 1.1 figures those of run eco1-d. Slacks are in ns.
+These figures changed from release 1.1 to release 1.2. The release 1.1
+figures are those of run eco1-d (and part-route-15 for the partition, flat
+timing and clock insertion), and the release 1.2 figures those of run eco2-m
+(and base-part-2). Slacks are in ns.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.0
      - release 1.1
-   * - setup slack, func, slow, sign-off (estimate)
-     - +0.075
+     - release 1.2
+   * - ID
+     - 0x524D4602
+     - 0x524D4603
+   * - a write to ID (0x00) or LINES (0x09)
+     - ignored, sets no flag
+     - ignored, sets STATUS.ADDR_ERR
+   * - spare cells, rmf_part
+     - none
+     - 30 groups, 420 cells, 5,715.4 um^2
+   * - spare cells, rmf_top
+     - none
+     - 44 groups, 616 cells, 8,382.5 um^2, five of group spare_31 in use
+       by ECO 2
+   * - setup slack, func, slow, flow (estimate)
      - +0.074
-   * - hold slack, func, fast, sign-off (estimate)
-     - +0.078
-     - +0.077
-   * - setup slack, shift, slow, sign-off (estimate)
-     - +2.914
+     - +0.033
+   * - hold slack, func, fast, flow (estimate)
+     - +0.076
+     - +0.067
+   * - setup slack, shift, slow, flow (estimate)
      - +2.531
-   * - hold slack, shift, fast, sign-off (estimate)
-     - +0.078
-     - +0.077
-   * - removal slack, shift, fast, sign-off (estimate)
-     - +0.127
+     - +2.569
+   * - hold slack, shift, fast, flow (estimate)
+     - +0.076
+     - +0.067
+   * - removal slack, shift, fast, flow (estimate)
      - +0.126
+     - +0.158
    * - setup and hold slack, func, flat
-     - +0.075 and +0.078
      - +0.074 and +0.077
+     - +0.020 and +0.064
    * - setup and hold slack, shift, flat
-     - +2.914 and +0.078
      - +2.531 and +0.077
-   * - clk_core sinks, latest sink and skew, slow corner
-     - 14,491, 2.982 ns, 0.627 ns
-     - 14,508, 2.984 ns, 0.629 ns
+     - +2.569 and +0.064
+   * - clk_core sinks, earliest and latest sink and skew, slow corner
+     - 14,508, 2.354 ns, 2.984 ns, 0.629 ns
+     - 14,672, 2.448 ns, 3.137 ns, 0.689 ns
    * - clk_reg latest sink and skew, slow corner
-     - 0.835 ns, 0.007 ns
      - 0.839 ns, 0.009 ns
-   * - mean clk_core arrival at the top's registers, slow corner
-     - 2.718 ns
+     - 0.850 ns, 0.010 ns
+   * - mean clk_core arrival at the top's registers, slow corner, sign-off
      - 2.720 ns
+     - 2.842 ns
    * - port skew, sign-off
-     - 0.148 ns
      - 0.147 ns
+     - 0.250 ns
+   * - partitions' scan chains 0 to 15
+     - 698 flops each
+     - 706, 706, 705 and 705 flops in each partition
    * - top's scan chains 16 to 19
-     - 845, 844, 844, 844 flops
      - 849, 849, 848, 848 flops
+     - 860, 860, 859, 859 flops
+   * - static drop of the partition, VDD and VSS
+     - 0.109% and 0.054%
+     - 0.101% and 0.069%
+   * - power of one partition (estimate)
+     - 52.37 mW
+     - 52.74 mW
+   * - static drop of the top, worse rail
+     - 0.100%
+     - 0.088% (VSS)
+   * - power of the block (estimate)
+     - 254.42 mW
+     - 256.49 mW
    * - top's own cells in the synthesized netlist
-     - 18,896
      - 18,843
+     - 18,849
 
-The worst setup path in shift mode runs from u_regs.addr_capture[6]_reg to
-the read data register u_regs.rdata_core (bit 9 in release 1.0, bit 2 in
-release 1.1), through the read logic that the ECO rebuilt, so its slack
-fell. The cell counts are those of the synthesized netlists without the
-SRAMs and partitions (sign-off of top-route-4, synthesis report of
-eco1-d). Synthesis of the patched RTL gives fewer cells, but the routed top
-is release 1.0's with 105 cells removed and 271 added (sign-off's frozen
-check on eco1-d).
+Release 1.1's slacks above are the flow's figures of eco1-d, so that both
+columns come from the same kind of report. The cell count of release 1.1 is
+that of eco1-d's synthesis report, and release 1.2's that of base-top-2's.
+The mean clock arrival, the port skew, the top's static drop and the
+block's power come from the sign-off runs of eco1-d and eco2-m.
+
+The spare cells change the clock tree, since every spare flop is a sink of
+clk_core and a flop of a scan chain. The latest sink is now a spare flop of
+a partition, and the skew keeps 11 ps of the specification's 0.7 ns. ECO 2
+rerouted no clock net (``reports/eco_route.txt``), but the released nets
+that it rerouted beside the clock root add 46 fF to the root net of the
+clk_core tree (clknet_0_clk_core). The SPEF of eco2-m gives that net
+0.240 pF against 0.194 pF in base-top-2's, before the slow corner's
+capacitance scale of 1.12. The insertion grows by 44 ps (latest sink
+3.137 ns against 3.093 ns, skew 0.689 ns in both). The partitions' sinks
+arrive about 45 ps later than in base-top-2 and the top's own 20 ps later
+on average.
+
+Func setup at the slow corner fell to +0.033 ns on the image port path from
+img_ready to img_data[3]_reg. base-top-2 reads +0.048 ns on the same path in
+its routed timing report. ECO 2 does not touch the path, but in eco2-m the
+clock arrival that the port budget counts from is 25 ps later and the
+capture clock 11 ps later. The worst shift setup path runs from
+u_regs.addr_capture[7]_reg to u_regs.rdata_core[9]_reg in both base-top-2
+and eco2-m, and the paths through ECO 2's spare cells keep more than 3 ns of
+setup and 0.34 ns of hold (``reports/eco_timing.txt``). Flat setup in func
+mode is now set by the partition's own worst path (+0.020 ns in base-part-2),
+which lies inside the partition and not at the block's ports.
 
 What is not signed off
 ----------------------
 
-Release 1.0 gives ``SIGNOFF PASS`` at both levels, and release 1.1 gives
-``SIGNOFF PASS rmf_top_eco1`` (31 checks, frozen and equivalence among
-them) beside ``SIGNOFF PASS`` for the partition and release 1.0's top, all
-in the release run of commit 8d25ca6. The block is still not signed off by
-the project's own rule, because one of its flow targets misses. Each open
-item stands below with its row in ``signoff/pending`` where it has one.
+Release 1.2 is not signed off. In the last pass of the release run the
+partition gave ``SIGNOFF PASS rmf_part`` (29 checks passed, base-part-2) and
+the ECO top gave ``SIGNOFF PASS rmf_top_eco2`` (31 checks passed, eco2-m).
+The sign-off run of base-top-2 had not finished when the figures of this
+page were read. The block is not signed off by the project's own rule
+either, because one of its flow targets misses and the spare check fails.
+Each open item stands below with its row in ``signoff/pending`` where it has
+one.
 
 .. list-table::
    :header-rows: 1
@@ -732,24 +821,35 @@ item stands below with its row in ``signoff/pending`` where it has one.
    * - item
      - figure
      - pending row
+   * - sign-off of base-top-2, the top without ECO 2
+     - not finished, so not read
+     - none
    * - layer R and C of global routing against extraction, nets of 100 um
        and more
      - best figures 40.7% of 2,460 nets (rmf_part, part-route-14, with the
        values fitted on the partition) and 40.2% of 3,613 nets (rmf_top,
        top-route-4) within 10%, against 90%. With the values fitted on both
-       levels the partition reads 31.6% of 2,403 nets (part-route-15). Not
-       measured again on eco1-d.
+       levels the partition reads 31.6% of 2,403 nets (part-route-15). The
+       release base reads 32.8% of 2,436 nets (base-part-2) and 40.1%
+       (base-top-2). The ECO runs no global routing.
      - ``rc_correlation``
+   * - stage margins of the partition
+     - the setup estimate of u_phase.delta[23]_reg/D after the clock tree
+       fell 0.859 ns to extraction in base-part-2, 9 ps beyond the written
+       margin of 0.850 ns; no endpoint fails at sign-off
+     - ``stage_margins``
+   * - reach of the top's spare cells
+     - 11 of 26,253 cells of the top lie beyond 150 um of every spare group,
+       the farthest 758.7 um (spare check on eco2-m, whose placement is
+       base-top-2's). The partition meets the reach.
+     - ``spare_check``
    * - the top's own cells against the plan
-     - 18,843 in the synthesized netlist of eco1-d (synthesis report, not
-       sign-off's size check) against the planned 14,000. The plan is
+     - 18,849 in the synthesized netlist of base-top-2 (synthesis report,
+       not sign-off's size check) against the planned 14,000. The plan is
        corrected to 19,000, see :doc:`plan`, section Size of the top.
      - none, within sign-off's ceiling of 42,000
    * - hold from the lockup latch of chain 19 into clk_core
      - cut with the other crossings, covered by the scan shift simulation
-     - none
-   * - static drop and power of the top of release 1.1
-     - not measured on eco1-d, see Supplies
      - none
    * - dynamic drop and electromigration
      - not analysed. Sign-off checks the static drop only.
@@ -759,7 +859,8 @@ item stands below with its row in ``signoff/pending`` where it has one.
        is checked against flat timing only (see Hand-off views).
      - none
 
-The figures of this page come from sign-off, the flow's reports of the
-routed databases and the project's checks on them. Of the views of the
-hand-off step, only the manifests, the file sizes and the Liberty check
-were read for it, and the top's LEF was compared with release 1.0's.
+The figures of this page come from the flow's and the ECO's reports of the
+routed databases, the project's checks on them and the sign-off runs of
+base-part-2 and eco2-m. Of the views of the hand-off step, only the
+manifests, the file sizes and SHA-256 figures and the Liberty check were
+read for it, and the top's LEF was compared with base-top-2's.
