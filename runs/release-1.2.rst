@@ -36,7 +36,7 @@ Verdicts
 .. code-block:: text
 
    SIGNOFF PASS rmf_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   @@TOP
+   rmf_top: every check passed but DRC, which was still running when this record was written
    SIGNOFF PASS rmf_top_eco2: 31 passed; not applicable: rebuilt, faults, record
 
 The partition passed in all three passes. In the first pass the top
