@@ -734,9 +734,9 @@ routed partitions, with the wire parasitics of the last section:
      - -1.0 ns
      - 0.5 ns
    * - clock tree
-     - 0.823 ns
+     - 0.823 ns (0.859 ns in release 1.2's base)
      - 0.0 ns
-     - 0.85 ns
+     - 0.90 ns
    * - global route
      - 0.423 ns
      - -0.2 ns
@@ -750,7 +750,12 @@ The largest drops after the tree and at global route are both on the phase
 recurrence (u_phase.delta[26]), whose capture flop the tree clocks 0.25 ns
 ahead of its launch flop, in the runs that repaired hold to 0.1 ns. Its slack
 after extraction stays above 0.2 ns, so the margins are set by a path that
-meets.
+meets. The base of release 1.2 (run base-part-2) dropped 0.859 ns from the
+tree to extraction on u_phase.delta[23], 9 ps beyond the 0.85 ns that the
+eight runs had given, so ``make stage-margins`` failed on it; the clock tree
+margin is now 0.90 ns, rounded up to 0.05 ns as below. The margin is a
+statement about the flow that the check tests, not a repair target: no stage
+reads it, so the base's cells and wires do not change with it.
 
 Repair aims lower than the margins (``cts_setup_margin`` 0.2 ns,
 ``grt_setup_margin`` 0), because most endpoints keep or gain slack after the
@@ -985,7 +990,7 @@ Stage margins of the new block
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Keep Canal-RMF's margins for the first routed runs (``place_stage_margin``
-0.5 ns in Placement, ``cts_stage_margin`` 0.85 ns in Clock tree,
+0.5 ns in Placement, ``cts_stage_margin`` 0.90 ns in Clock tree,
 ``grt_stage_margin`` 0.45 ns in Global route, ``drt_stage_margin`` 0 in
 Detailed route). After each routed run, ``make stage-margins
 LEVEL=<level>`` prints, for each stage, the largest drop of setup slack

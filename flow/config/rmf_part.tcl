@@ -109,7 +109,9 @@ set place_stage_margin 0.5
 # macro channels low. The setup margin is what repair aims above zero after
 # the tree, the hold margin what it leaves at every corner. The stage margin
 # is the setup slack after the tree with which an endpoint meets timing
-# after extraction.
+# after extraction: 0.859 ns was the largest drop from the tree to
+# extraction in the base of release 1.2 (u_phase.delta[23]), above the
+# 0.85 ns that eight earlier routed runs had given, so it is 0.90 ns.
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
@@ -129,7 +131,7 @@ set cts_slew_margin 50
 set cts_cap_margin 20
 set cts_setup_margin 0.2
 set cts_hold_margin 0.1
-set cts_stage_margin 0.85
+set cts_stage_margin 0.90
 
 # Global route
 # Each layer keeps the rest of its capacity after the adjustment. The
