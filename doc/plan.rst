@@ -672,34 +672,14 @@ put no cell: in run base-top-1, which counted cells and ports alone, the
 channel between the north partitions had no group and 107 cells there lay
 beyond 150 um of one (up to 760.6 um). A group moved off its node
 (by up to 74.8 um in the partition, beside the macros) no longer gives that
-bound, and repair, the tree and the antenna diodes later put cells where
-no node saw one at global placement: in the release run of commit 0f96e23
-the top's grid groups left 11 cells beyond 150 um (up to 758.7 um), seven
-repair buffers and two diodes on nets that ran along the strip north of
-the partitions, one repair buffer at the east edge and one clock buffer in
-the channel between the south partitions. So a second pass covers the free
-rows themselves. It samples every row outside blocks, macros and hard
-blockages every 10 um (``spare_cover_step``) at the row's middle; a cell's
-centre then lies within 5 um of a sample, so a sample counts as served
-when a group's footprint lies within 145 um of it. While a sample is open,
-the lowest one (leftmost first) takes the footprint, among those on a
-30 um lattice that serve it, that closes the most open samples, so that a
-strip is covered from one end with groups about 300 um apart. Every cell
-that any later stage places in a row is then within 150 um of a group by
-construction, and ``scripts/spares/spare_check.py`` measures each final
-cell's distance to the nearest cell of a group.
-
-The partition's core of 1,376 by 782 um holds 6 by 5 nodes, all 30 get a
-group, and the cover pass adds none: 420 cells, 1.9% of its other cells.
-The top's nodes outside its partitions that see a cell get 44 groups, and
-the cover pass adds 30 along the die's edges and in the channel between
-the partitions, where the top has much free row space and few cells: 74
-groups, 1,036 cells (the spare stage run on each level's global placement
-from the release run of commit 0f96e23, which comes before it and does not
-change). The count follows from the reach and the free
-rows, and the size from the mix, so the share comes out above the 1.5%
-that a group of the plan's size would give, most at the top. The spare
-stage's report (``reports/spares.txt``) lists every group with its node.
+bound, so the reach is checked on the placed groups and the final cells:
+``scripts/spares/spare_check.py`` measures each cell's distance to the
+nearest cell of a group. The partition's core of 1,376
+by 782 um holds 6 by 5 nodes, and all 30 get a group: 420 cells, 1.9% of
+its other cells. The count follows from the reach and the size from the
+mix, so the share comes out above the 1.5% that a group of the plan's size
+would give. The top's nodes outside its partitions that see a cell get a
+group, as the spare stage's report gives them.
 
 A wire of 150 um, or 212 um routed around a corner, on Metal2 has 34 fF and
 96 ohm at the slow corner with the flow's per-layer values. An

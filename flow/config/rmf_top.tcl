@@ -101,7 +101,6 @@ set spare_reach 150
 set spare_rows 3
 set spare_tie_fanout 8
 set spare_clock clk_core
-set spare_cover_step 10
 
 # Power
 set pdn_rail_width 0.44
