@@ -681,6 +681,19 @@ mix, so the share comes out above the 1.5% that a group of the plan's size
 would give. The top's nodes outside its partitions that see a cell get a
 group, as the spare stage's report gives them.
 
+The top does not meet the reach yet. In release 1.2's base, 11 of its final
+cells lie beyond 150 um of every group (up to 758.7 um): repair buffers and
+diodes on nets that run along the strip north of the partitions, where no
+node saw a cell at global placement, one repair buffer at the east edge
+and one clock buffer in the channel between the south partitions. A second
+pass that covered every free row with groups (trial base-top-c, recorded
+with release 1.2's runs) brought every cell within 138.1 um, but it put 37
+spare flops in strips with no register near, which the tree builder left
+with up to 0.721 ns of clock slew; the post-route repair's clock buffers
+then broke hold (-0.229 ns) and the skew limit (0.915 ns). Covering the
+rows needs a clock for those flops first, such as a leaf buffer chain of
+their own from the nearest tree net.
+
 A wire of 150 um, or 212 um routed around a corner, on Metal2 has 34 fF and
 96 ohm at the slow corner with the flow's per-layer values. An
 sg13g2_and2_1 drives it with a pin load in 0.353 ns (slew 0.248 ns), from
