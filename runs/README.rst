@@ -816,3 +816,16 @@ ECO 2, and its DRC column is the router's count on the rerouted nets. A record o
      - 0 at sign-off
      - 5,181,162
      - :doc:`release-1.2`
+   * - base-top-c
+     - 70e72ba (spare stage with the cover pass; taken out in a373a2b)
+     - rmf_top
+     - trial in the working tree: spares to the post-route repair and extraction, over the release run's earlier stages of 0f96e23
+     - +0.073
+     - 0
+     - -0.229
+     - -0.229
+     - +0.318, +0.173
+     - 0
+     - router 0, 1 antenna violation left
+     - 5,189,930
+     - :doc:`release-1.2`

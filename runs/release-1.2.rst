@@ -254,6 +254,58 @@ The pins were compared with the floorplans of a clean clone of release
 1.1's commit 8d25ca6, built to the floorplan of both levels at 4 threads;
 pin placement does not depend on the thread count.
 
+Trial base-top-c: a spare stage that covers every free row
+-----------------------------------------------------------
+
+Commit 70e72ba added a second pass to the spare stage: it sampled the free
+rows every 10 um and placed groups, from the lowest open sample, until
+every sample lay within 145 um of a group. On the release run's global
+placement the partition gained no group (its ``spares.odb`` came out byte
+for byte as before) and the top gained 30 (74 groups, 1,036 cells, 14,097.9
+um^2, 177.2 nW typical), along the die's edges and in the channel between
+the partitions. The trial ran the top from the spare stage to the
+post-route repair and extraction in the working tree, at 8 threads, over
+the stages of the release run of 0f96e23 that come before it (the
+partition's stamps were unchanged).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base-top-2
+     - base-top-c
+   * - setup after global route (slow)
+     - -0.113 ns
+     - -0.030 ns
+   * - spare flops hung on the tree, left to the tree builder
+     - 37, 7
+     - 37, 37
+   * - clock pins over the clock slew target before the post-route repair
+     - not recorded
+     - 16 spare flops, up to 0.721 ns (spare_71_flop)
+   * - post-route repair
+     - no hold miss after it
+     - 10 clock buffers on leaf nets; hold -0.158 ns (slow), -0.229 ns
+       (fast); 2 spare flops still over the slew target; 1 antenna
+       violation left
+   * - clk_core insertion / skew through the hierarchy (slow)
+     - 3.093 / 0.689 ns
+     - 3.367 / 0.915 ns, latest u_coef.step_r[6]_reg
+   * - farthest final cell from a group
+     - 758.7 um (11 beyond 150 um)
+     - 138.1 um (hold11776)
+   * - spare check
+     - fails on coverage
+     - fails: spare_56_flop/Q drives a hold buffer besides its chain
+
+The cover pass met the reach, but its flops in strips with no register
+near had no tree net within 60 um, so they stayed with the tree builder,
+which reached them with long unbuffered wires. The post-route repair
+buffered those leaf nets, which delayed the registers on the same nets by
+up to 0.28 ns and broke hold and the skew limit. The cover pass was taken
+out again (commit a373a2b), so the release keeps base-top-2's spare stage;
+covering the rows needs a clock for strip flops first.
+
 What was not run or not met
 ---------------------------
 
