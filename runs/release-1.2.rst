@@ -301,8 +301,9 @@ partition's stamps were unchanged).
 The cover pass met the reach, but its flops in strips with no register
 near had no tree net within 60 um, so they stayed with the tree builder,
 which reached them with long unbuffered wires. The post-route repair
-buffered those leaf nets, which delayed the registers on the same nets by
-up to 0.28 ns and broke hold and the skew limit. The cover pass was taken
+buffered those leaf nets, which delayed the registers on the same nets
+(u_coef.step_r[6]_reg to 3.367 ns, 0.274 ns after the base's latest sink)
+and broke hold and the skew limit. The cover pass was taken
 out again (commit a373a2b), so the release keeps base-top-2's spare stage;
 covering the rows needs a clock for strip flops first.
 
