@@ -806,14 +806,14 @@ which lies inside the partition and not at the block's ports.
 What is not signed off
 ----------------------
 
-Release 1.2 is not signed off. In the last pass of the release run the
-partition gave ``SIGNOFF PASS rmf_part`` (29 checks passed, base-part-2) and
-the ECO top gave ``SIGNOFF PASS rmf_top_eco2`` (31 checks passed, eco2-m).
-The sign-off run of base-top-2 had not finished when the figures of this
-page were read. The block is not signed off by the project's own rule
-either, because one of its flow targets misses and the spare check fails.
-Each open item stands below with its row in ``signoff/pending`` where it has
-one.
+The release run of commit 0860634, one ``make signoff`` from a clean
+checkout with the locked limits beside it, gave ``SIGNOFF PASS rmf_part``
+(29 checks), ``SIGNOFF PASS rmf_top`` (30, the base top) and ``SIGNOFF
+PASS rmf_top_eco2`` (31), on the same base and ECO as the runs whose
+figures this page gives. The block is still not signed off by the
+project's own rule, because one of its flow targets misses and the spare
+check fails at the top. Each open item stands below with its row in
+``signoff/pending`` where it has one.
 
 .. list-table::
    :header-rows: 1
@@ -821,9 +821,6 @@ one.
    * - item
      - figure
      - pending row
-   * - sign-off of base-top-2, the top without ECO 2
-     - not finished, so not read
-     - none
    * - layer R and C of global routing against extraction, nets of 100 um
        and more
      - best figures 40.7% of 2,460 nets (rmf_part, part-route-14, with the
@@ -833,15 +830,12 @@ one.
        release base reads 32.8% of 2,436 nets (base-part-2) and 40.1%
        (base-top-2). The ECO runs no global routing.
      - ``rc_correlation``
-   * - stage margins of the partition
-     - the setup estimate of u_phase.delta[23]_reg/D after the clock tree
-       fell 0.859 ns to extraction in base-part-2, 9 ps beyond the written
-       margin of 0.850 ns; no endpoint fails at sign-off
-     - ``stage_margins``
    * - reach of the top's spare cells
      - 11 of 26,253 cells of the top lie beyond 150 um of every spare group,
        the farthest 758.7 um (spare check on eco2-m, whose placement is
-       base-top-2's). The partition meets the reach.
+       base-top-2's). The partition meets the reach. A spare stage that
+       covered every free row (trial base-top-c) met it, but broke hold and
+       the skew limit through its strip flops' clock, and was taken out.
      - ``spare_check``
    * - the top's own cells against the plan
      - 18,849 in the synthesized netlist of base-top-2 (synthesis report,

@@ -761,7 +761,7 @@ ECO 2, and its DRC column is the router's count on the rerouted nets. A record o
      - +0.080
      - +0.327, +0.152
      - 0
-     - DRC running at sign-off; router 0
+     - 0 at sign-off (release run of 0860634, same base)
      - 5,181,162
      - :doc:`release-1.2`
    * - eco2-j

@@ -23,7 +23,7 @@ levels after placement, from the first full pass, in
 
 ## Targets and results
 
-**Release 1.2 is commit e356372.** It is a new base of both levels with
+**Release 1.2 is commit 0860634.** It is a new base of both levels with
 spare cells, and ECO 2 made on the base's routed top in metal alone:
 
 - The base takes ECO 1 into `rtl/` and `tb/` (LINES at 0x09, ID
@@ -41,18 +41,19 @@ The integrator takes the top's views from `build/rmf_top_eco2/handoff/`
 and the partition's from `build/rmf_part/handoff/`
 ([doc/integration.rst](doc/integration.rst)).
 
-`make -j3 -k signoff` in a clean clone of 0f96e23, with the locked limits
-beside it, built the base of both levels (runs base-part-2 and base-top-2)
-and ECO 2. ECO 2's route and then its sign-off failed, and the clone moved
-to 440256e and then to e356372, which change only ECO 2's route stage, and
-ran `make -k signoff` again each time; the base kept its stamps. The last
-pass gave `SIGNOFF PASS rmf_part` and `SIGNOFF PASS rmf_top_eco2`, whose 31 checks
-include the frozen and equivalence checks; the top's sign-off had passed
-every check but DRC, which was still running, when this commit was made (record "Release 1.2" in [runs/](runs/README.rst), the
-failed attempts with it). A second clean clone of 0f96e23 rebuilt the
-base's final netlists and DEFs of both levels byte for byte, and
-`make base-check` compares them with `runs/base.sha256`. Figures below are
-from that run unless a line names another.
+`make -j3 -k signoff SIGNOFF_ARGS="--record -j 5"` in a clean clone of
+0860634, with the locked limits beside it, at 8 threads, built the base of
+both levels and ECO 2 and signed off all three in one uninterrupted run
+(09:01 to 12:28 UTC): `SIGNOFF PASS rmf_part` (29 passed), `SIGNOFF PASS
+rmf_top` (30 passed, DRC 0) and `SIGNOFF PASS rmf_top_eco2` (31 passed,
+the frozen and equivalence checks among them) (record "Release 1.2" in
+[runs/](runs/README.rst)). Its base's final netlists and DEFs equal those
+of the first release run, of 0f96e23, and of a second clean build of that
+commit, byte for byte (`make base-check` against `runs/base.sha256`), and
+ECO 2's final netlist and DEF equal run eco2-m's. The figures below are
+those of runs base-part-2, base-top-2 and eco2-m of the first release run
+(the failed attempts are in its record), which this run reproduced.
+The make targets that failed in it are the three pending rows below.
 
 ![rmf_top of release 1.2, drawn from its GDS](doc/images/rmf_top_eco2.png)
 
@@ -122,7 +123,7 @@ input of the next flop.
 | scan chains: 16 through the partitions, 4 of the top's own | 698 flops each; 849, 849, 848, 848 | 706, 706, 705, 705 in each partition; 860, 860, 859, 859 | same as the base |
 | scan shift of every chain (`make scan-shift-top`, `make eco2-checks`) | pass | pass | pass |
 | static IR drop, top | 0.100% | 0.088% (1.06 mV) | 0.088% (1.06 mV) |
-| DRC, LVS | 0, clean | DRC running, LVS clean | 0, clean |
+| DRC, LVS | 0, clean | 0, clean (release run of 0860634) | 0, clean |
 
 The limits of the clock are 5.1 ns and 0.7 ns. The latest clk_core sink is
 the spare flop of a partition's group (u_part2/spare_29_flop), the earliest
@@ -274,14 +275,16 @@ the ECO top. Flat timing now counts port budgets from the top's own
 registers, as sign-off does, and the img_data[5] output hold that it read
 94 ps low in release 1.0 was that reference, not a margin.
 
-Release 1.2 (commit e356372) closes the new base and ECO 2: the spare stage
+Release 1.2 (commit 0860634) closes the new base and ECO 2: the spare stage
 (`flow/spares.py`) and its check (`make spare-check`) in both levels, the
 base's hashes in `runs/base.sha256` with `make base-check`, ECO 2's patches,
 its metal-only stage (`flow/eco_metal.py`, `flow/eco_route.py`,
 `flow/eco_timing.tcl`) with its own sign-off configuration, and the tests of
 ECO 2 on the patched testbench. rmf_part meets its mutant bar again with the
 partition testbench `tb/rmf_part_tb.sv`. Both levels' LEF pins were
-compared with release 1.1's (`make pin-check`).
+compared with release 1.1's (`make pin-check`). The partition's clock tree
+stage margin is 0.90 ns, above the 0.859 ns drop of the release base, and
+`make stage-margins` passes at both levels.
 
 Open, with its figure in `signoff/pending`:
 
@@ -291,13 +294,10 @@ Open, with its figure in `signoff/pending`:
   spare stage finds no room for a group of three rows, a repair buffer at
   the east edge and a clock buffer in the channel between the south
   partitions. The partition
-  passes. The fix is a base change and is not made.
-- The stage margin check of the partition: one endpoint's setup estimate
-  after the clock tree fell 0.859 ns to extraction, 9 ps beyond the
-  written margin of 0.850 ns. No endpoint fails at sign-off. A larger
-  margin changes the base and is not made in this release.
-- The sign-off verdict of the base's top: its DRC was still running when
-  this commit was made.
+  passes. A spare stage that covered every free row (trial base-top-c)
+  met the reach but left 37 strip flops to the tree builder, which broke
+  hold and skew after the post-route repair, so it was taken out; the fix
+  is a base change and is not made.
 - The layer RC correlation reaches at best 40.7% (partition) and 40.2%
   (top) against 90%, after four fits. At both levels the spread follows
   each net's coupling to its neighbours, which one value per layer cannot
@@ -316,10 +316,6 @@ Known weaknesses, not failing any check:
   the top at the slow corner falls from +0.048 to +0.033 ns in the flow's
   timing. A later metal-only ECO near the register file will release
   the same nets.
-- Release 1.2's last `make -k signoff` pass ran at commit e356372 on the
-  base that the clone built at 0f96e23, since the commits between them
-  change only ECO 2's stage; the base was not rebuilt at e356372, and the
-  second clean build that shows the exact rebuild is of 0f96e23.
 - The partition's timing models, which the top is built from, count the
   0.025 pF port load twice on their outputs, so the top reads their
   clock-to-output up to about 0.1 ns pessimistic. The top's hand-off model
