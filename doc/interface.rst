@@ -216,6 +216,11 @@ time, so accesses cannot meet inside the port. An access and the core logic
 can meet on one register: see the notes under each register below.
 
 Registers
+Each request is performed once. A request whose reg_ack a rising clk_reg
+edge has seen high is not captured again, across either reset, until
+reg_req has fallen, so you may put the next access on the bus as soon as
+you see reg_ack.
+
 ---------
 
 Addresses are word addresses. Fields not listed read 0 and ignore writes. An
@@ -343,8 +348,8 @@ Resets
 
 rst_core_n must stay low for at least 3 clk_reg cycles (120 ns) for the
 register port outcomes below. A shorter pulse still resets the core, but the
-register port can miss it, and a request still held is then performed again
-after the reset.
+register port can miss it, and a request whose reg_ack has not risen is then
+performed again after the reset.
 
 .. list-table:: rst_core_n alone
    :header-rows: 1
@@ -366,13 +371,16 @@ after the reset.
        after the reset is ready. A line cut off by the reset is never
        completed.
    * - register port
-     - reg_ack stays low while the core is in reset, and is cleared through
-       its D input two or three clk_reg cycles after rst_core_n falls. An
-       access whose reg_ack had not risen is dropped. If the host still holds
-       reg_req when the core leaves reset, the request is captured again,
-       performed on the reset register file and acknowledged. A write in
-       flight is therefore either performed after the reset or, if the host
-       had already seen reg_ack, lost with the rest of the register file.
+     - reg_ack can still rise at the first or second clk_reg edge after
+       rst_core_n falls, for an access that the core performed before the
+       reset, with its read data. It is cleared through its D input two or
+       three clk_reg cycles after the fall and then stays low while the core
+       is in reset. Any other access whose reg_ack had not risen is dropped.
+       If the host still holds such a request when the core leaves reset, it
+       is captured again, performed on the reset register file and
+       acknowledged. A write whose reg_ack the host had seen is lost with the
+       rest of the register file, and its request is not captured again
+       until reg_req has fallen.
 
 .. list-table:: rst_reg_n alone
    :header-rows: 1
@@ -385,8 +393,12 @@ after the reset.
        completely, one that it had not taken is not performed, and no access
        is ever performed with a mix of old and new address or data, because
        the captured reg_we, reg_addr and reg_wdata have no reset. A request
-       held or raised after the reset is captured once the port is idle, in
-       the first clk_reg cycle after the reset ends at the earliest.
+       whose reg_ack no clk_reg edge had seen high, held or raised after
+       the reset, is captured once the port is idle, in the first clk_reg
+       cycle after the reset ends at the earliest. This includes a request
+       whose reg_ack rose less than a clk_reg cycle before rst_reg_n fell.
+       A request whose reg_ack an edge had seen high is not captured again
+       until reg_req has fallen.
    * - core, spectral input, image output
      - Not affected. Focusing and both streams go on, and the register file
        keeps its values, STATUS.WINDOWS and LINES included, which go on
