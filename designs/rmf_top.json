@@ -73,7 +73,9 @@
       "+test=config",
       "+test=errors",
       "+test=extremes",
-      "+test=random"
+      "+test=random",
+      "+test=held_request",
+      "+test=read_reset_sweep"
     ]
   },
   "spec": "doc/plan.rst",

@@ -278,8 +278,10 @@ to one period leaves at least 7.2 ns. In the other direction ``done_core``
 and ``rdata_core`` change on the same clk_core edge, and ``rdata_capture``
 loads two clk_reg edges (80 ns) after ``u_done_sync`` has taken the done
 level. Both sources then stay unchanged until the next request, so hold
-needs no check. A bound of one clk_core period lies well inside both limits
-and keeps every crossing wire short.
+needs no check. ``rdata_core`` has no reset, so a core reset in those two
+clk_reg cycles cannot change the data that ``rdata_capture`` loads. A bound
+of one clk_core period lies well inside both limits and keeps every crossing
+wire short.
 
 Resets
 ------

@@ -306,14 +306,21 @@ transfer while the logic behind it is in reset:
    * - rst_core_n alone
      - sp_ready and img_valid are low. Every window in flight and every word
        in the line FIFO is lost, and the registers return to their reset
-       values with CTRL.ENABLE = 0. reg_ack stays low while the core is in
-       reset. An access whose reg_ack had not risen is dropped, and a
-       request that the host still holds when the core leaves reset is
-       performed on the reset register file.
+       values with CTRL.ENABLE = 0. reg_ack can still rise at the first or
+       second clk_reg edge after rst_core_n falls, for an access that the
+       core performed before the reset, with its read data. It is then
+       cleared and stays low while the core is in reset. An access whose
+       reg_ack had not risen is dropped, and a request that the host still
+       holds when the core leaves reset is captured again, performed on the
+       reset register file and acknowledged. A write whose reg_ack the host
+       had seen is lost with the rest of the register file.
    * - rst_reg_n alone
      - reg_ack is low. A request that the core had already taken is
        performed completely and one that it had not taken is not performed.
        Focusing and both streams go on.
+
+A request whose reg_ack a rising clk_reg edge has seen high is not captured
+again, across either reset, until reg_req has fallen.
 
 The full outcome of each case, with the error flags, is in
 :doc:`interface`, section Resets. In test mode (test_mode = 1) both

@@ -9,7 +9,7 @@
  
    localparam logic [7:0] ADDR_ID = 8'h00;
    localparam logic [7:0] ADDR_CTRL = 8'h01;
-@@ -215,7 +215,7 @@
+@@ -234,7 +234,7 @@
    assign status_set[1] = nosow_err;
    assign status_set[2] = range_err;
    assign status_set[3] = write && addr_capture == ADDR_SLICES && (wdata_capture[4:0] == 5'd0 || wdata_capture[4:0] > 5'd16);

@@ -9,15 +9,15 @@
  
    // STATUS flags
    localparam int SOW_ERR = 0;
-@@ -177,6 +177,7 @@
+@@ -180,6 +180,7 @@
    int resets_with_ack_high = 0;
    int resets_with_request_open = 0;
    int resets_with_lines = 0;
 +  int readonly_writes_after_reset = 0;
  
-   // Assert both resets by a falling edge before the first clock edge, so
-   // that the asynchronous resets act at once on a netlist with a random start
-@@ -328,7 +329,7 @@
+   // Read and core reset sweep
+   localparam int SWEEP_BEFORE_RESET = 0;
+@@ -341,7 +342,7 @@
  
    function automatic void model_write(input logic [7:0] address, input logic [31:0] data);
      case (address)
@@ -26,7 +26,7 @@
        ADDR_CTRL: model_reg[1] = {31'b0, data[0]};
        ADDR_STATUS: begin
          for (int f = 0; f < FLAGS; f++) begin
-@@ -1071,7 +1072,12 @@
+@@ -1104,7 +1105,12 @@
        repeat (7) @(posedge clk_reg);
        if (!reg_busy) begin
          fork
@@ -40,7 +40,7 @@
          join_none
        end
        @(posedge clk_reg);
-@@ -1093,6 +1099,10 @@
+@@ -1126,6 +1132,10 @@
        reg_acquire();
        reg_busy = 1'b0;
        check_all_registers();
@@ -51,7 +51,7 @@
        if (model_reg[ADDR_CTRL] == 0) reg_write(ADDR_CTRL, 32'h1);
      end
  
-@@ -1106,6 +1116,9 @@
+@@ -1139,6 +1149,9 @@
      if (resets_with_ack_high == 0 || resets_with_request_open == 0)
        fail("the resets did not meet both an open request and a high reg_ack");
      if (resets_with_lines == 0) fail("no core reset met more than one line counted");
@@ -61,7 +61,7 @@
    endtask
  
    // Pulses rst_reg_n and raises a read of LINES as it rises. LINES must not drop with the clk_reg reset.
-@@ -1147,6 +1160,63 @@
+@@ -1180,6 +1193,63 @@
      cfg_release();
    endtask
  
@@ -125,7 +125,7 @@
    // Register port reset during a write, core traffic running on
    task automatic run_reg_reset();
      logic [7:0] first;
-@@ -1244,6 +1314,7 @@
+@@ -1288,6 +1358,7 @@
        wait_windows(2 + i);
        wait_cycles(300 * i);
        reg_reset_read_lines(i);
@@ -133,7 +133,7 @@
      end
      wait_output_done();
      check_all_registers();
-@@ -1299,6 +1370,20 @@
+@@ -1343,6 +1414,20 @@
      check_all_registers();
    endtask
  
@@ -154,7 +154,7 @@
    // Error cases, CTRL.ENABLE and register fields
    task automatic run_errors();
      longint words_before;
-@@ -1321,11 +1406,14 @@
+@@ -1365,11 +1450,14 @@
      reg_read_check(ADDR_SLICES);
      reg_read_check(ADDR_STATUS);
  
@@ -170,7 +170,7 @@
  
      // Unmapped addresses, the read-only ID and STATUS.WINDOWS
      reg_read_check(8'h0A);
-@@ -1344,6 +1432,17 @@
+@@ -1388,6 +1476,17 @@
      reg_write(ADDR_STATUS, 32'h1F);
      reg_read_check(ADDR_STATUS);
  

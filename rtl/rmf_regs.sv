@@ -47,6 +47,7 @@ module rmf_regs (
   logic        done_seen;
   logic        req_capture;
   logic        rdata_loaded;
+  logic        acked;
   logic        we_capture;
   logic [7:0]  addr_capture;
   logic [23:0] wdata_capture;
@@ -88,7 +89,9 @@ module rmf_regs (
   );
 
   // Capture a request while idle, drop it once the core is done
-  assign capture = reg_req && !req_capture && !rdata_loaded && !reg_ack && !done_seen;
+  // A request whose reg_ack an edge has seen high is not taken again, across
+  // either reset, until reg_req falls.
+  assign capture = reg_req && !acked && !req_capture && !rdata_loaded && !reg_ack && !done_seen;
 
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
@@ -112,6 +115,18 @@ module rmf_regs (
     end else if (reg_ack && !reg_req) begin
       reg_ack <= 1'b0;
       rdata_loaded <= 1'b0;
+    end
+  end
+
+  // Record the acknowledged request until reg_req is sampled low
+  // Set at each edge that sees reg_ack high, with no reset, so that neither
+  // reset makes the port take the held request again. The clear wins, so
+  // the next request can be taken at the edge after reg_ack falls.
+  always_ff @(posedge clk_reg) begin
+    if (!reg_req) begin
+      acked <= 1'b0;
+    end else if (reg_ack) begin
+      acked <= 1'b1;
     end
   end
 
@@ -151,12 +166,16 @@ module rmf_regs (
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       done_core <= 1'b0;
-      rdata_core <= '0;
     end else begin
       done_core <= req_seen;
-      if (access) begin
-        rdata_core <= read_value;
-      end
+    end
+  end
+
+  // The read data have no reset: they hold the last access's value, which
+  // clk_reg can load in the cycles after the core reset falls.
+  always_ff @(posedge clk_core) begin
+    if (access) begin
+      rdata_core <= read_value;
     end
   end
 

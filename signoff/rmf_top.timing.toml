@@ -95,7 +95,7 @@ reason = "done level, synchronized by u_regs.u_done_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata_core"]
-reason = "read data, held from the access until the next request and loaded into u_regs.rdata_capture only once the synchronized done level is high"
+reason = "read data, loaded on the clk_core edge that raises the done level and held, with no reset, until the next request is performed, and loaded into u_regs.rdata_capture only once the synchronized done level is high"
 
 # Scan chain 19, clk_reg to clk_core
 [[crossing]]

@@ -58,6 +58,7 @@ module rmf_tb;
   localparam real REG_HALF_NS = 20.0;
   localparam real RESET_SAMPLE_NS = 0.01;
   localparam int ACK_TIMEOUT = 400;
+  localparam real RESET_AFTER_ACK_NS = 10.0;
   localparam int SETTLE_CYCLES = 200;
   localparam int MAX_ERRORS = 8;
 
@@ -173,11 +174,22 @@ module rmf_tb;
   logic req_prev = 1'b0;
   logic [31:0] rdata_prev = '0;
   int core_fall_edges = 0;
+  realtime ack_rise_time = 0;
 
   // Reset bench bookkeeping
   int resets_with_ack_high = 0;
   int resets_with_request_open = 0;
   int resets_with_lines = 0;
+
+  // Read and core reset sweep
+  localparam int SWEEP_BEFORE_RESET = 0;
+  localparam int SWEEP_INTO_RESET = 1;
+  localparam int SWEEP_AGAIN = 2;
+  bit sweep_fell = 1'b0;
+  realtime sweep_fall_time = 0;
+  bit sweep_released = 1'b0;
+  int sweep_outcome = 0;
+  logic [31:0] sweep_value = '0;
 
   // Assert both resets by a falling edge before the first clock edge, so
   // that the asynchronous resets act at once on a netlist with a random start
@@ -670,6 +682,8 @@ module rmf_tb;
 
   // Register port monitor
   always @(posedge clk_reg) reg_edge_time = $realtime;
+
+  always @(posedge reg_ack) ack_rise_time = $realtime;
 
   always @(reg_ack) begin
     if (judge && rst_reg_n && $realtime != reg_edge_time)
@@ -1178,6 +1192,7 @@ module rmf_tb;
     bit acked;
     int variant;
     int edges;
+    bit ack_seen;
     watchdog_cycles = 40000;
     bring_up(1'b1);
     fork
@@ -1201,10 +1216,14 @@ module rmf_tb;
       reg_addr = first;
       reg_wdata = first_data;
       reg_req = 1'b1;
-      repeat (i) @(posedge clk_reg);
+      ack_seen = 1'b0;
+      repeat (i) begin
+        @(posedge clk_reg);
+        if (reg_ack) ack_seen = 1'b1;
+      end
       #(REG_HALF_NS * (0.15 + 0.12 * (i % 7)));
-      $display("rmf_tb: reg_reset: reset %0d at offset %0d, variant %0d, reg_ack %b, cycle %0d",
-               i, i, variant, reg_ack, cycle);
+      $display("rmf_tb: reg_reset: reset %0d at offset %0d, variant %0d, reg_ack %b, seen %b, cycle %0d",
+               i, i, variant, reg_ack, ack_seen, cycle);
       rst_reg_n = 1'b0;
       if (variant != 1) reg_req = 1'b0;
       repeat (3) @(posedge clk_reg);
@@ -1224,14 +1243,20 @@ module rmf_tb;
         reg_wdata = second_data;
         reg_req = 1'b1;
       end
-      edges = 0;
-      forever begin
-        @(posedge clk_reg);
-        if (reg_ack) break;
-        edges++;
-        if (edges > ACK_TIMEOUT) begin
-          fail("request after the clk_reg reset not acknowledged");
-          break;
+
+      // A held write whose reg_ack was seen before the reset is not taken again while reg_req stays high
+      if (variant == 1 && ack_seen) begin
+        hold_without_ack(12, "clk_reg");
+      end else begin
+        edges = 0;
+        forever begin
+          @(posedge clk_reg);
+          if (reg_ack) break;
+          edges++;
+          if (edges > ACK_TIMEOUT) begin
+            fail("request after the clk_reg reset not acknowledged");
+            break;
+          end
         end
       end
       if (variant == 1) model_reg[first] = {8'b0, first_data[23:0]};
@@ -1468,6 +1493,299 @@ module rmf_tb;
     check_all_registers();
   endtask
 
+  // Held requests
+  // Waits for reg_ack on the request on the bus
+  task automatic wait_ack(input string access);
+    int edges;
+    edges = 0;
+    forever begin
+      @(posedge clk_reg);
+      if (reg_ack) break;
+      edges++;
+      if (edges > ACK_TIMEOUT) begin
+        fail($sformatf("no reg_ack for %s", access));
+        break;
+      end
+    end
+  endtask
+
+  // Performs an access and keeps reg_req high after its reg_ack, with the next access on the bus from the next cycle
+  task automatic hold_after_ack(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                input bit next_write, input logic [7:0] next_address, input logic [31:0] next_data);
+    reg_acquire();
+    @(negedge clk_reg);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    wait_ack($sformatf("the held access to %h", address));
+    if (write) model_write(address, data);
+    @(negedge clk_reg);
+    reg_we = next_write;
+    reg_addr = next_address;
+    reg_wdata = next_data;
+    $display("rmf_tb: %s: access to %h acknowledged, reg_req held with %s of %h on the bus, cycle %0d", test,
+             address, next_write ? "a write" : "a read", next_address, cycle);
+  endtask
+
+  // Keeps reg_req high for some clk_reg edges, in which reg_ack must stay low
+  task automatic hold_without_ack(input int edges, input string reset_name);
+    for (int e = 0; e < edges; e++) begin
+      @(posedge clk_reg);
+      if (reg_ack) begin
+        fail($sformatf("reg_ack rose again for a request acknowledged before the %s reset and held through it",
+                       reset_name));
+        break;
+      end
+    end
+  endtask
+
+  // Pulses rst_core_n for 5 clk_reg cycles
+  task automatic pulse_core_reset();
+    @(posedge clk_core);
+    #(core_period_ns * 0.3);
+    $display("rmf_tb: %s: core reset, reg_req %b reg_ack %b, cycle %0d", test, reg_req, reg_ack, cycle);
+    core_reset_begin();
+    repeat (5) @(posedge clk_reg);
+    core_reset_end(0);
+    @(posedge clk_core);
+    #(core_period_ns * 0.63);
+    rst_core_n = 1'b1;
+  endtask
+
+  // Pulses rst_reg_n for 2 clk_reg cycles
+  task automatic pulse_reg_reset();
+    @(posedge clk_reg);
+    #(REG_HALF_NS * 0.5);
+    $display("rmf_tb: %s: clk_reg reset, reg_req %b reg_ack %b, cycle %0d", test, reg_req, reg_ack, cycle);
+    rst_reg_n = 1'b0;
+    repeat (2) @(posedge clk_reg);
+    #(REG_HALF_NS * 0.5);
+    rst_reg_n = 1'b1;
+  endtask
+
+  // Holds a write through a clk_reg reset that falls after reg_ack rises and before any edge samples it high.
+  // The write is performed before reg_ack rises, and no edge sees reg_ack, so the request counts as not
+  // acknowledged and must be taken again after the reset.
+  task automatic reg_before_ack_reset(input logic [7:0] address, input logic [31:0] data);
+    realtime rise;
+    realtime fall;
+    int edges;
+    reg_acquire();
+
+    // Raise the write and wait for reg_ack to rise
+    @(negedge clk_reg);
+    reg_we = 1'b1;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    @(posedge reg_ack);
+    rise = $realtime;
+    model_write(address, data);
+
+    // Assert rst_reg_n before the next clk_reg edge
+    #(RESET_AFTER_ACK_NS);
+    fall = $realtime;
+    rst_reg_n = 1'b0;
+    $display("rmf_tb: %s: write to %h, reg_ack rose at %0.1f ns, rst_reg_n fell at %0.1f ns, cycle %0d", test,
+             address, rise, fall, cycle);
+    if (rise != reg_edge_time || fall - reg_edge_time >= 2.0 * REG_HALF_NS - 1.0)
+      fail($sformatf("clk_reg reset at %0.1f ns not inside the cycle of the reg_ack rise at %0.1f ns (edge at %0.1f ns)",
+                     fall, rise, reg_edge_time));
+
+    // Hold the reset for 2 clk_reg cycles with the same write on the bus
+    repeat (2) @(posedge clk_reg);
+    #(RESET_AFTER_ACK_NS);
+    rst_reg_n = 1'b1;
+    $display("rmf_tb: %s: rst_reg_n rose at %0.1f ns, reg_req held, cycle %0d", test, $realtime, cycle);
+
+    // Wait for the write to be taken again and acknowledged
+    edges = 0;
+    forever begin
+      @(posedge clk_reg);
+      edges++;
+      if (reg_ack) break;
+      if (edges > ACK_TIMEOUT) begin
+        fail($sformatf("no reg_ack for the write to %h held through a clk_reg reset that fell before any edge saw its reg_ack",
+                       address));
+        break;
+      end
+    end
+    if (reg_ack)
+      $display("rmf_tb: %s: write to %h acknowledged at clk_reg edge %0d after the reset, cycle %0d", test,
+               address, edges, cycle);
+
+    // Drop reg_req and wait for reg_ack to fall
+    reg_finish();
+  endtask
+
+  // Offers one sample without the start-of-window flag while no window is filling, which sets NOSOW_ERR
+  task automatic send_stray_sample();
+    bit taken;
+    offer({1'b0, random_word()}, taken);
+    if (taken) sp_event(NOSOW_ERR);
+    else fail("sample without the start-of-window flag not taken");
+    sp_idle();
+  endtask
+
+  // Host holding reg_req after reg_ack, the next access already on the bus, through each reset alone
+  task automatic run_held_request();
+    watchdog_cycles = 10000;
+    bring_up(1'b0);
+
+    // Core reset with a write held after its reg_ack and the next write on the bus
+    hold_after_ack(1'b1, ADDR_PITCH2, 32'h0001_2345, 1'b1, ADDR_RANGE_STEP, 32'h000A_BCDE);
+    repeat (2) @(posedge clk_reg);
+    pulse_core_reset();
+    hold_without_ack(12, "core");
+    reg_finish();
+
+    // Check that the next write was not performed and that every register holds its reset value
+    reg_read_check(ADDR_RANGE_STEP);
+    check_all_registers();
+    $display("rmf_tb: held_request: core reset case done, cycle %0d", cycle);
+
+    // Register port reset with the same held write, RANGE_STEP holding a written value
+    reg_write(ADDR_RANGE_STEP, 32'h0000_1111);
+    hold_after_ack(1'b1, ADDR_PITCH2, 32'h0001_2345, 1'b1, ADDR_RANGE_STEP, 32'h000A_BCDE);
+    repeat (2) @(posedge clk_reg);
+    pulse_reg_reset();
+    hold_without_ack(12, "clk_reg");
+    reg_finish();
+
+    // Check that the next write was not performed and that the register file kept its values
+    reg_read_check(ADDR_RANGE_STEP);
+    check_all_registers();
+    $display("rmf_tb: held_request: clk_reg reset case done, cycle %0d", cycle);
+
+    // Set NOSOW_ERR and ADDR_ERR
+    send_stray_sample();
+    reg_read_check(8'h0A);
+    wait_cycles(SETTLE_CYCLES + 10);
+    reg_read_check(ADDR_STATUS);
+
+    // Clear both with the write held, then a new NOSOW_ERR event before the clk_reg reset
+    hold_after_ack(1'b1, ADDR_STATUS, (32'h1 << NOSOW_ERR) | (32'h1 << ADDR_ERR),
+                   1'b1, ADDR_STATUS, (32'h1 << NOSOW_ERR) | (32'h1 << ADDR_ERR));
+    send_stray_sample();
+    wait_cycles(SETTLE_CYCLES + 10);
+    pulse_reg_reset();
+    hold_without_ack(12, "clk_reg");
+    reg_finish();
+
+    // Check that the clear was performed once, leaving ADDR_ERR clear and NOSOW_ERR set by the later event
+    reg_read_check(ADDR_STATUS);
+    check_all_registers();
+    $display("rmf_tb: held_request: STATUS clear case done, cycle %0d", cycle);
+
+    // Register port reset in the cycle in which reg_ack rises
+    reg_write(ADDR_RANGE_STEP, 32'h0000_1111);
+    reg_before_ack_reset(ADDR_RANGE_STEP, 32'h0002_5A5A);
+
+    // Check that the write took effect and the register file kept its other values
+    reg_read_check(ADDR_RANGE_STEP);
+    check_all_registers();
+    $display("rmf_tb: held_request: clk_reg reset before reg_ack was sampled case done, cycle %0d", cycle);
+  endtask
+
+  // Read and core reset sweep
+  // A read raised 2 ns after a clk_reg edge, with rst_core_n falling `offset` ns after reg_req rises and held for
+  // about 200 ns. A read that the reset drops is still held, so it must be taken again after the reset and return
+  // the reset register file's value.
+  task automatic read_reset_point(input logic [7:0] address, input int offset);
+    reg_acquire();
+    sweep_fell = 1'b0;
+    sweep_released = 1'b0;
+    @(posedge clk_reg);
+    #(2.0);
+    reg_we = 1'b0;
+    reg_addr = address;
+    reg_wdata = random_word();
+    reg_req = 1'b1;
+    fork
+      begin
+        #(offset);
+        core_reset_begin();
+        sweep_fell = 1'b1;
+        sweep_fall_time = $realtime;
+        #(200.0);
+        core_reset_end(0);
+        @(posedge clk_core);
+        #(core_period_ns * 0.63);
+        rst_core_n = 1'b1;
+        sweep_released = 1'b1;
+      end
+      begin
+        wait_ack($sformatf("the read of %h held through a core reset", address));
+        sweep_value = reg_rdata;
+        if (sweep_released) sweep_outcome = SWEEP_AGAIN;
+        else if (sweep_fell && ack_rise_time > sweep_fall_time) sweep_outcome = SWEEP_INTO_RESET;
+        else sweep_outcome = SWEEP_BEFORE_RESET;
+        reg_finish();
+      end
+    join
+
+    // Let the port see the core running again
+    repeat (3) @(posedge clk_reg);
+  endtask
+
+  // Every acknowledged read must return the value from before the reset
+  task automatic read_reset_sweep(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] expected;
+    int count [3];
+    int wrong;
+    string outcome;
+    for (int k = 0; k < 3; k++) count[k] = 0;
+    wrong = 0;
+    for (int offset = 59; offset <= 261; offset += 2) begin
+      if (address != ADDR_ID) cfg_write(address, value);
+      expected = (address == ADDR_ID) ? ID_VALUE : model_reg[address];
+      read_reset_point(address, offset);
+      count[sweep_outcome]++;
+
+      // Check the value against the register file that performed the read
+      if (sweep_outcome == SWEEP_AGAIN) begin
+        outcome = "dropped, taken again after the reset";
+        check_read(address, sweep_value, 0, 0, 0, 0);
+      end else begin
+        if (sweep_outcome == SWEEP_INTO_RESET) outcome = "reg_ack rose after rst_core_n fell";
+        else outcome = "reg_ack rose before rst_core_n fell";
+
+        // The fall is never on a clk_reg edge, so the second edge after it comes within two periods
+        if (sweep_outcome == SWEEP_INTO_RESET && ack_rise_time - sweep_fall_time > 4.0 * REG_HALF_NS)
+          fail($sformatf("read of %h: reg_ack rose %0.1f ns after rst_core_n fell, later than the second clk_reg edge",
+                         address, ack_rise_time - sweep_fall_time));
+        if (sweep_value != expected) begin
+          if (wrong == 0)
+            fail($sformatf("read of %h: %s, read %h, expected %h from before the reset (rst_core_n falling %0d ns %s)",
+                           address, outcome, sweep_value, expected, offset, "after reg_req"));
+          wrong++;
+        end
+      end
+      $display("rmf_tb: read_reset_sweep: %h, rst_core_n falling %0d ns after reg_req: %s, read %h", address,
+               offset, outcome, sweep_value);
+    end
+
+    // Counts over the sweep
+    $display("rmf_tb: read_reset_sweep: %h: %0d offsets acknowledged, %0d with reg_ack rising after rst_core_n fell",
+             address, count[SWEEP_BEFORE_RESET] + count[SWEEP_INTO_RESET], count[SWEEP_INTO_RESET]);
+    $display("rmf_tb: read_reset_sweep: %h: %0d offsets dropped by the reset and taken again after it", address,
+             count[SWEEP_AGAIN]);
+    if (wrong > 0)
+      fail($sformatf("%0d of %0d acknowledged reads of %h returned other data than the value before the reset",
+                     wrong, count[SWEEP_BEFORE_RESET] + count[SWEEP_INTO_RESET], address));
+    if (count[SWEEP_INTO_RESET] == 0 || count[SWEEP_AGAIN] == 0)
+      fail($sformatf("the sweep of %h reached no acknowledge after rst_core_n fell, or no dropped read", address));
+  endtask
+
+  task automatic run_read_reset_sweep();
+    watchdog_cycles = 40000;
+    bring_up(1'b0);
+    read_reset_sweep(ADDR_ID, ID_VALUE);
+    read_reset_sweep(ADDR_RANGE_START, 32'h0033_72F2);
+    check_all_registers();
+  endtask
+
   // Main
   initial begin
     model_reset();
@@ -1479,7 +1797,9 @@ module rmf_tb;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     trace = $test$plusargs("trace");
     $display("rmf_tb: test %s, clk_core period %0.3f ns", test, core_period_ns);
-    load_cases();
+
+    // The register port tests send no windows, so they have no case files
+    if (test != "held_request" && test != "read_reset_sweep") load_cases();
     advance_output();
     case (test)
       "workload": run_workload();
@@ -1491,6 +1811,8 @@ module rmf_tb;
       "errors": run_errors();
       "extremes": run_extremes();
       "random": run_random();
+      "held_request": run_held_request();
+      "read_reset_sweep": run_read_reset_sweep();
       default: fail("unknown test");
     endcase
     wait_cycles(20);
