@@ -161,10 +161,11 @@ Spectral input
 
 A sample moves in every clk_core cycle in which sp_valid and sp_ready are
 both high. sp_data and sp_sow must be stable while sp_valid is high and
-sp_ready low. A window is 2,048 samples in element-major order (sample n is
-element n >> 5, bin n & 31), and sp_sow is high on the first and low on the
-others. The rate is free: the block takes up to one sample a cycle into its
-8-sample FIFO and, in steady state, 2,048 samples in every 8,192 cycles.
+sp_ready low, but sp_valid may fall again before the sample moves. A window
+is 2,048 samples in element-major order (sample n is element n >> 5, bin
+n & 31), and sp_sow is high on the first and low on the others. The rate is
+free: the block takes up to one sample a cycle into its 8-sample FIFO and,
+in steady state, 2,048 samples in every 8,192 cycles.
 sp_ready drops only while the FIFO is full, which happens when no bank is
 free for the window at its head (one bank focused and the other full, or
 both full).
@@ -177,10 +178,13 @@ both full).
    * - sp_sow high on a sample of a window that is not complete
      - The partial window is dropped. The sample starts a new window in the
        same bank, which keeps the configuration sampled at the dropped
-       window's flag. STATUS.SOW_ERR is set.
+       window's flag. If the dropped window was still waiting for a bank, the
+       new window takes the bank that the dropped window would have taken.
+       STATUS.SOW_ERR is set in the cycle in which the sample is accepted.
    * - a sample with sp_sow low while no window is filling (after reset, or
        after the 2,048th sample of a window)
-     - The sample is taken and discarded. STATUS.NOSOW_ERR is set.
+     - The sample is taken and discarded. STATUS.NOSOW_ERR is set in the
+       cycle in which the sample is accepted.
 
 Image output
 ------------
@@ -191,8 +195,11 @@ and img_ready low. Each slice gives one line of 32 words, word k holding
 beams 2k and 2k+1. Beams are the natural indices of the FFT across elements,
 so beams 32 to 63 are the negative spatial frequencies and a line is not in
 angle order. The lines of a window leave in slice order, lines of
-successive windows in window order. img_ready may stay low for any time. The
-block then stops focusing at the next slice boundary, loses no word, and
+successive windows in window order. With CTRL.ENABLE set and no other window
+in flight, the first edge at which img_valid is high with the first word of
+a window's first line comes 614 clk_core cycles after the edge that accepts
+the window's last sample. img_ready may stay low for any time. The block
+then stops focusing at the next slice boundary, loses no word, and
 finishes the running line as room appears in the 32-word line FIFO.
 
 Register port
@@ -209,18 +216,25 @@ The port is a four-phase request and acknowledge on clk_reg:
 3. The host drops reg_req. The block drops reg_ack after it has seen reg_req
    low, and is idle again once the core has seen the request go.
 
-The inputs are sampled on rising clk_reg edges and have 18 ns of the 40 ns period
-outside the block, and outputs are valid 18 ns before the next rising edge. A
-full access takes about 7 clk_reg cycles. Only one access is outstanding at a
-time, so accesses cannot meet inside the port. An access and the core logic
-can meet on one register: see the notes under each register below.
-
-Registers
 Each request is performed once. A request whose reg_ack a rising clk_reg
 edge has seen high is not captured again, across either reset, until
 reg_req has fallen, so you may put the next access on the bus as soon as
 you see reg_ack.
 
+The inputs are sampled on rising clk_reg edges and have 18 ns of the 40 ns period
+outside the block, and outputs are valid 18 ns before the next rising edge. If
+you raise reg_req on a clk_reg edge while the port is idle, you see reg_ack
+high at the sixth edge after it at the latest. The same holds when you raise
+reg_req on the edge at which you see reg_ack low, so an access can start
+every 8 clk_reg cycles. After you drop reg_req, you see reg_ack low at the
+second edge. clk_reg may stop while reg_req and reg_ack are low. A core reset
+during the stop resets the register file as usual, and if rst_core_n is
+still low when clk_reg restarts, the port takes it as a pulse that begins at
+the restart (see Resets). Only one access is outstanding at a time, so
+accesses cannot meet inside the port. An access and the core logic can meet
+on one register: see the notes under each register below.
+
+Registers
 ---------
 
 Addresses are word addresses. Fields not listed read 0 and ignore writes. An
@@ -322,7 +336,8 @@ Notes on the registers:
   complete window. Clearing it lets the running window finish, and the input
   goes on filling until both banks are full.
 - STATUS.WINDOWS counts windows whose last line has left the image port. It
-  wraps at 2^16.
+  rises in the same clk_core cycle as LINES does for the window's last line,
+  a read includes it by the rule given for LINES, and it wraps at 2^16.
 - LINES counts image lines whose last word (img_eol high) has moved at the
   image port, that is in a clk_core cycle with img_valid and img_ready high,
   since the core reset. The count rises one clk_core cycle after that word
@@ -333,8 +348,9 @@ Notes on the registers:
   it tells a lost line from a late one.
 - A flag that the core sets in the same cycle as a write of 1 clears it stays
   set, so no event is lost.
-- RANGE_ERR is set when a slice range R0 + s*RS falls below 0.25 m. That
-  slice is focused at 0.25 m.
+- RANGE_ERR is set when a slice range R0 + s*RS falls below 0.25 m, as the
+  coefficient unit prepares that slice. This can be before the window is
+  focused, even while CTRL.ENABLE is 0. That slice is focused at 0.25 m.
 - A write to SLICES is judged by its field [4:0] alone. A field of 0 or of
   more than 16 is not taken: the register keeps its value and CFG_ERR is set.
   A write of 0x21 therefore sets 1 slice.

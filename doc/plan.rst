@@ -206,12 +206,12 @@ on. A write whose request is raised before the sample and acknowledged after
 it can apply to either, because the register file changes a few clk_reg
 cycles before reg_ack rises.
 
-Up to two sampled sets wait for focusing: the window complete in its bank,
-and the next window whose first samples are in the input FIFO. A window that
-a mid-window start-of-window flag cuts short is dropped, and the window that
-the flag starts keeps the set sampled at the first flag. CTRL.ENABLE is not
-part of the set. It is read each time the sequencer is about to start
-focusing a complete window.
+Up to three sampled sets wait for focusing: two windows complete in their
+banks and the next window, whose first samples are in the input FIFO. A
+window that a mid-window start-of-window flag cuts short is dropped, and the
+window that the flag starts keeps the set sampled at the first flag.
+CTRL.ENABLE is not part of the set. It is read each time the sequencer is
+about to start focusing a complete window.
 
 Partition
 ---------
@@ -514,7 +514,8 @@ asserted asynchronously and released through a two-flop synchronizer of its
 own domain. The partitions take their rst_core_n from the top's synchronizer.
 rst_core_n also reaches the clk_reg domain through a two-flop synchronizer
 that carries both edges, so that it clears the request and acknowledge flops
-through their D inputs. reg_ack therefore never changes asynchronously.
+through their D inputs. reg_ack therefore changes asynchronously only when
+rst_reg_n clears it.
 
 The register file lies in the clk_core domain. reg_we, reg_addr and reg_wdata
 are captured in clk_reg when a request starts, and they have no reset, so a
