@@ -66,6 +66,7 @@ foreach inst [$block getInsts] {
 }
 set spare_flops 0
 set spare_far 0
+set builder_spares {}
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} {
     continue
@@ -86,6 +87,7 @@ foreach inst [$block getInsts] {
   }
   if {!$near} {
     incr spare_far
+    lappend builder_spares $inst
     continue
   }
   set net [$iterm getNet]
@@ -228,6 +230,40 @@ foreach far $far_flops {
     -location $location -buffer_name clkbuf_spare_$spare_buffers -net_name clknet_spare_$spare_buffers
   puts "cts: clkbuf_spare_$spare_buffers at $location drives [get_full_name $pin]"
   incr spare_buffers
+}
+
+# Buffer the spare flops that the tree builder left far from their driver
+# In a strip with no register the builder hangs a spare flop on a tree net
+# whose driver can stand 800 um away, where its clock slew read up to
+# 0.29 ns at the typical corner. A leaf buffer beside the flop takes that
+# wire on its input, and the hold repair below sees its delay.
+if {$cts_spare_builder_buffer} {
+  foreach inst $builder_spares {
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    set driver NULL
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        set driver [$load getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$driver getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance <= $cts_spare_clock_reach} {
+      continue
+    }
+    set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    insert_buffer -buffer_cell [lindex $tech(cts_buffers) 0] -net [$net getName] \
+      -load_pins [list [sta::find_pin [$inst getName]/CLK]] -location $location \
+      -buffer_name clkbuf_spare_$spare_buffers -net_name clknet_spare_$spare_buffers
+    puts [format "cts: clkbuf_spare_%d at %s drives %s/CLK, %.0f um from %s" $spare_buffers $location \
+      [$inst getName] $distance [$driver getName]]
+    incr spare_buffers
+  }
 }
 puts "cts: $spare_buffers leaf buffers for far spare flops"
 

@@ -90,6 +90,16 @@ dict for {key value} $before {
 }
 puts "route_eco: $rule_misses design rule misses, $timing_misses timing misses"
 
+# Note the drivers over their capacitance limit on the extraction
+set capacitance_pins {}
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+foreach line [split [sta::redirect_string_end] \n] {
+  if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    lappend capacitance_pins $name
+  }
+}
+
 # Find the kit's antenna diode
 set diode_name {}
 foreach lib [[ord::get_db] getLibs] {
@@ -134,6 +144,26 @@ if {$rule_misses + $timing_misses > 0} {
   estimate_parasitics -global_routing
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
+  # Buffer each driver that the extraction read over its capacitance limit
+  # The estimate of the global routes put an SRAM output's 400 um net under
+  # its 64 fF limit, where the extraction read 70.7 fF, so repair_design
+  # left it. A buffer beside the driver's pin takes the wire off it.
+  set capacitance_buffers 0
+  foreach name $capacitance_pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    insert_buffer -buffer_cell $eco_capacitance_buffer -net $net -load_pins $loads -location $location \
+      -buffer_name eco_capbuf_$capacitance_buffers -net_name eco_capnet_$capacitance_buffers
+    puts "route_eco: eco_capbuf_$capacitance_buffers at $location drives the [llength $loads] loads of $name"
+    incr capacitance_buffers
+  }
+
   # Repair timing on the extraction, read again over the estimate
   # A net that repair_design changed keeps its old extracted parasitics
   # until it is routed again. Timing repair ahead of repair_design left a
@@ -149,9 +179,11 @@ if {$rule_misses + $timing_misses > 0} {
 
   # Buffer the far sinks of each clock net that misses the clock slew
   # A buffer at the centre of the loads over the target drives them on
-  # short wires. It comes after timing repair, because the estimate of the
-  # global routes cannot read a net that has none yet, so the count after
-  # extraction below shows what its latency does to timing.
+  # short wires. Loads further apart than a leaf cluster get a buffer each,
+  # since one at the centre of a spread group left every wire long. It
+  # comes after timing repair, because the estimate of the global routes
+  # cannot read a net that has none yet, so the count after extraction
+  # below shows what its latency does to timing.
   set clock_buffers 0
   set scenes {}
   foreach scene [corner_scenes $eco_clock_slew_corner] {
@@ -165,23 +197,42 @@ if {$rule_misses + $timing_misses > 0} {
     }
   }
   foreach net $clock_nets {
-    set loads {}
-    set sum_x 0
-    set sum_y 0
+    set clusters {}
     foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
-      if {[pin_slew $pin $scenes] > $eco_clock_slew} {
+      if {[pin_slew $pin $scenes] <= $eco_clock_slew} {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set joined 0
+      for {set index 0} {$index < [llength $clusters]} {incr index} {
+        lassign [lindex $clusters $index] first_x first_y loads
+        if {abs($x - $first_x) + abs($y - $first_y) <= $cts_cluster_diameter * $dbu} {
+          lset clusters $index [list $first_x $first_y [concat $loads [list [list $pin $x $y]]]]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend clusters [list $x $y [list [list $pin $x $y]]]
+      }
+    }
+    foreach cluster $clusters {
+      set loads {}
+      set sum_x 0
+      set sum_y 0
+      foreach load [lindex $cluster 2] {
+        lassign $load pin x y
         lappend loads $pin
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
         incr sum_x $x
         incr sum_y $y
       }
+      set count [llength $loads]
+      set location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+      insert_buffer -buffer_cell $tech(cts_root_buffer) -net $net -load_pins $loads -location $location \
+        -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
+      puts "route_eco: eco_clkbuf_$clock_buffers at $location drives $count loads of $net"
+      incr clock_buffers
     }
-    set count [llength $loads]
-    set location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
-    insert_buffer -buffer_cell $tech(cts_root_buffer) -net $net -load_pins $loads -location $location \
-      -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
-    puts "route_eco: eco_clkbuf_$clock_buffers at $location drives $count loads of $net"
-    incr clock_buffers
   }
 
   # Legalize the new and resized cells alone

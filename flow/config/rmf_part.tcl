@@ -127,6 +127,10 @@ set cts_macro_clock_lead 0.4
 # new base).
 set cts_spare_clock_reach 60
 set cts_spare_buffer_delay 0.12
+# The partition's spare flops that the tree builder clocks met the clock
+# slew target in base-part-2, so they get no leaf buffer, and the signed-off
+# partition stays as it is.
+set cts_spare_builder_buffer 0
 set cts_slew_margin 50
 set cts_cap_margin 20
 set cts_setup_margin 0.2
@@ -175,6 +179,9 @@ set eco_hold_margin 0.05
 # 870 um net, and a port register's clock pin read 159.6 ps.
 set eco_clock_slew 0.14
 set eco_clock_slew_corner typ
+# A driver that the extraction reads over its capacitance limit gets this
+# buffer beside its pin
+set eco_capacitance_buffer sg13g2_buf_8
 set eco_slew_margin 50
 set eco_cap_margin 20
 

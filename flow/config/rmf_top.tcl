@@ -152,6 +152,13 @@ set cts_macro_clock_lead 0.2
 # new base).
 set cts_spare_clock_reach 60
 set cts_spare_buffer_delay 0.12
+# A spare flop with no register within the reach stays with the tree
+# builder, which can hang it on a net whose driver stands 800 um away: give
+# it a leaf buffer too when that driver is beyond the reach. In the top's
+# north strip and channel such flops read up to 0.286 ns of clock slew at
+# the typical corner before the post-route repair, which left 0.238 ns
+# (development build of the register port mend).
+set cts_spare_builder_buffer 1
 set cts_slew_margin 50
 set cts_cap_margin 20
 set cts_setup_margin 0.2
@@ -205,6 +212,9 @@ set eco_hold_margin 0.05
 # the target to 151.7 ps.
 set eco_clock_slew 0.13
 set eco_clock_slew_corner typ
+# A driver that the extraction reads over its capacitance limit gets this
+# buffer beside its pin
+set eco_capacitance_buffer sg13g2_buf_8
 set eco_slew_margin 50
 set eco_cap_margin 20
 

@@ -52,6 +52,8 @@ set eco_release_margin 0.3
 set eco_route_rounds 3
 set eco_route_iterations 20
 # Antenna repair of the new wires, by jumpers alone, with the margin in
-# percent of the kit's ratio as at the base's global route
+# percent of the kit's ratio. The routed wires run longer than the global
+# routes that the repair reads: at a margin of 10% a released 1,188 um net
+# read a Metal3 ratio of 234 against 200 after detailed routing.
 set eco_antenna_iterations 5
-set eco_antenna_margin 10
+set eco_antenna_margin 30
