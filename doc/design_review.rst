@@ -71,9 +71,11 @@ First review
      - high
      - rst_core_n reaches the clk_reg domain through its own synchronizer and
        clears the request and acknowledge flops. A request still held after
-       the reset is performed and acknowledged.
+       the reset is performed and acknowledged, unless a clk_reg edge had
+       seen its reg_ack high.
      - core_reset: rst_core_n at each clk_reg offset of a write in flight,
-       then every register read back.
+       then every register read back. held_request and read_reset_sweep
+       for requests held after reg_ack and reads that meet the reset.
    * - DR-7
      - A clk_reg reset cleared the captured address, data and write flag
        while the synchronized request was already in the core, giving a write
@@ -163,9 +165,11 @@ Second review
        that must hold reg_req.
      - medium
      - The core reset clears the captured request. A request still held when
-       the core leaves reset is captured again, performed and acknowledged.
+       the core leaves reset is captured again, performed and acknowledged,
+       unless a clk_reg edge had seen its reg_ack high.
      - core_reset: the host holds reg_req through the reset and the access
-       completes.
+       completes. held_request: a request held after its reg_ack is not
+       performed again.
    * - SR-5
      - rst_core_n cleared reg_ack asynchronously, so it could change inside
        the host's setup and hold window on clk_reg.

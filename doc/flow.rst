@@ -443,6 +443,17 @@ between, so that the driver outside the block would see the whole wire
 (1.14 ns of slew on clk_core in a trial). A root buffer whose straight line
 to its pin crosses a block therefore moves to the row nearest the pin.
 
+The spare flops (:doc:`plan`, section Spare cells) come off their net as
+well and hang on the tree net nearest the mean register arrival, with a
+leaf buffer beside any flop that stands more than ``cts_spare_clock_reach``
+(60 um) from that net's driver. A spare flop with no register within that
+reach stays with the tree builder, which can hang it on a net whose driver
+is a millimetre away: in the top's north strip and central channel such
+flops read up to 0.286 ns of clock slew at the typical corner, against
+sign-off's 0.15 ns. At the top (``cts_spare_builder_buffer``) each of them
+whose driver lies beyond the reach therefore gets a leaf buffer beside it
+too, before the hold repair. The partition's met the target without.
+
 Every stage from placement on times recovery and removal at the
 asynchronous resets, as sign-off does. Without it the partition's flow
 missed a recovery path from rst_core_n by 2 ps that sign-off found.
@@ -521,8 +532,8 @@ The route_eco stage first extracts ``routed.odb`` with ``flow/extract.tcl``
 (``STAGE=routed``). ``flow/route_eco.tcl`` then reads the database with the
 extraction of every corner and the constraints as sign-off reads them, and
 counts the pins over their slew, capacitance or fanout limit, the register
-clock pins over ``eco_clock_slew`` (140 ps, against sign-off's 150 ps) at
-the typical corner, and the endpoints under ``eco_setup_margin`` (20 ps) or
+clock pins over ``eco_clock_slew`` (140 ps in the partition and 130 ps at
+the top, against sign-off's 150 ps) at the typical corner, and the endpoints under ``eco_setup_margin`` (20 ps) or
 ``eco_hold_margin`` (50 ps) in every scene, for the reasons given in the
 Route ECO section of the configuration. With no miss the
 routed database is saved unchanged as final. Otherwise one repair round
@@ -531,12 +542,18 @@ follows:
 1. The fill is removed and an incremental global route is started on the
    routed guides.
 2. repair_design aims ``eco_slew_margin`` and ``eco_cap_margin`` below the
-   limits, on the estimate of the routed guides. If timing missed, the
+   limits, on the estimate of the routed guides. Each driver that the
+   extraction read over its capacitance limit then gets an
+   ``eco_capacitance_buffer`` (sg13g2_buf_8) beside its pin, because the
+   estimate can leave such a net under the limit (an SRAM output's 400 um
+   net at the top: 70.7 fF extracted against 64 fF). If timing missed, the
    extraction is read again and setup and hold are repaired on it to the
    same margins as they were counted with.
 3. Each clock net with a register clock pin over ``eco_clock_slew`` gets a
    sg13g2_buf_16 at the centre of its loads over the target, which it then
-   drives. The buffer comes after timing repair, because the estimate of
+   drives. Loads further apart than a leaf cluster (60 um) get a buffer
+   each, since one buffer at the centre of five loads spread over 900 um
+   left their wires long. The buffer comes after timing repair, because the estimate of
    the global routes cannot read a net that has no route yet, and the count
    on the fresh extraction shows what its latency does to timing. SRAMs and
    partitions are not registers here.

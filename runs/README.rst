@@ -829,3 +829,133 @@ ECO 2, and its DRC column is the router's count on the rerouted nets. A record o
      - router 0, 1 antenna violation left
      - 5,189,930
      - :doc:`release-1.2`
+   * - base-top-d
+     - working tree after 4ed8e65 (first version of the register port mend)
+     - rmf_top
+     - development build, extracted, sign-off without function, DRC, LVS and record groups
+     - +0.142
+     - 0
+     - +0.068
+     - +0.068
+     - +0.336, +0.180
+     - 0
+     - sign-off clocks failed (clock slew)
+     - 5,179,954
+     - :doc:`release-1.3`
+   * - base-top-e
+     - 5f4495e
+     - rmf_top
+     - development build, extracted
+     - +0.046
+     - 0
+     - +0.012
+     - +0.012
+     - +0.313, +0.087
+     - 0
+     - 0, one clock pin over the slew target
+     - not recorded
+     - :doc:`release-1.3`
+   * - eco2-n
+     - 5f4495e
+     - rmf_top_eco2
+     - development build, metal-only ECO on base-top-e
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - not global-routed
+     - router 0, 1 antenna violation
+     - not recorded
+     - :doc:`release-1.3`
+   * - base-top-f
+     - working tree between 5f4495e and 088ede1 (088ede1 without the capacitance buffer)
+     - rmf_top
+     - development build, extracted, sign-off without function, DRC, LVS and record groups
+     - +0.137
+     - 0
+     - +0.072
+     - +0.072
+     - +0.313, +0.080
+     - 0
+     - sign-off electrical failed (1 SRAM output over its capacitance limit)
+     - 5,184,256
+     - :doc:`release-1.3`
+   * - eco2-o
+     - as base-top-f
+     - rmf_top_eco2
+     - development build, metal-only ECO on base-top-f
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - not global-routed
+     - 0, no antenna violation; timing check stopped on the SRAM output
+     - not recorded
+     - :doc:`release-1.3`
+   * - base-top-g
+     - 088ede1
+     - rmf_top
+     - development build, extracted, sign-off without function, DRC, LVS and record groups
+     - +0.137
+     - 0
+     - +0.072
+     - +0.072
+     - +0.313, +0.080
+     - 0
+     - 0 (DRC not run)
+     - 5,184,279
+     - :doc:`release-1.3`
+   * - eco2-p
+     - 088ede1
+     - rmf_top_eco2
+     - development build, metal-only ECO on base-top-g, extracted
+     - +0.129
+     - 0
+     - +0.072
+     - +0.072
+     - not reported
+     - not global-routed
+     - 0, no antenna violation
+     - 5,184,279
+     - :doc:`release-1.3`
+   * - base-top-3
+     - 4e29a69
+     - rmf_top
+     - release run, extracted, sign-off
+     - +0.137
+     - 0
+     - +0.072
+     - +0.072
+     - +0.313, +0.080
+     - 0
+     - 0 at sign-off
+     - 5,184,279
+     - :doc:`release-1.3`
+   * - eco2-q
+     - 4e29a69
+     - rmf_top_eco2
+     - release run, metal-only ECO on base-top-3, extracted, sign-off
+     - +0.129
+     - 0
+     - +0.072
+     - +0.072
+     - not reported
+     - not global-routed
+     - 0 at sign-off
+     - 5,184,279
+     - :doc:`release-1.3`
+   * - base-top-h
+     - working tree after 4e29a69 (far spare flops hung on the tree; not committed)
+     - rmf_top
+     - trial in the working tree: clock tree stage to the post-route repair
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 2 fanout misses left by the post-route repair
+     - not recorded
+     - :doc:`release-1.3`

@@ -23,43 +23,50 @@ levels after placement, from the first full pass, in
 
 ## Targets and results
 
-**Release 1.2 is commit 0860634.** It is a new base of both levels with
-spare cells, and ECO 2 made on the base's routed top in metal alone:
+**Release 1.3 is commit 4e29a69.** It is release 1.2's base with the
+register port mend, laid out again, and ECO 2 made again in metal alone on
+the new base's routed top:
 
-- The base takes ECO 1 into `rtl/` and `tb/` (LINES at 0x09, ID
-  0x524D4602, commit 2b6944a, where the RTL freeze stands), and adds a
-  spare stage to both levels. Outlines, pins and pin order are release
-  1.1's.
-- ECO 2: a write to ID (0x00) or LINES (0x09) is ignored and sets
-  STATUS.ADDR_ERR, and ID reads 0x524D4603
-  ([doc/interface.rst](doc/interface.rst), section Registers). It rewires
-  five spare gates and reroutes 25 nets. No cell is added, removed, resized
-  or moved, and the partitions are not touched
-  ([doc/eco.rst](doc/eco.rst), section on the metal-only method).
+- The mend (commit 5f4495e): a request whose reg_ack a clk_reg edge has
+  seen high is not captured again, across either reset, until reg_req
+  falls, and a read acknowledged while rst_core_n falls returns the
+  register's value ([doc/interface.rst](doc/interface.rst), sections
+  Register port and Resets). rmf_regs gains one clk_reg flop with no reset,
+  and its read data lose their reset. The partition is unchanged, byte for
+  byte.
+- The flow (commit 088ede1) gives the top's spare flops far from any
+  register a leaf buffer and buffers a driver that the extraction reads
+  over its capacitance limit, which the new layout needed for sign-off's
+  clock slew and capacitance checks.
+- ECO 2 is release 1.2's: a write to ID (0x00) or LINES (0x09) is ignored
+  and sets STATUS.ADDR_ERR, and ID reads 0x524D4603. It rewires five spare
+  gates and reroutes 24 nets. No cell is added, removed, resized or moved,
+  and the partitions are not touched ([doc/eco.rst](doc/eco.rst), section
+  on the metal-only method).
 
 The integrator takes the top's views from `build/rmf_top_eco2/handoff/`
 and the partition's from `build/rmf_part/handoff/`
 ([doc/integration.rst](doc/integration.rst)).
 
 `make -j3 -k signoff SIGNOFF_ARGS="--record -j 5"` in a clean clone of
-0860634, with the locked limits beside it, at 8 threads, built the base of
-both levels and ECO 2 and signed off all three in one uninterrupted run
-(09:01 to 12:28 UTC): `SIGNOFF PASS rmf_part` (29 passed), `SIGNOFF PASS
-rmf_top` (30 passed, DRC 0) and `SIGNOFF PASS rmf_top_eco2` (31 passed,
-the frozen and equivalence checks among them) (record "Release 1.2" in
+4e29a69, with the locked limits beside it, at 8 threads, built both levels
+and ECO 2 and signed off all three in one uninterrupted run (00:37 to 02:02
+UTC): `SIGNOFF PASS rmf_part` (29 passed), `SIGNOFF PASS rmf_top` (30
+passed, DRC 0) and `SIGNOFF PASS rmf_top_eco2` (31 passed, the frozen and
+equivalence checks among them) (record "Release 1.3" in
 [runs/](runs/README.rst)). Its base's final netlists and DEFs equal those
-of the first release run, of 0f96e23, and of a second clean build of that
-commit, byte for byte (`make base-check` against `runs/base.sha256`), and
-ECO 2's final netlist and DEF equal run eco2-m's. The figures below are
-those of runs base-part-2, base-top-2 and eco2-m of the first release run
-(the failed attempts are in its record), which this run reproduced.
-The make targets that failed in it are the three pending rows below.
+of a development build of 088ede1 (`make base-check` against
+`runs/base.sha256`), and the partition's equal release 1.2's. The figures
+below are those of that run: base-part-2 (rebuilt), base-top-3 and eco2-q.
+The make targets that failed in it are the three pending rows below, one of
+them new: the clock skew through the hierarchy reads 0.737 ns against
+0.7 ns, so the release is not signed off by the project's own rule.
 
-![rmf_top of release 1.2, drawn from its GDS](doc/images/rmf_top_eco2.png)
+![rmf_top of release 1.3, drawn from its GDS](doc/images/rmf_top_eco2.png)
 
-The top of release 1.2 (run eco2-m), drawn from its GDS by
-`flow/layout_image.py`. The base's top (run base-top-2) is in
-[doc/images/rmf_top_base.png](doc/images/rmf_top_base.png).
+The top of release 1.3 (run eco2-q of the release run), drawn from its GDS
+by `flow/layout_image.py` (`make eco2`). The base's top (run base-top-3) is
+in [doc/images/rmf_top_base.png](doc/images/rmf_top_base.png).
 
 | spare cells | rmf_part | rmf_top |
 |---|---|---|
@@ -67,8 +74,8 @@ The top of release 1.2 (run eco2-m), drawn from its GDS by
 | groups, cells | 30, 420 | 44, 616 |
 | area | 5,715.4 um2 | 8,382.5 um2 |
 | leakage, typical Liberty | 71.9 nW | 105.4 nW |
-| share of the level's other final cells | 1.69% of 24,829 | 2.35% of 26,253 |
-| farthest cell from a group (150 um) | 140.5 um, pass | 758.7 um, 11 cells beyond, open |
+| share of the level's other final cells | 1.69% of 24,829 | 2.33% of 26,455 |
+| farthest cell from a group (150 um) | 140.5 um, pass | 781.2 um, 9 cells beyond, open |
 
 Each group holds an inverter, a buffer, NAND2, NOR2, AND2, OR2, AOI21,
 OAI21, a 2-to-1 multiplexer, an XOR2, a scan flop on the clk_core tree and
@@ -77,59 +84,66 @@ cells). The figures come from `make spare-check` on each final database.
 The share is above the plan's 1.5%, because the 150 um reach sets the
 number of groups and the mix their size.
 
-| ECO 2 | target | measured (eco2-m) |
+| ECO 2 | target | measured (eco2-q) |
 |---|---|---|
-| spare cells used | nearest group with the types needed | 5 of group spare_31 (AOI21, inverter, OR2, AND2, mux), 97 um from the joined pins |
+| spare cells used | nearest group with the types needed | 5 of group spare_31 (AOI21, inverter, OR2, AND2, mux), 129.8 um from the centroid of the joined pins |
 | cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (sign-off goals pass) |
 | nets broken | | the D nets of rdata_core[0] and status_flags[4] (now spare inputs), and 11 spare inputs taken off the group's tie nets |
 | nets joined | | access, write, address 0x00 and address 0x09 terms, the two old D nets, and 5 new nets between the spare cells and the two registers |
-| nets rerouted | at most 30 | 25 (14 touched, 11 neighbours released beside the new pins) |
-| layers touched | Metal1 to Metal5 and their vias | new wires on Metal1 to Metal4 (Via1 to Via3); Metal5 and Via4 lose the released nets' old wires; TopVia1 to TopMetal2 unchanged |
+| nets rerouted | at most 30 | 24 (14 touched, 10 neighbours released beside the new pins) |
+| layers touched | Metal1 to Metal5 and their vias | new wires on Metal1 to Metal4 (Via1 to Via3); TopVia1 to TopMetal2 unchanged |
 | frozen: ports, pins, pin order, outline, placement, clock tree, base layers, TopVia1 to TopMetal2 | unchanged, no exception | pass, 11 of 11 |
-| equivalence with the patched RTL's netlist | proved | pass, 6 of 6: 69 outputs and 3,394 registers |
+| equivalence with the patched RTL's netlist | proved | pass, 6 of 6: 69 outputs and 3,395 registers |
 
-| timing (ns), sign-off and flat | release 1.1 | base (base-part-2, base-top-2) | ECO 2 (eco2-m) |
+| timing (ns), sign-off and flat | release 1.2 (eco2-m) | base (base-part-2, base-top-3) | ECO 2 (eco2-q) |
 |---|---|---|---|
-| top, func setup slow / typ / fast | +0.074 / +1.554 / +2.266 | +0.046 / +1.387 / +2.133 | +0.036 / +1.380 / +2.127 |
-| top, func hold slow / typ / fast | +0.264 / +0.164 / +0.077 | +0.283 / +0.174 / +0.077 | +0.287 / +0.175 / +0.067 |
-| top, shift setup slow / typ / fast | +2.531 / +4.513 / +5.609 | +2.569 / +4.502 / +5.580 | +2.569 / +4.501 / +5.580 |
-| top, shift hold slow / typ / fast | +0.264 / +0.164 / +0.077 | +0.283 / +0.174 / +0.077 | +0.287 / +0.175 / +0.067 |
-| top, worst setup path (func, slow) | u_coef.part_q[27] to cf_data[27] | img_ready to img_data[3] | img_ready to img_data[3] |
-| top, worst hold path (func, fast) | not recorded | sp_sow to u_input.port_count[0] | mag_value[2] to u_output.g_entry[29].word[18] |
-| top, worst shift setup path | u_regs.addr_capture[6] to u_regs.rdata_core[2] | u_regs.addr_capture[7] to u_regs.rdata_core[9] | the same |
-| partition, func setup slow / typ / fast | +0.163 / - / - | +0.020 / +1.844 / +2.445 | the base's |
-| partition, func hold slow / typ / fast | - / - / +0.079 | +0.299 / +0.150 / +0.068 | the base's |
-| partition, shift setup slow / typ / fast | +16.912 / - / - | +17.066 / +18.141 / +18.742 | the base's |
-| flat, func setup slow / fast | +0.074 / - | +0.020 / +2.133 | +0.020 / +2.127 |
-| flat, func hold slow / fast | - / +0.077 | +0.283 / +0.064 | +0.287 / +0.064 |
-| flat, shift setup slow / fast | +2.531 / - | +2.569 / +5.580 | +2.569 / +5.580 |
-| flat, shift hold slow / fast | - / +0.077 | +0.283 / +0.064 | +0.287 / +0.064 |
-| flat, worst setup path (func, slow) | u_coef.part_q[27] to cf_data[27] | u_part0/u_phase.delta[0] to u_part0/phase[27] | the same |
-| flat, worst hold path (fast) | not recorded | u_part2/spare_01_flop to u_part2/u_fft.u_bf1.delay_re[215] (SCD) | the same |
+| top, func setup slow / typ / fast | +0.036 / +1.380 / +2.127 | +0.129 / +1.470 / +2.179 | +0.123 / +1.464 / +2.177 |
+| top, func hold slow / typ / fast | +0.287 / +0.175 / +0.067 | +0.281 / +0.158 / +0.072 | +0.301 / +0.158 / +0.072 |
+| top, shift setup slow / typ / fast | +2.569 / +4.501 / +5.580 | +2.372 / +4.396 / +5.515 | +2.368 / +4.394 / +5.514 |
+| top, shift hold slow / typ / fast | +0.287 / +0.175 / +0.067 | +0.281 / +0.158 / +0.072 | +0.301 / +0.158 / +0.072 |
+| top, worst setup path (func, slow, flow's timing) | img_ready to img_data[3] | img_ready to img_data[17] | not read |
+| partition, func setup slow / typ / fast | +0.020 / +1.844 / +2.445 | +0.020 / +1.844 / +2.445 | the base's |
+| partition, func hold slow / typ / fast | +0.299 / +0.150 / +0.068 | +0.299 / +0.150 / +0.068 | the base's |
+| partition, shift setup slow / typ / fast | +17.066 / +18.141 / +18.742 | +17.066 / +18.141 / +18.742 | the base's |
+| flat, func setup slow / fast | +0.020 / +2.127 | +0.020 / +2.179 | +0.020 / +2.177 |
+| flat, func hold slow / fast | +0.287 / +0.064 | +0.281 / +0.064 | +0.301 / +0.064 |
+| flat, shift setup slow / fast | +2.569 / +5.580 | +2.372 / +5.515 | +2.368 / +5.514 |
+| flat, shift hold slow / fast | +0.287 / +0.064 | +0.281 / +0.064 | +0.301 / +0.064 |
+| flat, worst setup path (func, slow) | u_part0/u_phase.delta[0] to u_part0/phase[27] | u_part1/u_phase.delta[0] to u_part1/phase[27] | the same |
+| flat, worst hold path (fast) | u_part2/spare_01_flop to u_part2/u_fft.u_bf1.delay_re[215] (SCD) | the same | the same |
 | TNS, every mode and corner | 0 | 0 | 0 |
 
 The top's and the partition's figures are sign-off's (its timing reports
-of each mode and corner), the 1.1 figures release 1.1's sign-off and flat
-figures, where its records give them. Flat timing (`make flat-timing`,
-`make eco2-checks`) times both netlists with their parasitics at the slow
-and fast corners. The worst flat paths lie in the partition, whose setup
-margin is 20 ps at the slow corner. The worst hold path of the flat view
-runs from a spare flop's output, which is tied into its chain, to the scan
-input of the next flop.
+of each mode and corner) in the release run of 4e29a69, and release 1.2's
+those of run eco2-m. Flat timing (`make flat-timing`, `make eco2-checks`)
+times both netlists with their parasitics at the slow and fast corners. The
+worst flat paths lie in the partition, whose setup margin is 20 ps at the
+slow corner. The worst hold path of the flat view runs from a spare flop's
+output, which is tied into its chain, to the scan input of the next flop.
 
-| clock and test | release 1.1 | base (base-top-2) | ECO 2 (eco2-m) |
+| clock and test | release 1.2 (eco2-m) | base (base-top-3) | ECO 2 (eco2-q) |
 |---|---|---|---|
-| clk_core insertion / skew through the hierarchy, slow | 2.984 / 0.629 ns | 3.093 / 0.689 ns | 3.137 / 0.689 ns |
-| scan chains: 16 through the partitions, 4 of the top's own | 698 flops each; 849, 849, 848, 848 | 706, 706, 705, 705 in each partition; 860, 860, 859, 859 | same as the base |
+| clk_core insertion / skew through the hierarchy, slow | 3.137 / 0.689 ns | 3.046 / 0.737 ns, fails | 3.048 / 0.717 ns, fails |
+| scan chains: 16 through the partitions, 4 of the top's own | 706, 706, 705, 705 in each partition; 860, 860, 859, 859 | 706, 706, 705, 705 in each partition; 860, 860, 860, 859 | same as the base |
 | scan shift of every chain (`make scan-shift-top`, `make eco2-checks`) | pass | pass | pass |
-| static IR drop, top | 0.100% | 0.088% (1.06 mV) | 0.088% (1.06 mV) |
-| DRC, LVS | 0, clean | 0, clean (release run of 0860634) | 0, clean |
+| static IR drop, top | 0.088% (1.06 mV) | 0.091% (1.09 mV) | 0.091% (1.09 mV) |
+| DRC, LVS | 0, clean | 0, clean | 0, clean |
 
-The limits of the clock are 5.1 ns and 0.7 ns. The latest clk_core sink is
-the spare flop of a partition's group (u_part2/spare_29_flop), the earliest
-a partition SRAM. ECO 2 reroutes three 1,000 um input nets beside the
-clock root, which adds 46 fF of coupling to clknet_0_clk_core and 44 ps of
-insertion; the skew stays 0.689 ns.
+The limits of the clock are 5.1 ns and 0.7 ns. In release 1.3 the latest
+clk_core sink is the top's spare_41_flop, in the strip north of the
+partitions, and the earliest a partition SRAM (2.309 ns). The clock tree
+stage gives that flop a leaf buffer on the tree builder's net 1,069 um
+away, which keeps its clock slew within sign-off's 0.15 ns but ends it
+48 ps after the partitions' latest registers. The skew check of the
+project fails by 37 ps; sign-off's own clock checks of each level pass.
+
+**Release 1.2 is commit 0860634.** It is the base with spare cells of both
+levels and ECO 2 made in metal alone on the base's routed top. Its release
+run, `make -j3 -k signoff SIGNOFF_ARGS="--record -j 5"` in a clean clone of
+0860634, gave `SIGNOFF PASS` at all three levels (record "Release 1.2" in
+[runs/](runs/README.rst)); its figures are those of runs base-part-2,
+base-top-2 and eco2-m. Its register port has the two faults that release
+1.3 mends.
 
 Release 1.1's clean run fails rmf_part's mutant bar under the installed
 sign-off (signoff 1.6d: 25 of 30, where 26 are needed). Commit a481d0f
@@ -210,8 +224,9 @@ the hand-off views in 1 h 31 min at 8 threads, and gave
 [runs/](runs/README.rst), figures in `runs/signoff.csv`). Every project check
 passed in it but the layer RC correlation, the one pending row. The design is
 therefore not signed off by the project's own rule while that row stands.
-`make release-1.0-check` shows that a build of any later commit still gives
-release 1.0's final netlists and DEFs of both levels, byte for byte.
+`runs/release-1.0.sha256` holds the hashes of its final netlists and DEFs
+of both levels; the bases of release 1.2 and later differ from them, so
+the check that compared them is no longer in the Makefile.
 
 The table below gives release 1.0's figures, which release 1.1 keeps for the
 partition. The figures below are from runs part-route-15 and top-route-4, the build of
@@ -248,17 +263,21 @@ the release run rebuilt to the same netlists, parasitics and reports.
 
 ## Status
 
-RTL freeze: the RTL is frozen at commit 2b6944a, which took ECO 1 into the
-new base and is the last commit that changed `rtl/` (release 1.0's freeze
-was a548582). From here an RTL change needs a reason from a report, a
-review or a failing test. The outlines of both levels are locked limits.
+RTL freeze: the RTL is frozen at commit 5f4495e, the register port mend,
+which is the last commit that changed `rtl/` (it follows the freeze at
+2b6944a, which took ECO 1 into the base; release 1.0's was a548582). It
+was made for failing tests: a held request performed again after a reset,
+and read data cleared by a core reset. From here an RTL change needs a
+reason from a report, a review or a failing test. The outlines of both
+levels are locked limits.
 
 Closed: the specification and its review table, the bit-exact reference
 model, the RTL of both levels at full size, the testbench with its bound
 assertions, the constraints of both levels by mode, and the flow from
 technology setup to GDS and the hand-off views. The flow times and repairs
-the shift mode beside func from the clock tree on, and buffers a clock net
-that misses the clock slew after routing. Both levels are routed to clean
+the shift mode beside func from the clock tree on, gives the spare flops
+far from any register a leaf buffer, and after routing buffers a clock net
+that misses the clock slew and a driver over its capacitance limit. Both levels are routed to clean
 GDS and pass `signoff run` whole, in both modes at every corner. Flat
 timing, clock insertion through the hierarchy, the scan shift of both
 levels, the four-state reset simulation, the assertion run, the stage
@@ -286,44 +305,54 @@ compared with release 1.1's (`make pin-check`). The partition's clock tree
 stage margin is 0.90 ns, above the 0.859 ns drop of the release base, and
 `make stage-margins` passes at both levels.
 
+Release 1.3 (commit 4e29a69) closes the register port mend: the new flop
+and the read data without reset in `rmf_regs`, the bench runs held_request
+and read_reset_sweep on the base's and ECO 2's patched testbench (each
+failed on the old register port), reg_reset's expectation corrected, the
+flow's leaf buffers for the top's far spare flops and its capacitance
+buffer after routing, ECO 2 made again on the new base, and the base's new
+hashes. It also closes eight gaps and two false statements of the
+interface and the plan.
+
 Open, with its figure in `signoff/pending`:
 
-- The spare check of the top: 11 of 26,253 cells lie beyond 150 um of a
-  group (worst 758.7 um): nine repair buffers and antenna diodes in the
-  strip between the north partitions and the die's north edge, where the
-  spare stage finds no room for a group of three rows, a repair buffer at
-  the east edge and a clock buffer in the channel between the south
-  partitions. The partition
+- The clock skew through the hierarchy (`make clock-insertion`,
+  `eco2-insertion`): 0.737 ns (base) and 0.717 ns (ECO top) against
+  0.7 ns at the slow corner. The latest sink is the top's spare_41_flop,
+  whose leaf buffer hangs on the tree builder's net 1,069 um away. A trial
+  that hung such flops on earlier tree nets (base-top-h) broke a tree
+  buffer's fanout limit and was not committed. The fix is a base change.
+- The spare check of the top: 9 of 26,455 cells lie beyond 150 um of a
+  group (worst wire11579, 781.2 um), repair buffers and antenna diodes in
+  the strip between the north partitions and the die's north edge, where
+  the spare stage finds no room for a group of three rows. The partition
   passes. A spare stage that covered every free row (trial base-top-c)
-  met the reach but left 37 strip flops to the tree builder, which broke
-  hold and skew after the post-route repair, so it was taken out; the fix
-  is a base change and is not made.
+  met the reach but left its strip flops on late clocks, which broke hold
+  and skew, so it was taken out. Both this and the skew miss need a clock
+  for strip flops that keeps them inside the register arrivals.
 - The layer RC correlation reaches at best 40.7% (partition) and 40.2%
-  (top) against 90%, after four fits. At both levels the spread follows
-  each net's coupling to its neighbours, which one value per layer cannot
-  follow, and no further fit is tried.
+  (top) against 90%, after four fits, and release 1.3 reads 32.8% and
+  38.9%. At both levels the spread follows each net's coupling to its
+  neighbours, which one value per layer cannot follow, and no further fit
+  is tried.
 
 Known weaknesses, not failing any check:
 
-- The clk_core skew through the hierarchy is 0.689 ns of 0.7 ns at the
-  slow corner, in the base and after ECO 2; the latest sink is a spare flop
-  of a partition, the earliest a partition SRAM. A tree change of the base
-  that adds 11 ps breaks it.
-- ECO 2 releases three input nets of about 1,000 um that cross its new
-  pins and routes them again on Metal1 to Metal4. They now run beside the
-  clock root for most of their length, which adds 46 fF to
-  clknet_0_clk_core and 44 ps to the insertion, and the func setup slack of
-  the top at the slow corner falls from +0.048 to +0.033 ns in the flow's
-  timing. A later metal-only ECO near the register file will release
-  the same nets.
+- ECO 2 reroutes ten neighbours of its new pins on Metal1 to Metal4, two
+  of them over 1,100 um (net9577, net9820), and a spare flop's leaf clock
+  net (eco2-q). The clk_core insertion of the ECO top is 2 ps above the
+  base's. A later metal-only ECO near the register file will release nets
+  there again.
 - The partition's timing models, which the top is built from, count the
   0.025 pF port load twice on their outputs, so the top reads their
   clock-to-output up to about 0.1 ns pessimistic. The top's hand-off model
   is corrected for it.
-- The top's worst setup slack is +0.036 ns in release 1.2 (img_ready to
-  img_data[3], an input whose budget counts from the port registers'
-  clock) and was +0.075 ns in release 1.0; the flow has no useful-skew step
-  yet.
+- The top's worst setup slack is +0.123 ns in release 1.3 (+0.036 ns in
+  release 1.2, on img_ready to img_data[3], an input whose budget counts
+  from the port registers' clock); the flow has no useful-skew step yet.
+- The bench runs held_request and read_reset_sweep were run on the RTL
+  of the base and of ECO 2 and failed on the old register port; whether
+  sign-off's gate-level simulation runs them on the netlists was not read.
 - The top is 35% above the plan's first estimate of its cells; the plan is
   corrected, and area recovery waits until after release 1.0.
 - The hand-off LEF, netlists and SDC are checked by the hand-off script
