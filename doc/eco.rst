@@ -14,8 +14,8 @@ reroutes on every layer, so every mask of the level changes. ECO 1 (release
 below as the worked example. A metal-only ECO uses the spare cells of the
 base (:doc:`plan`, section Spare cells) and changes only wires and vias on
 the layers that the rewire needs, so the base's cells and the masks below
-and above those layers stay as they are. ECO 2 (release 1.2) is planned so,
-on the new base that took ECO 1 into its RTL.
+and above those layers stay as they are. ECO 2 (release 1.2, made again in
+release 1.3) is planned so, on the new base that took ECO 1 into its RTL.
 
 All-layer ECO: ECO 1
 --------------------
@@ -344,7 +344,11 @@ the extracted timing below meets every check, and the script stops at
 a metal-only ECO does not have. The register file's D pins need not lie
 beside its decode: in the base of run base-top-1 the rdata_core[0] register
 stood about 190 um west of the decode gates, so whichever group served the
-decode left one wire near 200 um.
+decode left one wire near 200 um. In release 1.3 (run eco2-q) the change
+took the five cells of group spare_31, 129.8 um from the centroid of the
+joined pins. Five of its 15 wires exceed 150 um, the longest 215.1 um from
+the inverter to the D pin of rdata_core[0], and the extracted timing meets
+every check (see Timing repair).
 
 Nets broken and joined
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -368,7 +372,8 @@ Nets broken and joined
 That is 13 or 14 nets: five new outputs, the two old D nets, the two decode
 nets and the write and access nets, and the tie nets of the group whose
 loads change (two or three, as the base put the mux's data 1 input on a
-low or the high tie). Neighbours that the router must move to reach the
+low or the high tie). Run eco2-q touched 14, with three tie nets of group
+spare_31. Neighbours that the router must move to reach the
 new pins are rerouted as well (see below); every other net keeps its wires
 exactly, which ``flow/eco_route.py`` checks shape by shape against the
 base.
@@ -380,7 +385,8 @@ Spare cell pins are on Metal1. The base routes its tie nets within their
 groups on Metal1 to Metal3 (one partition tie net also on Metal4), so a
 break cuts a Metal2 or Metal3 wire and its via. The new connections run on
 Metal2 to Metal4. A neighbour that must move off a new pin is rerouted
-whole, and some of those reach Metal5: in the release run, the top's
+whole, and some of those reach Metal5: in the release run of release 1.2,
+the top's
 scan-in net of a partition (net9869) crossed the pins of group spare_31 on
 Metal2 and had one Metal5 wire, and with the route held to Metal4 three
 rounds left the same two shorts. A net with shapes up to Metal5 can
@@ -388,8 +394,9 @@ therefore be released, and the [frozen] table keeps TopVia1, TopMetal1,
 TopVia2 and TopMetal2, with the base layers (every cell in its place,
 filler cells included).
 
-The new wires themselves stay on Metal1 to Metal4. In the second release
-run, three released input nets of about 1,000 um each (net9840, net9846,
+The new wires themselves stay on Metal1 to Metal4 (Metal1 to Metal4 and
+Via1 to Via3 in run eco2-q). In the second release run of release 1.2,
+three released input nets of about 1,000 um each (net9840, net9846,
 net9852), rerouted up to Metal5, came back with a Metal5 bridge between
 their driver and a long Metal4 run on a NOR2 input, and broke the
 cumulative antenna ratio on Metal4 (701 and 657 against 200). A diode would
@@ -413,7 +420,11 @@ a copy of its shapes as special wires, which the router keeps as fixed
 shapes, takes the wires and old guides off the touched nets, and routes
 those alone between Metal1 and Metal4. The antenna repair after global
 routing may insert jumpers only, and any antenna violation left after the
-detailed route stops the stage.
+detailed route stops the stage. The repair aims 30% below the kit's ratio
+(``eco_antenna_margin``), because the detailed routes run longer than the
+global ones that it reads: at 10% a released neighbour of 1,188 um read a
+Metal3 ratio of 234 against 200 on a development build of release 1.3's
+base.
 
 A spare cell's pins were free in the base, and a neighbour's Metal2 wire
 may run over them. Such a net is released from the start: every held net
@@ -469,7 +480,8 @@ these targets:
    * - nets rerouted
      - at most 30
      - 13 or 14 touched nets and the neighbours released beside the new
-       pins: 25 in release 1.2 (run eco2-m, 14 touched and 11 released)
+       pins: 24 in release 1.3 (run eco2-q, 14 touched and 10 released, in
+       two rounds), of which sign-off counts 23
    * - [frozen] keeps
      - ports, pins, pin order, outline, placement, clock tree and base
        layers, with no exception

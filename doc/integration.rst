@@ -10,13 +10,15 @@ need to place it in the sonar chip, connect it and time it against the
 front end and the detector. The ports and registers themselves are
 specified in :doc:`interface`.
 
-Take the views of release 1.2: the top's from ``build/rmf_top_eco2/handoff/``
-and the partition's from ``build/rmf_part/handoff/``. Release 1.2 is a new
-base of both levels, built with spare cells (:doc:`plan`, section Spare
-cells), and functional ECO 2 made in metal alone on the base's routed top
-(:doc:`eco`, section Metal-only ECO: ECO 2). The base takes ECO 1 of release
-1.1 into its RTL, so it holds the register LINES at 0x09 and reads ID as
-0x524D4602. After ECO 2 a write to ID (0x00) or LINES (0x09) is ignored
+Take the views of release 1.3: the top's from ``build/rmf_top_eco2/handoff/``
+and the partition's from ``build/rmf_part/handoff/``. Release 1.3 is the
+base of release 1.2, built with spare cells (:doc:`plan`, section Spare
+cells), with the mended register port, laid out again, and functional ECO 2
+made again in metal alone on the new base's routed top (:doc:`eco`, section
+Metal-only ECO: ECO 2). A request whose reg_ack a clk_reg edge has seen high
+is not captured again across either reset until reg_req falls, and
+rdata_core has no reset. The base takes ECO 1 of release 1.1 into its
+RTL, so it holds the register LINES at 0x09 and reads ID as 0x524D4602. After ECO 2 a write to ID (0x00) or LINES (0x09) is ignored
 and sets STATUS.ADDR_ERR, and ID reads 0x524D4603 (:doc:`interface`, section
 Registers). The ECO joins five spare cells of the top with new wires, adds,
 removes and moves no cell, and does not touch the partitions. The
@@ -24,18 +26,17 @@ outline, the ports, the pins and their order are those of release 1.1
 (commit 8d25ca6) at both levels.
 
 Every figure below names the run that made it. Runs base-part-2 and
-base-top-2 are the base of both levels, built by the release run in a clean
-clone of commit 0f96e23 (record "Release 1.2" in ``runs/``). A second clean
-build of the same commit gave byte-identical final netlists and DEFs. The
-release run then moved its clone to commit 440256e and on to e356372, whose
-changes to the flow after 0f96e23 touch only ECO 2's route stage, and ran
-``make -k signoff`` again each time without rebuilding the base. Run eco2-m
-is ECO 2 as the last of these passes built it in ``build/rmf_top_eco2/``, at
-commit e356372. Figures of the top come from eco2-m and from the project's
-checks on it (``make eco2-checks``), and figures of the partition from
-base-part-2, which the ECO does not touch. Run base-top-2 is named where a
-figure was read on it. Section Differences from release 1.1 lists the
-figures that changed.
+base-top-3 are the base of both levels, built by the release run, one
+``make -k signoff`` in a clean clone of commit 4e29a69 (record "Release 1.3"
+in ``runs/``). The partition did not change from release 1.2. Its final
+netlist and DEF equal release 1.2's byte for byte, so its run keeps the name
+base-part-2 and its figures stand. Run base-top-3 equals a development build
+of the same top byte for byte. Run eco2-q is ECO 2 as the release run built
+it on base-top-3 in ``build/rmf_top_eco2/``. Figures of the top come from
+eco2-q and from the project's checks on it (``make eco2-checks``), and
+figures of the partition from base-part-2, which the ECO does not touch. Run
+base-top-3 is named where a figure was read on it. Section Differences from
+release 1.2 lists the figures that changed.
 When the design is rebuilt, only the tables change.
 
 Outline and pins
@@ -43,16 +44,16 @@ Outline and pins
 
 The outline, the pin edges and the layers follow :doc:`plan`, section
 Floorplan, and ``flow/config/rmf_top.tcl``. They are release 1.1's and did
-not change. The positions below were read from the final DEF of run eco2-m,
+not change. The positions below were read from the final DEF of run eco2-q,
 whose die area, cells, partitions and SRAMs in their places, TopMetal2
 supply straps and 194 pins with their shapes and layers are those of
-base-top-2's final DEF. The pin comparison (``make pin-check``) found the
+base-top-3's final DEF. The pin comparison (``make pin-check``) found the
 121 signal pins of rmf_part and the 192 of rmf_top equal to release 1.1's
 floorplans on an earlier build of the same floorplan. Its result for this
 release build is reported in the README. x runs east from the west edge and
 y north from the south edge. The centre line of the die is x = 1,530 um.
 
-.. list-table:: Outline, run eco2-m (unchanged from release 1.1)
+.. list-table:: Outline, run eco2-q (unchanged from release 1.1)
    :header-rows: 1
 
    * - item
@@ -68,7 +69,7 @@ y north from the south edge. The centre line of the die is x = 1,530 um.
    * - band
      - 330 um high, centred, between the two partition rows
 
-.. list-table:: Pin map, run eco2-m (unchanged from release 1.1)
+.. list-table:: Pin map, run eco2-q (unchanged from release 1.1)
    :header-rows: 1
 
    * - interface
@@ -124,16 +125,16 @@ west and east edges and one every 0.48 um on the north edge. The TopMetal1
 pins are 1.64 um square and stand between the partitions' TopMetal1 straps,
 within 302 um of the centre line.
 
-The first cell behind every data, reset and test port stands within 65 um
-of its pin (cell centre, read from the final DEF of eco2-m), so your driver
+The first cell behind every data, reset and test port stands within 54 um
+of its pin (cell centre, read from the final DEF of eco2-q), so your driver
 sees a short wire. The farthest are the image output buffers, and every
-other port has its cell within 46 um. The north port buffers stand in the
+other port has its cell within 36 um. The north port buffers stand in the
 row strip between the north partitions and the die edge. The clocks are the
 exception. clk_core drives a root buffer 13 um from its pin and a second
-buffer 83 um down the channel, and the root buffer of clk_reg stands 934 um
+buffer 83 um down the channel, and the root buffer of clk_reg stands 912 um
 south of its pin, in the band, so your clk_reg driver sees that wire. The
-ECO moved no cell, so these distances are base-top-2's too. The ECO's
-timing check found no slew, capacitance or fanout miss in eco2-m in any
+ECO moved no cell, so these distances are base-top-3's too. The ECO's
+timing check found no slew, capacitance or fanout miss in eco2-q in any
 mode and corner, with the sg13g2_buf_4 that the constraints put on every
 input, so both clock inputs meet their slew limits. Note that
 reg_wdata[31:24] drive no cell.
@@ -165,11 +166,11 @@ below leave out the drop of your own grid up to the TopMetal2 straps.
      - value
      - run
    * - static drop, rmf_top, VDD
-     - 0.067% (0.80 mV), limit 1.5%
-     - eco2-m, sign-off
+     - 0.073% (0.88 mV), limit 1.5%
+     - eco2-q, sign-off
    * - static drop, rmf_top, VSS
-     - 0.088% (1.06 mV), limit 1.5%
-     - eco2-m, sign-off
+     - 0.091% (1.09 mV), limit 1.5%
+     - eco2-q, sign-off
    * - static drop, rmf_part, VDD
      - 0.101% (1.21 mV), limit 1.5%
      - base-part-2, sign-off
@@ -180,8 +181,8 @@ below leave out the drop of your own grid up to the TopMetal2 straps.
      - 52.74 mW
      - base-part-2, sign-off
    * - power of the block, workload run, typical corner (estimate)
-     - 256.49 mW, of which 52.74 mW in each partition
-     - eco2-m, sign-off
+     - 256.64 mW, of which 52.74 mW in each partition
+     - eco2-q, sign-off
 
 Both power figures are estimates, because the activity comes from a
 simulation without cell delays, so glitch power is left out. The top's
@@ -201,7 +202,7 @@ the ECO top. It times the routed netlists of both levels flat with their
 extracted parasitics and the functional constraints, and counts from the
 block pin. Each arrival is the mean of its early and late arrival.
 
-.. list-table:: Clock insertion delay in func mode, runs eco2-m and base-part-2
+.. list-table:: Clock insertion delay in func mode, runs eco2-q and base-part-2
    :header-rows: 1
 
    * - corner
@@ -214,60 +215,61 @@ block pin. Each arrival is the mean of its early and late arrival.
    * - slow
      - clk_core
      - 14,672
-     - 2.448
-     - 2.901
-     - 3.137
-     - 0.689
+     - 2.330
+     - 2.807
+     - 3.048
+     - 0.717
    * - typ
      - clk_core
      - 14,672
-     - 1.648
-     - 1.918
-     - 2.093
+     - 1.558
+     - 1.847
+     - 2.003
      - 0.445
    * - fast
      - clk_core
      - 14,672
-     - 1.161
-     - 1.365
-     - 1.503
-     - 0.342
+     - 1.124
+     - 1.308
+     - 1.433
+     - 0.309
    * - slow
      - clk_reg
-     - 75
-     - 0.840
-     - 0.844
-     - 0.850
-     - 0.010
+     - 76
+     - 0.816
+     - 0.822
+     - 0.832
+     - 0.016
    * - typ
      - clk_reg
-     - 75
-     - 0.527
-     - 0.530
-     - 0.534
-     - 0.007
+     - 76
+     - 0.513
+     - 0.517
+     - 0.523
+     - 0.011
    * - fast
      - clk_reg
-     - 75
-     - 0.353
-     - 0.355
-     - 0.358
-     - 0.005
+     - 76
+     - 0.344
+     - 0.347
+     - 0.352
+     - 0.008
 
-The specification's limits are 5.1 ns of insertion and 0.7 ns of skew, so
-the clk_core skew at the slow corner keeps 11 ps. The earliest clk_core
-sinks are now the partitions' ping memories (2.448 ns to 2.541 ns at the
-slow corner), and the latest is a spare flop of a partition
-(u_part2/spare_29_flop, 3.137 ns). The partitions' registers lie between
-2.760 ns and 3.137 ns, and the top's between 2.575 ns and 3.084 ns, at the
-slow corner. The clk_core sinks include the spare flops, 44 at the top and
+The specification's limits are 5.1 ns of insertion and 0.7 ns of skew. The
+clk_core skew at the slow corner misses its limit by 17 ps in eco2-q (see
+What is not signed off). The earliest clk_core sinks are the partitions'
+ping memories (2.330 ns to 2.424 ns at the slow corner), and the latest is a
+spare flop of the top (spare_41_flop, 3.048 ns). The partitions' registers
+lie between 2.643 ns and 3.020 ns, and the top's between 2.569 ns and
+3.048 ns, at the slow corner. At the typical and fast corners the latest
+sink is a spare flop of a partition (u_part2/spare_29_flop). The clk_core sinks include the spare flops, 44 at the top and
 30 in each partition, which ECO 2 does not use, and the clk_reg sinks
 include the lockup latch of chain 19. The means of the table are taken
 over every sink in the list that the check writes.
 
 The port budgets below count from the mean arrival at the top's own
-registers, which sign-off gives as 2.842 ns (slow), 1.841 ns (typ) and
-1.297 ns (fast) for clk_core and 0.844 ns (slow) for clk_reg in eco2-m.
+registers, which sign-off gives as 2.830 ns (slow), 1.831 ns (typ) and
+1.288 ns (fast) for clk_core and 0.822 ns (slow) for clk_reg in eco2-q.
 The top's own registers in the list of the clock insertion check give the
 same means. Balance your tree to that mean and not to the latest sink.
 
@@ -363,7 +365,7 @@ The register port crosses into clk_core inside the block through its own
 synchronizers, so you need not relate clk_reg to clk_core. The reset pins
 are asynchronous in func mode.
 
-.. list-table:: Worst slack of the top, run eco2-m, in ns (estimates)
+.. list-table:: Worst slack of the top, run eco2-q, in ns (estimates)
    :header-rows: 1
 
    * - mode
@@ -374,54 +376,54 @@ are asynchronous in func mode.
      - hold, flow
    * - func
      - slow
-     - +0.036
-     - +0.287
-     - +0.033
-     - +0.287
+     - +0.123
+     - +0.301
+     - +0.129
+     - +0.301
    * - func
      - typ
-     - +1.380
-     - +0.175
-     - +1.378
-     - +0.175
+     - +1.464
+     - +0.158
+     - +1.464
+     - +0.158
    * - func
      - fast
-     - +2.127
-     - +0.067
-     - +2.122
-     - +0.067
+     - +2.177
+     - +0.072
+     - +2.169
+     - +0.072
    * - shift
      - slow
-     - +2.569
-     - +0.287
-     - +2.569
-     - +0.287
+     - +2.368
+     - +0.301
+     - +2.368
+     - +0.301
    * - shift
      - typ
-     - +4.501
-     - +0.175
+     - +4.394
+     - +0.158
      - not timed
      - not timed
    * - shift
      - fast
-     - +5.580
-     - +0.067
-     - +5.580
-     - +0.067
+     - +5.514
+     - +0.072
+     - +5.514
+     - +0.072
 
-The sign-off columns come from the sign-off run on eco2-m. The flow
+The sign-off columns come from the sign-off run on eco2-q. The flow
 columns come from the ECO's timing check (``reports/eco_timing.txt`` of
-eco2-m), which times the ECO top on its own extraction in every mode and
+eco2-q), which times the ECO top on its own extraction in every mode and
 corner that the flow times, and agree with the flow's routed timing report
-of eco2-m. Both read the partitions through their timing models, which is
+of eco2-q. Both read the partitions through their timing models, which is
 why the slacks are marked as estimates. The total negative slack is 0 in
 every mode and corner. The worst setup path (func, slow) runs from the
-img_ready input to img_data[3]_reg, on the image port's budget of 3.70 ns,
-in both, and sign-off reads 3 ps more slack on it. Sign-off's worst hold
-path (fast) runs from mag_value[2]_reg to
-u_output.g_entry[29].word[18]_reg.
+img_ready input to img_data[17]_reg, on the image port's budget of 3.70 ns,
+in both, and sign-off reads 6 ps less slack on it. Sign-off's worst hold
+path (fast) runs from u_input.fifo[4][20]_reg to the scan input of
+u_input.fifo[0][20]_reg.
 
-.. list-table:: Worst slack flat through the hierarchy, runs eco2-m and base-part-2, in ns
+.. list-table:: Worst slack flat through the hierarchy, runs eco2-q and base-part-2, in ns
    :header-rows: 1
 
    * - mode
@@ -431,36 +433,35 @@ u_output.g_entry[29].word[18]_reg.
    * - func
      - slow
      - +0.020
-     - +0.287
+     - +0.301
    * - func
      - fast
-     - +2.127
+     - +2.177
      - +0.064
    * - shift
      - slow
-     - +2.569
-     - +0.287
+     - +2.368
+     - +0.301
    * - shift
      - fast
-     - +5.580
+     - +5.514
      - +0.064
 
 The flat figures come from the flat timing check of ``make eco2-checks``,
 and the total negative slack is 0 there too. Flat timing reads every
 netlist with its extracted parasitics, so it also sees the partitions'
 own paths. Its worst setup path (func, slow) lies inside a partition, from
-u_part0/u_phase.delta[0]_reg to u_part0/phase[27]_reg, and is the
+u_part1/u_phase.delta[0]_reg to u_part1/phase[27]_reg, and is the
 partition's own worst path in base-part-2's sign-off (+0.020 ns). Its worst
 hold path (func, fast) runs from the spare flop u_part2/spare_01_flop to the
 scan input of u_part2/u_fft.u_bf1.delay_re[215]_reg.
 
 The top's own paths agree with the ECO's timing check. At the fast corner
 flat timing's worst setup path is the image port's, from img_ready to
-img_data[8]_reg, at +2.127 ns against +2.122 ns in the ECO's timing check
-and +2.127 ns in sign-off. The
-shift setup at the slow corner (+2.569 ns, from u_regs.addr_capture[7]_reg
-to u_regs.rdata_core[9]_reg) and the func hold at the slow corner
-(+0.287 ns) are the same figures in both.
+img_data[3]_reg, at +2.177 ns against +2.169 ns in the ECO's timing check
+and +2.177 ns in sign-off. The shift setup at the slow corner (+2.368 ns,
+from u_regs.addr_capture[6]_reg to u_regs.rdata_core[19]_reg) and the func
+hold at the slow corner (+0.301 ns) are the same figures in both.
 
 .. list-table:: Other figures at the ports
    :header-rows: 1
@@ -469,12 +470,12 @@ to u_regs.rdata_core[9]_reg) and the func hold at the slow corner
      - value
      - run
    * - worst removal slack, shift mode, fast corner (estimate)
-     - +0.158 ns
-     - eco2-m, sign-off and the flow's routed timing report
+     - +0.079 ns in sign-off, +0.085 ns in the flow's routed timing report
+     - eco2-q
    * - spread of the port registers' clock arrival (sign-off's port skew)
-     - 0.250 ns, from the shift mode's clk_core registers at the slow
-       corner. In func mode the clk_core port registers read 0.205 ns.
-     - eco2-m, sign-off
+     - 0.174 ns, from the shift mode's clk_core registers at the slow
+       corner. In func mode the clk_core port registers read 0.155 ns.
+     - eco2-q, sign-off
 
 Scan
 ----
@@ -486,7 +487,7 @@ mode are 25% of the 40 ns period, and every functional port keeps its func
 mode budget. scan_out is 0 in the RTL and is connected only by the flow's
 scan stitching.
 
-.. list-table:: Scan chains, runs eco2-m and base-part-2
+.. list-table:: Scan chains, runs eco2-q and base-part-2
    :header-rows: 1
 
    * - chains
@@ -497,27 +498,23 @@ scan stitching.
      - scan_in[15:0] to scan_out[15:0]
      - 706, 706, 705 and 705 in each partition
      - clk_core
-   * - 16, 17
-     - scan_in[16], scan_in[17] to scan_out[16], scan_out[17]
+   * - 16, 17, 18
+     - scan_in[18:16] to scan_out[18:16]
      - 860
-     - clk_core
-   * - 18
-     - scan_in[18] to scan_out[18]
-     - 859
      - clk_core
    * - 19
      - scan_in[19] to scan_out[19]
      - 859
-     - 74 clk_reg flops, then a lockup latch, then 785 clk_core flops
+     - 75 clk_reg flops, then a lockup latch, then 784 clk_core flops
 
 The lockup latch of chain 19 (an sg13g2_dllrq_1, open while clk_reg is low)
 lets the chain pass from clk_reg to clk_core, so its output is on clk_core.
 A shift of every chain takes 860 cycles. The spare flops are on the chains
 (44 on the top's four, 30 on each partition's four), and ECO 2 changed no
 chain. The scan shift simulation of ``make eco2-checks`` shifted a pattern
-of 1,244 cycles through all 20 chains of the routed netlists of eco2-m and
+of 1,244 cycles through all 20 chains of the routed netlists of eco2-q and
 base-part-2 without a failure, and the floorplan check of the same target
-found every one of the top's 3,438 scan flops on a chain. Capture is not
+found every one of the top's 3,439 scan flops on a chain. Capture is not
 specified and is not timed.
 
 Keep-outs
@@ -533,13 +530,13 @@ Hand-off views
 --------------
 
 The hand-off step writes the views of each level from its final database.
-For release 1.2 the release run wrote them into
-``build/rmf_top_eco2/handoff/`` (from run eco2-m, ``make eco2-checks``) and
+For release 1.3 the release run wrote them into
+``build/rmf_top_eco2/handoff/`` (from run eco2-q, ``make eco2-checks``) and
 ``build/rmf_part/handoff/`` (from run base-part-2, ``make handoff``). Each
 folder holds a ``manifest.json`` that lists every file with its kind, corner
 or mode, size, SHA-256 and the commit that wrote it. The top's manifest
-records commit e356372 and the partition's commit 0f96e23, both with a
-clean working tree. You integrate rmf_top from
+and the partition's both record commit 4e29a69, with a clean working
+tree. You integrate rmf_top from
 ``build/rmf_top_eco2/handoff/``. The base's folder ``build/rmf_top/handoff/``
 holds the top without ECO 2, which reads ID as 0x524D4602. The partition's
 folder is there for a flat check of the partitions and is not needed to
@@ -583,61 +580,61 @@ place the block.
 
 The sizes below are those that the two manifests record.
 
-.. list-table:: Sizes of the views in bytes, runs eco2-m and base-part-2
+.. list-table:: Sizes of the views in bytes, runs eco2-q and base-part-2
    :header-rows: 1
 
    * - view
-     - ``rmf_top.*`` (eco2-m)
+     - ``rmf_top.*`` (eco2-q)
      - ``rmf_part.*`` (base-part-2)
    * - ``.gds``
-     - 60,507,656
+     - 60,733,194
      - 27,516,246
    * - ``.lef``
      - 44,744
      - 27,255
    * - ``.slow.lib``
-     - 147,274
+     - 147,273
      - 86,550
    * - ``.typ.lib``
-     - 147,271
+     - 147,274
      - 86,563
    * - ``.fast.lib``
-     - 147,276
+     - 147,277
      - 86,574
    * - ``.pg.v``
-     - 4,080,445
+     - 4,104,179
      - 3,734,377
    * - ``.v``
-     - 3,274,095
+     - 3,291,769
      - 2,976,629
    * - ``.slow.spef``
-     - 25,726,637
-     - 22,631,065
+     - 25,883,842
+     - 22,631,063
    * - ``.typ.spef``
-     - 25,726,636
-     - 22,631,064
+     - 25,883,841
+     - 22,631,062
    * - ``.fast.spef``
-     - 25,726,637
-     - 22,631,065
+     - 25,883,842
+     - 22,631,063
    * - ``.func.sdc``
-     - 79,652
+     - 77,844
      - 50,572
    * - ``.shift.sdc``
-     - 80,202
+     - 78,372
      - 50,691
 
 The top's GDS, netlist without supplies and SPEF have the SHA-256 of
-eco2-m's final files, and the partition's those of base-part-2's final
+eco2-q's final files, and the partition's those of base-part-2's final
 files, which flat timing, clock insertion and the scan shift simulation
 read. The partition's Liberty files are the files of
 ``build/rmf_part/abstract/``, with the same SHA-256. ``rmf_top.gds`` is the
-GDS that the ECO's sign-off configuration names. In the sign-off of eco2-m
-its DRC ran 862 KLayout rules with no violation, and LVS compared 96,290
-instances, 30,156 nets and 194 ports with no fault. Both read rmf_part and
+GDS that the ECO's sign-off configuration names. In the sign-off of eco2-q
+its DRC ran 862 KLayout rules with no violation, and LVS compared 96,381
+instances, 30,357 nets and 194 ports with no fault. Both read rmf_part and
 the kit's two-port SRAM as black boxes, and the partition passed its own
 DRC and LVS in the sign-off of base-part-2. Density was not checked.
 
-The top's LEF is byte for byte base-top-2's hand-off LEF, since the ECO
+The top's LEF is byte for byte base-top-3's hand-off LEF, since the ECO
 changes no pin. Its obstructions cover every layer from Metal1 to TopMetal2
 from y = 6.93 um to the north edge, so a strip of 6.93 um along the south
 edge is left open. Its 192 signal pins, with their layers and shapes,
@@ -673,11 +670,11 @@ The kit has no SRAM view at -40 C, so the fast corner times the SRAMs at
 
 The Liberty models of the top are abstracts of the routed block, so timing
 through them is an estimate. The Liberty check, which ``make eco2-checks``
-runs on the views of eco2-m, compares them with flat timing of the netlists
+runs on the views of eco2-q, compares them with flat timing of the netlists
 and SPEF at every corner, for named ports of each interface (sp_valid,
 sp_sow, sp_data[0], sp_data[31], sp_ready, img_ready, img_valid, img_eol,
 img_data[0], img_data[31], reg_req, reg_we, reg_addr[0], reg_wdata[0],
-reg_ack, reg_rdata[0] and reg_rdata[31]). In runs eco2-m and base-part-2
+reg_ack, reg_rdata[0] and reg_rdata[31]). In runs eco2-q and base-part-2
 all 156 setup, hold and clock-to-output figures agree within 20 ps, and the
 largest difference is 2 ps (reg_ack and reg_rdata, model faster than flat).
 The scan ports are not compared.
@@ -696,130 +693,110 @@ Note these weaknesses of the views:
   example ``u_coef.slice_range[0]_reg/CLK``) as reference pins of the port
   delays, so they must be read with the netlist of the block and cannot be
   applied to the Liberty model alone. Each names the register nearest the
-  mean clock arrival in its own extraction, so eco2-m's SDC names other
-  reference pins than base-top-2's.
+  mean clock arrival in its own extraction, so eco2-q's SDC names other
+  reference pins than base-top-3's.
 
-Differences from release 1.1
+Differences from release 1.2
 ----------------------------
 
-These figures changed from release 1.1 to release 1.2. The release 1.1
-figures are those of run eco1-d (and part-route-15 for the partition, flat
-timing and clock insertion), and the release 1.2 figures those of run eco2-m
-(and base-part-2). Slacks are in ns.
+These figures changed from release 1.2 to release 1.3. The release 1.2
+figures are those of run eco2-m and the release 1.3 figures those of run
+eco2-q, both with base-part-2. The registers, the spare cells and the
+partition's figures did not change. Slacks are in ns.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.1
      - release 1.2
-   * - ID
-     - 0x524D4602
-     - 0x524D4603
-   * - a write to ID (0x00) or LINES (0x09)
-     - ignored, sets no flag
-     - ignored, sets STATUS.ADDR_ERR
-   * - spare cells, rmf_part
-     - none
-     - 30 groups, 420 cells, 5,715.4 um^2
-   * - spare cells, rmf_top
-     - none
-     - 44 groups, 616 cells, 8,382.5 um^2, five of group spare_31 in use
-       by ECO 2
+     - release 1.3
    * - setup slack, func, slow, flow (estimate)
-     - +0.074
      - +0.033
+     - +0.129
    * - hold slack, func, fast, flow (estimate)
-     - +0.076
      - +0.067
+     - +0.072
    * - setup slack, shift, slow, flow (estimate)
-     - +2.531
      - +2.569
+     - +2.368
    * - hold slack, shift, fast, flow (estimate)
-     - +0.076
      - +0.067
+     - +0.072
    * - removal slack, shift, fast, flow (estimate)
-     - +0.126
      - +0.158
-   * - setup and hold slack, func, flat
-     - +0.074 and +0.077
-     - +0.020 and +0.064
+     - +0.085
    * - setup and hold slack, shift, flat
-     - +2.531 and +0.077
      - +2.569 and +0.064
-   * - clk_core sinks, earliest and latest sink and skew, slow corner
-     - 14,508, 2.354 ns, 2.984 ns, 0.629 ns
-     - 14,672, 2.448 ns, 3.137 ns, 0.689 ns
-   * - clk_reg latest sink and skew, slow corner
-     - 0.839 ns, 0.009 ns
-     - 0.850 ns, 0.010 ns
+     - +2.368 and +0.064
+   * - clk_core earliest and latest sink and skew, slow corner
+     - 2.448 ns, 3.137 ns, 0.689 ns
+     - 2.330 ns, 3.048 ns, 0.717 ns
+   * - clk_reg sinks, latest sink and skew, slow corner
+     - 75, 0.850 ns, 0.010 ns
+     - 76, 0.832 ns, 0.016 ns
    * - mean clk_core arrival at the top's registers, slow corner, sign-off
-     - 2.720 ns
      - 2.842 ns
+     - 2.830 ns
    * - port skew, sign-off
-     - 0.147 ns
      - 0.250 ns
-   * - partitions' scan chains 0 to 15
-     - 698 flops each
-     - 706, 706, 705 and 705 flops in each partition
+     - 0.174 ns
    * - top's scan chains 16 to 19
-     - 849, 849, 848, 848 flops
      - 860, 860, 859, 859 flops
-   * - static drop of the partition, VDD and VSS
-     - 0.109% and 0.054%
-     - 0.101% and 0.069%
-   * - power of one partition (estimate)
-     - 52.37 mW
-     - 52.74 mW
+     - 860, 860, 860, 859 flops
    * - static drop of the top, worse rail
-     - 0.100%
      - 0.088% (VSS)
+     - 0.091% (VSS)
    * - power of the block (estimate)
-     - 254.42 mW
      - 256.49 mW
+     - 256.64 mW
    * - top's own cells in the synthesized netlist
-     - 18,843
      - 18,849
+     - 19,012
+   * - top's cells beyond 150 um of every spare group
+     - 11 of 26,253, the farthest 758.7 um
+     - 9 of 26,455, the farthest 781.2 um
 
-Release 1.1's slacks above are the flow's figures of eco1-d, so that both
-columns come from the same kind of report. The cell count of release 1.1 is
-that of eco1-d's synthesis report, and release 1.2's that of base-top-2's.
-The mean clock arrival, the port skew, the top's static drop and the
-block's power come from the sign-off runs of eco1-d and eco2-m.
+The cell counts are those of the synthesis reports of base-top-2 and
+base-top-3. The mean clock arrival, the port skew, the top's static drop and
+the block's power come from the sign-off runs of eco2-m and eco2-q, and the
+spare figures from the spare check on each.
 
-The spare cells change the clock tree, since every spare flop is a sink of
-clk_core and a flop of a scan chain. The latest sink is now a spare flop of
-a partition, and the skew keeps 11 ps of the specification's 0.7 ns. ECO 2
-rerouted no clock net (``reports/eco_route.txt``), but the released nets
-that it rerouted beside the clock root add 46 fF to the root net of the
-clk_core tree (clknet_0_clk_core). The SPEF of eco2-m gives that net
-0.240 pF against 0.194 pF in base-top-2's, before the slow corner's
-capacitance scale of 1.12. The insertion grows by 44 ps (latest sink
-3.137 ns against 3.093 ns, skew 0.689 ns in both). The partitions' sinks
-arrive about 45 ps later than in base-top-2 and the top's own 20 ps later
-on average.
+The clock tree stage now gives the top's spare flops that have no register
+within 60 um, in the north strip and the central channel, a leaf buffer
+beside them on the tree builder's net. This fixed their clock slew, which
+had reached 0.286 ns, but made spare_41_flop the latest sink of the top, so
+the skew at the slow corner now misses the specification's 0.7 ns (see What
+is not signed off). ECO 2 rerouted one clock net, the spare flop net
+clknet_spare_1410498 (12.2 um, released beside a new pin), and the released
+nets that it rerouted beside the clock root add 22 fF to the root net of the
+clk_core tree (clknet_0_clk_core). The typical SPEF of eco2-q gives that
+net 0.218 pF against 0.195 pF in base-top-3's. The partitions' sinks arrive
+21 ps later than in base-top-3 and the top's own 7 ps later on average, so
+the skew of eco2-q (0.717 ns) is 20 ps smaller than base-top-3's
+(0.737 ns), with the latest sink at 3.048 ns against 3.046 ns.
 
-Func setup at the slow corner fell to +0.033 ns on the image port path from
-img_ready to img_data[3]_reg. base-top-2 reads +0.048 ns on the same path in
-its routed timing report. ECO 2 does not touch the path, but in eco2-m the
-clock arrival that the port budget counts from is 25 ps later and the
-capture clock 11 ps later. The worst shift setup path runs from
-u_regs.addr_capture[7]_reg to u_regs.rdata_core[9]_reg in both base-top-2
-and eco2-m, and the paths through ECO 2's spare cells keep more than 3 ns of
-setup and 0.34 ns of hold (``reports/eco_timing.txt``). Flat setup in func
-mode is now set by the partition's own worst path (+0.020 ns in base-part-2),
-which lies inside the partition and not at the block's ports.
+Func setup at the slow corner rose to +0.129 ns on the image port path from
+img_ready to img_data[17]_reg. base-top-3 reads +0.137 ns on the same path
+in its routed timing report. ECO 2 does not touch the path, but in eco2-q
+the clock arrival that the port budget counts from is 7 ps later, with the
+same capture clock. The worst shift setup path runs from
+u_regs.addr_capture[6]_reg to u_regs.rdata_core[19]_reg in both base-top-3
+and eco2-q, and the paths through ECO 2's spare cells keep more than 2.9 ns
+of setup and 0.36 ns of hold (``reports/eco_timing.txt``). Flat setup in
+func mode is set by the partition's own worst path (+0.020 ns in
+base-part-2), which lies inside the partition and not at the block's ports.
 
 What is not signed off
 ----------------------
 
-The release run of commit 0860634, one ``make signoff`` from a clean
-checkout with the locked limits beside it, gave ``SIGNOFF PASS rmf_part``
-(29 checks), ``SIGNOFF PASS rmf_top`` (30, the base top) and ``SIGNOFF
-PASS rmf_top_eco2`` (31), on the same base and ECO as the runs whose
-figures this page gives. The block is still not signed off by the
-project's own rule, because one of its flow targets misses and the spare
-check fails at the top. Each open item stands below with its row in
+The release run of commit 4e29a69, one ``make -k signoff`` in a clean clone
+with the locked limits beside it, gave ``SIGNOFF PASS rmf_part`` (29
+checks), ``SIGNOFF PASS rmf_top`` (30, the base top) and ``SIGNOFF PASS
+rmf_top_eco2`` (31), on the runs whose figures this page gives. Flat timing,
+the scan shift simulation and the stage margins passed. The block is still
+not signed off by the project's own rule, because one of its flow targets
+misses, the clock insertion check fails on skew and the spare check fails
+at the top. Each open item stands below with its row in
 ``signoff/pending`` where it has one.
 
 .. list-table::
@@ -834,18 +811,27 @@ check fails at the top. Each open item stands below with its row in
        values fitted on the partition) and 40.2% of 3,613 nets (rmf_top,
        top-route-4) within 10%, against 90%. With the values fitted on both
        levels the partition reads 31.6% of 2,403 nets (part-route-15). The
-       release base reads 32.8% of 2,436 nets (base-part-2) and 40.1%
-       (base-top-2). The ECO runs no global routing.
+       release base reads 32.8% of 2,436 nets (base-part-2) and 38.9% of
+       3,677 nets (base-top-3). The ECO runs no global routing.
      - ``rc_correlation``
+   * - clk_core skew through the hierarchy, slow corner
+     - 0.717 ns against the specification's 0.7 ns (clock insertion check
+       on eco2-q), and 0.737 ns on base-top-3. The latest sink is the top's
+       spare flop spare_41_flop (3.048 ns, 3.046 ns on base-top-3) and the
+       earliest the ping memory u_part1/u_ping.u_bank1_ram1.u_macro
+       (2.330 ns, 2.309 ns on base-top-3). The leaf buffer that the clock
+       tree stage now gives a spare flop with no register within 60 um made
+       that flop the latest sink.
+     - ``clock_insertion``
    * - reach of the top's spare cells
-     - 11 of 26,253 cells of the top lie beyond 150 um of every spare group,
-       the farthest 758.7 um (spare check on eco2-m, whose placement is
-       base-top-2's). The partition meets the reach. A spare stage that
+     - 9 of 26,455 cells of the top lie beyond 150 um of every spare group,
+       the farthest (wire11579) 781.2 um (spare check on eco2-q, whose
+       placement is base-top-3's). The partition meets the reach. A spare stage that
        covered every free row (trial base-top-c) met it, but broke hold and
        the skew limit through its strip flops' clock, and was taken out.
      - ``spare_check``
    * - the top's own cells against the plan
-     - 18,849 in the synthesized netlist of base-top-2 (synthesis report,
+     - 19,012 in the synthesized netlist of base-top-3 (synthesis report,
        not sign-off's size check) against the planned 14,000. The plan is
        corrected to 19,000, see :doc:`plan`, section Size of the top.
      - none, within sign-off's ceiling of 42,000
@@ -862,6 +848,6 @@ check fails at the top. Each open item stands below with its row in
 
 The figures of this page come from the flow's and the ECO's reports of the
 routed databases, the project's checks on them and the sign-off runs of
-base-part-2 and eco2-m. Of the views of the hand-off step, only the
+base-part-2 and eco2-q. Of the views of the hand-off step, only the
 manifests, the file sizes and SHA-256 figures and the Liberty check were
-read for it, and the top's LEF was compared with base-top-2's.
+read for it, and the top's LEF was compared with base-top-3's.

@@ -476,8 +476,8 @@ previous draw.
 
 Each survivor of rmf_part was written as an edit of a copy of the RTL, with
 a lost reset as a flop without reset that loads on every edge, as sign-off
-mutates it. Every copy passes all ten runs of rmf_tb and both runs of
-rmf_part_tb, as the drawn mutant does. The copies with a lost reset were
+mutates it. Every copy passed all ten runs that rmf_tb had before release
+1.3, and both runs of rmf_part_tb, as the drawn mutant does. The copies with a lost reset were
 then run through the four-state run (``python3 scripts/xcheck/xcheck.py
 --source COPY``), whose partition scan names the signals quoted below, and
 the copy of 99 through the assertion run. The four-state runs of 4, 6, 21
@@ -861,8 +861,10 @@ falls. A read of LINES is taken at some moment of its access, so its value
 must lie between the counts at the two ends of the access, modulo 2^16, as
 for STATUS.WINDOWS. Bits 31 to 16 must read 0. Every check of all registers
 now includes LINES. At the end of each run, and wherever the image port is
-idle, both counts are equal and the check is exact. The testbench keeps its
-ten runs.
+idle, both counts are equal and the check is exact. The testbench kept its
+ten runs. Release 1.3 adds held_request and read_reset_sweep for the
+register port across resets, which makes twelve, the most that sign-off's
+bench takes.
 
 .. list-table::
    :header-rows: 1
