@@ -61,6 +61,7 @@ below are those of that run: base-part-2 (rebuilt), base-top-3 and eco2-q.
 The make targets that failed in it are the three pending rows below, one of
 them new: the clock skew through the hierarchy reads 0.737 ns against
 0.7 ns, so the release is not signed off by the project's own rule.
+The commits after 4e29a69 change documents, pictures and run records only.
 
 ![rmf_top of release 1.3, drawn from its GDS](doc/images/rmf_top_eco2.png)
 
