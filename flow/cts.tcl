@@ -138,6 +138,68 @@ foreach clock [all_clocks] {
 detailed_placement
 estimate_parasitics -placement
 
+# Delay the clock pins of the hardened blocks
+# A partition clocks its SRAMs ahead of its registers, so its own sinks
+# spread over 0.69 ns at the slow corner, and every other sink must fall
+# inside that window to keep the skew within 0.7 ns. The tree builder
+# balances the partitions' registers with the top's, which put the top's
+# latest registers and far spare flops up to 37 ps beyond the window's end
+# (release 1.3). A chain of buffers beside each block's clock pin moves the
+# window later. The first buffer of every chain goes in before any delay is
+# measured, because it takes the block's pin load off the shared tree net
+# and so makes that net faster.
+set block_pins {}
+foreach inst [$block getInsts] {
+  if {$cts_block_clock_delay <= 0 || ![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[llength [get_property $pin clocks]] > 0} {
+      lappend block_pins [list $iterm $pin [get_property $pin arrival_max_rise]]
+    }
+  }
+}
+set block_buffers 0
+foreach entry $block_pins {
+  lassign $entry iterm pin start
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [nearest_row $pin_x $pin_y] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  insert_buffer -buffer_cell $cts_block_clock_buffer -net [[$iterm getNet] getName] \
+    -load_pins [list $pin] -location $location -buffer_name clkbuf_block_$block_buffers
+  incr block_buffers
+}
+estimate_parasitics -placement
+
+# Lengthen each chain until its pin is late enough
+foreach entry $block_pins {
+  lassign $entry iterm pin start
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [nearest_row $pin_x $pin_y] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set chain 1
+  while {[get_property $pin arrival_max_rise] - $start < $cts_block_clock_delay} {
+    if {$chain == 8} {
+      error "cts: 8 buffers delay [get_full_name $pin] by less than $cts_block_clock_delay ns"
+    }
+    insert_buffer -buffer_cell $cts_block_clock_buffer -net [[$iterm getNet] getName] \
+      -load_pins [list $pin] -location $location -buffer_name clkbuf_block_$block_buffers
+    estimate_parasitics -placement
+    incr block_buffers
+    incr chain
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  puts [format "cts: %d buffers delay %s from %.3f to %.3f ns" $chain [get_full_name $pin] $start $arrival]
+}
+if {$block_buffers > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Find the mean register arrival at the slow corner
 set arrivals {}
 foreach pin [all_registers -clock_pins] {

@@ -131,6 +131,9 @@ set cts_spare_buffer_delay 0.12
 # slew target in base-part-2, so they get no leaf buffer, and the signed-off
 # partition stays as it is.
 set cts_spare_builder_buffer 0
+# The partition holds no hardened block whose clock pin needs a delay.
+set cts_block_clock_delay 0
+set cts_block_clock_buffer sg13g2_buf_8
 set cts_slew_margin 50
 set cts_cap_margin 20
 set cts_setup_margin 0.2

@@ -159,6 +159,14 @@ set cts_spare_buffer_delay 0.12
 # the typical corner before the post-route repair, which left 0.238 ns
 # (development build of the register port mend).
 set cts_spare_builder_buffer 1
+# Each partition's clock pin gets a chain of buffers, lengthened until the
+# estimate reads the pin this much later at the slow corner. A partition's
+# own sinks spread over 0.685 ns, and the chain moves their window (2.30 to
+# 3.01 ns in release 1.3) over the top's registers, SRAMs and spare flops
+# (2.57 to 3.05 ns). Three buffers came of it, 0.240 ns later by the
+# estimate and 0.165 ns in the extracted netlists (run base-top-j).
+set cts_block_clock_delay 0.15
+set cts_block_clock_buffer sg13g2_buf_8
 set cts_slew_margin 50
 set cts_cap_margin 20
 set cts_setup_margin 0.2
