@@ -176,6 +176,7 @@ foreach entry $block_pins {
 estimate_parasitics -placement
 
 # Lengthen each chain until its pin is late enough
+set chains {}
 foreach entry $block_pins {
   lassign $entry iterm pin start
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -192,8 +193,44 @@ foreach entry $block_pins {
     incr block_buffers
     incr chain
   }
+  lappend chains $chain
+}
+
+# Give every chain the length of the longest
+# One buffer is worth about 0.1 ns at the slow corner, so chains of
+# different lengths would put the partitions that far apart, while their
+# own spread leaves them about 15 ps of the skew limit.
+if {[llength $chains] > 0} {
+  set longest [tcl::mathfunc::max {*}$chains]
+  foreach entry $block_pins chain $chains {
+    lassign $entry iterm pin start
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [nearest_row $pin_x $pin_y] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    for {} {$chain < $longest} {incr chain} {
+      insert_buffer -buffer_cell $cts_block_clock_buffer -net [[$iterm getNet] getName] \
+        -load_pins [list $pin] -location $location -buffer_name clkbuf_block_$block_buffers
+      incr block_buffers
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# Report the chains and stop on pins that lie apart
+set arrivals {}
+foreach entry $block_pins {
+  lassign $entry iterm pin start
   set arrival [get_property $pin arrival_max_rise]
-  puts [format "cts: %d buffers delay %s from %.3f to %.3f ns" $chain [get_full_name $pin] $start $arrival]
+  lappend arrivals $arrival
+  puts [format "cts: %d buffers delay %s from %.3f to %.3f ns" $longest [get_full_name $pin] $start $arrival]
+}
+if {[llength $arrivals] > 1} {
+  set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  puts [format "cts: block clock pins within %.1f ps" [expr {1000 * $spread}]]
+  if {$spread > $cts_block_clock_spread} {
+    error [format "cts: block clock pins %.1f ps apart, more than %.1f ps" [expr {1000 * $spread}] \
+      [expr {1000 * $cts_block_clock_spread}]]
+  }
 }
 if {$block_buffers > 0} {
   detailed_placement

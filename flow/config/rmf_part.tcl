@@ -134,6 +134,7 @@ set cts_spare_builder_buffer 0
 # The partition holds no hardened block whose clock pin needs a delay.
 set cts_block_clock_delay 0
 set cts_block_clock_buffer sg13g2_buf_8
+set cts_block_clock_spread 0.010
 set cts_slew_margin 50
 set cts_cap_margin 20
 set cts_setup_margin 0.2

@@ -160,13 +160,19 @@ set cts_spare_buffer_delay 0.12
 # (development build of the register port mend).
 set cts_spare_builder_buffer 1
 # Each partition's clock pin gets a chain of buffers, lengthened until the
-# estimate reads the pin this much later at the slow corner. A partition's
-# own sinks spread over 0.685 ns, and the chain moves their window (2.30 to
-# 3.01 ns in release 1.3) over the top's registers, SRAMs and spare flops
-# (2.57 to 3.05 ns). Three buffers came of it, 0.240 ns later by the
-# estimate and 0.165 ns in the extracted netlists (run base-top-j).
+# estimate reads the pin this much later at the slow corner, and then
+# every chain is made as long as the longest. A partition's own sinks
+# spread over 0.685 ns, and the chain moves their window (2.30 to 3.01 ns
+# in release 1.3) over the top's registers, SRAMs and spare flops (2.57 to
+# 3.05 ns). Three buffers came of it, 0.240 ns later at the pin by the
+# estimate and in the extraction (run base-top-j). The partitions' sinks
+# moved 0.165 ns, since the sharper slew at the pin shortens the
+# partition's own tree by 0.06 ns. The pins must lie within the given
+# spread by the estimate, since the partitions have only about 15 ps of
+# the skew limit between them.
 set cts_block_clock_delay 0.15
 set cts_block_clock_buffer sg13g2_buf_8
+set cts_block_clock_spread 0.010
 set cts_slew_margin 50
 set cts_cap_margin 20
 set cts_setup_margin 0.2
