@@ -149,8 +149,18 @@ Every partition port is registered on the partition side, and the top drives
 and receives it from a register too. A boundary path therefore runs from a
 register at one level to a register at the other, with up to about 1.6 mm of
 wire at the top. The port registers of each level are clocked within 0.5 ns
-of their level's mean arrival (the limit with macros), and the top's tree is
-balanced to the partition's registers, so the two means coincide.
+of their level's mean arrival (the limit with macros). The tables below
+assume that the two levels' means coincide. The top's tree is balanced to
+the partition's registers and then delays the partitions' clock pins
+(:doc:`plan`, section Clock tree), so the partitions' mean comes 0.133 ns
+(slow), 0.119 ns (typ) and 0.088 ns (fast) after the top's (run
+base-top-j). The offset adds to the setup margin of a path into the
+partition and takes the same from a path out of it. At hold it works the
+other way: a path into the partition must cover the offset with its clock
+to output and wire, 0.088 ns at the fast corner. Flat timing reads the
+worst such path, u_input.wr_en[1]_reg to u_part1/u_ping.write_enable_reg,
+at +0.232 ns of hold at the fast corner, and the worst path out of a
+partition at +2.338 ns of setup at the slow corner.
 
 The figures below are estimates at the slow corner with the 5% derate. They
 come from OpenSTA runs on model paths of kit cells, with the flow's default

@@ -443,6 +443,32 @@ between, so that the driver outside the block would see the whole wire
 (1.14 ns of slew on clk_core in a trial). A root buffer whose straight line
 to its pin crosses a block therefore moves to the row nearest the pin.
 
+A partition's own clock sinks spread over 0.685 ns at the slow corner,
+because it clocks its SRAMs early, so at the top the other sinks must fit
+in the window that leaves within the skew limit (:doc:`plan`, section
+Clock tree). The stage therefore hangs a chain of
+``cts_block_clock_buffer`` (sg13g2_buf_8) beside each clock pin of a block
+and lengthens it until the estimate reads the pin ``cts_block_clock_delay``
+(0.15 ns) later than the tree builder left it. The first buffer of every
+chain goes in before any delay is measured, because it takes the block's
+pin load (129 fF in the partition's timing model) off the tree net that
+all four partitions share, and that net then gets faster. Measured one pin
+at a time, a single buffer read up to 0.215 ns, but with all four in place
+it moved the pins only 0.04 ns (run base-top-i). Every chain then gets the
+length of the longest, since one buffer is worth about 0.1 ns and the
+partitions have only about 15 ps of the skew limit between them, and the
+stage stops when the estimated pin arrivals lie more than
+``cts_block_clock_spread`` (10 ps) apart. Three buffers a pin moved the
+pins 0.240 ns at the slow corner, in the estimate and in the extraction
+alike (base-top-j), but the partitions' sinks only 0.165 ns: the chain
+sharpens the clock slew at the pin from 0.28 ns to 0.12 ns, which shortens
+the partition's own tree by 0.06 ns. In base-top-i the same effect moved
+the sinks 0.024 ns earlier. The partition's timing model gives its clock
+tree path as a fixed delay, so the top's stages and sign-off place the
+partitions' sinks that much later than flat timing does, and flat timing is
+the binding figure for the paths between the levels. The buffers are named
+``clkbuf_block_`` with a number.
+
 The spare flops (:doc:`plan`, section Spare cells) come off their net as
 well and hang on the tree net nearest the mean register arrival, with a
 leaf buffer beside any flop that stands more than ``cts_spare_clock_reach``

@@ -617,8 +617,30 @@ the hierarchy, and the skew limit 0.7 ns. The plan is about 1.0 ns from the
 pin to the band centre, 0.2 ns to the partition pins, about 1.8 ns inside a
 partition, and the top's own sinks balanced to the partition flops. The top's
 tree treats each partition clock pin as a sink with the partition's measured
-insertion. Port registers are clocked within 300 ps of the mean arrival
+insertion, and then delays the pins so that the partitions' registers come
+0.09 ns (fast) to 0.13 ns (slow) after the top's, as described below. Port registers are clocked within 300 ps of the mean arrival
 (500 ps with macros), because the port budgets count from the mean.
+
+A partition clocks its SRAMs 0.4 ns ahead of its mean register arrival,
+because their read data take 5.4 ns. Its own sinks therefore spread over
+0.685 ns at the slow corner, and every sink of the top must fall inside
+the window that this leaves within the skew limit: no earlier than the
+partitions' latest register less 0.7 ns, and no later than their earliest
+SRAM plus 0.7 ns. The tree builder balances the partitions' registers with
+the top's, which puts the window's end among the top's latest registers.
+In release 1.3 the top's sinks ran from 2.57 ns to 3.05 ns and the window
+from 2.30 ns to 3.01 ns, so the skew read 0.737 ns. The top therefore
+delays each partition's clock pin by a chain of sg13g2_buf_8 beside the
+pin, of equal length at all four, and the flow chose three buffers. That
+moves the pins 0.24 ns later at the slow corner. The partitions' sinks move
+0.165 ns (slow), 0.100 ns (typ) and 0.062 ns (fast), less than the pins,
+because the sharper clock slew at the pin shortens the partition's own
+tree (run base-top-j). The skew is then the partitions' own spread plus the
+10 ps between their clock pins, 0.695 ns, and the top's sinks lie 93 ps
+inside the window's start and 139 ps inside its end. The four partitions
+therefore have only about 15 ps between their clock pins. A smaller SRAM
+lead in the partition would widen that margin, at the cost of its SRAM
+read paths and a new partition layout.
 
 Spare cells
 ^^^^^^^^^^^

@@ -959,3 +959,42 @@ ECO 2, and its DRC column is the router's count on the rerouted nets. A record o
      - 2 fanout misses left by the post-route repair
      - not recorded
      - :doc:`release-1.3`
+   * - base-top-i
+     - working tree after ea536ef (one buffer at each partition clock pin; not committed)
+     - rmf_top
+     - development build from the clock tree stage, extracted, clock insertion check
+     - -0.016 (1 endpoint, after the post-route repair)
+     - not read
+     - +0.073
+     - +0.073
+     - +0.309, +0.080
+     - 0
+     - 0
+     - 5,184,358
+     - :doc:`release-1.4`
+   * - base-top-j
+     - working tree on ea536ef, with the flow code of 22392fa
+     - rmf_top
+     - development build from the clock tree stage, extracted, sign-off without function, DRC, LVS and record groups
+     - +0.082
+     - 0
+     - +0.074
+     - +0.074
+     - +0.304, +0.094
+     - 0
+     - 0 (DRC not run)
+     - 5,184,628
+     - :doc:`release-1.4`
+   * - eco2-r
+     - working tree on ea536ef, with the flow code of 22392fa
+     - rmf_top_eco2
+     - development build, metal-only ECO on base-top-j, extracted, project checks
+     - +0.082
+     - 0
+     - +0.075
+     - +0.075
+     - not reported
+     - not global-routed
+     - 0, no antenna violation
+     - 5,184,628
+     - :doc:`release-1.4`
