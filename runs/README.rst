@@ -998,3 +998,29 @@ ECO 2, and its DRC column is the router's count on the rerouted nets. A record o
      - 0, no antenna violation
      - 5,184,628
      - :doc:`release-1.4`
+   * - base-top-4
+     - 0168e9d
+     - rmf_top
+     - release run, extracted, sign-off
+     - +0.082
+     - 0
+     - +0.074
+     - +0.074
+     - +0.304, +0.094
+     - 0
+     - 0 at sign-off
+     - 5,184,628
+     - :doc:`release-1.4`
+   * - eco2-s
+     - 0168e9d
+     - rmf_top_eco2
+     - release run, metal-only ECO on base-top-4, extracted, sign-off
+     - +0.082
+     - 0
+     - +0.075
+     - +0.075
+     - not reported
+     - not global-routed
+     - 0 at sign-off
+     - 5,184,628
+     - :doc:`release-1.4`
