@@ -23,50 +23,51 @@ levels after placement, from the first full pass, in
 
 ## Targets and results
 
-**Release 1.3 is commit 4e29a69.** It is release 1.2's base with the
-register port mend, laid out again, and ECO 2 made again in metal alone on
-the new base's routed top:
+**Release 1.4 is commit 0168e9d.** It is release 1.3's design with one
+change in the top's clock tree stage (commits 22392fa and 0168e9d): a
+chain of three sg13g2_buf_8 beside each partition's clock pin moves the
+partitions' clock sinks 0.165 ns later at the slow corner, so that the
+top's sinks fall inside the window that the partitions' own spread leaves,
+and the clk_core skew through the hierarchy reads 0.695 ns against the
+specification's 0.7 ns (0.737 ns in release 1.3)
+([doc/plan.rst](doc/plan.rst), section Clock tree). Everything else is
+release 1.3's:
 
-- The mend (commit 5f4495e): a request whose reg_ack a clk_reg edge has
-  seen high is not captured again, across either reset, until reg_req
-  falls, and a read acknowledged while rst_core_n falls returns the
-  register's value ([doc/interface.rst](doc/interface.rst), sections
-  Register port and Resets). rmf_regs gains one clk_reg flop with no reset,
-  and its read data lose their reset. The partition is unchanged, byte for
-  byte.
-- The flow (commit 088ede1) gives the top's spare flops far from any
-  register a leaf buffer and buffers a driver that the extraction reads
-  over its capacitance limit, which the new layout needed for sign-off's
-  clock slew and capacitance checks.
-- ECO 2 is release 1.2's: a write to ID (0x00) or LINES (0x09) is ignored
-  and sets STATUS.ADDR_ERR, and ID reads 0x524D4603. It rewires five spare
-  gates and reroutes 24 nets. No cell is added, removed, resized or moved,
-  and the partitions are not touched ([doc/eco.rst](doc/eco.rst), section
-  on the metal-only method).
+- The register port mend (commit 5f4495e): a request whose reg_ack a
+  clk_reg edge has seen high is not captured again, across either reset,
+  until reg_req falls, and a read acknowledged while rst_core_n falls
+  returns the register's value ([doc/interface.rst](doc/interface.rst),
+  sections Register port and Resets). The partition is unchanged, byte
+  for byte, since release 1.2.
+- ECO 2: a write to ID (0x00) or LINES (0x09) is ignored and sets
+  STATUS.ADDR_ERR, and ID reads 0x524D4603. It rewires five spare gates
+  and reroutes 25 nets of the new base's routed top. No cell is added,
+  removed, resized or moved, and the partitions are not touched
+  ([doc/eco.rst](doc/eco.rst), section on the metal-only method).
 
 The integrator takes the top's views from `build/rmf_top_eco2/handoff/`
 and the partition's from `build/rmf_part/handoff/`
 ([doc/integration.rst](doc/integration.rst)).
 
 `make -j3 -k signoff SIGNOFF_ARGS="--record -j 5"` in a clean clone of
-4e29a69, with the locked limits beside it, at 8 threads, built both levels
-and ECO 2 and signed off all three in one uninterrupted run (00:37 to 02:02
+0168e9d, with the locked limits beside it, at 8 threads, built both levels
+and ECO 2 and signed off all three in one uninterrupted run (04:45 to 06:05
 UTC): `SIGNOFF PASS rmf_part` (29 passed), `SIGNOFF PASS rmf_top` (30
 passed, DRC 0) and `SIGNOFF PASS rmf_top_eco2` (31 passed, the frozen and
-equivalence checks among them) (record "Release 1.3" in
+equivalence checks among them) (record "Release 1.4" in
 [runs/](runs/README.rst)). Its base's final netlists and DEFs equal those
-of a development build of 088ede1 (`make base-check` against
+of the development build base-top-j (`make base-check` against
 `runs/base.sha256`), and the partition's equal release 1.2's. The figures
-below are those of that run: base-part-2 (rebuilt), base-top-3 and eco2-q.
-The make targets that failed in it are the three pending rows below, one of
-them new: the clock skew through the hierarchy reads 0.737 ns against
-0.7 ns, so the release is not signed off by the project's own rule.
-The commits after 4e29a69 change documents, pictures and run records only.
+below are those of that run: base-part-2 (rebuilt), base-top-4 and eco2-s.
+The project's checks passed in it, clock insertion through the hierarchy
+now among them, but for the two pending rows below, so the design is still
+not signed off by the project's own rule. The commits after 0168e9d change
+documents, pictures and run records only.
 
-![rmf_top of release 1.3, drawn from its GDS](doc/images/rmf_top_eco2.png)
+![rmf_top of release 1.4, drawn from its GDS](doc/images/rmf_top_eco2.png)
 
-The top of release 1.3 (run eco2-q of the release run), drawn from its GDS
-by `flow/layout_image.py` (`make eco2`). The base's top (run base-top-3) is
+The top of release 1.4 (run eco2-s of the release run), drawn from its GDS
+by `flow/layout_image.py` (`make eco2`). The base's top (run base-top-4) is
 in [doc/images/rmf_top_base.png](doc/images/rmf_top_base.png).
 
 | spare cells | rmf_part | rmf_top |
@@ -75,8 +76,8 @@ in [doc/images/rmf_top_base.png](doc/images/rmf_top_base.png).
 | groups, cells | 30, 420 | 44, 616 |
 | area | 5,715.4 um2 | 8,382.5 um2 |
 | leakage, typical Liberty | 71.9 nW | 105.4 nW |
-| share of the level's other final cells | 1.69% of 24,829 | 2.33% of 26,455 |
-| farthest cell from a group (150 um) | 140.5 um, pass | 781.2 um, 9 cells beyond, open |
+| share of the level's other final cells | 1.69% of 24,829 | 2.33% of 26,481 |
+| farthest cell from a group (150 um) | 140.5 um, pass | 773.5 um, 10 cells beyond, open |
 
 Each group holds an inverter, a buffer, NAND2, NOR2, AND2, OR2, AOI21,
 OAI21, a 2-to-1 multiplexer, an XOR2, a scan flop on the clk_core tree and
@@ -85,58 +86,73 @@ cells). The figures come from `make spare-check` on each final database.
 The share is above the plan's 1.5%, because the 150 um reach sets the
 number of groups and the mix their size.
 
-| ECO 2 | target | measured (eco2-q) |
+| ECO 2 | target | measured (eco2-s) |
 |---|---|---|
 | spare cells used | nearest group with the types needed | 5 of group spare_31 (AOI21, inverter, OR2, AND2, mux), 129.8 um from the centroid of the joined pins |
 | cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (sign-off goals pass) |
 | nets broken | | the D nets of rdata_core[0] and status_flags[4] (now spare inputs), and 11 spare inputs taken off the group's tie nets |
 | nets joined | | access, write, address 0x00 and address 0x09 terms, the two old D nets, and 5 new nets between the spare cells and the two registers |
-| nets rerouted | at most 30 | 24 (14 touched, 10 neighbours released beside the new pins) |
+| nets rerouted | at most 30 | 25 by sign-off's count (the stage routed 14 touched nets and released 12 neighbours beside the new pins) |
 | layers touched | Metal1 to Metal5 and their vias | new wires on Metal1 to Metal4 (Via1 to Via3); TopVia1 to TopMetal2 unchanged |
 | frozen: ports, pins, pin order, outline, placement, clock tree, base layers, TopVia1 to TopMetal2 | unchanged, no exception | pass, 11 of 11 |
 | equivalence with the patched RTL's netlist | proved | pass, 6 of 6: 69 outputs and 3,395 registers |
 
-| timing (ns), sign-off and flat | release 1.2 (eco2-m) | base (base-part-2, base-top-3) | ECO 2 (eco2-q) |
+| timing (ns), sign-off and flat | release 1.3 (eco2-q) | base (base-part-2, base-top-4) | ECO 2 (eco2-s) |
 |---|---|---|---|
-| top, func setup slow / typ / fast | +0.036 / +1.380 / +2.127 | +0.129 / +1.470 / +2.179 | +0.123 / +1.464 / +2.177 |
-| top, func hold slow / typ / fast | +0.287 / +0.175 / +0.067 | +0.281 / +0.158 / +0.072 | +0.301 / +0.158 / +0.072 |
-| top, shift setup slow / typ / fast | +2.569 / +4.501 / +5.580 | +2.372 / +4.396 / +5.515 | +2.368 / +4.394 / +5.514 |
-| top, shift hold slow / typ / fast | +0.287 / +0.175 / +0.067 | +0.281 / +0.158 / +0.072 | +0.301 / +0.158 / +0.072 |
-| top, worst setup path (func, slow, flow's timing) | img_ready to img_data[3] | img_ready to img_data[17] | not read |
+| top, func setup slow / typ / fast | +0.123 / +1.464 / +2.177 | +0.083 / +1.435 / +2.161 | +0.079 / +1.432 / +2.160 |
+| top, func hold slow / typ / fast | +0.301 / +0.158 / +0.072 | +0.279 / +0.160 / +0.074 | +0.291 / +0.163 / +0.075 |
+| top, shift setup slow / typ / fast | +2.368 / +4.394 / +5.514 | +2.354 / +4.386 / +5.510 | +2.355 / +4.386 / +5.510 |
+| top, shift hold slow / typ / fast | +0.301 / +0.158 / +0.072 | +0.279 / +0.160 / +0.074 | +0.291 / +0.163 / +0.075 |
+| top, worst setup path (func, slow) | img_ready to img_data[17] | img_ready to img_data[17] | not read |
 | partition, func setup slow / typ / fast | +0.020 / +1.844 / +2.445 | +0.020 / +1.844 / +2.445 | the base's |
 | partition, func hold slow / typ / fast | +0.299 / +0.150 / +0.068 | +0.299 / +0.150 / +0.068 | the base's |
 | partition, shift setup slow / typ / fast | +17.066 / +18.141 / +18.742 | +17.066 / +18.141 / +18.742 | the base's |
-| flat, func setup slow / fast | +0.020 / +2.127 | +0.020 / +2.179 | +0.020 / +2.177 |
-| flat, func hold slow / fast | +0.287 / +0.064 | +0.281 / +0.064 | +0.301 / +0.064 |
-| flat, shift setup slow / fast | +2.569 / +5.580 | +2.372 / +5.515 | +2.368 / +5.514 |
-| flat, shift hold slow / fast | +0.287 / +0.064 | +0.281 / +0.064 | +0.301 / +0.064 |
-| flat, worst setup path (func, slow) | u_part0/u_phase.delta[0] to u_part0/phase[27] | u_part1/u_phase.delta[0] to u_part1/phase[27] | the same |
-| flat, worst hold path (fast) | u_part2/spare_01_flop to u_part2/u_fft.u_bf1.delay_re[215] (SCD) | the same | the same |
+| flat, func setup slow / fast | +0.020 / +2.177 | +0.020 / +2.161 | +0.020 / +2.160 |
+| flat, func hold slow / fast | +0.301 / +0.064 | +0.279 / +0.072 | +0.291 / +0.072 |
+| flat, shift setup slow / fast | +2.368 / +5.514 | +2.354 / +5.509 | +2.355 / +5.510 |
+| flat, shift hold slow / fast | +0.301 / +0.064 | +0.279 / +0.072 | +0.291 / +0.072 |
+| flat, worst setup path (func, slow) | u_part1/u_phase.delta[0] to u_part1/phase[27] | u_part2/u_phase.delta[0] to u_part2/phase[27] | the same path in u_part0 |
+| flat, worst hold path (fast) | u_part2/spare_01_flop to u_part2/u_fft.u_bf1.delay_re[215] (SCD) | the same path in u_part1 | the same path in u_part0 |
+| flat, paths between the levels, worst hold (fast) | into +0.304, out of +0.146 | into +0.232, out of +0.217 | into +0.225, out of +0.223 |
 | TNS, every mode and corner | 0 | 0 | 0 |
 
 The top's and the partition's figures are sign-off's (its timing reports
-of each mode and corner) in the release run of 4e29a69, and release 1.2's
-those of run eco2-m. Flat timing (`make flat-timing`, `make eco2-checks`)
+of each mode and corner) in the release run of 0168e9d, and release 1.3's
+those of run eco2-q. Flat timing (`make flat-timing`, `make eco2-checks`)
 times both netlists with their parasitics at the slow and fast corners. The
 worst flat paths lie in the partition, whose setup margin is 20 ps at the
 slow corner. The worst hold path of the flat view runs from a spare flop's
 output, which is tied into its chain, to the scan input of the next flop.
+Between the levels flat timing is the binding figure: the partition's
+timing model gives its clock tree path as a fixed delay, and the chains'
+sharper clock slew at the partition pins shortens the partitions' own trees
+by about 0.06 ns (slow), so the top's sign-off reads partition-to-top hold
+41 to 48 ps better than flat timing does.
 
-| clock and test | release 1.2 (eco2-m) | base (base-top-3) | ECO 2 (eco2-q) |
+| clock and test | release 1.3 (eco2-q) | base (base-top-4) | ECO 2 (eco2-s) |
 |---|---|---|---|
-| clk_core insertion / skew through the hierarchy, slow | 3.137 / 0.689 ns | 3.046 / 0.737 ns, fails | 3.048 / 0.717 ns, fails |
-| scan chains: 16 through the partitions, 4 of the top's own | 706, 706, 705, 705 in each partition; 860, 860, 859, 859 | 706, 706, 705, 705 in each partition; 860, 860, 860, 859 | same as the base |
+| clk_core insertion / skew through the hierarchy, slow | 3.048 / 0.717 ns, fails | 3.166 / 0.695 ns | 3.179 / 0.695 ns |
+| scan chains: 16 through the partitions, 4 of the top's own | 706, 706, 705, 705 in each partition; 860, 860, 860, 859 | the same | the same |
 | scan shift of every chain (`make scan-shift-top`, `make eco2-checks`) | pass | pass | pass |
-| static IR drop, top | 0.088% (1.06 mV) | 0.091% (1.09 mV) | 0.091% (1.09 mV) |
+| static IR drop, top | 0.091% (1.09 mV) | 0.091% (1.09 mV) | 0.091% (1.09 mV) |
+| power, top | 256.64 mW | 256.79 mW | 256.79 mW |
 | DRC, LVS | 0, clean | 0, clean | 0, clean |
 
-The limits of the clock are 5.1 ns and 0.7 ns. In release 1.3 the latest
-clk_core sink is the top's spare_41_flop, in the strip north of the
-partitions, and the earliest a partition SRAM (2.309 ns). The clock tree
-stage gives that flop a leaf buffer on the tree builder's net 1,069 um
-away, which keeps its clock slew within sign-off's 0.15 ns but ends it
-48 ps after the partitions' latest registers. The skew check of the
-project fails by 37 ps; sign-off's own clock checks of each level pass.
+The limits of the clock are 5.1 ns and 0.7 ns. In release 1.4 the earliest
+clk_core sink is a partition SRAM (u_part3, 2.471 ns on the base) and the
+latest a partition register (u_part1/spare_29_flop, 3.166 ns). A
+partition's own sinks spread over 0.685 ns, so the skew is that spread and
+the 10 ps between the partitions' clock pins, with 5 ps to the limit. The
+top's sinks (2.559 ns to 3.032 ns) lie 93 ps and 139 ps inside the window
+that the partitions leave.
+
+**Release 1.3 is commit 4e29a69.** It laid out the register port mend as
+a new base, with the flow's leaf buffers for the top's far spare flops and
+a capacitance buffer after routing (commit 088ede1), and made ECO 2 again
+on it. Its release run gave `SIGNOFF PASS` at all three levels (record
+"Release 1.3" in [runs/](runs/README.rst)), but its clk_core skew through
+the hierarchy read 0.737 ns (base-top-3) and 0.717 ns (eco2-q) against
+0.7 ns, which release 1.4 mends.
 
 **Release 1.2 is commit 0860634.** It is the base with spare cells of both
 levels and ECO 2 made in metal alone on the base's routed top. Its release
@@ -277,8 +293,10 @@ model, the RTL of both levels at full size, the testbench with its bound
 assertions, the constraints of both levels by mode, and the flow from
 technology setup to GDS and the hand-off views. The flow times and repairs
 the shift mode beside func from the clock tree on, gives the spare flops
-far from any register a leaf buffer, and after routing buffers a clock net
-that misses the clock slew and a driver over its capacitance limit. Both levels are routed to clean
+far from any register a leaf buffer, delays the partitions' clock pins at
+the top by buffer chains of equal length, and after routing buffers a
+clock net that misses the clock slew and a driver over its capacitance
+limit. Both levels are routed to clean
 GDS and pass `signoff run` whole, in both modes at every corner. Flat
 timing, clock insertion through the hierarchy, the scan shift of both
 levels, the four-state reset simulation, the assertion run, the stage
@@ -315,42 +333,55 @@ buffer after routing, ECO 2 made again on the new base, and the base's new
 hashes. It also closes eight gaps and two false statements of the
 interface and the plan.
 
+Release 1.4 (commit 0168e9d) closes the clock skew through the hierarchy:
+the top's clock tree stage hangs a chain of equal length beside each
+partition's clock pin and stops when the pins lie apart, the plan derives
+the skew window, and the partition budgets carry the offset between the
+levels' mean arrivals. The project's clock insertion check passes on the
+base and the ECO top.
+
 Open, with its figure in `signoff/pending`:
 
-- The clock skew through the hierarchy (`make clock-insertion`,
-  `eco2-insertion`): 0.737 ns (base) and 0.717 ns (ECO top) against
-  0.7 ns at the slow corner. The latest sink is the top's spare_41_flop,
-  whose leaf buffer hangs on the tree builder's net 1,069 um away. A trial
-  that hung such flops on earlier tree nets (base-top-h) broke a tree
-  buffer's fanout limit and was not committed. The fix is a base change.
-- The spare check of the top: 9 of 26,455 cells lie beyond 150 um of a
-  group (worst wire11579, 781.2 um), repair buffers and antenna diodes in
+- The spare check of the top: 10 of 26,481 cells lie beyond 150 um of a
+  group (worst wire11598, 773.5 um), repair buffers and antenna diodes in
   the strip between the north partitions and the die's north edge, where
   the spare stage finds no room for a group of three rows. The partition
   passes. A spare stage that covered every free row (trial base-top-c)
-  met the reach but left its strip flops on late clocks, which broke hold
-  and skew, so it was taken out. Both this and the skew miss need a clock
-  for strip flops that keeps them inside the register arrivals.
+  met the reach but left its strip flops on late clocks with up to
+  0.721 ns of clock slew, which broke hold and skew, so it was taken out.
+  A cover pass needs a clock for strip flops with a slew within 0.15 ns,
+  which is not tried yet.
 - The layer RC correlation reaches at best 40.7% (partition) and 40.2%
-  (top) against 90%, after four fits, and release 1.3 reads 32.8% and
-  38.9%. At both levels the spread follows each net's coupling to its
+  (top) against 90%, after four fits, and release 1.4 reads 32.8% and
+  39.9%. At both levels the spread follows each net's coupling to its
   neighbours, which one value per layer cannot follow, and no further fit
   is tried.
 
 Known weaknesses, not failing any check:
 
-- ECO 2 reroutes ten neighbours of its new pins on Metal1 to Metal4, two
-  of them over 1,100 um (net9577, net9820), and a spare flop's leaf clock
-  net (eco2-q). The clk_core insertion of the ECO top is 2 ps above the
-  base's. A later metal-only ECO near the register file will release nets
-  there again.
+- The clk_core skew through the hierarchy is 5 ps inside its limit
+  (0.695 ns). A partition's own sinks spread over 0.685 ns, because it
+  clocks its SRAMs 0.4 ns early, and its four copies' clock pins lie
+  8.4 ps apart in the extraction, since the legalizer scatters each
+  chain's buffers, while the estimate reads them within 1 ps. A change
+  that moves one partition's pin 5 to 6 ps against another fails the
+  limit. Fixed sites for the chains, or a smaller SRAM lead in the
+  partition (a new partition layout), would widen the margin.
+- The partition's timing models give the clock tree path as a fixed
+  delay, so the top's flow and sign-off place the partitions' sinks about
+  0.06 ns (slow) and 0.03 ns (fast) later than flat timing does, and read
+  partition-to-top hold 41 to 48 ps better. Flat timing, which passes, is
+  the binding figure between the levels.
+- ECO 2 reroutes twelve neighbours of its new pins on Metal1 to Metal4,
+  among them a spare flop's leaf clock net (eco2-s). A later metal-only
+  ECO near the register file will release nets there again.
 - The partition's timing models, which the top is built from, count the
   0.025 pF port load twice on their outputs, so the top reads their
   clock-to-output up to about 0.1 ns pessimistic. The top's hand-off model
   is corrected for it.
-- The top's worst setup slack is +0.123 ns in release 1.3 (+0.036 ns in
-  release 1.2, on img_ready to img_data[3], an input whose budget counts
-  from the port registers' clock); the flow has no useful-skew step yet.
+- The top's worst setup slack is +0.079 ns in release 1.4 (+0.123 ns in
+  release 1.3), on img_ready to img_data[17], an input whose budget counts
+  from the port registers' clock; the flow has no useful-skew step yet.
 - The bench runs held_request and read_reset_sweep were run on the RTL
   of the base and of ECO 2 and failed on the old register port; whether
   sign-off's gate-level simulation runs them on the netlists was not read.
