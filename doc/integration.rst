@@ -10,33 +10,40 @@ need to place it in the sonar chip, connect it and time it against the
 front end and the detector. The ports and registers themselves are
 specified in :doc:`interface`.
 
-Take the views of release 1.3: the top's from ``build/rmf_top_eco2/handoff/``
-and the partition's from ``build/rmf_part/handoff/``. Release 1.3 is the
-base of release 1.2, built with spare cells (:doc:`plan`, section Spare
-cells), with the mended register port, laid out again, and functional ECO 2
-made again in metal alone on the new base's routed top (:doc:`eco`, section
-Metal-only ECO: ECO 2). A request whose reg_ack a clk_reg edge has seen high
-is not captured again across either reset until reg_req falls, and
-rdata_core has no reset. The base takes ECO 1 of release 1.1 into its
-RTL, so it holds the register LINES at 0x09 and reads ID as 0x524D4602. After ECO 2 a write to ID (0x00) or LINES (0x09) is ignored
-and sets STATUS.ADDR_ERR, and ID reads 0x524D4603 (:doc:`interface`, section
-Registers). The ECO joins five spare cells of the top with new wires, adds,
-removes and moves no cell, and does not touch the partitions. The
-outline, the ports, the pins and their order are those of release 1.1
-(commit 8d25ca6) at both levels.
+Take the views of release 1.4: the top's from
+``build/rmf_top_eco2/handoff/`` and the partition's from
+``build/rmf_part/handoff/``. Release 1.4 is release 1.3 with one change in
+the top's clock tree stage. Each partition's clock pin is now driven through
+a chain of three sg13g2_buf_8, which delays the partitions' clock sinks so
+that the clk_core skew through the hierarchy meets its limit (:doc:`plan`,
+section Clock tree). The RTL and the top's placement up to that stage are
+release 1.3's, the top is laid out again from the clock tree stage on, and
+functional ECO 2 is made again in metal alone on the new base's routed top
+(:doc:`eco`, section Metal-only ECO: ECO 2). The register port keeps the
+mend of release 1.3. A request whose reg_ack a clk_reg edge has seen high is
+not captured again across either reset until reg_req falls, and rdata_core
+has no reset. The base takes ECO 1 of release 1.1 into its RTL, so it holds
+the register LINES at 0x09 and reads ID as 0x524D4602. After ECO 2 a write
+to ID (0x00) or LINES (0x09) is ignored and sets STATUS.ADDR_ERR, and ID
+reads 0x524D4603 (:doc:`interface`, section Registers). The ECO joins five
+spare cells of the top with new wires, adds, removes and moves no cell, and
+does not touch the partitions. The outline, the ports, the pins and their
+order are those of release 1.1 (commit 8d25ca6) at both levels.
 
 Every figure below names the run that made it. Runs base-part-2 and
-base-top-3 are the base of both levels, built by the release run, one
-``make -k signoff`` in a clean clone of commit 4e29a69 (record "Release 1.3"
+base-top-4 are the base of both levels, built by the release run, one
+``make -k signoff`` in a clean clone of commit 0168e9d (record "Release 1.4"
 in ``runs/``). The partition did not change from release 1.2. Its final
 netlist and DEF equal release 1.2's byte for byte, so its run keeps the name
-base-part-2 and its figures stand. Run base-top-3 equals a development build
-of the same top byte for byte. Run eco2-q is ECO 2 as the release run built
-it on base-top-3 in ``build/rmf_top_eco2/``. Figures of the top come from
-eco2-q and from the project's checks on it (``make eco2-checks``), and
+base-part-2 and its figures stand. Run base-top-4 equals the development
+build base-top-j byte for byte, which ``make base-check`` confirmed in the
+release run. Run eco2-s is ECO 2 as the release run built it on base-top-4
+in ``build/rmf_top_eco2/``, and its final netlist and DEF equal those of
+eco2-r, the development build's ECO on base-top-j. Figures of the top come
+from eco2-s and from the project's checks on it (``make eco2-checks``), and
 figures of the partition from base-part-2, which the ECO does not touch. Run
-base-top-3 is named where a figure was read on it. Section Differences from
-release 1.2 lists the figures that changed.
+base-top-4 is named where a figure was read on it. Section Differences from
+release 1.3 lists the figures that changed.
 When the design is rebuilt, only the tables change.
 
 Outline and pins
@@ -44,16 +51,18 @@ Outline and pins
 
 The outline, the pin edges and the layers follow :doc:`plan`, section
 Floorplan, and ``flow/config/rmf_top.tcl``. They are release 1.1's and did
-not change. The positions below were read from the final DEF of run eco2-q,
+not change. The positions below were read from the final DEF of run eco2-s,
 whose die area, cells, partitions and SRAMs in their places, TopMetal2
 supply straps and 194 pins with their shapes and layers are those of
-base-top-3's final DEF. The pin comparison (``make pin-check``) found the
+base-top-4's final DEF. The pin comparison (``make pin-check``) found the
 121 signal pins of rmf_part and the 192 of rmf_top equal to release 1.1's
-floorplans on an earlier build of the same floorplan. Its result for this
-release build is reported in the README. x runs east from the west edge and
-y north from the south edge. The centre line of the die is x = 1,530 um.
+floorplans on an earlier build of the same floorplan. The release run of
+release 1.4 did not run it, but the 194 pins of eco2-s, with their shapes
+and layers, equal those of eco2-q's final DEF, and the partition's DEF is
+release 1.2's. x runs east from the west edge and y north from the south
+edge. The centre line of the die is x = 1,530 um.
 
-.. list-table:: Outline, run eco2-q (unchanged from release 1.1)
+.. list-table:: Outline, run eco2-s (unchanged from release 1.1)
    :header-rows: 1
 
    * - item
@@ -69,7 +78,7 @@ y north from the south edge. The centre line of the die is x = 1,530 um.
    * - band
      - 330 um high, centred, between the two partition rows
 
-.. list-table:: Pin map, run eco2-q (unchanged from release 1.1)
+.. list-table:: Pin map, run eco2-s (unchanged from release 1.1)
    :header-rows: 1
 
    * - interface
@@ -125,16 +134,16 @@ west and east edges and one every 0.48 um on the north edge. The TopMetal1
 pins are 1.64 um square and stand between the partitions' TopMetal1 straps,
 within 302 um of the centre line.
 
-The first cell behind every data, reset and test port stands within 54 um
-of its pin (cell centre, read from the final DEF of eco2-q), so your driver
+The first cell behind every data, reset and test port stands within 58 um
+of its pin (cell centre, read from the final DEF of eco2-s), so your driver
 sees a short wire. The farthest are the image output buffers, and every
 other port has its cell within 36 um. The north port buffers stand in the
 row strip between the north partitions and the die edge. The clocks are the
 exception. clk_core drives a root buffer 13 um from its pin and a second
 buffer 83 um down the channel, and the root buffer of clk_reg stands 912 um
 south of its pin, in the band, so your clk_reg driver sees that wire. The
-ECO moved no cell, so these distances are base-top-3's too. The ECO's
-timing check found no slew, capacitance or fanout miss in eco2-q in any
+ECO moved no cell, so these distances are base-top-4's too. The ECO's
+timing check found no slew, capacitance or fanout miss in eco2-s in any
 mode and corner, with the sg13g2_buf_4 that the constraints put on every
 input, so both clock inputs meet their slew limits. Note that
 reg_wdata[31:24] drive no cell.
@@ -166,11 +175,11 @@ below leave out the drop of your own grid up to the TopMetal2 straps.
      - value
      - run
    * - static drop, rmf_top, VDD
-     - 0.073% (0.88 mV), limit 1.5%
-     - eco2-q, sign-off
+     - 0.074% (0.89 mV), limit 1.5%
+     - eco2-s, sign-off
    * - static drop, rmf_top, VSS
      - 0.091% (1.09 mV), limit 1.5%
-     - eco2-q, sign-off
+     - eco2-s, sign-off
    * - static drop, rmf_part, VDD
      - 0.101% (1.21 mV), limit 1.5%
      - base-part-2, sign-off
@@ -181,8 +190,8 @@ below leave out the drop of your own grid up to the TopMetal2 straps.
      - 52.74 mW
      - base-part-2, sign-off
    * - power of the block, workload run, typical corner (estimate)
-     - 256.64 mW, of which 52.74 mW in each partition
-     - eco2-q, sign-off
+     - 256.79 mW, of which 52.74 mW in each partition
+     - eco2-s, sign-off
 
 Both power figures are estimates, because the activity comes from a
 simulation without cell delays, so glitch power is left out. The top's
@@ -200,9 +209,12 @@ that you balance against the front end and the detector on the same root.
 They come from the clock insertion check, which ``make eco2-checks`` runs on
 the ECO top. It times the routed netlists of both levels flat with their
 extracted parasitics and the functional constraints, and counts from the
-block pin. Each arrival is the mean of its early and late arrival.
+block pin. Each arrival is the mean of its early and late arrival. Ahead of
+each partition's clock pin, clk_core passes a chain of three sg13g2_buf_8
+(cells named clkbuf_block_ with a number), which sets the partitions' sinks
+later than the top's own (:doc:`plan`, section Clock tree).
 
-.. list-table:: Clock insertion delay in func mode, runs eco2-q and base-part-2
+.. list-table:: Clock insertion delay in func mode, runs eco2-s and base-part-2
    :header-rows: 1
 
    * - corner
@@ -215,61 +227,75 @@ block pin. Each arrival is the mean of its early and late arrival.
    * - slow
      - clk_core
      - 14,672
-     - 2.330
-     - 2.807
-     - 3.048
-     - 0.717
+     - 2.484
+     - 2.925
+     - 3.179
+     - 0.695
    * - typ
      - clk_core
      - 14,672
-     - 1.558
-     - 1.847
-     - 2.003
-     - 0.445
+     - 1.637
+     - 1.918
+     - 2.099
+     - 0.462
    * - fast
      - clk_core
      - 14,672
-     - 1.124
-     - 1.308
-     - 1.433
-     - 0.309
+     - 1.143
+     - 1.353
+     - 1.492
+     - 0.348
    * - slow
      - clk_reg
      - 76
-     - 0.816
-     - 0.822
-     - 0.832
+     - 0.817
+     - 0.824
+     - 0.834
      - 0.016
    * - typ
      - clk_reg
      - 76
      - 0.513
      - 0.517
-     - 0.523
+     - 0.524
      - 0.011
    * - fast
      - clk_reg
      - 76
      - 0.344
      - 0.347
-     - 0.352
+     - 0.351
      - 0.008
 
-The specification's limits are 5.1 ns of insertion and 0.7 ns of skew. The
-clk_core skew at the slow corner misses its limit by 17 ps in eco2-q (see
-What is not signed off). The earliest clk_core sinks are the partitions'
-ping memories (2.330 ns to 2.424 ns at the slow corner), and the latest is a
-spare flop of the top (spare_41_flop, 3.048 ns). The partitions' registers
-lie between 2.643 ns and 3.020 ns, and the top's between 2.569 ns and
-3.048 ns, at the slow corner. At the typical and fast corners the latest
-sink is a spare flop of a partition (u_part2/spare_29_flop). The clk_core sinks include the spare flops, 44 at the top and
-30 in each partition, which ECO 2 does not use, and the clk_reg sinks
-include the lockup latch of chain 19. The means of the table are taken
-over every sink in the list that the check writes.
+The specification's limits are 5.1 ns of insertion and 0.7 ns of skew, and
+eco2-s meets both. The clk_core skew at the slow corner reads 0.695 ns, 5 ps
+inside its limit. The earliest clk_core sinks are the partitions' ping
+memories (2.484 ns to 2.583 ns at the slow corner), and the top's earliest
+sink, the spare flop spare_06_flop, falls among them at 2.559 ns. The
+latest, at every corner, is a spare flop of a partition
+(u_part1/spare_29_flop, 3.179 ns at the slow corner). The partitions'
+registers lie between 2.796 ns and 3.179 ns, and the top's between
+2.559 ns and 3.032 ns, at the slow corner. At the typical and fast corners
+the earliest sink is spare_06_flop. The clk_core sinks include the spare
+flops, 44 at the top and 30 in each partition, which ECO 2 does not use,
+and the clk_reg sinks include the lockup latch of chain 19. The means of
+the table are taken over every sink in the list that the check writes.
+
+The partitions set the 5 ps of margin. Each partition's sinks spread over
+0.6845 ns at the slow corner, from its earliest ping memory to its latest
+spare flop, and the four partitions lie 10.5 ps apart at their sinks in
+eco2-s (u_part3 earliest, u_part1 latest), against 5.1 ps in eco2-q. By the
+clock tree stage's estimate the four clock pins of base-top-4 arrive within
+0.7 ps of each other, but the legalizer placed each chain's three buffers in
+a different pattern (11.5 um of straight line from buffer to buffer at
+u_part3, 24.9 um at u_part1), and the extraction sets the pins 8.4 ps apart,
+against 3.7 ps in release 1.3 (record "Release 1.4" in ``runs/``). A change
+that moves one partition's clock pin by 5 to 6 ps against another therefore
+fails the limit.
 
 The port budgets below count from the mean arrival at the top's own
-registers, which sign-off gives as 2.830 ns (slow), 1.831 ns (typ) and
-1.288 ns (fast) for clk_core and 0.822 ns (slow) for clk_reg in eco2-q.
+registers, which sign-off gives as 2.817 ns (slow), 1.822 ns (typ) and
+1.282 ns (fast) for clk_core and 0.824 ns (slow) for clk_reg in eco2-s.
 The top's own registers in the list of the clock insertion check give the
 same means. Balance your tree to that mean and not to the latest sink.
 
@@ -365,7 +391,7 @@ The register port crosses into clk_core inside the block through its own
 synchronizers, so you need not relate clk_reg to clk_core. The reset pins
 are asynchronous in func mode.
 
-.. list-table:: Worst slack of the top, run eco2-q, in ns (estimates)
+.. list-table:: Worst slack of the top, run eco2-s, in ns (estimates)
    :header-rows: 1
 
    * - mode
@@ -376,54 +402,54 @@ are asynchronous in func mode.
      - hold, flow
    * - func
      - slow
-     - +0.123
-     - +0.301
-     - +0.129
-     - +0.301
+     - +0.079
+     - +0.291
+     - +0.082
+     - +0.291
    * - func
      - typ
-     - +1.464
-     - +0.158
-     - +1.464
-     - +0.158
+     - +1.432
+     - +0.163
+     - +1.433
+     - +0.163
    * - func
      - fast
-     - +2.177
-     - +0.072
-     - +2.169
-     - +0.072
+     - +2.160
+     - +0.075
+     - +2.155
+     - +0.075
    * - shift
      - slow
-     - +2.368
-     - +0.301
-     - +2.368
-     - +0.301
+     - +2.355
+     - +0.291
+     - +2.355
+     - +0.291
    * - shift
      - typ
-     - +4.394
-     - +0.158
+     - +4.386
+     - +0.163
      - not timed
      - not timed
    * - shift
      - fast
-     - +5.514
-     - +0.072
-     - +5.514
-     - +0.072
+     - +5.510
+     - +0.075
+     - +5.510
+     - +0.075
 
-The sign-off columns come from the sign-off run on eco2-q. The flow
+The sign-off columns come from the sign-off run on eco2-s. The flow
 columns come from the ECO's timing check (``reports/eco_timing.txt`` of
-eco2-q), which times the ECO top on its own extraction in every mode and
+eco2-s), which times the ECO top on its own extraction in every mode and
 corner that the flow times, and agree with the flow's routed timing report
-of eco2-q. Both read the partitions through their timing models, which is
+of eco2-s. Both read the partitions through their timing models, which is
 why the slacks are marked as estimates. The total negative slack is 0 in
 every mode and corner. The worst setup path (func, slow) runs from the
 img_ready input to img_data[17]_reg, on the image port's budget of 3.70 ns,
-in both, and sign-off reads 6 ps less slack on it. Sign-off's worst hold
+in both, and sign-off reads 3 ps less slack on it. Sign-off's worst hold
 path (fast) runs from u_input.fifo[4][20]_reg to the scan input of
 u_input.fifo[0][20]_reg.
 
-.. list-table:: Worst slack flat through the hierarchy, runs eco2-q and base-part-2, in ns
+.. list-table:: Worst slack flat through the hierarchy, runs eco2-s and base-part-2, in ns
    :header-rows: 1
 
    * - mode
@@ -433,35 +459,49 @@ u_input.fifo[0][20]_reg.
    * - func
      - slow
      - +0.020
-     - +0.301
+     - +0.291
    * - func
      - fast
-     - +2.177
-     - +0.064
+     - +2.160
+     - +0.072
    * - shift
      - slow
-     - +2.368
-     - +0.301
+     - +2.355
+     - +0.291
    * - shift
      - fast
-     - +5.514
-     - +0.064
+     - +5.510
+     - +0.072
 
 The flat figures come from the flat timing check of ``make eco2-checks``,
 and the total negative slack is 0 there too. Flat timing reads every
 netlist with its extracted parasitics, so it also sees the partitions'
 own paths. Its worst setup path (func, slow) lies inside a partition, from
-u_part1/u_phase.delta[0]_reg to u_part1/phase[27]_reg, and is the
+u_part0/u_phase.delta[0]_reg to u_part0/phase[27]_reg, and is the
 partition's own worst path in base-part-2's sign-off (+0.020 ns). Its worst
-hold path (func, fast) runs from the spare flop u_part2/spare_01_flop to the
-scan input of u_part2/u_fft.u_bf1.delay_re[215]_reg.
+hold path (func, fast) runs from the spare flop u_part0/spare_01_flop to the
+scan input of u_part0/u_fft.u_bf1.delay_re[215]_reg.
 
 The top's own paths agree with the ECO's timing check. At the fast corner
 flat timing's worst setup path is the image port's, from img_ready to
-img_data[3]_reg, at +2.177 ns against +2.169 ns in the ECO's timing check
-and +2.177 ns in sign-off. The shift setup at the slow corner (+2.368 ns,
+img_data[3]_reg, at +2.160 ns against +2.155 ns in the ECO's timing check
+and +2.160 ns in sign-off. The shift setup at the slow corner (+2.355 ns,
 from u_regs.addr_capture[6]_reg to u_regs.rdata_core[19]_reg) and the func
-hold at the slow corner (+0.301 ns) are the same figures in both.
+hold at the slow corner (+0.291 ns) are the same figures in both.
+
+The paths between the levels are another matter. Sign-off and the ECO's
+timing check read each partition through its timing model, whose clock tree
+path is a fixed delay that does not follow the clock slew at the partition's
+pin. The chain ahead of each partition's clock pin sharpens that slew, which
+shortens the tree inside the partition by about 0.06 ns at the slow corner
+and 0.03 ns at the fast corner. Flat timing sees this, and the model does
+not. The model therefore launches a path out of a partition later than flat
+timing, and sign-off reads hold from a partition to the top 40 to 48 ps
+better than flat timing in eco2-s. For example, the path from
+u_part2/bm_re[0] to u_accum.in_re[22]_reg reads +0.265 ns of hold at the
+fast corner in sign-off and +0.223 ns flat (+0.258 ns and +0.217 ns on
+base-top-4). Flat timing is the binding figure for the paths between the
+levels.
 
 .. list-table:: Other figures at the ports
    :header-rows: 1
@@ -470,12 +510,12 @@ hold at the slow corner (+0.301 ns) are the same figures in both.
      - value
      - run
    * - worst removal slack, shift mode, fast corner (estimate)
-     - +0.079 ns in sign-off, +0.085 ns in the flow's routed timing report
-     - eco2-q
+     - +0.089 ns in sign-off, +0.092 ns in the flow's routed timing report
+     - eco2-s
    * - spread of the port registers' clock arrival (sign-off's port skew)
-     - 0.174 ns, from the shift mode's clk_core registers at the slow
-       corner. In func mode the clk_core port registers read 0.155 ns.
-     - eco2-q, sign-off
+     - 0.171 ns, from the shift mode's clk_core registers at the slow
+       corner. In func mode the clk_core port registers read 0.152 ns.
+     - eco2-s, sign-off
 
 Scan
 ----
@@ -487,7 +527,7 @@ mode are 25% of the 40 ns period, and every functional port keeps its func
 mode budget. scan_out is 0 in the RTL and is connected only by the flow's
 scan stitching.
 
-.. list-table:: Scan chains, runs eco2-q and base-part-2
+.. list-table:: Scan chains, runs eco2-s and base-part-2
    :header-rows: 1
 
    * - chains
@@ -512,7 +552,7 @@ lets the chain pass from clk_reg to clk_core, so its output is on clk_core.
 A shift of every chain takes 860 cycles. The spare flops are on the chains
 (44 on the top's four, 30 on each partition's four), and ECO 2 changed no
 chain. The scan shift simulation of ``make eco2-checks`` shifted a pattern
-of 1,244 cycles through all 20 chains of the routed netlists of eco2-q and
+of 1,244 cycles through all 20 chains of the routed netlists of eco2-s and
 base-part-2 without a failure, and the floorplan check of the same target
 found every one of the top's 3,439 scan flops on a chain. Capture is not
 specified and is not timed.
@@ -530,12 +570,12 @@ Hand-off views
 --------------
 
 The hand-off step writes the views of each level from its final database.
-For release 1.3 the release run wrote them into
-``build/rmf_top_eco2/handoff/`` (from run eco2-q, ``make eco2-checks``) and
+For release 1.4 the release run wrote them into
+``build/rmf_top_eco2/handoff/`` (from run eco2-s, ``make eco2-checks``) and
 ``build/rmf_part/handoff/`` (from run base-part-2, ``make handoff``). Each
 folder holds a ``manifest.json`` that lists every file with its kind, corner
 or mode, size, SHA-256 and the commit that wrote it. The top's manifest
-and the partition's both record commit 4e29a69, with a clean working
+and the partition's both record commit 0168e9d, with a clean working
 tree. You integrate rmf_top from
 ``build/rmf_top_eco2/handoff/``. The base's folder ``build/rmf_top/handoff/``
 holds the top without ECO 2, which reads ID as 0x524D4602. The partition's
@@ -580,14 +620,14 @@ place the block.
 
 The sizes below are those that the two manifests record.
 
-.. list-table:: Sizes of the views in bytes, runs eco2-q and base-part-2
+.. list-table:: Sizes of the views in bytes, runs eco2-s and base-part-2
    :header-rows: 1
 
    * - view
-     - ``rmf_top.*`` (eco2-q)
+     - ``rmf_top.*`` (eco2-s)
      - ``rmf_part.*`` (base-part-2)
    * - ``.gds``
-     - 60,733,194
+     - 60,695,340
      - 27,516,246
    * - ``.lef``
      - 44,744
@@ -596,50 +636,51 @@ The sizes below are those that the two manifests record.
      - 147,273
      - 86,550
    * - ``.typ.lib``
-     - 147,274
+     - 147,273
      - 86,563
    * - ``.fast.lib``
-     - 147,277
+     - 147,278
      - 86,574
    * - ``.pg.v``
-     - 4,104,179
+     - 4,106,671
      - 3,734,377
    * - ``.v``
-     - 3,291,769
+     - 3,293,481
      - 2,976,629
    * - ``.slow.spef``
-     - 25,883,842
+     - 25,845,237
      - 22,631,063
    * - ``.typ.spef``
-     - 25,883,841
+     - 25,845,236
      - 22,631,062
    * - ``.fast.spef``
-     - 25,883,842
+     - 25,845,237
      - 22,631,063
    * - ``.func.sdc``
-     - 77,844
+     - 79,112
      - 50,572
    * - ``.shift.sdc``
-     - 78,372
+     - 79,654
      - 50,691
 
 The top's GDS, netlist without supplies and SPEF have the SHA-256 of
-eco2-q's final files, and the partition's those of base-part-2's final
+eco2-s's final files, and the partition's those of base-part-2's final
 files, which flat timing, clock insertion and the scan shift simulation
 read. The partition's Liberty files are the files of
 ``build/rmf_part/abstract/``, with the same SHA-256. ``rmf_top.gds`` is the
-GDS that the ECO's sign-off configuration names. In the sign-off of eco2-q
-its DRC ran 862 KLayout rules with no violation, and LVS compared 96,381
-instances, 30,357 nets and 194 ports with no fault. Both read rmf_part and
+GDS that the ECO's sign-off configuration names. In the sign-off of eco2-s
+its DRC ran 862 KLayout rules with no violation, and LVS compared 96,389
+instances, 30,372 nets and 194 ports with no fault. Both read rmf_part and
 the kit's two-port SRAM as black boxes, and the partition passed its own
 DRC and LVS in the sign-off of base-part-2. Density was not checked.
 
-The top's LEF is byte for byte base-top-3's hand-off LEF, since the ECO
-changes no pin. Its obstructions cover every layer from Metal1 to TopMetal2
-from y = 6.93 um to the north edge, so a strip of 6.93 um along the south
-edge is left open. Its 192 signal pins, with their layers and shapes,
-equal those of release 1.1's floorplan (``make pin-check``, run on the
-release build).
+The top's LEF is byte for byte base-top-4's hand-off LEF, since the ECO
+changes no pin, and byte for byte release 1.3's (eco2-q). Its obstructions
+cover every layer from Metal1 to TopMetal2 from y = 6.93 um to the north
+edge, so a strip of 6.93 um along the south edge is left open. Its 192
+signal pins, with their layers and shapes, equal those of release 1.1's
+floorplan (``make pin-check``, run on an earlier build of the same
+floorplan).
 
 Each corner's views use the kit's SRAM Liberty of that corner, as
 ``flow/tech.tcl`` names them and each build's ``tech.tcl`` records them.
@@ -670,11 +711,11 @@ The kit has no SRAM view at -40 C, so the fast corner times the SRAMs at
 
 The Liberty models of the top are abstracts of the routed block, so timing
 through them is an estimate. The Liberty check, which ``make eco2-checks``
-runs on the views of eco2-q, compares them with flat timing of the netlists
+runs on the views of eco2-s, compares them with flat timing of the netlists
 and SPEF at every corner, for named ports of each interface (sp_valid,
 sp_sow, sp_data[0], sp_data[31], sp_ready, img_ready, img_valid, img_eol,
 img_data[0], img_data[31], reg_req, reg_we, reg_addr[0], reg_wdata[0],
-reg_ack, reg_rdata[0] and reg_rdata[31]). In runs eco2-q and base-part-2
+reg_ack, reg_rdata[0] and reg_rdata[31]). In runs eco2-s and base-part-2
 all 156 setup, hold and clock-to-output figures agree within 20 ps, and the
 largest difference is 2 ps (reg_ack and reg_rdata, model faster than flat).
 The scan ports are not compared.
@@ -690,114 +731,133 @@ Note these weaknesses of the views:
   Liberty files in ``build/rmf_part/handoff/`` are the same files. The
   top's own models count the load once.
 - The hand-off SDC files give internal clock pins of the block (for
-  example ``u_coef.slice_range[0]_reg/CLK``) as reference pins of the port
+  example ``u_seq.release_count[1]_reg/CLK``) as reference pins of the port
   delays, so they must be read with the netlist of the block and cannot be
   applied to the Liberty model alone. Each names the register nearest the
-  mean clock arrival in its own extraction, so eco2-q's SDC names other
-  reference pins than base-top-3's.
+  mean clock arrival in its own extraction, so eco2-s's SDC names other
+  reference pins than base-top-4's.
 
-Differences from release 1.2
+Differences from release 1.3
 ----------------------------
 
-These figures changed from release 1.2 to release 1.3. The release 1.2
-figures are those of run eco2-m and the release 1.3 figures those of run
-eco2-q, both with base-part-2. The registers, the spare cells and the
-partition's figures did not change. Slacks are in ns.
+These figures changed from release 1.3 to release 1.4. The release 1.3
+figures are those of run eco2-q and the release 1.4 figures those of run
+eco2-s, both with base-part-2. The registers, the spare cells, the scan
+chains and the partition's figures did not change. Slacks are in ns.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.2
      - release 1.3
+     - release 1.4
+   * - buffers ahead of the partitions' clock pins
+     - none
+     - 12, three at each pin
+   * - instances of the top compared by LVS
+     - 96,381
+     - 96,389
    * - setup slack, func, slow, flow (estimate)
-     - +0.033
      - +0.129
+     - +0.082
    * - hold slack, func, fast, flow (estimate)
-     - +0.067
      - +0.072
+     - +0.075
    * - setup slack, shift, slow, flow (estimate)
-     - +2.569
      - +2.368
+     - +2.355
    * - hold slack, shift, fast, flow (estimate)
-     - +0.067
      - +0.072
+     - +0.075
    * - removal slack, shift, fast, flow (estimate)
-     - +0.158
      - +0.085
+     - +0.092
+   * - hold slack, func, fast, flat
+     - +0.064
+     - +0.072
    * - setup and hold slack, shift, flat
-     - +2.569 and +0.064
      - +2.368 and +0.064
+     - +2.355 and +0.072
    * - clk_core earliest and latest sink and skew, slow corner
-     - 2.448 ns, 3.137 ns, 0.689 ns
      - 2.330 ns, 3.048 ns, 0.717 ns
+     - 2.484 ns, 3.179 ns, 0.695 ns
+   * - clk_core skew, typical and fast corners
+     - 0.445 ns and 0.309 ns
+     - 0.462 ns and 0.348 ns
    * - clk_reg sinks, latest sink and skew, slow corner
-     - 75, 0.850 ns, 0.010 ns
      - 76, 0.832 ns, 0.016 ns
+     - 76, 0.834 ns, 0.016 ns
    * - mean clk_core arrival at the top's registers, slow corner, sign-off
-     - 2.842 ns
      - 2.830 ns
+     - 2.817 ns
    * - port skew, sign-off
-     - 0.250 ns
      - 0.174 ns
-   * - top's scan chains 16 to 19
-     - 860, 860, 859, 859 flops
-     - 860, 860, 860, 859 flops
-   * - static drop of the top, worse rail
-     - 0.088% (VSS)
-     - 0.091% (VSS)
+     - 0.171 ns
+   * - static drop of the top, VDD
+     - 0.073%
+     - 0.074%
    * - power of the block (estimate)
-     - 256.49 mW
      - 256.64 mW
-   * - top's own cells in the synthesized netlist
-     - 18,849
-     - 19,012
+     - 256.79 mW
    * - top's cells beyond 150 um of every spare group
-     - 11 of 26,253, the farthest 758.7 um
      - 9 of 26,455, the farthest 781.2 um
+     - 10 of 26,481, the farthest 773.5 um
+   * - nets rerouted by ECO 2
+     - 24, of which 10 released
+     - 26, of which 12 released
 
-The cell counts are those of the synthesis reports of base-top-2 and
-base-top-3. The mean clock arrival, the port skew, the top's static drop and
-the block's power come from the sign-off runs of eco2-m and eco2-q, and the
-spare figures from the spare check on each.
+The instance count, the mean clock arrival, the port skew, the top's static
+drop and the block's power come from the sign-off runs of eco2-q and
+eco2-s, and the spare figures from the spare check on each. The top's own
+cells in the synthesized netlist (19,012) and the static drop of VSS
+(0.091%) did not change.
 
-The clock tree stage now gives the top's spare flops that have no register
-within 60 um, in the north strip and the central channel, a leaf buffer
-beside them on the tree builder's net. This fixed their clock slew, which
-had reached 0.286 ns, but made spare_41_flop the latest sink of the top, so
-the skew at the slow corner now misses the specification's 0.7 ns (see What
-is not signed off). ECO 2 rerouted one clock net, the spare flop net
-clknet_spare_1410498 (12.2 um, released beside a new pin), and the released
-nets that it rerouted beside the clock root add 22 fF to the root net of the
-clk_core tree (clknet_0_clk_core). The typical SPEF of eco2-q gives that
-net 0.218 pF against 0.195 pF in base-top-3's. The partitions' sinks arrive
-21 ps later than in base-top-3 and the top's own 7 ps later on average, so
-the skew of eco2-q (0.717 ns) is 20 ps smaller than base-top-3's
-(0.737 ns), with the latest sink at 3.048 ns against 3.046 ns.
+The clock tree stage now hangs a chain of three sg13g2_buf_8 beside each
+partition's clock pin (:doc:`plan`, section Clock tree, and :doc:`flow`,
+section Clock tree). From base-top-3 to base-top-4 the chains move the
+partitions' sinks 0.165 ns later at the slow corner, 0.10 ns at the typical
+and 0.06 ns at the fast corner, while the top's own registers arrive 11 ps
+earlier on average at the slow corner. The partitions' window of sinks then
+covers every sink of the top, and the skew at the slow corner reads
+0.695 ns in base-top-4 against 0.737 ns in base-top-3. The latest sink is
+now a partition's spare flop (u_part1/spare_29_flop) in place of the top's
+spare_41_flop, and the earliest is still a partition's ping memory.
 
-Func setup at the slow corner rose to +0.129 ns on the image port path from
-img_ready to img_data[17]_reg. base-top-3 reads +0.137 ns on the same path
-in its routed timing report. ECO 2 does not touch the path, but in eco2-q
-the clock arrival that the port budget counts from is 7 ps later, with the
-same capture clock. The worst shift setup path runs from
-u_regs.addr_capture[6]_reg to u_regs.rdata_core[19]_reg in both base-top-3
-and eco2-q, and the paths through ECO 2's spare cells keep more than 2.9 ns
-of setup and 0.36 ns of hold (``reports/eco_timing.txt``). Flat setup in
-func mode is set by the partition's own worst path (+0.020 ns in
+ECO 2 rerouted one clock net, the spare flop net clknet_spare_1410510
+(12.2 um, released beside a new pin), and the released nets that it
+rerouted beside the clock root, net9737 above all, add 13 fF to the root
+net of the clk_core tree (clknet_0_clk_core). The typical SPEF of eco2-s
+gives that net 0.202 pF against 0.188 pF in base-top-4's. The partitions'
+sinks arrive 13 ps later than in base-top-4 and the top's own 4 ps later on
+average. Both ends of the skew lie in the partitions and move together, and
+eco2-s reads base-top-4's 0.695 ns, with the latest sink at 3.179 ns
+against 3.166 ns.
+
+Func setup at the slow corner fell to +0.082 ns on the image port path from
+img_ready to img_data[17]_reg, which base-top-4 reads at the same +0.082 ns
+in its routed timing report. ECO 2 does not touch the path, and its cells
+stand where they stood in release 1.3. The top was routed again after the
+new clock tree stage, and the path from img_ready to the D pin now takes
+52 ps more, while the clock arrival that the port budget counts from is
+10 ps earlier and the capture clock 5 ps earlier. The worst shift setup path
+runs from u_regs.addr_capture[6]_reg to u_regs.rdata_core[19]_reg in both
+base-top-4 and eco2-s, and the paths through ECO 2's spare cells keep more
+than 2.9 ns of setup and 0.35 ns of hold (``reports/eco_timing.txt``). Flat
+setup in func mode is set by the partition's own worst path (+0.020 ns in
 base-part-2), which lies inside the partition and not at the block's ports.
 
 What is not signed off
 ----------------------
 
-The release run of commit 4e29a69, one ``make -k signoff`` in a clean clone
+The release run of commit 0168e9d, one ``make -k signoff`` in a clean clone
 with the locked limits beside it, gave ``SIGNOFF PASS rmf_part`` (29
 checks), ``SIGNOFF PASS rmf_top`` (30, the base top) and ``SIGNOFF PASS
 rmf_top_eco2`` (31), on the runs whose figures this page gives. Flat timing,
-the scan shift simulation and the stage margins passed. The block is still
-not signed off by the project's own rule, because one of its flow targets
-misses, the clock insertion check fails on skew and the spare check fails
-at the top. Each open item stands below with its row in
-``signoff/pending`` where it has one.
+the clock insertion check, the scan shift simulation and the stage margins
+passed. The block is still not signed off by the project's own rule,
+because one of its flow targets misses and the spare check fails at the
+top. Each open item stands below with its row in ``signoff/pending`` where
+it has one.
 
 .. list-table::
    :header-rows: 1
@@ -811,27 +871,19 @@ at the top. Each open item stands below with its row in
        values fitted on the partition) and 40.2% of 3,613 nets (rmf_top,
        top-route-4) within 10%, against 90%. With the values fitted on both
        levels the partition reads 31.6% of 2,403 nets (part-route-15). The
-       release base reads 32.8% of 2,436 nets (base-part-2) and 38.9% of
-       3,677 nets (base-top-3). The ECO runs no global routing.
+       release base reads 32.8% of 2,436 nets (base-part-2) and 39.9% of
+       3,670 nets (base-top-4). The ECO runs no global routing.
      - ``rc_correlation``
-   * - clk_core skew through the hierarchy, slow corner
-     - 0.717 ns against the specification's 0.7 ns (clock insertion check
-       on eco2-q), and 0.737 ns on base-top-3. The latest sink is the top's
-       spare flop spare_41_flop (3.048 ns, 3.046 ns on base-top-3) and the
-       earliest the ping memory u_part1/u_ping.u_bank1_ram1.u_macro
-       (2.330 ns, 2.309 ns on base-top-3). The leaf buffer that the clock
-       tree stage now gives a spare flop with no register within 60 um made
-       that flop the latest sink.
-     - ``clock_insertion``
    * - reach of the top's spare cells
-     - 9 of 26,455 cells of the top lie beyond 150 um of every spare group,
-       the farthest (wire11579) 781.2 um (spare check on eco2-q, whose
-       placement is base-top-3's). The partition meets the reach. A spare stage that
-       covered every free row (trial base-top-c) met it, but broke hold and
-       the skew limit through its strip flops' clock, and was taken out.
+     - 10 of 26,481 cells of the top lie beyond 150 um of every spare group,
+       the farthest (wire11598) 773.5 um (spare check on eco2-s, whose
+       placement is base-top-4's, and on base-top-4 with the same figures).
+       The partition meets the reach. A spare stage that covered every free
+       row (trial base-top-c) met it, but broke hold and the skew limit
+       through its strip flops' clock, and was taken out.
      - ``spare_check``
    * - the top's own cells against the plan
-     - 19,012 in the synthesized netlist of base-top-3 (synthesis report,
+     - 19,012 in the synthesized netlist of base-top-4 (synthesis report,
        not sign-off's size check) against the planned 14,000. The plan is
        corrected to 19,000, see :doc:`plan`, section Size of the top.
      - none, within sign-off's ceiling of 42,000
@@ -848,6 +900,7 @@ at the top. Each open item stands below with its row in
 
 The figures of this page come from the flow's and the ECO's reports of the
 routed databases, the project's checks on them and the sign-off runs of
-base-part-2 and eco2-q. Of the views of the hand-off step, only the
+base-part-2 and eco2-s. Of the views of the hand-off step, only the
 manifests, the file sizes and SHA-256 figures and the Liberty check were
-read for it, and the top's LEF was compared with base-top-3's.
+read for it, and the top's LEF was compared with base-top-4's and release
+1.3's.

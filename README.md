@@ -127,7 +127,7 @@ Between the levels flat timing is the binding figure: the partition's
 timing model gives its clock tree path as a fixed delay, and the chains'
 sharper clock slew at the partition pins shortens the partitions' own trees
 by about 0.06 ns (slow), so the top's sign-off reads partition-to-top hold
-41 to 48 ps better than flat timing does.
+40 to 48 ps better than flat timing does.
 
 | clock and test | release 1.3 (eco2-q) | base (base-top-4) | ECO 2 (eco2-s) |
 |---|---|---|---|
@@ -370,7 +370,7 @@ Known weaknesses, not failing any check:
 - The partition's timing models give the clock tree path as a fixed
   delay, so the top's flow and sign-off place the partitions' sinks about
   0.06 ns (slow) and 0.03 ns (fast) later than flat timing does, and read
-  partition-to-top hold 41 to 48 ps better. Flat timing, which passes, is
+  partition-to-top hold 40 to 48 ps better. Flat timing, which passes, is
   the binding figure between the levels.
 - ECO 2 reroutes twelve neighbours of its new pins on Metal1 to Metal4,
   among them a spare flop's leaf clock net (eco2-s). A later metal-only
