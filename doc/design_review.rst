@@ -395,3 +395,70 @@ loads and the spare counts held. The findings:
        are committed with the plan, :doc:`interface` specifies release 1.2,
        and the reason names Metal1 to Metal4.
      - The files themselves; the patched testbench's runs.
+
+Partition clock delay review
+----------------------------
+
+The change of release 1.4, a chain of buffers at each partition's clock pin
+at the top (:doc:`plan`, section Clock tree), was reviewed after its first
+development build (base-top-j) by a reviewer who had no part in it. The
+reviewer compared the clock insertion sink lists and the top's sign-off
+paths of release 1.3 and base-top-j endpoint by endpoint, in both modes at
+every corner, and timed the chains on the tree stage's database and on the
+extracted databases. The insertion limit, the skew at the typical and fast
+corners, the setup and hold of every path between the levels, the chain's
+own slew and fanout, the scan chains and the window arithmetic of the plan
+held. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - Each chain was lengthened pin by pin against the estimate, and two
+       buffers read 18 to 22 ps below the 0.15 ns threshold. A partition
+       with one buffer more or fewer than the others (about 0.1 ns) would
+       read 0.78 to 0.79 ns of skew.
+     - medium
+     - Every chain takes the length of the longest, and the tree stage
+       stops when the estimated pins lie more than 10 ps apart (commit
+       0168e9d).
+     - The tree stage's log (``cts: block clock pins within 0.7 ps``), its
+       stop on a limit of 0.1 ps (record "Release 1.4"), and ``make
+       clock-insertion``.
+   * - CR-2
+     - The skew margin is 5 ps. The partitions' clock pins lie 8.4 ps apart
+       in the extraction (3.7 ps in release 1.3), because the legalizer
+       scatters each chain's buffers, while the estimate reads them within
+       1 ps. A change that moves one pin 5 to 6 ps against another fails
+       the limit.
+     - medium
+     - None in release 1.4. Fixed sites for the chains, or a smaller SRAM
+       lead in the partition with a new partition layout, would widen the
+       margin. Listed as a known weakness.
+     - ``make clock-insertion`` and ``make eco2-insertion`` in every
+       release run.
+   * - CR-3
+     - The partition's timing model gives its clock tree path as a fixed
+       delay, while the chain's sharper pin slew shortens the partition's
+       own tree by 0.06 ns (slow). The top's sign-off reads
+       partition-to-top hold 40 to 48 ps better than flat timing.
+     - low
+     - Flat timing is named the binding figure between the levels in
+       :doc:`integration`. A model written with the pin's own clock slew
+       would close the gap.
+     - ``make flat-timing`` and ``make eco2-checks`` (worst hold out of a
+       partition +0.217 ns, fast corner, base-top-4).
+   * - CR-4
+     - The plan, the flow guide and the partition budgets still said that
+       the levels' mean arrivals coincide and named no chain length.
+     - low
+     - The plan, :doc:`flow` and :doc:`constraints` give the chain, the
+       offset of 0.088 ns (fast) to 0.133 ns (slow) and the flat slacks
+       that cover it.
+     - The documents.
