@@ -318,8 +318,10 @@ To bring the block up:
    the safe choice.
 3. Release both, in either order. The core leaves reset two clk_core cycles
    after rst_core_n rises, and sp_ready rises within 4 clk_core cycles. The
-   register port takes a request from the first clk_reg cycle after
-   rst_reg_n rises.
+   register port is idle from the fifth clk_reg edge after rst_reg_n rises
+   and from the fourth after rst_core_n rises, so a request raised earlier
+   is seen acknowledged at the tenth or the ninth edge after the rise at the
+   latest, and with both resets at the later of the two.
 4. Write the configuration registers and set CTRL.ENABLE, then send
    windows.
 

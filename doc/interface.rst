@@ -216,19 +216,23 @@ The port is a four-phase request and acknowledge on clk_reg:
 3. The host drops reg_req. The block drops reg_ack after it has seen reg_req
    low, and is idle again once the core has seen the request go.
 
-Each request is performed once. A request whose reg_ack a rising clk_reg
-edge has seen high is not captured again, across either reset, until
-reg_req has fallen, so you may put the next access on the bus as soon as
-you see reg_ack.
+A request whose reg_ack a rising clk_reg edge has seen high is performed
+once. It is not captured again, across either reset, until reg_req has
+fallen, so you may put the next access on the bus as soon as you see
+reg_ack. A request that a reset meets before its reg_ack rises can be
+performed both before and after the reset (see Resets).
 
 The inputs are sampled on rising clk_reg edges and have 18 ns of the 40 ns period
 outside the block, and outputs are valid 18 ns before the next rising edge. If
 you raise reg_req on a clk_reg edge while the port is idle, you see reg_ack
 high at the sixth edge after it at the latest. The same holds when you raise
 reg_req on the edge at which you see reg_ack low, so an access can start
-every 8 clk_reg cycles. After you drop reg_req, you see reg_ack low at the
-second edge. clk_reg may stop while reg_req and reg_ack are low. A core reset
-during the stop resets the register file as usual, and if rst_core_n is
+every 8 clk_reg cycles. After a reset the port is idle from the fifth
+clk_reg edge after rst_reg_n rises and from the fourth after rst_core_n
+rises, so a request raised earlier is seen acknowledged at the tenth or the
+ninth edge after the rise at the latest. After you drop reg_req, you see
+reg_ack low at the second edge. clk_reg may stop while reg_req and reg_ack
+are low. A core reset during the stop resets the register file as usual, and if rst_core_n is
 still low when clk_reg restarts, the port takes it as a pulse that begins at
 the restart (see Resets). Only one access is outstanding at a time, so
 accesses cannot meet inside the port. An access and the core logic can meet
@@ -410,9 +414,11 @@ performed again after the reset.
        is ever performed with a mix of old and new address or data, because
        the captured reg_we, reg_addr and reg_wdata have no reset. A request
        whose reg_ack no clk_reg edge had seen high, held or raised after
-       the reset, is captured once the port is idle, in the first clk_reg
-       cycle after the reset ends at the earliest. This includes a request
-       whose reg_ack rose less than a clk_reg cycle before rst_reg_n fell.
+       the reset, is captured once the port is idle, from the fifth clk_reg
+       edge after rst_reg_n rises, and performed, a second time if the core
+       had taken it; its reg_ack is seen high at the tenth edge after the
+       rise at the latest. This includes a request whose reg_ack rose less
+       than a clk_reg cycle before rst_reg_n fell.
        A request whose reg_ack an edge had seen high is not captured again
        until reg_req has fallen.
    * - core, spectral input, image output

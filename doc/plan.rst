@@ -628,16 +628,22 @@ the window that this leaves within the skew limit: no earlier than the
 partitions' latest register less 0.7 ns, and no later than their earliest
 SRAM plus 0.7 ns. The tree builder balances the partitions' registers with
 the top's, which puts the window's end among the top's latest registers.
-In release 1.3 the top's sinks ran from 2.57 ns to 3.05 ns and the window
-from 2.30 ns to 3.01 ns, so the skew read 0.737 ns. The top therefore
-delays each partition's clock pin by a chain of sg13g2_buf_8 beside the
-pin, of equal length at all four, and the flow chose three buffers. That
-moves the pins 0.24 ns later at the slow corner. The partitions' sinks move
-0.165 ns (slow), 0.100 ns (typ) and 0.062 ns (fast), less than the pins,
-because the sharper clock slew at the pin shortens the partition's own
-tree (run base-top-j). The skew is then the partitions' own spread plus the
-10 ps between their clock pins, 0.695 ns, and the top's sinks lie 93 ps
-inside the window's start and 139 ps inside its end. The four partitions
+The top therefore delays each partition's clock pin by a chain of
+sg13g2_buf_8 beside the pin, of equal length at all four, lengthened until
+the estimate reads the pins ``cts_block_clock_delay`` (0.15 ns) later. The
+flow chose three buffers, which move the pins 0.24 ns later at the slow
+corner. The partitions' sinks move 0.165 ns (slow), 0.100 ns (typ) and
+0.062 ns (fast), less than the pins, because the sharper clock slew at the
+pin shortens the partition's own tree. In run base-top-j the top's sinks lie
+from 2.559 ns to 3.032 ns at the slow corner and the partitions' from 2.471
+ns to 3.166 ns. Without the delay the partitions' sinks would lie 0.165 ns
+earlier, from 2.306 ns to 3.001 ns, and the window would end at 3.006 ns,
+26 ps before the top's latest sink. With the top's sinks where they are,
+the rule asks the partitions' sinks to move at least 0.026 ns later, and at
+most 0.258 ns, where the window's start would pass the top's earliest
+sink. The 0.165 ns of the chains lies 139 ps inside the first bound and
+93 ps inside the second. The skew is then the partitions' own spread plus
+the 10 ps between their clock pins, 0.695 ns. The four partitions
 therefore have only about 15 ps between their clock pins. A smaller SRAM
 lead in the partition would widen that margin, at the cost of its SRAM
 read paths and a new partition layout.
