@@ -52,7 +52,7 @@ def is_flop(master):
 
 
 # Share the cells of a group out over its rows, widest first
-def group_layout():
+def group_layout(mix):
     rows = [[] for _ in range(group_rows)]
     widths = [0] * group_rows
     cells = list(mix)
@@ -71,8 +71,14 @@ def group_layout():
     return rows, max(widths)
 
 
-layout, group_width = group_layout()
+layout, group_width = group_layout(mix)
 group_cells = sum(len(row) for row in layout)
+# A group that covers a strip or channel holds the gates and ties alone.
+# No register stands there, and its flop would need a clock branch of its
+# own: 37 such flops, clocked by the tree builder, read up to 0.721 ns of
+# clock slew and broke hold and the skew through the hierarchy.
+cover_layout, cover_width = group_layout([(label, master) for label, master in mix if not is_flop(master)])
+cover_cells = sum(len(row) for row in cover_layout)
 
 # Free rows: row boxes minus blocks, macros and hard blockages
 row_boxes = []
@@ -252,28 +258,19 @@ def axis(low, high, pitch):
 nodes = [(x, y) for y in axis(core.yMin(), core.yMax(), pitch_y) for x in axis(core.xMin(), core.xMax(), pitch_x)]
 print(f"spares: {len(points)} points to serve, {line_points} of them along nets longer than the reach")
 print(f"spares: {len(nodes)} grid nodes at {pitch_x / units:.0f} x {pitch_y / units:.0f} um, "
-      f"groups of {group_cells} cells, {group_width / units:.2f} um wide on {group_rows} rows")
+      f"groups of {group_cells} cells, {group_width / units:.2f} um wide on {group_rows} rows, "
+      f"{cover_cells} without the flop where they cover the rows")
 
-# Place a group at each node that serves a cell
+# Place a group in one footprint
 groups = []
-skipped_empty = 0
-skipped_full = 0
-snap = min(pitch_x, pitch_y) / 2
-for node_x, node_y in nodes:
-    served = any(math.hypot(px - node_x, py - node_y) <= reach for px, py in points)
-    if not served:
-        skipped_empty += 1
-        continue
-    found = place_near(node_x, node_y, snap)
-    if found is None:
-        skipped_full += 1
-        print(f"spares: no room within {snap / units:.0f} um of node ({node_x / units:.0f}, {node_y / units:.0f})")
-        continue
+
+
+def add_group(node_x, node_y, found, rows):
     distance, origin, row_index, picked = found
     number = len(groups)
     prefix = f"spare_{number:02d}"
     cells = []
-    for offset, row in enumerate(layout):
+    for offset, row in enumerate(rows):
         x = origin
         y = row_ys[row_index + offset]
         orient = picked[offset][4]
@@ -336,6 +333,126 @@ for node_x, node_y in nodes:
                    "cells": [{"name": inst.getName(), "master": inst.getMaster().getName(),
                               "location": list(inst.getLocation()), "orient": inst.getOrient()}
                              for inst in cells]})
+    return area
+
+
+# Place a group at each node that serves a cell
+skipped_empty = 0
+skipped_full = 0
+snap = min(pitch_x, pitch_y) / 2
+for node_x, node_y in nodes:
+    served = any(math.hypot(px - node_x, py - node_y) <= reach for px, py in points)
+    if not served:
+        skipped_empty += 1
+        continue
+    found = place_near(node_x, node_y, snap)
+    if found is None:
+        skipped_full += 1
+        print(f"spares: no room within {snap / units:.0f} um of node ({node_x / units:.0f}, {node_y / units:.0f})")
+        continue
+    add_group(node_x, node_y, found, layout)
+grid_groups = len(groups)
+
+
+# Cover the free rows
+# Repair, the tree and the antenna diodes later put cells anywhere in the
+# free rows, also where global placement left none and no node was served,
+# and a group moved off its node leaves gaps. So the free rows are sampled
+# every cover step, at each row's middle, and a sample farther than the
+# reach less half a step from every group's footprint is open, since a
+# cell's centre lies on a row's middle within half a step of a sample.
+def box_distance(x, y, box):
+    return math.hypot(max(box[0] - x, 0, x - box[2]), max(box[1] - y, 0, y - box[3]))
+
+
+cover_step = config.number("spare_cover_step") * units
+cover_reach = reach - cover_step / 2
+# Blocks, macros and hard blockages, without the groups' halo
+fixed = []
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        box = inst.getBBox()
+        fixed.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+for blockage in block.getBlockages():
+    if not blockage.isSoft():
+        box = blockage.getBBox()
+        fixed.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+samples = []
+for box in row_boxes:
+    spans = [(box[0], box[2])]
+    for other in fixed:
+        if other[1] < box[3] and box[1] < other[3]:
+            cut = []
+            for low, high in spans:
+                if other[2] <= low or high <= other[0]:
+                    cut.append((low, high))
+                    continue
+                if low < other[0]:
+                    cut.append((low, other[0]))
+                if other[2] < high:
+                    cut.append((other[2], high))
+            spans = cut
+    centre_y = (box[1] + box[3]) / 2
+    for low, high in spans:
+        count = max(1, math.ceil((high - low) / cover_step))
+        for index in range(count + 1):
+            samples.append((min(low + index * cover_step, high), centre_y))
+placed_boxes = obstacles[len(obstacles) - len(groups):]
+open_samples = [point for point in samples
+                if all(box_distance(point[0], point[1], box) > cover_reach for box in placed_boxes)]
+print(f"spares: {len(samples)} samples of the free rows every {cover_step / units:.0f} um, "
+      f"{len(open_samples)} beyond {cover_reach / units:.0f} um of the grid's groups")
+lattice = 3 * cover_step
+candidates = {}
+
+
+def candidate(key):
+    """Footprint nearest to a lattice point, free of the groups placed since."""
+    found = candidates.get(key, False)
+    if found:
+        distance, origin, row_index, picked = found
+        area = (origin, row_ys[row_index], origin + group_width, row_ys[row_index] + group_rows * row_height)
+        if not any(overlaps(area, box) for box in placed_boxes):
+            return found, area
+    elif found is None:
+        return None, None
+    found = place_near(key[0] * lattice, key[1] * lattice, lattice)
+    candidates[key] = found
+    if found is None:
+        return None, None
+    distance, origin, row_index, picked = found
+    return found, (origin, row_ys[row_index], origin + group_width, row_ys[row_index] + group_rows * row_height)
+
+
+# The lowest open sample, leftmost first, takes the footprint that closes
+# most open samples among those that serve it, so that a strip is covered
+# from one end with groups as far apart as the reach allows
+while open_samples:
+    x, y = min(open_samples, key=lambda point: (point[1], point[0]))
+    span = int(cover_reach // lattice) + 1
+    nearby = [point for point in open_samples
+              if abs(point[0] - x) <= 2 * cover_reach + group_width and abs(point[1] - y) <= 2 * cover_reach + group_width]
+    best = None
+    for kx in range(int(x // lattice) - span, int(x // lattice) + span + 2):
+        for ky in range(int(y // lattice) - span, int(y // lattice) + span + 2):
+            if math.hypot(kx * lattice - x, ky * lattice - y) > cover_reach + lattice:
+                continue
+            found, area = candidate((kx, ky))
+            if found is None or box_distance(x, y, area) > cover_reach:
+                continue
+            closed = sum(1 for point in nearby if box_distance(point[0], point[1], area) <= cover_reach)
+            if best is None or closed > best[0]:
+                best = (closed, (kx * lattice, ky * lattice), found)
+    if best is None:
+        sys.exit(f"spares: no footprint within {cover_reach / units:.0f} um of the free row site "
+                 f"({x / units:.1f}, {y / units:.1f}), {len(open_samples)} samples open")
+    closed, (node_x, node_y), found = best
+    area = add_group(node_x, node_y, found, cover_layout)
+    placed_boxes.append(area)
+    open_samples = [point for point in open_samples if box_distance(point[0], point[1], area) > cover_reach]
+    print(f"spares: {groups[-1]['name']} at ({groups[-1]['centre_um'][0]:.1f}, {groups[-1]['centre_um'][1]:.1f}) "
+          f"closes {closed} samples, {len(open_samples)} open")
+cover_groups = len(groups) - grid_groups
 
 # Report
 spare_count = sum(len(group["cells"]) for group in groups)
@@ -343,7 +460,8 @@ cell_count = sum(1 for inst in block.getInsts() if not inst.getMaster().isBlock(
 spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                  for inst in block.getInsts() if inst.getName().startswith("spare_")) / units / units
 share = 100.0 * spare_count / cell_count
-print(f"spares: {len(groups)} groups, {spare_count} cells ({share:.2f}% of {cell_count}), {spare_area:.1f} um2; "
+print(f"spares: {len(groups)} groups ({grid_groups} on the grid, {cover_groups} to cover the rows), "
+      f"{spare_count} cells ({share:.2f}% of {cell_count}), {spare_area:.1f} um2; "
       f"{skipped_empty} nodes serve no cell, {skipped_full} have no room")
 with open(f"{build_dir}/spares.json", "w") as handle:
     json.dump({"pitch_um": config.list("spare_pitch"), "reach_um": config.number("spare_reach"),
@@ -352,7 +470,10 @@ with open(f"{report_dir}/spares.txt", "w") as handle:
     handle.write(f"Spare cells of {config['design']}\n\n")
     handle.write(f"grid pitch {pitch_x / units:.0f} x {pitch_y / units:.0f} um, {len(nodes)} nodes, "
                  f"{skipped_empty} serve no cell, {skipped_full} have no room\n")
-    handle.write(f"{len(groups)} groups of {group_cells} cells: {spare_count} cells, {spare_area:.1f} um2, "
+    handle.write(f"{grid_groups} groups of {group_cells} cells on the grid, {cover_groups} of {cover_cells} "
+                 f"cells, without the flop, to bring every free row site within {cover_reach / units:.0f} um "
+                 f"of a group (samples every {cover_step / units:.0f} um)\n")
+    handle.write(f"{len(groups)} groups: {spare_count} cells, {spare_area:.1f} um2, "
                  f"{share:.2f}% of the {cell_count} other cells at global placement\n\n")
     handle.write(f"{'group':10s} {'node x, y (um)':>18s} {'centre x, y (um)':>20s} {'offset':>7s}\n")
     for group in groups:

@@ -100,6 +100,7 @@ set spare_pitch {250 165}
 set spare_reach 150
 set spare_rows 3
 set spare_tie_fanout 8
+set spare_cover_step 10
 set spare_clock clk_core
 
 # Power
