@@ -152,15 +152,15 @@ wire at the top. The port registers of each level are clocked within 0.5 ns
 of their level's mean arrival (the limit with macros). The tables below
 assume that the two levels' means coincide. The top's tree is balanced to
 the partition's registers and then delays the partitions' clock pins
-(:doc:`plan`, section Clock tree), so the partitions' mean comes 0.133 ns
-(slow), 0.119 ns (typ) and 0.088 ns (fast) after the top's (run
-base-top-j). The offset adds to the setup margin of a path into the
+(:doc:`plan`, section Clock tree), so the partitions' mean comes 0.140 ns
+(slow), 0.123 ns (typ) and 0.090 ns (fast) after the top's (run
+base-top-5, the means of the clock insertion check's sinks). The offset adds to the setup margin of a path into the
 partition and takes the same from a path out of it. At hold it works the
 other way: a path into the partition must cover the offset with its clock
-to output and wire, 0.088 ns at the fast corner. Flat timing reads the
+to output and wire, 0.090 ns at the fast corner. Flat timing reads the
 worst such path, u_input.wr_en[1]_reg to u_part1/u_ping.write_enable_reg,
-at +0.232 ns of hold at the fast corner, and the worst path out of a
-partition at +2.338 ns of setup at the slow corner.
+at +0.236 ns of hold at the fast corner, and the worst path out of a
+partition at +2.358 ns of setup at the slow corner (base-top-5).
 
 The figures below are estimates at the slow corner with the 5% derate. They
 come from OpenSTA runs on model paths of kit cells, with the flow's default

@@ -44,6 +44,10 @@ in ``build/<level>/``, every tool log in ``build/<level>/logs/``.
      - ``flow/place_global.tcl``
      - ``place_global.odb``
      - ``place_global.txt``
+   * - spares
+     - ``flow/spares.py``
+     - ``spares.odb``, ``spares.json``
+     - ``spares.txt``
    * - scan
      - ``flow/scan_stitch.py``
      - ``scan.odb``, ``scan_chains.json``
@@ -359,6 +363,17 @@ placement's timing:
      - +0.073 ns
      - 0
      - 818,192 um
+
+``flow/spares.py`` then places the spare groups (:doc:`plan`, section Spare
+cells) and fixes them. A group goes to each node of the ``spare_pitch``
+grid that sees a cell, port, block pin or long net within ``spare_reach``,
+at the free footprint nearest to it. The stage then samples the free rows
+every ``spare_cover_step`` (10 um) and places covering groups, without the
+flop, until every sample lies within the reach less half a step of a group.
+``spares.json`` records every spare cell's master, place and orientation
+for the spare check, and ``spares.txt`` lists the groups. In runs base-part-2
+and base-top-5 the partition has 30 groups on the grid and the top 44 on the
+grid and 30 covering groups.
 
 ``flow/scan_stitch.py`` stitches the chains by location. It traces each scan
 flop's clock through buffers, inverters and clock gates to its port, orders

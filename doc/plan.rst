@@ -618,8 +618,9 @@ pin to the band centre, 0.2 ns to the partition pins, about 1.8 ns inside a
 partition, and the top's own sinks balanced to the partition flops. The top's
 tree treats each partition clock pin as a sink with the partition's measured
 insertion, and then delays the pins so that the partitions' registers come
-0.09 ns (fast) to 0.13 ns (slow) after the top's, as described below. Port registers are clocked within 300 ps of the mean arrival
-(500 ps with macros), because the port budgets count from the mean.
+0.09 ns (fast) to 0.14 ns (slow) after the top's on average, as described
+below. Port registers are clocked within 300 ps of the mean arrival (500 ps
+with macros), because the port budgets count from the mean.
 
 A partition clocks its SRAMs 0.4 ns ahead of its mean register arrival,
 because their read data take 5.4 ns. Its own sinks therefore spread over
@@ -634,15 +635,16 @@ the estimate reads the pins ``cts_block_clock_delay`` (0.15 ns) later. The
 flow chose three buffers, which move the pins 0.24 ns later at the slow
 corner. The partitions' sinks move 0.165 ns (slow), 0.100 ns (typ) and
 0.062 ns (fast), less than the pins, because the sharper clock slew at the
-pin shortens the partition's own tree. In run base-top-j the top's sinks lie
-from 2.559 ns to 3.032 ns at the slow corner and the partitions' from 2.471
-ns to 3.166 ns. Without the delay the partitions' sinks would lie 0.165 ns
-earlier, from 2.306 ns to 3.001 ns, and the window would end at 3.006 ns,
-26 ps before the top's latest sink. With the top's sinks where they are,
-the rule asks the partitions' sinks to move at least 0.026 ns later, and at
-most 0.258 ns, where the window's start would pass the top's earliest
-sink. The 0.165 ns of the chains lies 139 ps inside the first bound and
-93 ps inside the second. The skew is then the partitions' own spread plus
+pin shortens the partition's own tree (runs base-top-3 and base-top-j,
+without and with the chains). In run base-top-5 the top's sinks lie
+from 2.561 ns to 3.034 ns at the slow corner and the partitions' from 2.488
+ns to 3.183 ns. Without the delay the partitions' sinks would lie 0.165 ns
+earlier, from 2.323 ns to 3.018 ns, and the window would end at 3.023 ns,
+11 ps before the top's latest sink. With the top's sinks where they are,
+the rule asks the partitions' sinks to move at least 0.011 ns later, and at
+most 0.243 ns, where the window's start would pass the top's earliest
+sink. The 0.165 ns of the chains lies 154 ps inside the first bound and
+78 ps inside the second. The skew is then the partitions' own spread plus
 the 10 ps between their clock pins, 0.695 ns. The four partitions
 therefore have only about 15 ps between their clock pins. A smaller SRAM
 lead in the partition would widen that margin, at the cost of its SRAM
@@ -710,18 +712,29 @@ mix, so the share comes out above the 1.5% that a group of the plan's size
 would give. The top's nodes outside its partitions that see a cell get a
 group, as the spare stage's report gives them.
 
-The top does not meet the reach yet. In release 1.2's base, 11 of its final
-cells lie beyond 150 um of every group (up to 758.7 um): repair buffers and
-diodes on nets that run along the strip north of the partitions, where no
-node saw a cell at global placement, one repair buffer at the east edge
-and one clock buffer in the channel between the south partitions. A second
-pass that covered every free row with groups (trial base-top-c, recorded
-with release 1.2's runs) brought every cell within 138.1 um, but it put 37
-spare flops in strips with no register near, which the tree builder left
-with up to 0.721 ns of clock slew; the post-route repair's clock buffers
-then broke hold (-0.229 ns) and the skew limit (0.915 ns). Covering the
-rows needs a clock for those flops first, such as a leaf buffer chain of
-their own from the nearest tree net.
+Repair, the tree builder and the antenna repair later put cells where no
+node saw one at global placement: repair buffers on nets that run along
+the strip north of the partitions or the die's east edge, and a clock
+buffer in the channel between the south partitions. Those lay up to
+773.5 um from a group with the grid alone (run base-top-4). So the spare
+stage then covers the free rows: it samples them every 10 um
+(``spare_cover_step``) at each row's middle and, from the lowest open sample, leftmost first, places a
+group where it closes most open samples, until every sample lies within
+145 um of a group (the reach less half a step, since a cell's centre lies
+within half a step of a sample). A covering group holds the mix without
+the flop, 13 cells, on a full group's footprint. No register stands in
+those strips and channels, and a flop there would need a clock branch of
+its own: in trial base-top-c, whose covering groups had their flops, the
+tree builder left 37 of them with up to 0.721 ns of clock slew, and the
+post-route repair's clock buffers then broke hold (-0.229 ns) and the skew
+limit (0.915 ns). The partition's grid groups already cover its rows, so
+it gets no covering group. The top gets 30, in the strips along the die's
+four edges and in the channel between the south partitions: 74 groups and
+1,006 cells, 3.8% of its other final cells, and its farthest final cell
+lies 134.3 um from a group (run base-top-k). Every register of the top
+lies within 136.5 um of a spare flop, but nine repair buffers in the
+strips lie up to 778.8 um from one, so a fix there that needs a new
+register takes its flop from a grid group at that distance.
 
 A wire of 150 um, or 212 um routed around a corner, on Metal2 has 34 fF and
 96 ohm at the slow corner with the flow's per-layer values. An
@@ -750,7 +763,7 @@ SRAMs lead the mean by 0.2 ns rather than 0.4 ns to leave room for them.
 An ECO therefore clocks and scans any spare flop with no change. Its D
 input is tied low and its RESET_B high. An ECO breaks both ties and joins
 D to the new logic and RESET_B to the nearest net of the synchronized core
-reset, in metal alone. The cost is one sink of the tree per group, 30 in
+reset, in metal alone. The cost is one sink of the tree per grid group, 30 in
 the partition against about 3,400 flops (0.9%), and one leaf buffer for
 each far flop, whose clock power the run record of the base gives with the
 insertion and skew. The other way, a spare clock buffer beside each
@@ -766,7 +779,7 @@ Cell names begin with ``spare_`` and the group number, for example
 ``spare_07_nand2``. ``scripts/spares/spare_check.py`` checks on the final
 database that every spare cell keeps its master, place and orientation,
 that every gate input is tied within its group and every output open, that
-the flop is on the clk_core tree and in a chain, and that every other cell
+each flop is on the clk_core tree and in a chain, and that every other cell
 lies within 150 um of a group.
 
 A tie connection is drawn by the detailed router. In the partition's

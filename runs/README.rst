@@ -1024,3 +1024,55 @@ ECO 2, and its DRC column is the router's count on the rerouted nets. A record o
      - 0 at sign-off
      - 5,184,628
      - :doc:`release-1.4`
+   * - base-top-k
+     - working tree on 63a5c8b, with the flow code of 20104e8
+     - rmf_top
+     - development build from the spare stage, extracted, project checks; sign-off stopped in DRC
+     - +0.054
+     - 0
+     - +0.072
+     - +0.072
+     - +0.310, +0.088
+     - 0
+     - 0 (DRC stopped)
+     - 5,188,249
+     - :doc:`release-1.5`
+   * - eco2-t
+     - working tree on 63a5c8b, with the flow code of 20104e8
+     - rmf_top_eco2
+     - development build, metal-only ECO on base-top-k, extracted, project checks
+     - +0.053
+     - 0
+     - +0.072
+     - +0.072
+     - +0.308, +0.087
+     - not global-routed
+     - 0, no antenna violation
+     - 5,188,249
+     - :doc:`release-1.5`
+   * - base-top-5
+     - 20104e8
+     - rmf_top
+     - release run, extracted, sign-off
+     - +0.054
+     - 0
+     - +0.072
+     - +0.072
+     - +0.310, +0.088
+     - 0
+     - 0 at sign-off
+     - 5,188,249
+     - :doc:`release-1.5`
+   * - eco2-u
+     - 20104e8
+     - rmf_top_eco2
+     - release run, metal-only ECO on base-top-5, extracted, sign-off
+     - +0.053
+     - 0
+     - +0.072
+     - +0.072
+     - +0.308, +0.087
+     - not global-routed
+     - 0 at sign-off
+     - 5,188,249
+     - :doc:`release-1.5`

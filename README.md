@@ -23,15 +23,14 @@ levels after placement, from the first full pass, in
 
 ## Targets and results
 
-**Release 1.4 is commit 0168e9d.** It is release 1.3's design with one
-change in the top's clock tree stage (commits 22392fa and 0168e9d): a
-chain of three sg13g2_buf_8 beside each partition's clock pin moves the
-partitions' clock sinks 0.165 ns later at the slow corner, so that the
-top's sinks fall inside the window that the partitions' own spread leaves,
-and the clk_core skew through the hierarchy reads 0.695 ns against the
-specification's 0.7 ns (0.737 ns in release 1.3)
-([doc/plan.rst](doc/plan.rst), section Clock tree). Everything else is
-release 1.3's:
+**Release 1.5 is commit 20104e8.** It is release 1.4's design with one
+change in the top's spare stage: after the groups on the grid, groups
+without the flop cover every free row that no group reaches, in the strips
+along the die's edges and the channel between the south partitions, so
+that every cell of the top lies within 150 um of a group (134.3 um at the
+farthest, against 773.5 um in release 1.4)
+([doc/plan.rst](doc/plan.rst), section Spare cells). The top is laid out
+again from the spare stage on. Everything else is release 1.4's:
 
 - The register port mend (commit 5f4495e): a request whose reg_ack a
   clk_reg edge has seen high is not captured again, across either reset,
@@ -39,9 +38,13 @@ release 1.3's:
   returns the register's value ([doc/interface.rst](doc/interface.rst),
   sections Register port and Resets). The partition is unchanged, byte
   for byte, since release 1.2.
+- The partition clock chains of release 1.4: three sg13g2_buf_8 beside
+  each partition's clock pin keep the clk_core skew through the hierarchy
+  at 0.695 ns against the specification's 0.7 ns
+  ([doc/plan.rst](doc/plan.rst), section Clock tree).
 - ECO 2: a write to ID (0x00) or LINES (0x09) is ignored and sets
   STATUS.ADDR_ERR, and ID reads 0x524D4603. It rewires five spare gates
-  and reroutes 25 nets of the new base's routed top. No cell is added,
+  and reroutes 24 nets of the new base's routed top. No cell is added,
   removed, resized or moved, and the partitions are not touched
   ([doc/eco.rst](doc/eco.rst), section on the metal-only method).
 
@@ -50,101 +53,111 @@ and the partition's from `build/rmf_part/handoff/`
 ([doc/integration.rst](doc/integration.rst)).
 
 `make -j3 -k signoff SIGNOFF_ARGS="--record -j 5"` in a clean clone of
-0168e9d, with the locked limits beside it, at 8 threads, built both levels
-and ECO 2 and signed off all three in one uninterrupted run (04:45 to 06:05
+20104e8, with the locked limits beside it, at 8 threads, built both levels
+and ECO 2 and signed off all three in one uninterrupted run (08:27 to 09:49
 UTC): `SIGNOFF PASS rmf_part` (29 passed), `SIGNOFF PASS rmf_top` (30
 passed, DRC 0) and `SIGNOFF PASS rmf_top_eco2` (31 passed, the frozen and
-equivalence checks among them) (record "Release 1.4" in
-[runs/](runs/README.rst)). Its base's final netlists and DEFs equal those
-of the development build base-top-j (`make base-check` against
-`runs/base.sha256`), and the partition's equal release 1.2's. The figures
-below are those of that run: base-part-2 (rebuilt), base-top-4 and eco2-s.
-The project's checks passed in it, clock insertion through the hierarchy
-now among them, but for the two pending rows below, so the design is still
-not signed off by the project's own rule. The commits after 0168e9d change
-documents, pictures and run records only.
+equivalence checks among them) (record "Release 1.5" in
+[runs/](runs/README.rst), figures in `runs/signoff.csv`). Its base's final
+netlists and DEFs equal those of the development build base-top-k (`make
+base-check` against `runs/base.sha256`), and the partition's equal release
+1.2's. The figures below are those of that run: base-part-2 (rebuilt),
+base-top-5 and eco2-u. The project's checks passed in it, the spare check
+of both levels now among them, but for the one pending row below, so the
+design is still not signed off by the project's own rule. The commits
+after 20104e8 change documents, pictures and run records only.
 
-![rmf_top of release 1.4, drawn from its GDS](doc/images/rmf_top_eco2.png)
+![rmf_top of release 1.5, drawn from its GDS](doc/images/rmf_top_eco2.png)
 
-The top of release 1.4 (run eco2-s of the release run), drawn from its GDS
-by `flow/layout_image.py` (`make eco2`). The base's top (run base-top-4) is
+The top of release 1.5 (run eco2-u of the release run), drawn from its GDS
+by `flow/layout_image.py` (`make eco2`). The base's top (run base-top-5) is
 in [doc/images/rmf_top_base.png](doc/images/rmf_top_base.png).
 
 | spare cells | rmf_part | rmf_top |
 |---|---|---|
 | grid pitch | 250 x 165 um | 250 x 165 um |
-| groups, cells | 30, 420 | 44, 616 |
-| area | 5,715.4 um2 | 8,382.5 um2 |
-| leakage, typical Liberty | 71.9 nW | 105.4 nW |
-| share of the level's other final cells | 1.69% of 24,829 | 2.33% of 26,481 |
-| farthest cell from a group (150 um) | 140.5 um, pass | 773.5 um, 10 cells beyond, open |
+| groups on the grid, covering groups | 30, 0 | 44, 30 |
+| cells | 420 | 1,006 |
+| area | 5,715.4 um2 | 12,029.5 um2 |
+| leakage, typical Liberty | 71.9 nW | 152.5 nW |
+| share of the level's other final cells | 1.69% of 24,829 | 3.80% of 26,470 |
+| farthest cell from a group (150 um) | 140.5 um, pass | 134.3 um, pass |
 
-Each group holds an inverter, a buffer, NAND2, NOR2, AND2, OR2, AOI21,
-OAI21, a 2-to-1 multiplexer, an XOR2, a scan flop on the clk_core tree and
-in a chain, and three tie cells ([doc/plan.rst](doc/plan.rst), section Spare
-cells). The figures come from `make spare-check` on each final database.
-The share is above the plan's 1.5%, because the 150 um reach sets the
-number of groups and the mix their size.
+A group on the grid holds an inverter, a buffer, NAND2, NOR2, AND2, OR2,
+AOI21, OAI21, a 2-to-1 multiplexer, an XOR2, a scan flop on the clk_core
+tree and in a chain, and three tie cells; a covering group holds the same
+without the flop ([doc/plan.rst](doc/plan.rst), section Spare cells). The
+figures come from `make spare-check` on each final database of the release
+run of 20104e8. The share is above the plan's 1.5%, because the 150 um
+reach sets the number of groups and the mix their size.
 
-| ECO 2 | target | measured (eco2-s) |
+| ECO 2 | target | measured (eco2-u) |
 |---|---|---|
 | spare cells used | nearest group with the types needed | 5 of group spare_31 (AOI21, inverter, OR2, AND2, mux), 129.8 um from the centroid of the joined pins |
 | cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (sign-off goals pass) |
 | nets broken | | the D nets of rdata_core[0] and status_flags[4] (now spare inputs), and 11 spare inputs taken off the group's tie nets |
 | nets joined | | access, write, address 0x00 and address 0x09 terms, the two old D nets, and 5 new nets between the spare cells and the two registers |
-| nets rerouted | at most 30 | 25 by sign-off's count (the stage routed 14 touched nets and released 12 neighbours beside the new pins) |
+| nets rerouted | at most 30 | 24 by sign-off's count (the stage routed 14 touched nets and released 11 neighbours beside the new pins) |
 | layers touched | Metal1 to Metal5 and their vias | new wires on Metal1 to Metal4 (Via1 to Via3); TopVia1 to TopMetal2 unchanged |
 | frozen: ports, pins, pin order, outline, placement, clock tree, base layers, TopVia1 to TopMetal2 | unchanged, no exception | pass, 11 of 11 |
 | equivalence with the patched RTL's netlist | proved | pass, 6 of 6: 69 outputs and 3,395 registers |
 
-| timing (ns), sign-off and flat | release 1.3 (eco2-q) | base (base-part-2, base-top-4) | ECO 2 (eco2-s) |
+| timing (ns), sign-off and flat | release 1.4 (eco2-s) | base (base-part-2, base-top-5) | ECO 2 (eco2-u) |
 |---|---|---|---|
-| top, func setup slow / typ / fast | +0.123 / +1.464 / +2.177 | +0.083 / +1.435 / +2.161 | +0.079 / +1.432 / +2.160 |
-| top, func hold slow / typ / fast | +0.301 / +0.158 / +0.072 | +0.279 / +0.160 / +0.074 | +0.291 / +0.163 / +0.075 |
-| top, shift setup slow / typ / fast | +2.368 / +4.394 / +5.514 | +2.354 / +4.386 / +5.510 | +2.355 / +4.386 / +5.510 |
-| top, shift hold slow / typ / fast | +0.301 / +0.158 / +0.072 | +0.279 / +0.160 / +0.074 | +0.291 / +0.163 / +0.075 |
-| top, worst setup path (func, slow) | img_ready to img_data[17] | img_ready to img_data[17] | not read |
-| partition, func setup slow / typ / fast | +0.020 / +1.844 / +2.445 | +0.020 / +1.844 / +2.445 | the base's |
-| partition, func hold slow / typ / fast | +0.299 / +0.150 / +0.068 | +0.299 / +0.150 / +0.068 | the base's |
-| partition, shift setup slow / typ / fast | +17.066 / +18.141 / +18.742 | +17.066 / +18.141 / +18.742 | the base's |
-| flat, func setup slow / fast | +0.020 / +2.177 | +0.020 / +2.161 | +0.020 / +2.160 |
-| flat, func hold slow / fast | +0.301 / +0.064 | +0.279 / +0.072 | +0.291 / +0.072 |
-| flat, shift setup slow / fast | +2.368 / +5.514 | +2.354 / +5.509 | +2.355 / +5.510 |
-| flat, shift hold slow / fast | +0.301 / +0.064 | +0.279 / +0.072 | +0.291 / +0.072 |
-| flat, worst setup path (func, slow) | u_part1/u_phase.delta[0] to u_part1/phase[27] | u_part2/u_phase.delta[0] to u_part2/phase[27] | the same path in u_part0 |
-| flat, worst hold path (fast) | u_part2/spare_01_flop to u_part2/u_fft.u_bf1.delay_re[215] (SCD) | the same path in u_part1 | the same path in u_part0 |
-| flat, paths between the levels, worst hold (fast) | into +0.304, out of +0.146 | into +0.232, out of +0.217 | into +0.225, out of +0.223 |
+| top, func setup slow / typ / fast | +0.079 / +1.432 / +2.160 | +0.060 / +1.439 / +2.168 | +0.058 / +1.436 / +2.168 |
+| top, func hold slow / typ / fast | +0.291 / +0.163 / +0.075 | +0.281 / +0.151 / +0.072 | +0.281 / +0.151 / +0.072 |
+| top, shift setup slow / typ / fast | +2.355 / +4.386 / +5.510 | +2.248 / +4.328 / +5.475 | +2.219 / +4.313 / +5.461 |
+| top, shift hold slow / typ / fast | +0.291 / +0.163 / +0.075 | +0.281 / +0.151 / +0.072 | +0.281 / +0.151 / +0.072 |
+| top, worst setup path (func, slow) | not read | img_ready to img_data[17] | img_ready to img_data[17] |
+| partition, func setup slow / typ / fast | the base's | +0.020 / +1.844 / +2.445 | the base's |
+| partition, func hold slow / typ / fast | the base's | +0.299 / +0.150 / +0.068 | the base's |
+| partition, shift setup slow / typ / fast | the base's | +17.066 / +18.141 / +18.742 | the base's |
+| flat, func setup slow / fast | +0.020 / +2.160 | +0.020 / +2.168 | +0.020 / +2.168 |
+| flat, func hold slow / fast | +0.291 / +0.072 | +0.281 / +0.072 | +0.281 / +0.072 |
+| flat, shift setup slow / fast | +2.355 / +5.510 | +2.248 / +5.475 | +2.219 / +5.461 |
+| flat, shift hold slow / fast | +0.291 / +0.072 | +0.281 / +0.072 | +0.281 / +0.072 |
+| flat, worst setup path (func, slow) | u_part0/u_phase.delta[0] to u_part0/phase[27] | u_part1/u_phase.delta[0] to u_part1/phase[27] | the same path in u_part0 |
+| flat, worst hold path (fast) | u_part0/spare_01_flop to u_part0/u_fft.u_bf1.delay_re[215] (SCD) | u_input.fifo[6][30] to spare_28_flop (SCD), in the top | the same path |
+| flat, paths between the levels, worst hold (fast) | into +0.225, out of +0.223 | into +0.236, out of +0.219 | into +0.233, out of +0.222 |
 | TNS, every mode and corner | 0 | 0 | 0 |
 
 The top's and the partition's figures are sign-off's (its timing reports
-of each mode and corner) in the release run of 0168e9d, and release 1.3's
-those of run eco2-q. Flat timing (`make flat-timing`, `make eco2-checks`)
+of each mode and corner) in the release run of 20104e8, and release 1.4's
+those of run eco2-s. Flat timing (`make flat-timing`, `make eco2-checks`)
 times both netlists with their parasitics at the slow and fast corners. The
 worst flat paths lie in the partition, whose setup margin is 20 ps at the
-slow corner. The worst hold path of the flat view runs from a spare flop's
-output, which is tied into its chain, to the scan input of the next flop.
+slow corner. The worst hold path of the flat view runs from a register's
+output to the scan input of the next flop of its chain, here a spare flop.
 Between the levels flat timing is the binding figure: the partition's
 timing model gives its clock tree path as a fixed delay, and the chains'
 sharper clock slew at the partition pins shortens the partitions' own trees
 by about 0.06 ns (slow), so the top's sign-off reads partition-to-top hold
 40 to 48 ps better than flat timing does.
 
-| clock and test | release 1.3 (eco2-q) | base (base-top-4) | ECO 2 (eco2-s) |
+| clock and test | release 1.4 (eco2-s) | base (base-top-5) | ECO 2 (eco2-u) |
 |---|---|---|---|
-| clk_core insertion / skew through the hierarchy, slow | 3.048 / 0.717 ns, fails | 3.166 / 0.695 ns | 3.179 / 0.695 ns |
+| clk_core insertion / skew through the hierarchy, slow | 3.179 / 0.695 ns | 3.183 / 0.695 ns | 3.189 / 0.695 ns |
 | scan chains: 16 through the partitions, 4 of the top's own | 706, 706, 705, 705 in each partition; 860, 860, 860, 859 | the same | the same |
 | scan shift of every chain (`make scan-shift-top`, `make eco2-checks`) | pass | pass | pass |
-| static IR drop, top | 0.091% (1.09 mV) | 0.091% (1.09 mV) | 0.091% (1.09 mV) |
-| power, top | 256.64 mW | 256.79 mW | 256.79 mW |
+| static IR drop, top | 0.091% (1.09 mV) | 0.092% (1.10 mV) | 0.091% (1.10 mV) |
+| power, top | 256.79 mW | 256.76 mW | 256.76 mW |
 | DRC, LVS | 0, clean | 0, clean | 0, clean |
 
-The limits of the clock are 5.1 ns and 0.7 ns. In release 1.4 the earliest
-clk_core sink is a partition SRAM (u_part3, 2.471 ns on the base) and the
-latest a partition register (u_part1/spare_29_flop, 3.166 ns). A
+The limits of the clock are 5.1 ns and 0.7 ns. In release 1.5 the earliest
+clk_core sink is a partition SRAM (u_part3, 2.488 ns on the base) and the
+latest a partition register (u_part1/spare_29_flop, 3.183 ns). A
 partition's own sinks spread over 0.685 ns, so the skew is that spread and
 the 10 ps between the partitions' clock pins, with 5 ps to the limit. The
-top's sinks (2.559 ns to 3.032 ns) lie 93 ps and 139 ps inside the window
+top's sinks (2.561 ns to 3.034 ns) lie 78 ps and 154 ps inside the window
 that the partitions leave.
+
+**Release 1.4 is commit 0168e9d.** It hung a chain of three sg13g2_buf_8
+beside each partition's clock pin (commits 22392fa and 0168e9d), which
+brought the clk_core skew through the hierarchy from release 1.3's
+0.737 ns to 0.695 ns. Its release run gave `SIGNOFF PASS` at all three
+levels (record "Release 1.4" in [runs/](runs/README.rst)), but 10 of its
+top's cells lay beyond 150 um of every spare group (worst 773.5 um), which
+release 1.5 mends.
 
 **Release 1.3 is commit 4e29a69.** It laid out the register port mend as
 a new base, with the flow's leaf buffers for the top's far spare flops and
@@ -238,7 +251,8 @@ image output hold 94 ps low.
 with the locked limits beside it, rebuilt both levels from the RTL to GDS and
 the hand-off views in 1 h 31 min at 8 threads, and gave
 `SIGNOFF PASS rmf_part` and `SIGNOFF PASS rmf_top` (record "Release 1.0" in
-[runs/](runs/README.rst), figures in `runs/signoff.csv`). Every project check
+[runs/](runs/README.rst); `runs/signoff.csv` held its figures until
+release 1.5's run wrote its own). Every project check
 passed in it but the layer RC correlation, the one pending row. The design is
 therefore not signed off by the project's own rule while that row stands.
 `runs/release-1.0.sha256` holds the hashes of its final netlists and DEFs
@@ -292,8 +306,9 @@ Closed: the specification and its review table, the bit-exact reference
 model, the RTL of both levels at full size, the testbench with its bound
 assertions, the constraints of both levels by mode, and the flow from
 technology setup to GDS and the hand-off views. The flow times and repairs
-the shift mode beside func from the clock tree on, gives the spare flops
-far from any register a leaf buffer, delays the partitions' clock pins at
+the shift mode beside func from the clock tree on, covers every free row
+with spare groups, gives the spare flops far from any register a leaf
+buffer, delays the partitions' clock pins at
 the top by buffer chains of equal length, and after routing buffers a
 clock net that misses the clock slew and a driver over its capacitance
 limit. Both levels are routed to clean
@@ -340,20 +355,16 @@ the skew window, and the partition budgets carry the offset between the
 levels' mean arrivals. The project's clock insertion check passes on the
 base and the ECO top.
 
+Release 1.5 (commit 20104e8) closes the spare reach of the top: the spare
+stage covers the free rows that no grid group reaches with groups that
+hold no flop, and `make spare-check` passes at both levels and on the ECO
+top.
+
 Open, with its figure in `signoff/pending`:
 
-- The spare check of the top: 10 of 26,481 cells lie beyond 150 um of a
-  group (worst wire11598, 773.5 um), repair buffers and antenna diodes in
-  the strip between the north partitions and the die's north edge, where
-  the spare stage finds no room for a group of three rows. The partition
-  passes. A spare stage that covered every free row (trial base-top-c)
-  met the reach but left its strip flops on late clocks with up to
-  0.721 ns of clock slew, which broke hold and skew, so it was taken out.
-  A cover pass needs a clock for strip flops with a slew within 0.15 ns,
-  which is not tried yet.
 - The layer RC correlation reaches at best 40.7% (partition) and 40.2%
-  (top) against 90%, after four fits, and release 1.4 reads 32.8% and
-  39.9%. At both levels the spread follows each net's coupling to its
+  (top) against 90%, after four fits, and release 1.5 reads 32.8% and
+  38.9%. At both levels the spread follows each net's coupling to its
   neighbours, which one value per layer cannot follow, and no further fit
   is tried.
 
@@ -362,8 +373,10 @@ Known weaknesses, not failing any check:
 - The clk_core skew through the hierarchy is 5 ps inside its limit
   (0.695 ns). A partition's own sinks spread over 0.685 ns, because it
   clocks its SRAMs 0.4 ns early, and its four copies' clock pins lie
-  8.4 ps apart in the extraction, since the legalizer scatters each
-  chain's buffers, while the estimate reads them within 1 ps. A change
+  9.5 ps apart in the extraction of release 1.5 (late arrival at each
+  partition's first clock buffer, slow corner; 8.4 ps in release 1.4),
+  since the legalizer scatters each chain's buffers, while the estimate
+  reads them within 1 ps. A change
   that moves one partition's pin 5 to 6 ps against another fails the
   limit. Fixed sites for the chains, or a smaller SRAM lead in the
   partition (a new partition layout), would widen the margin.
@@ -372,16 +385,20 @@ Known weaknesses, not failing any check:
   0.06 ns (slow) and 0.03 ns (fast) later than flat timing does, and read
   partition-to-top hold 40 to 48 ps better. Flat timing, which passes, is
   the binding figure between the levels.
-- ECO 2 reroutes twelve neighbours of its new pins on Metal1 to Metal4,
-  among them a spare flop's leaf clock net (eco2-s). A later metal-only
+- ECO 2 reroutes eleven neighbours of its new pins on Metal1 to Metal4,
+  among them a spare flop's leaf clock net (eco2-u). A later metal-only
   ECO near the register file will release nets there again.
 - The partition's timing models, which the top is built from, count the
   0.025 pF port load twice on their outputs, so the top reads their
   clock-to-output up to about 0.1 ns pessimistic. The top's hand-off model
   is corrected for it.
-- The top's worst setup slack is +0.079 ns in release 1.4 (+0.123 ns in
-  release 1.3), on img_ready to img_data[17], an input whose budget counts
+- The top's worst setup slack is +0.058 ns in release 1.5 (+0.079 ns in
+  release 1.4), on img_ready to img_data[17], an input whose budget counts
   from the port registers' clock; the flow has no useful-skew step yet.
+- The covering spare groups hold no flop. Every register of the top lies
+  within 136.5 um of a spare flop, but nine repair buffers in the strips
+  lie up to 778.8 um from one (base-top-k), so a fix there that needs a new
+  register takes a flop from a grid group that far away and a long wire.
 - The bench runs held_request and read_reset_sweep were run on the RTL
   of the base and of ECO 2 and failed on the old register port; whether
   sign-off's gate-level simulation runs them on the netlists was not read.
