@@ -10,40 +10,44 @@ need to place it in the sonar chip, connect it and time it against the
 front end and the detector. The ports and registers themselves are
 specified in :doc:`interface`.
 
-Take the views of release 1.4: the top's from
+Take the views of release 1.5: the top's from
 ``build/rmf_top_eco2/handoff/`` and the partition's from
-``build/rmf_part/handoff/``. Release 1.4 is release 1.3 with one change in
-the top's clock tree stage. Each partition's clock pin is now driven through
-a chain of three sg13g2_buf_8, which delays the partitions' clock sinks so
+``build/rmf_part/handoff/``. Release 1.5 is release 1.4 with one change in
+the top's spare stage. After the spare groups on the grid, the stage places
+covering groups, which hold a group's gates and ties without the flop, on
+every free row that no group reaches, so that every cell of the top lies
+within 150 um of a spare group (:doc:`plan`, section Spare cells). The RTL
+and the top's global placement are release 1.4's, the top is laid out again
+from the spare stage on, and functional ECO 2 is made again in metal alone
+on the new base's routed top (:doc:`eco`, section Metal-only ECO: ECO 2).
+Each partition's clock pin is still driven through the chain of three
+sg13g2_buf_8 of release 1.4, which delays the partitions' clock sinks so
 that the clk_core skew through the hierarchy meets its limit (:doc:`plan`,
-section Clock tree). The RTL and the top's placement up to that stage are
-release 1.3's, the top is laid out again from the clock tree stage on, and
-functional ECO 2 is made again in metal alone on the new base's routed top
-(:doc:`eco`, section Metal-only ECO: ECO 2). The register port keeps the
-mend of release 1.3. A request whose reg_ack a clk_reg edge has seen high is
-not captured again across either reset until reg_req falls, and rdata_core
-has no reset. The base takes ECO 1 of release 1.1 into its RTL, so it holds
-the register LINES at 0x09 and reads ID as 0x524D4602. After ECO 2 a write
-to ID (0x00) or LINES (0x09) is ignored and sets STATUS.ADDR_ERR, and ID
-reads 0x524D4603 (:doc:`interface`, section Registers). The ECO joins five
-spare cells of the top with new wires, adds, removes and moves no cell, and
-does not touch the partitions. The outline, the ports, the pins and their
+section Clock tree). The register port keeps the mend of release 1.3. A
+request whose reg_ack a clk_reg edge has seen high is not captured again
+across either reset until reg_req falls, and rdata_core has no reset. The
+base takes ECO 1 of release 1.1 into its RTL, so it holds the register
+LINES at 0x09 and reads ID as 0x524D4602. After ECO 2 a write to ID (0x00)
+or LINES (0x09) is ignored and sets STATUS.ADDR_ERR, and ID reads
+0x524D4603 (:doc:`interface`, section Registers). The ECO joins five spare
+cells of the top with new wires, adds, removes and moves no cell, and does
+not touch the partitions. The outline, the ports, the pins and their
 order are those of release 1.1 (commit 8d25ca6) at both levels.
 
 Every figure below names the run that made it. Runs base-part-2 and
-base-top-4 are the base of both levels, built by the release run, one
-``make -k signoff`` in a clean clone of commit 0168e9d (record "Release 1.4"
+base-top-5 are the base of both levels, built by the release run, one
+``make -k signoff`` in a clean clone of commit 20104e8 (record "Release 1.5"
 in ``runs/``). The partition did not change from release 1.2. Its final
 netlist and DEF equal release 1.2's byte for byte, so its run keeps the name
-base-part-2 and its figures stand. Run base-top-4 equals the development
-build base-top-j byte for byte, which ``make base-check`` confirmed in the
-release run. Run eco2-s is ECO 2 as the release run built it on base-top-4
-in ``build/rmf_top_eco2/``, and its final netlist and DEF equal those of
-eco2-r, the development build's ECO on base-top-j. Figures of the top come
-from eco2-s and from the project's checks on it (``make eco2-checks``), and
-figures of the partition from base-part-2, which the ECO does not touch. Run
-base-top-4 is named where a figure was read on it. Section Differences from
-release 1.3 lists the figures that changed.
+base-part-2 and its figures stand. Run base-top-5 equals the development
+build base-top-k byte for byte, which ``make base-check`` confirmed in the
+release run. Run eco2-u is ECO 2 as the release run built it on base-top-5
+in ``build/rmf_top_eco2/``, and its final DEF equals that of eco2-t, the
+development build's ECO on base-top-k. Figures of the top come from eco2-u
+and from the project's checks on it (``make eco2-checks``), and figures of
+the partition from base-part-2, which the ECO does not touch. Run
+base-top-5 is named where a figure was read on it. Section Differences from
+release 1.4 lists the figures that changed.
 When the design is rebuilt, only the tables change.
 
 Outline and pins
@@ -51,18 +55,18 @@ Outline and pins
 
 The outline, the pin edges and the layers follow :doc:`plan`, section
 Floorplan, and ``flow/config/rmf_top.tcl``. They are release 1.1's and did
-not change. The positions below were read from the final DEF of run eco2-s,
+not change. The positions below were read from the final DEF of run eco2-u,
 whose die area, cells, partitions and SRAMs in their places, TopMetal2
 supply straps and 194 pins with their shapes and layers are those of
-base-top-4's final DEF. The pin comparison (``make pin-check``) found the
+base-top-5's final DEF. The pin comparison (``make pin-check``) found the
 121 signal pins of rmf_part and the 192 of rmf_top equal to release 1.1's
 floorplans on an earlier build of the same floorplan. The release run of
-release 1.4 did not run it, but the 194 pins of eco2-s, with their shapes
-and layers, equal those of eco2-q's final DEF, and the partition's DEF is
-release 1.2's. x runs east from the west edge and y north from the south
-edge. The centre line of the die is x = 1,530 um.
+20104e8 did not run it, but the 194 pins of eco2-u, with their shapes and
+layers, equal those of release 1.4's final DEF (eco2-s), and the
+partition's DEF is release 1.2's. x runs east from the west edge and y
+north from the south edge. The centre line of the die is x = 1,530 um.
 
-.. list-table:: Outline, run eco2-s (unchanged from release 1.1)
+.. list-table:: Outline, run eco2-u (unchanged from release 1.1)
    :header-rows: 1
 
    * - item
@@ -78,7 +82,7 @@ edge. The centre line of the die is x = 1,530 um.
    * - band
      - 330 um high, centred, between the two partition rows
 
-.. list-table:: Pin map, run eco2-s (unchanged from release 1.1)
+.. list-table:: Pin map, run eco2-u (unchanged from release 1.1)
    :header-rows: 1
 
    * - interface
@@ -134,16 +138,16 @@ west and east edges and one every 0.48 um on the north edge. The TopMetal1
 pins are 1.64 um square and stand between the partitions' TopMetal1 straps,
 within 302 um of the centre line.
 
-The first cell behind every data, reset and test port stands within 58 um
-of its pin (cell centre, read from the final DEF of eco2-s), so your driver
+The first cell behind every data, reset and test port stands within 54 um
+of its pin (cell centre, read from the final DEF of eco2-u), so your driver
 sees a short wire. The farthest are the image output buffers, and every
 other port has its cell within 36 um. The north port buffers stand in the
 row strip between the north partitions and the die edge. The clocks are the
 exception. clk_core drives a root buffer 13 um from its pin and a second
 buffer 83 um down the channel, and the root buffer of clk_reg stands 912 um
 south of its pin, in the band, so your clk_reg driver sees that wire. The
-ECO moved no cell, so these distances are base-top-4's too. The ECO's
-timing check found no slew, capacitance or fanout miss in eco2-s in any
+ECO moved no cell, so these distances are base-top-5's too. The ECO's
+timing check found no slew, capacitance or fanout miss in eco2-u in any
 mode and corner, with the sg13g2_buf_4 that the constraints put on every
 input, so both clock inputs meet their slew limits. Note that
 reg_wdata[31:24] drive no cell.
@@ -176,10 +180,10 @@ below leave out the drop of your own grid up to the TopMetal2 straps.
      - run
    * - static drop, rmf_top, VDD
      - 0.074% (0.89 mV), limit 1.5%
-     - eco2-s, sign-off
+     - eco2-u, sign-off
    * - static drop, rmf_top, VSS
-     - 0.091% (1.09 mV), limit 1.5%
-     - eco2-s, sign-off
+     - 0.091% (1.10 mV), limit 1.5%
+     - eco2-u, sign-off
    * - static drop, rmf_part, VDD
      - 0.101% (1.21 mV), limit 1.5%
      - base-part-2, sign-off
@@ -190,8 +194,8 @@ below leave out the drop of your own grid up to the TopMetal2 straps.
      - 52.74 mW
      - base-part-2, sign-off
    * - power of the block, workload run, typical corner (estimate)
-     - 256.79 mW, of which 52.74 mW in each partition
-     - eco2-s, sign-off
+     - 256.76 mW, of which 52.74 mW in each partition
+     - eco2-u, sign-off
 
 Both power figures are estimates, because the activity comes from a
 simulation without cell delays, so glitch power is left out. The top's
@@ -211,10 +215,10 @@ the ECO top. It times the routed netlists of both levels flat with their
 extracted parasitics and the functional constraints, and counts from the
 block pin. Each arrival is the mean of its early and late arrival. Ahead of
 each partition's clock pin, clk_core passes a chain of three sg13g2_buf_8
-(cells named clkbuf_block_ with a number), which sets the partitions' sinks
+(cells named ``clkbuf_block_`` with a number), which sets the partitions' sinks
 later than the top's own (:doc:`plan`, section Clock tree).
 
-.. list-table:: Clock insertion delay in func mode, runs eco2-s and base-part-2
+.. list-table:: Clock insertion delay in func mode, runs eco2-u and base-part-2
    :header-rows: 1
 
    * - corner
@@ -227,75 +231,78 @@ later than the top's own (:doc:`plan`, section Clock tree).
    * - slow
      - clk_core
      - 14,672
-     - 2.484
-     - 2.925
-     - 3.179
+     - 2.494
+     - 2.934
+     - 3.189
      - 0.695
    * - typ
      - clk_core
      - 14,672
      - 1.637
-     - 1.918
-     - 2.099
-     - 0.462
+     - 1.923
+     - 2.104
+     - 0.468
    * - fast
      - clk_core
      - 14,672
-     - 1.143
-     - 1.353
-     - 1.492
-     - 0.348
+     - 1.142
+     - 1.356
+     - 1.494
+     - 0.352
    * - slow
      - clk_reg
      - 76
-     - 0.817
-     - 0.824
-     - 0.834
-     - 0.016
+     - 0.815
+     - 0.821
+     - 0.830
+     - 0.015
    * - typ
      - clk_reg
      - 76
-     - 0.513
-     - 0.517
-     - 0.524
-     - 0.011
+     - 0.512
+     - 0.516
+     - 0.522
+     - 0.010
    * - fast
      - clk_reg
      - 76
-     - 0.344
+     - 0.343
      - 0.347
      - 0.351
      - 0.008
 
 The specification's limits are 5.1 ns of insertion and 0.7 ns of skew, and
-eco2-s meets both. The clk_core skew at the slow corner reads 0.695 ns, 5 ps
+eco2-u meets both. The clk_core skew at the slow corner reads 0.695 ns, 5 ps
 inside its limit. The earliest clk_core sinks are the partitions' ping
-memories (2.484 ns to 2.583 ns at the slow corner), and the top's earliest
-sink, the spare flop spare_06_flop, falls among them at 2.559 ns. The
+memories (2.494 ns to 2.592 ns at the slow corner), and the top's earliest
+sink, the spare flop spare_06_flop, falls among them at 2.561 ns. The
 latest, at every corner, is a spare flop of a partition
-(u_part1/spare_29_flop, 3.179 ns at the slow corner). The partitions'
-registers lie between 2.796 ns and 3.179 ns, and the top's between
-2.559 ns and 3.032 ns, at the slow corner. At the typical and fast corners
+(u_part1/spare_29_flop, 3.189 ns at the slow corner). The partitions'
+registers lie between 2.806 ns and 3.189 ns, and the top's between
+2.561 ns and 3.034 ns, at the slow corner. At the typical and fast corners
 the earliest sink is spare_06_flop. The clk_core sinks include the spare
-flops, 44 at the top and 30 in each partition, which ECO 2 does not use,
-and the clk_reg sinks include the lockup latch of chain 19. The means of
-the table are taken over every sink in the list that the check writes.
+flops, 44 at the top and 30 in each partition, which ECO 2 does not use
+(the top's covering groups hold no flop), and the clk_reg sinks include the
+lockup latch of chain 19. The means of the table are taken over every sink
+in the list that the check writes.
 
 The partitions set the 5 ps of margin. Each partition's sinks spread over
 0.6845 ns at the slow corner, from its earliest ping memory to its latest
-spare flop, and the four partitions lie 10.5 ps apart at their sinks in
-eco2-s (u_part3 earliest, u_part1 latest), against 5.1 ps in eco2-q. By the
-clock tree stage's estimate the four clock pins of base-top-4 arrive within
-0.7 ps of each other, but the legalizer placed each chain's three buffers in
-a different pattern (11.5 um of straight line from buffer to buffer at
-u_part3, 24.9 um at u_part1), and the extraction sets the pins 8.4 ps apart,
-against 3.7 ps in release 1.3 (record "Release 1.4" in ``runs/``). A change
-that moves one partition's clock pin by 5 to 6 ps against another therefore
-fails the limit.
+spare flop, and the four partitions lie 10.6 ps apart at their sinks in
+eco2-u (u_part3 earliest, u_part1 latest), against 10.5 ps in base-top-5
+and in eco2-s. By the clock tree stage's estimate the four clock pins of
+base-top-5 arrive within 0.7 ps of each other, but the legalizer placed each
+chain's three buffers in a different pattern (11.5 um of straight line from
+buffer to buffer at u_part3, 24.9 um at u_part1, on the same sites as in
+release 1.4), and the extraction of base-top-5 sets the pins 9.5 ps apart,
+against 8.4 ps in base-top-4 (release 1.4). These pin figures are the late
+arrival at each partition's first clock buffer at the slow corner. A change that moves
+one partition's clock pin by 5 to 6 ps against another therefore fails the
+limit.
 
 The port budgets below count from the mean arrival at the top's own
-registers, which sign-off gives as 2.817 ns (slow), 1.822 ns (typ) and
-1.282 ns (fast) for clk_core and 0.824 ns (slow) for clk_reg in eco2-s.
+registers, which sign-off gives as 2.823 ns (slow), 1.826 ns (typ) and
+1.285 ns (fast) for clk_core and 0.821 ns (slow) for clk_reg in eco2-u.
 The top's own registers in the list of the clock insertion check give the
 same means. Balance your tree to that mean and not to the latest sink.
 
@@ -393,7 +400,7 @@ The register port crosses into clk_core inside the block through its own
 synchronizers, so you need not relate clk_reg to clk_core. The reset pins
 are asynchronous in func mode.
 
-.. list-table:: Worst slack of the top, run eco2-s, in ns (estimates)
+.. list-table:: Worst slack of the top, run eco2-u, in ns (estimates)
    :header-rows: 1
 
    * - mode
@@ -404,54 +411,54 @@ are asynchronous in func mode.
      - hold, flow
    * - func
      - slow
-     - +0.079
-     - +0.291
-     - +0.082
-     - +0.291
+     - +0.058
+     - +0.281
+     - +0.053
+     - +0.281
    * - func
      - typ
-     - +1.432
-     - +0.163
-     - +1.433
-     - +0.163
+     - +1.436
+     - +0.151
+     - +1.445
+     - +0.151
    * - func
      - fast
-     - +2.160
-     - +0.075
-     - +2.155
-     - +0.075
+     - +2.168
+     - +0.072
+     - +2.177
+     - +0.072
    * - shift
      - slow
-     - +2.355
-     - +0.291
-     - +2.355
-     - +0.291
+     - +2.219
+     - +0.281
+     - +2.219
+     - +0.281
    * - shift
      - typ
-     - +4.386
-     - +0.163
+     - +4.313
+     - +0.151
      - not timed
      - not timed
    * - shift
      - fast
-     - +5.510
-     - +0.075
-     - +5.510
-     - +0.075
+     - +5.461
+     - +0.072
+     - +5.461
+     - +0.072
 
-The sign-off columns come from the sign-off run on eco2-s. The flow
+The sign-off columns come from the sign-off run on eco2-u. The flow
 columns come from the ECO's timing check (``reports/eco_timing.txt`` of
-eco2-s), which times the ECO top on its own extraction in every mode and
+eco2-u), which times the ECO top on its own extraction in every mode and
 corner that the flow times, and agree with the flow's routed timing report
-of eco2-s. Both read the partitions through their timing models, which is
+of eco2-u. Both read the partitions through their timing models, which is
 why the slacks are marked as estimates. The total negative slack is 0 in
 every mode and corner. The worst setup path (func, slow) runs from the
 img_ready input to img_data[17]_reg, on the image port's budget of 3.70 ns,
-in both, and sign-off reads 3 ps less slack on it. Sign-off's worst hold
-path (fast) runs from u_input.fifo[4][20]_reg to the scan input of
-u_input.fifo[0][20]_reg.
+in both, and sign-off reads 5 ps more slack on it. Sign-off's worst hold
+path (fast) runs from u_input.fifo[6][30]_reg to the scan input of the
+spare flop spare_28_flop.
 
-.. list-table:: Worst slack flat through the hierarchy, runs eco2-s and base-part-2, in ns
+.. list-table:: Worst slack flat through the hierarchy, runs eco2-u and base-part-2, in ns
    :header-rows: 1
 
    * - mode
@@ -461,18 +468,18 @@ u_input.fifo[0][20]_reg.
    * - func
      - slow
      - +0.020
-     - +0.291
+     - +0.281
    * - func
      - fast
-     - +2.160
+     - +2.168
      - +0.072
    * - shift
      - slow
-     - +2.355
-     - +0.291
+     - +2.219
+     - +0.281
    * - shift
      - fast
-     - +5.510
+     - +5.461
      - +0.072
 
 The flat figures come from the flat timing check of ``make eco2-checks``,
@@ -481,15 +488,16 @@ netlist with its extracted parasitics, so it also sees the partitions'
 own paths. Its worst setup path (func, slow) lies inside a partition, from
 u_part0/u_phase.delta[0]_reg to u_part0/phase[27]_reg, and is the
 partition's own worst path in base-part-2's sign-off (+0.020 ns). Its worst
-hold path (func, fast) runs from the spare flop u_part0/spare_01_flop to the
-scan input of u_part0/u_fft.u_bf1.delay_re[215]_reg.
+hold path (func, fast) is the top's own, from u_input.fifo[6][30]_reg to
+the scan input of spare_28_flop, with the +0.072 ns that sign-off reads on
+it.
 
 The top's own paths agree with the ECO's timing check. At the fast corner
 flat timing's worst setup path is the image port's, from img_ready to
-img_data[3]_reg, at +2.160 ns against +2.155 ns in the ECO's timing check
-and +2.160 ns in sign-off. The shift setup at the slow corner (+2.355 ns,
+img_data[3]_reg, at +2.168 ns against +2.177 ns in the ECO's timing check
+and +2.168 ns in sign-off. The shift setup at the slow corner (+2.219 ns,
 from u_regs.addr_capture[6]_reg to u_regs.rdata_core[19]_reg) and the func
-hold at the slow corner (+0.291 ns) are the same figures in both.
+hold at the slow corner (+0.281 ns) are the same figures in both.
 
 The paths between the levels are another matter. Sign-off and the ECO's
 timing check read each partition through its timing model, whose clock tree
@@ -498,12 +506,15 @@ pin. The chain ahead of each partition's clock pin sharpens that slew, which
 shortens the tree inside the partition by about 0.06 ns at the slow corner
 and 0.03 ns at the fast corner. Flat timing sees this, and the model does
 not. The model therefore launches a path out of a partition later than flat
-timing, and sign-off reads hold from a partition to the top 40 to 48 ps
-better than flat timing in eco2-s. For example, the path from
-u_part2/bm_re[0] to u_accum.in_re[22]_reg reads +0.265 ns of hold at the
-fast corner in sign-off and +0.223 ns flat (+0.258 ns and +0.217 ns on
-base-top-4). Flat timing is the binding figure for the paths between the
-levels.
+timing, and in release 1.4 sign-off read hold from a partition to the top
+40 to 48 ps better than flat timing (eco2-s). For example, the path from
+u_part2/bm_re[0] to u_accum.in_re[22]_reg read +0.265 ns of hold at the
+fast corner in the sign-off of eco2-s and +0.223 ns flat. Flat timing reads
+the same path at +0.222 ns in eco2-u (+0.219 ns on base-top-5), and it is
+the worst hold path out of a partition there. Its sign-off figure in
+release 1.5 was not read, because sign-off's reports list only the worst
+paths of each group. Flat timing is the binding figure for the paths
+between the levels.
 
 .. list-table:: Other figures at the ports
    :header-rows: 1
@@ -512,12 +523,12 @@ levels.
      - value
      - run
    * - worst removal slack, shift mode, fast corner (estimate)
-     - +0.089 ns in sign-off, +0.092 ns in the flow's routed timing report
-     - eco2-s
+     - +0.097 ns in sign-off, +0.087 ns in the flow's routed timing report
+     - eco2-u
    * - spread of the port registers' clock arrival (sign-off's port skew)
-     - 0.171 ns, from the shift mode's clk_core registers at the slow
-       corner. In func mode the clk_core port registers read 0.152 ns.
-     - eco2-s, sign-off
+     - 0.165 ns, from the shift mode's clk_core registers at the slow
+       corner. In func mode the clk_core port registers read 0.151 ns.
+     - eco2-u, sign-off
 
 Scan
 ----
@@ -529,7 +540,7 @@ mode are 25% of the 40 ns period, and every functional port keeps its func
 mode budget. scan_out is 0 in the RTL and is connected only by the flow's
 scan stitching.
 
-.. list-table:: Scan chains, runs eco2-s and base-part-2
+.. list-table:: Scan chains, runs eco2-u and base-part-2
    :header-rows: 1
 
    * - chains
@@ -554,7 +565,7 @@ lets the chain pass from clk_reg to clk_core, so its output is on clk_core.
 A shift of every chain takes 860 cycles. The spare flops are on the chains
 (44 on the top's four, 30 on each partition's four), and ECO 2 changed no
 chain. The scan shift simulation of ``make eco2-checks`` shifted a pattern
-of 1,244 cycles through all 20 chains of the routed netlists of eco2-s and
+of 1,244 cycles through all 20 chains of the routed netlists of eco2-u and
 base-part-2 without a failure, and the floorplan check of the same target
 found every one of the top's 3,439 scan flops on a chain. Capture is not
 specified and is not timed.
@@ -572,13 +583,13 @@ Hand-off views
 --------------
 
 The hand-off step writes the views of each level from its final database.
-For release 1.4 the release run wrote them into
-``build/rmf_top_eco2/handoff/`` (from run eco2-s, ``make eco2-checks``) and
+For release 1.5 the release run wrote them into
+``build/rmf_top_eco2/handoff/`` (from run eco2-u, ``make eco2-checks``) and
 ``build/rmf_part/handoff/`` (from run base-part-2, ``make handoff``). Each
 folder holds a ``manifest.json`` that lists every file with its kind, corner
-or mode, size, SHA-256 and the commit that wrote it. The top's manifest
-and the partition's both record commit 0168e9d, with a clean working
-tree. You integrate rmf_top from
+or mode, size and SHA-256, and records once the commit that wrote the
+folder and whether its working tree was clean. The top's manifest and the
+partition's both record commit 20104e8, with a clean working tree. You integrate rmf_top from
 ``build/rmf_top_eco2/handoff/``. The base's folder ``build/rmf_top/handoff/``
 holds the top without ECO 2, which reads ID as 0x524D4602. The partition's
 folder is there for a flat check of the partitions and is not needed to
@@ -622,14 +633,14 @@ place the block.
 
 The sizes below are those that the two manifests record.
 
-.. list-table:: Sizes of the views in bytes, runs eco2-s and base-part-2
+.. list-table:: Sizes of the views in bytes, runs eco2-u and base-part-2
    :header-rows: 1
 
    * - view
-     - ``rmf_top.*`` (eco2-s)
+     - ``rmf_top.*`` (eco2-u)
      - ``rmf_part.*`` (base-part-2)
    * - ``.gds``
-     - 60,695,340
+     - 60,789,700
      - 27,516,246
    * - ``.lef``
      - 44,744
@@ -641,43 +652,43 @@ The sizes below are those that the two manifests record.
      - 147,273
      - 86,563
    * - ``.fast.lib``
-     - 147,278
+     - 147,276
      - 86,574
    * - ``.pg.v``
-     - 4,106,671
+     - 4,147,167
      - 3,734,377
    * - ``.v``
-     - 3,293,481
+     - 3,322,607
      - 2,976,629
    * - ``.slow.spef``
-     - 25,845,237
+     - 25,928,027
      - 22,631,063
    * - ``.typ.spef``
-     - 25,845,236
+     - 25,928,026
      - 22,631,062
    * - ``.fast.spef``
-     - 25,845,237
+     - 25,928,027
      - 22,631,063
    * - ``.func.sdc``
-     - 79,112
+     - 77,844
      - 50,572
    * - ``.shift.sdc``
-     - 79,654
+     - 78,372
      - 50,691
 
 The top's GDS, netlist without supplies and SPEF have the SHA-256 of
-eco2-s's final files, and the partition's those of base-part-2's final
+eco2-u's final files, and the partition's those of base-part-2's final
 files, which flat timing, clock insertion and the scan shift simulation
 read. The partition's Liberty files are the files of
 ``build/rmf_part/abstract/``, with the same SHA-256. ``rmf_top.gds`` is the
-GDS that the ECO's sign-off configuration names. In the sign-off of eco2-s
-its DRC ran 862 KLayout rules with no violation, and LVS compared 96,389
-instances, 30,372 nets and 194 ports with no fault. Both read rmf_part and
+GDS that the ECO's sign-off configuration names. In the sign-off of eco2-u
+its DRC ran 862 KLayout rules with no violation, and LVS compared 96,586
+instances, 30,764 nets and 194 ports with no fault. Both read rmf_part and
 the kit's two-port SRAM as black boxes, and the partition passed its own
 DRC and LVS in the sign-off of base-part-2. Density was not checked.
 
-The top's LEF is byte for byte base-top-4's hand-off LEF, since the ECO
-changes no pin, and byte for byte release 1.3's (eco2-q). Its obstructions
+The top's LEF is byte for byte base-top-5's hand-off LEF, since the ECO
+changes no pin, and byte for byte release 1.4's (eco2-s). Its obstructions
 cover every layer from Metal1 to TopMetal2 from y = 6.93 um to the north
 edge, so a strip of 6.93 um along the south edge is left open. Its 192
 signal pins, with their layers and shapes, equal those of release 1.1's
@@ -713,11 +724,11 @@ The kit has no SRAM view at -40 C, so the fast corner times the SRAMs at
 
 The Liberty models of the top are abstracts of the routed block, so timing
 through them is an estimate. The Liberty check, which ``make eco2-checks``
-runs on the views of eco2-s, compares them with flat timing of the netlists
+runs on the views of eco2-u, compares them with flat timing of the netlists
 and SPEF at every corner, for named ports of each interface (sp_valid,
 sp_sow, sp_data[0], sp_data[31], sp_ready, img_ready, img_valid, img_eol,
 img_data[0], img_data[31], reg_req, reg_we, reg_addr[0], reg_wdata[0],
-reg_ack, reg_rdata[0] and reg_rdata[31]). In runs eco2-s and base-part-2
+reg_ack, reg_rdata[0] and reg_rdata[31]). In runs eco2-u and base-part-2
 all 156 setup, hold and clock-to-output figures agree within 20 ps, and the
 largest difference is 2 ps (reg_ack and reg_rdata, model faster than flat).
 The scan ports are not compared.
@@ -733,133 +744,135 @@ Note these weaknesses of the views:
   Liberty files in ``build/rmf_part/handoff/`` are the same files. The
   top's own models count the load once.
 - The hand-off SDC files give internal clock pins of the block (for
-  example ``u_seq.release_count[1]_reg/CLK``) as reference pins of the port
+  example ``u_coef.queue[0][61]_reg/CLK``) as reference pins of the port
   delays, so they must be read with the netlist of the block and cannot be
   applied to the Liberty model alone. Each names the register nearest the
-  mean clock arrival in its own extraction, so eco2-s's SDC names other
-  reference pins than base-top-4's.
+  mean clock arrival in its own extraction, so eco2-u's SDC can name other
+  reference pins than base-top-5's (``reg_rdata[28]_reg/CLK`` against
+  ``reg_rdata[25]_reg/CLK`` for clk_reg).
 
-Differences from release 1.3
+Differences from release 1.4
 ----------------------------
 
-These figures changed from release 1.3 to release 1.4. The release 1.3
-figures are those of run eco2-q and the release 1.4 figures those of run
-eco2-s, both with base-part-2. The registers, the spare cells, the scan
-chains and the partition's figures did not change. Slacks are in ns.
+These figures changed from release 1.4 to release 1.5. The release 1.4
+figures are those of run eco2-s and the release 1.5 figures those of run
+eco2-u, both with base-part-2, each read from its own release run. The
+partition, the registers, the scan chains, the pins and the clock chains
+did not change. Slacks are in ns.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.3
      - release 1.4
-   * - buffers ahead of the partitions' clock pins
-     - none
-     - 12, three at each pin
-   * - instances of the top compared by LVS
-     - 96,381
-     - 96,389
-   * - setup slack, func, slow, flow (estimate)
-     - +0.129
-     - +0.082
-   * - hold slack, func, fast, flow (estimate)
-     - +0.072
-     - +0.075
-   * - setup slack, shift, slow, flow (estimate)
-     - +2.368
-     - +2.355
-   * - hold slack, shift, fast, flow (estimate)
-     - +0.072
-     - +0.075
-   * - removal slack, shift, fast, flow (estimate)
-     - +0.085
-     - +0.092
-   * - hold slack, func, fast, flat
-     - +0.064
-     - +0.072
-   * - setup and hold slack, shift, flat
-     - +2.368 and +0.064
-     - +2.355 and +0.072
-   * - clk_core earliest and latest sink and skew, slow corner
-     - 2.330 ns, 3.048 ns, 0.717 ns
-     - 2.484 ns, 3.179 ns, 0.695 ns
-   * - clk_core skew, typical and fast corners
-     - 0.445 ns and 0.309 ns
-     - 0.462 ns and 0.348 ns
-   * - clk_reg sinks, latest sink and skew, slow corner
-     - 76, 0.832 ns, 0.016 ns
-     - 76, 0.834 ns, 0.016 ns
-   * - mean clk_core arrival at the top's registers, slow corner, sign-off
-     - 2.830 ns
-     - 2.817 ns
-   * - port skew, sign-off
-     - 0.174 ns
-     - 0.171 ns
-   * - static drop of the top, VDD
-     - 0.073%
-     - 0.074%
-   * - power of the block (estimate)
-     - 256.64 mW
-     - 256.79 mW
+     - release 1.5
+   * - spare groups and spare cells of the top
+     - 44, 616
+     - 74 (30 covering groups without the flop), 1,006
    * - top's cells beyond 150 um of every spare group
-     - 9 of 26,455, the farthest 781.2 um
      - 10 of 26,481, the farthest 773.5 um
-   * - nets rerouted by ECO 2
-     - 24, of which 10 released
-     - 26, of which 12 released
+     - none of 26,470, the farthest 134.3 um
+   * - placed cells and cell area of the top
+     - 27,097, 492,018 um^2
+     - 27,476, 495,640 um^2
+   * - instances and nets of the top compared by LVS
+     - 96,389 and 30,372
+     - 96,586 and 30,764
+   * - setup slack, func, slow, sign-off and flow (estimate)
+     - +0.079 and +0.082
+     - +0.058 and +0.053
+   * - hold slack, func, fast, sign-off and flow (estimate)
+     - +0.075
+     - +0.072
+   * - setup slack, shift, slow, sign-off, flow and flat
+     - +2.355
+     - +2.219
+   * - removal slack, shift, fast, sign-off and flow (estimate)
+     - +0.089 and +0.092
+     - +0.097 and +0.087
+   * - setup slack, func, fast, flat
+     - +2.160
+     - +2.168
+   * - worst hold path, fast, flat (+0.072 in both)
+     - u_part0/spare_01_flop to u_part0/u_fft.u_bf1.delay_re[215]_reg
+     - u_input.fifo[6][30]_reg to spare_28_flop, in the top
+   * - hold slack into and out of a partition, fast, flat
+     - +0.225 and +0.223
+     - +0.233 and +0.222
+   * - clk_core earliest and latest sink and skew, slow corner
+     - 2.484 ns, 3.179 ns, 0.695 ns
+     - 2.494 ns, 3.189 ns, 0.695 ns
+   * - clk_core skew, typical and fast corners
+     - 0.462 ns and 0.348 ns
+     - 0.468 ns and 0.352 ns
+   * - clk_reg latest sink and skew, slow corner
+     - 0.834 ns, 0.016 ns
+     - 0.830 ns, 0.015 ns
+   * - partitions' clock pins apart in the extraction, slow corner
+     - 8.4 ps (base-top-4)
+     - 9.5 ps (base-top-5)
+   * - mean clk_core arrival at the top's registers, slow corner, sign-off
+     - 2.817 ns
+     - 2.823 ns
+   * - port skew, sign-off
+     - 0.171 ns
+     - 0.165 ns
+   * - power of the block (estimate)
+     - 256.79 mW
+     - 256.76 mW
+   * - nets rerouted by ECO 2, ECO stage and sign-off
+     - 26 (12 released) and 25
+     - 25 (11 released) and 24
 
-The instance count, the mean clock arrival, the port skew, the top's static
-drop and the block's power come from the sign-off runs of eco2-q and
-eco2-s, and the spare figures from the spare check on each. The top's own
-cells in the synthesized netlist (19,012) and the static drop of VSS
-(0.091%) did not change.
+The spare figures come from the spare check of each release run, the flat
+slacks from the flat timing check, the sinks from the clock insertion
+check, the rerouted nets from the ECO's routing report and sign-off, and
+the other figures from the sign-off runs of eco2-s and eco2-u. The top's
+own cells in the synthesized netlist (19,012) did not change, and its
+static drop stays at 0.074% on VDD and 0.091% on VSS.
 
-The clock tree stage now hangs a chain of three sg13g2_buf_8 beside each
-partition's clock pin (:doc:`plan`, section Clock tree, and :doc:`flow`,
-section Clock tree). From base-top-3 to base-top-4 the chains move the
-partitions' sinks 0.165 ns later at the slow corner, 0.10 ns at the typical
-and 0.06 ns at the fast corner, while the top's own registers arrive 11 ps
-earlier on average at the slow corner. The partitions' window of sinks then
-covers every sink of the top, and the skew at the slow corner reads
-0.695 ns in base-top-4 against 0.737 ns in base-top-3. The latest sink is
-now a partition's spare flop (u_part1/spare_29_flop) in place of the top's
-spare_41_flop, and the earliest is still a partition's ping memory.
+The top's spare stage now covers every free row that no grid group reaches
+with a group of 13 cells, the mix without the flop (:doc:`plan`, section
+Spare cells). The top gains 30 such groups, in the strips along the die's
+four edges and in the channel between the south partitions. The partition
+gains none, and its spare cells are release 1.4's. In release 1.4 ten
+cells that the flow added there after the spare stage lay beyond 150 um of
+every group (wire11598 the farthest). In eco2-u the farthest cell of the
+top (_33544_) lies 134.3 um from a group, and the spare check passes at
+both levels and on the ECO top. Because the covering groups hold no
+flop, a fix in the strips that needs a new register still takes its flop
+from a grid group (record "Release 1.5" in ``runs/``).
 
-ECO 2 rerouted one clock net, the spare flop net clknet_spare_1410510
-(12.2 um, released beside a new pin), and the released nets that it
-rerouted beside the clock root, net9737 above all, add 13 fF to the root
-net of the clk_core tree (clknet_0_clk_core). The typical SPEF of eco2-s
-gives that net 0.202 pF against 0.188 pF in base-top-4's. The partitions'
-sinks arrive 13 ps later than in base-top-4 and the top's own 4 ps later on
-average. Both ends of the skew lie in the partitions and move together, and
-eco2-s reads base-top-4's 0.695 ns, with the latest sink at 3.179 ns
-against 3.166 ns.
+The top was placed, given its clock tree and routed again from the spare
+stage on, so its slacks moved, most by a few ps and the shift setup by
+about 0.14 ns. The worst func setup path is still img_ready to
+img_data[17]_reg, and the worst shift setup path still runs from
+u_regs.addr_capture[6]_reg to u_regs.rdata_core[19]_reg. The clock tree
+has the same 44 spare flops of the top as in release 1.4, and the chains
+ahead of the partitions' clock pins stand on the same sites.
 
-Func setup at the slow corner fell to +0.082 ns on the image port path from
-img_ready to img_data[17]_reg, which base-top-4 reads at the same +0.082 ns
-in its routed timing report. ECO 2 does not touch the path, and its cells
-stand where they stood in release 1.3. The top was routed again after the
-new clock tree stage, and the path from img_ready to the D pin now takes
-52 ps more, while the clock arrival that the port budget counts from is
-10 ps earlier and the capture clock 5 ps earlier. The worst shift setup path
-runs from u_regs.addr_capture[6]_reg to u_regs.rdata_core[19]_reg in both
-base-top-4 and eco2-s, and the paths through ECO 2's spare cells keep more
-than 2.9 ns of setup and 0.35 ns of hold (``reports/eco_timing.txt``). Flat
-setup in func mode is set by the partition's own worst path (+0.020 ns in
-base-part-2), which lies inside the partition and not at the block's ports.
+ECO 2 took the same five gates of group spare_31 (129.8 um from the
+centroid of the joined pins) and released one neighbour fewer. The paths
+through these gates keep more than 3.0 ns of setup and 0.35 ns of hold
+(``reports/eco_timing.txt`` of eco2-u). Among the released nets is again
+the spare flop clock net clknet_spare_1410510 (12.2 um). The typical SPEF
+gives the root net of the clk_core tree (clknet_0_clk_core) 0.200 pF in
+eco2-u against 0.195 pF in base-top-5. The partitions' sinks arrive 6 ps
+later than in base-top-5 and the top's own 2 ps later on average, and the
+skew stays 0.695 ns.
 
 What is not signed off
 ----------------------
 
-The release run of commit 0168e9d, one ``make -k signoff`` in a clean clone
+The release run of commit 20104e8, one ``make -k signoff`` in a clean clone
 with the locked limits beside it, gave ``SIGNOFF PASS rmf_part`` (29
 checks), ``SIGNOFF PASS rmf_top`` (30, the base top) and ``SIGNOFF PASS
 rmf_top_eco2`` (31), on the runs whose figures this page gives. Flat timing,
-the clock insertion check, the scan shift simulation and the stage margins
-passed. The block is still not signed off by the project's own rule,
-because one of its flow targets misses and the spare check fails at the
-top. Each open item stands below with its row in ``signoff/pending`` where
-it has one.
+the clock insertion check, the spare check at both levels and on the ECO
+top, the scan shift simulation and the stage margins passed. The block is
+still not signed off by the project's own rule, because one of its flow
+targets misses. Each open item stands below with its row in
+``signoff/pending`` where it has one.
 
 .. list-table::
    :header-rows: 1
@@ -873,19 +886,11 @@ it has one.
        values fitted on the partition) and 40.2% of 3,613 nets (rmf_top,
        top-route-4) within 10%, against 90%. With the values fitted on both
        levels the partition reads 31.6% of 2,403 nets (part-route-15). The
-       release base reads 32.8% of 2,436 nets (base-part-2) and 39.9% of
-       3,670 nets (base-top-4). The ECO runs no global routing.
+       release base reads 32.8% of 2,436 nets (base-part-2) and 38.9% of
+       3,685 nets (base-top-5). The ECO runs no global routing.
      - ``rc_correlation``
-   * - reach of the top's spare cells
-     - 10 of 26,481 cells of the top lie beyond 150 um of every spare group,
-       the farthest (wire11598) 773.5 um (spare check on eco2-s, whose
-       placement is base-top-4's, and on base-top-4 with the same figures).
-       The partition meets the reach. A spare stage that covered every free
-       row (trial base-top-c) met it, but broke hold and the skew limit
-       through its strip flops' clock, and was taken out.
-     - ``spare_check``
    * - the top's own cells against the plan
-     - 19,012 in the synthesized netlist of base-top-4 (synthesis report,
+     - 19,012 in the synthesized netlist of base-top-5 (synthesis report,
        not sign-off's size check) against the planned 14,000. The plan is
        corrected to 19,000, see :doc:`plan`, section Size of the top.
      - none, within sign-off's ceiling of 42,000
@@ -896,13 +901,18 @@ it has one.
      - not analysed. Sign-off checks the static drop only.
      - none
    * - the hand-off LEF, netlist with supplies and SDC
-     - not compared with the views that sign-off read. The top's Liberty
-       is checked against flat timing only (see Hand-off views).
+     - The hand-off step times the routed level with its hand-off SDC and
+       with the flow's constraints, and the worst slacks agree in both
+       modes at the slow and fast corners (eco2-u, base-top-5 and
+       base-part-2). The LEF and
+       the netlist with supplies are not compared with the views that
+       sign-off read, and the top's Liberty is checked against flat timing
+       only (see Hand-off views).
      - none
 
 The figures of this page come from the flow's and the ECO's reports of the
 routed databases, the project's checks on them and the sign-off runs of
-base-part-2 and eco2-s. Of the views of the hand-off step, only the
-manifests, the file sizes and SHA-256 figures and the Liberty check were
-read for it, and the top's LEF was compared with base-top-4's and release
-1.3's.
+base-part-2 and eco2-u. Of the views of the hand-off step, only the
+manifests, the file sizes and SHA-256 figures, the reference pins of the
+SDC files and the Liberty check were read for it, and the top's LEF was
+compared with base-top-5's and release 1.4's.
