@@ -29,7 +29,7 @@ CORNERS := slow typ fast
 # Settings that make needs from a level's configuration
 setting = $(shell LEVEL=$(1) CONFIG=$(CONFIG_$(1)) tclsh flow/config_dump.tcl $(2))
 
-.PHONY: FORCE all final signoff base-check pin-check lines-wrap spare-check eco2-src eco2-synth eco2-function eco2 signoff-eco2 eco2-checks eco2-floorplan eco2-spares eco2-scan eco2-flat eco2-insertion eco2-liberty eco2-bad level-checks signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation path-margins handoff liberty-check assertions stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad \
+.PHONY: FORCE all final signoff base-check pin-check lines-wrap spare-check eco2-src eco2-synth eco2-function eco2 signoff-eco2 eco2-checks eco2-floorplan eco2-spares eco2-guards eco2-scan eco2-flat eco2-insertion eco2-liberty eco2-bad level-checks signoff-part signoff-top xcheck scan-shift-part scan-shift-top flat-timing clock-insertion rc-correlation path-margins handoff liberty-check assertions stage-margins stage-margins-bad ci check-setup check-setup-bad check-floorplan check-floorplan-bad antenna-guards antenna-strict antenna-strict-bad \
   early-part early-top clean \
   $(STAGES)
 all: build/rmf_part/reports/place.png build/rmf_top/reports/place.png
@@ -80,7 +80,7 @@ build/$(1)/pdn.odb: build/$(1)/stamps/pdn
 
 build/$(1)/stamps/place_global: build/$(1)/pdn.odb FORCE
 	@$(STAMP) $$@ flow/place_global.tcl $(COMMON) build/$(1)/pdn.odb $$($(1)_sdc) $$($(1)_rc) \
-	  $$($(1)_block_views) $$($(1)_config)@Design,Technology,Placement,Routing
+	  $$($(1)_block_views) $$($(1)_config)@Design,Technology,Placement,Routing,Antennas flow/antenna.tcl flow/rows.tcl
 build/$(1)/place_global.odb: build/$(1)/stamps/place_global
 	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/place_global.log flow/place_global.tcl
 
@@ -110,8 +110,8 @@ build/$(1)/cts.odb: build/$(1)/stamps/cts
 	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/cts.log flow/cts.tcl
 
 build/$(1)/stamps/route_global: build/$(1)/cts.odb FORCE
-	@$(STAMP) $$@ flow/route_global.tcl flow/report.tcl $(COMMON) build/$(1)/cts.odb $$($(1)_sdc) $$($(1)_rc) \
-	  $$($(1)_block_views) '$$($(1)_config)@Design,Technology,Routing,Global route'
+	@$(STAMP) $$@ flow/route_global.tcl flow/report.tcl flow/antenna.tcl flow/rows.tcl $(COMMON) build/$(1)/cts.odb \
+	  $$($(1)_sdc) $$($(1)_rc) $$($(1)_block_views) '$$($(1)_config)@Design,Technology,Routing,Global route,Antennas'
 build/$(1)/route_global.odb: build/$(1)/stamps/route_global
 	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/route_global.log flow/route_global.tcl
 
@@ -130,14 +130,14 @@ $$(foreach corner,$(CORNERS),build/$(1)/routed.$$(corner).spef) &: build/$(1)/st
 
 # Post-route repair, which writes the final database, DEF and netlist
 build/$(1)/stamps/route_eco: $$(foreach corner,$(CORNERS),build/$(1)/routed.$$(corner).spef) FORCE
-	@$(STAMP) $$@ flow/route_eco.tcl flow/report.tcl $(COMMON) build/$(1)/routed.odb \
+	@$(STAMP) $$@ flow/route_eco.tcl flow/report.tcl flow/antenna.tcl flow/rows.tcl $(COMMON) build/$(1)/routed.odb \
 	  $$(foreach corner,$(CORNERS),build/$(1)/routed.$$(corner).spef) $$($(1)_sdc) $$($(1)_rc) $$($(1)_block_views) \
-	  '$$($(1)_config)@Design,Technology,Global route,Detailed route,Extraction,Route ECO,Routing'
+	  '$$($(1)_config)@Design,Technology,Global route,Detailed route,Extraction,Route ECO,Routing,Antennas'
 build/$(1)/final.odb: build/$(1)/stamps/route_eco
 	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/route_eco.log flow/route_eco.tcl
 build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb
 
-build/$(1)/stamps/gds: build/$(1)/final.def FORCE
+build/$(1)/stamps/gds: build/$(1)/final.def $$(foreach block,$$($(1)_blocks),build/$$(block)/final.gds) FORCE
 	@$(STAMP) $$@ flow/gds.py flow/flowconfig.py build/$(1)/final.def $$($(1)_config)@Design \
 	  $$(foreach block,$$($(1)_blocks),build/$$(block)/final.gds build/$$(block)/abstract/$$(block).lef)
 build/$(1)/final.gds: build/$(1)/stamps/gds
@@ -361,7 +361,7 @@ $(foreach corner,$(CORNERS),$(ECO2)/final.$(corner).spef) &: $(ECO2)/stamps/extr
 $(ECO2)/reports/eco_timing.txt: $(foreach corner,$(CORNERS),$(ECO2)/final.$(corner).spef) \
     flow/eco_timing.tcl flow/report.tcl $(rmf_top_sdc) $(rmf_top_block_views)
 	$(eco2_run) $(OPENROAD) -log $(ECO2)/logs/eco_timing.log flow/eco_timing.tcl
-$(ECO2)/stamps/gds: $(ECO2)/final.def FORCE
+$(ECO2)/stamps/gds: $(ECO2)/final.def build/rmf_part/final.gds FORCE
 	@$(STAMP) $@ flow/gds.py flow/flowconfig.py $(ECO2)/final.def $(rmf_top_config)@Design \
 	  build/rmf_part/final.gds build/rmf_part/abstract/rmf_part.lef
 $(ECO2)/final.gds: $(ECO2)/stamps/gds
@@ -401,13 +401,16 @@ eco2_hier := --netlist $(ECO2)/final.v build/rmf_part/final.v --spef '$(ECO2)/fi
 $(ECO2)/handoff/manifest.json: $(call handoff_inputs,rmf_top_eco2) $(rmf_top_sdc) $(rmf_part_views) \
     build/rmf_part/handoff/manifest.json
 	set -o pipefail; $(eco2_run) THREADS=$(THREADS) python3 flow/handoff.py 2>&1 | tee $(ECO2)/logs/handoff.log
-eco2-checks: eco2-floorplan eco2-spares eco2-scan eco2-flat eco2-insertion eco2-liberty
+eco2-checks: eco2-floorplan eco2-spares eco2-guards eco2-scan eco2-flat eco2-insertion eco2-liberty
 eco2-floorplan: eco2
 	$(eco2_run) STAGE=final FLOORPLAN_DIR=build/rmf_top $(OPENROAD_PYTHON) -log $(ECO2)/logs/check_floorplan.log \
 	  scripts/check_floorplan.py
 eco2-spares: eco2
 	$(rmf_top_run) $(OPENROAD_PYTHON) -log $(ECO2)/logs/spare_check.log scripts/spares/spare_check.py \
 	  --odb $(ECO2)/final.odb --used $(ECO2)/eco.json
+eco2-guards: eco2
+	$(rmf_top_run) DB=$(ECO2)/final.odb REPORT=$(ECO2)/reports/final_guards.txt $(OPENROAD) \
+	  -log $(ECO2)/logs/guard_check.log scripts/antenna/guard_check.tcl
 eco2-scan: eco2
 	python3 scripts/scanshift/scan_shift.py --netlist $(ECO2)/final.v --netlist build/rmf_part/final.v \
 	  --work build/scanshift/rmf_top_eco2 --name rmf_top_eco2
@@ -433,14 +436,15 @@ eco2-function: $(ECO2)/src/patched
 # command on each, and the project's own checks. Run it with make -k to see
 # every miss in one pass.
 signoff: signoff-part signoff-top signoff-eco2 eco2-checks base-check eco2-function xcheck lines-wrap assertions scan-shift-part scan-shift-top flat-timing clock-insertion \
-  handoff liberty-check stage-margins-bad check-floorplan-bad level-checks build/rmf_part/reports/final.png \
+  handoff liberty-check stage-margins-bad check-floorplan-bad antenna-strict antenna-strict-bad level-checks \
+  build/rmf_part/reports/final.png \
   build/rmf_top/reports/final.png
 
 # Checks of each level's final database
 level-checks: final
 	@failed=0; \
 	for level in rmf_part rmf_top; do \
-	  $(MAKE) -k LEVEL=$$level CHECK_STAGE=final check-floorplan spare-check stage-margins path-margins rc-correlation || failed=1; \
+	  $(MAKE) -k LEVEL=$$level CHECK_STAGE=final check-floorplan spare-check antenna-guards stage-margins path-margins rc-correlation || failed=1; \
 	done; \
 	exit $$failed
 
@@ -489,6 +493,73 @@ spare-check: build/$(LEVEL)/$(CHECK_STAGE).odb
 	  scripts/spares/spare_check.py --stage $(CHECK_STAGE)
 	LEVEL=$(LEVEL) CONFIG=$(CONFIG_$(LEVEL)) $(OPENROAD_PYTHON) -log build/$(LEVEL)/logs/spare_check_bad.log \
 	  scripts/spares/spare_check.py --stage $(CHECK_STAGE) --case moved
+
+# Antenna guards of a level's final database, and the bad input
+# Every pin whose antenna check_antennas cannot read has a diode or a tie
+# cell beside it (flow/antenna.tcl). The bad input takes the diodes of one
+# guarded pin off the database, in memory, and the check must then fail.
+antenna-guards: build/$(LEVEL)/$(CHECK_STAGE).odb
+	LEVEL=$(LEVEL) CONFIG=$(CONFIG_$(LEVEL)) DB=$< REPORT=build/$(LEVEL)/reports/$(CHECK_STAGE)_guards.txt \
+	  $(OPENROAD) -log build/$(LEVEL)/logs/guard_check.log scripts/antenna/guard_check.tcl
+	@if LEVEL=$(LEVEL) CONFIG=$(CONFIG_$(LEVEL)) DB=$< REPORT=build/$(LEVEL)/reports/$(CHECK_STAGE)_guards_bad.txt \
+	    CASE=unguarded $(OPENROAD) -log build/$(LEVEL)/logs/guard_check_bad.log scripts/antenna/guard_check.tcl \
+	    > /dev/null; then \
+	  echo "antenna-guards: the check passed with the diodes of a guarded pin taken off"; exit 1; \
+	fi
+	@echo "antenna-guards: the check failed with the diodes of a guarded pin taken off, as it must"
+
+# Antennas on the GDS, with the metal and gates inside the macros
+# The kit's antenna deck counts a gate as protected by any diffusion on its
+# net, whatever metal joins the two. The strict copy, written at run time
+# into the build folder, counts a diode or a driver only for the layers
+# from which it is joined to the gate, and the deck reads the flattened
+# GDS, SRAMs and partitions included, which check_antennas does not see.
+# Each edit of the copy must take exactly once.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS := 4
+antenna_top = $(if $(filter rmf_part,$(1)),rmf_part,rmf_top)
+build/antenna/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" -eq 4
+	grep -q "put('has_diode', 0)" $@
+	grep -q '{ "d" => diode, var => eval(layer.to_s) }' $@
+	grep -q "area(d) > 0.16 ? 0 : area(#{var}) / area" $@
+build/antenna/%.lyrdb: build/%/final.gds build/antenna/strict.drc
+	rm -f $@
+	klayout -b -r $(abspath build/antenna/strict.drc) -rd input=$(abspath $<) -rd topcell=$(call antenna_top,$*) \
+	  -rd report=$(abspath $@) -rd threads=$(ANTENNA_THREADS) > build/antenna/$*.log 2>&1
+	! grep -n 'ERROR' build/antenna/$*.log
+	test -s $@
+antenna-strict: build/antenna/rmf_top.lyrdb build/antenna/rmf_top_eco2.lyrdb build/rmf_top/final.odb \
+  $(ECO2)/final.odb build/rmf_part/final.odb
+	@failed=0; \
+	for level in rmf_top rmf_top_eco2; do \
+	  $(OPENROAD_PYTHON) -log build/antenna/$$level.report.log scripts/antenna/strict_report.py \
+	    --lyrdb build/antenna/$$level.lyrdb --odb build/$$level/final.odb --block rmf_part=build/rmf_part/final.odb \
+	    --report build/antenna/$$level.txt > /dev/null || failed=1; \
+	  cat build/antenna/$$level.txt; \
+	done; \
+	exit $$failed
+
+# The strict deck must flag a gate on a Metal1 plate with no diffusion, and
+# only that one of the two gates of the case
+antenna-strict-bad: build/antenna/strict.drc
+	$(KLAYOUT_PYTHON) scripts/antenna/plate_case.py build/antenna/plate_case.gds
+	rm -f build/antenna/plate_case.lyrdb
+	klayout -b -r $(abspath build/antenna/strict.drc) -rd input=$(abspath build/antenna/plate_case.gds) \
+	  -rd topcell=plate_case -rd report=$(abspath build/antenna/plate_case.lyrdb) -rd threads=1 \
+	  > build/antenna/plate_case.log 2>&1
+	! grep -n 'ERROR' build/antenna/plate_case.log
+	test -s build/antenna/plate_case.lyrdb
+	@if $(OPENROAD_PYTHON) -log build/antenna/plate_case.report.log scripts/antenna/strict_report.py \
+	    --lyrdb build/antenna/plate_case.lyrdb --report build/antenna/plate_case.txt > /dev/null; then \
+	  echo "antenna-strict-bad: the deck passed the plate case"; exit 1; \
+	fi
+	grep -q ': 7 items on 1 gates, 1 over 220 or on another rule, 0 marginal$$' build/antenna/plate_case.txt
+	grep -q '^(0.500, 0.500) worst Ant.b_Metal1 ' build/antenna/plate_case.txt
+	@echo "antenna-strict-bad: the deck flagged the plate case's unprotected gate alone, as it must"
 
 # The check must fail on a configuration with the pin edge swapped
 check-floorplan-bad: build/rmf_part/scan.odb

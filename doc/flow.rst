@@ -63,7 +63,8 @@ in ``build/<level>/``, every tool log in ``build/<level>/logs/``.
    * - route_global
      - ``flow/route_global.tcl``
      - ``route_global.odb``
-     - ``route_global.txt``, ``route_global_timing.txt``
+     - ``route_global.txt``, ``route_global_timing.txt``,
+       ``route_global_guards.txt``
    * - route_detail
      - ``flow/route_detail.tcl``
      - ``routed.odb``
@@ -129,10 +130,11 @@ its scripts, its input database, the constraints and the sections of the
 configuration that the stage reads. The stamp is rewritten only when the hash
 changes. A stage whose rerun gives an identical database therefore stops the
 rebuild there. The configuration files are arranged in sections by stage
-(Design, Technology, Synthesis, Outline, Macros, Partitions, Pins, Scan,
-Power, Placement, Clock tree, Global route, Detailed route, Route ECO,
-Extraction, Abstract, Routing), and a new setting must go in the section of
-the stage that reads it.
+(Design, Technology, Synthesis, Outline, Macros, Partitions, Pins, Scan, Spares,
+Power, Placement, Clock tree, Antennas, Global route, Detailed route,
+Route ECO, Extraction, Abstract, Routing), and a new setting must go in the
+section of the stage that reads it. The Antennas section is read by the
+place_global, route_global and route_eco stages.
 
 Every OpenROAD run uses 8 threads (``-threads 8`` and ``set_thread_count``)
 and Yosys parses with 8 threads. At this fixed count a rerun gives the same
@@ -338,6 +340,14 @@ SDC but frees scan_en and test_mode from their case analysis, so that the
 resizer buffers the scan enable and the shift paths get repaired. Sign-off
 holds each mode apart.
 
+Before global placement, each SRAM input, and at the top each partition
+input, gets its antenna guard (see Antenna guards below) on the free sites
+nearest its pin, within ``antenna_preplace_rows`` (6) rows, and the guard is
+fixed, so that the placer spreads the logic around it. A pin that a tie cell
+of its own drives gets that tie cell, whose diffusion serves as the diode;
+any other pin gets a new sg13g2_antennanp, which joins its pin's net only
+at global routing, since the repairs until then can split the net.
+
 At the top, a pin over a partition would draw the logic behind it onto the
 partition's edge, where no row is. For global placement alone such a pin is
 taken at the partition's far edge, at the band, and it returns to the die
@@ -528,9 +538,15 @@ and the channel free of logic it routes without overflow (run record
 "Top routing along the north margin"). The stage stops on any overflow that
 remains, unless ``grt_allow_congestion`` is set.
 
-At the top, a block's abstract has no antenna figures, so the stage first
-puts an sg13g2_antennanp beside each partition input and beside each gate
-that a partition output drives.
+The stage first joins the diodes placed before global placement to their
+pins' nets and puts an sg13g2_antennanp beside each guarded pin that has
+none yet (see Antenna guards below): the gates that each input port of the
+partition drives, and at the top the gates that a partition output drives.
+After timing repair, and again after the last slew round, every guarded pin
+is checked once more, since a buffer that repair puts on a guarded net is a
+new gate there, and the new diodes are legalized and routed incrementally.
+``route_global_guards.txt`` counts the guarded pins of each kind and lists
+any without a guard.
 
 Timing is then repaired on the global routes: slew and capacitance 50% and
 20% below their limits, setup to ``grt_setup_margin``, hold to
@@ -598,7 +614,10 @@ follows:
    the global routes cannot read a net that has no route yet, and the count
    on the fresh extraction shows what its latency does to timing. SRAMs and
    partitions are not registers here.
-4. The new and resized cells are legalized while every other cell is locked.
+4. Every guarded pin without a diode or tie cell beside it, such as a new
+   buffer on a net into an SRAM, gets a diode (see Antenna guards below).
+   The new and resized cells are then legalized while every other cell is
+   locked.
 5. Every net of an added, resized or removed cell loses its wires and is
    routed again, globally and then in detail.
 6. Antennas are repaired as in the detailed route stage, and the rows are
@@ -620,6 +639,112 @@ patches. ``route_eco.txt`` gives the misses and the worst slack at each
 corner before the round and after it on a fresh extraction, the cells
 added, resized and removed, the nets rerouted, the router and antenna
 violations and the area.
+
+Antenna guards
+--------------
+
+check_antennas, in the flow and in sign-off, reads a hardened block's
+abstract and an SRAM's LEF, and neither gives the metal and gates behind the
+pin: OpenROAD's abstract of the partition carries no antenna figures, and
+the SRAM's LEF gives the gate area but only part of its own wire. A net
+across such an edge can therefore break the kit's cumulative ratio in the
+GDS (Ant.b, 200) while check_antennas and antenna repair find nothing. In
+release 1.5, rebuilt and read by the strict deck below (run r15-strict),
+three partition inputs did so at the top, each on the hold delay cell
+behind the pin: scan_in[1] of u_part3 at 549.0 on Metal4, cf_data[15] and
+cf_data[22] of u_part1 at 231.3 and 217.5. The top's diode beside the
+partition's pin protected those gates only from the metal that joins the
+two, which the router had taken above Metal4.
+
+``flow/antenna.tcl`` therefore guards every pin of these kinds with
+diffusion on its net beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - pins
+     - guard
+     - placed
+   * - ``sram_input``
+     - every input of an SRAM, at both levels
+     - the pin's own tie cell where a tie drives it, else a diode
+     - before global placement, fixed
+   * - ``block_input``
+     - every input of a partition, at the top
+     - the same
+     - before global placement, fixed
+   * - ``block_load``
+     - every gate that a partition output drives, at the top
+     - a diode
+     - at global routing
+   * - ``port_load``
+     - every gate that an input port drives, in the partition
+       (``antenna_guard_ports``)
+     - a diode
+     - at global routing
+
+A pin counts as guarded where a diode or tie cell on its net lies within
+``antenna_guard_reach`` (20 um) of the free row point nearest the pin.
+Clock pins and clock nets are left out: each macro clock pin is a leaf of
+the tree, whose buffer stands beside it, and the diodes of an SRAM's two
+clock pins gave a tree buffer 9 loads against the fanout limit of 8 (trial
+guard-f). The partition's input port pins get no diode of their own, since
+no gate stands at the pin and the top puts its diode beside the partition's
+input. The top's own ports are left to the level above, whose router reads
+the gates behind them in the hand-off LEF's antenna figures.
+
+The guards of the SRAM and partition inputs are placed before global
+placement, on the free sites nearest each pin within
+``antenna_preplace_rows`` (6) rows, and fixed, so that the placer spreads
+the logic around them. A new diode keeps its pin's name in the property
+``antenna_pin`` and joins the pin's net only at global routing, because the
+repairs until then can split the net and leave a diode on the driver's side.
+Placed at global routing and legalized instead, diodes were pushed up to
+144.2 um from their pins along the packed rows at the partition's port pins
+and between the SRAM rows, and global route needed 77 extra rounds against
+4 (trial guard-a).
+
+At global routing each new diode takes the site-aligned span nearest its
+gate, within a quarter, then half, then all of the reach, and the cells of
+that row shift aside by up to ``antenna_shift`` (10 um) to open it. The
+gate it guards is then held for the rest of that round, and gates guarded
+before and the diodes already placed shift by ``antenna_held_shift`` (2 um)
+at most, so that no earlier guard leaves its reach. The legalizer had moved
+the diodes of the gates behind the partition's port pins, in rows 90% to
+98% full, up to 130.7 um (trial guard-d), and holding the guarded gates
+and diodes quite still left some diodes no span there (trial guard-g).
+Where no span is found the diode is left to the legalizer. Timing repair
+and the slew rounds then put new gates on guarded nets, which get diodes
+after each, in rounds repeated until one adds none (at most three); in the
+post-route repair a new gate gets a diode in a free span within reach
+only, since the cells around it are routed.
+
+Two checks measure the result:
+
+- ``make antenna-guards`` (in ``make level-checks``, one level each, and
+  ``make eco2-guards`` on the ECO's top) runs
+  ``scripts/antenna/guard_check.tcl`` on the final database. It writes
+  ``reports/final_guards.txt`` and fails on any guarded pin without a
+  guard. Its bad input takes the diodes of one guarded pin off the database
+  in memory, and the check must then fail.
+- ``make antenna-strict`` runs a strict copy of the kit's antenna deck on
+  the GDS of rmf_top and of rmf_top_eco2, with the SRAMs' and partitions'
+  layouts merged in. The kit's deck counts a gate as protected once any
+  diffusion is on its net, whatever metal joins them. The copy, written at
+  run time to ``build/antenna/strict.drc`` with sed from the kit's deck and
+  checked for exactly its four changed lines, counts a diode or driver only
+  for the layers from which it is joined to the gate.
+  ``scripts/antenna/strict_report.py`` lists each gate over a limit with its
+  ratio, its cell and that cell's input nets, found in the final databases,
+  in ``build/antenna/<level>.txt``, and fails on any. The deck takes about
+  12 minutes on each top at 4 threads. ``make antenna-strict-bad`` (in CI)
+  runs it on a generated case, ``scripts/antenna/plate_case.py``: a gate on
+  a 40 x 40 um Metal1 plate must be flagged, and the same gate with an N+
+  diffusion on the plate must not.
+
+:doc:`verification`, section Antennas inside the macros, tells what these
+checks leave out.
 
 GDS
 ---

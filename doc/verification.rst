@@ -1079,6 +1079,8 @@ checks on the ECO's netlist, parasitics and views, each as for the base:
 - the spare cell check with the ECO's record (``spare_check.py --used``),
   which holds the five spare cells in use to their master, place and
   orientation and every other spare cell to its ties and open outputs;
+- the antenna guard check (``make eco2-guards``, see Antennas inside the
+  macros below);
 - the scan shift through all 20 chains of the ECO netlist with the
   partitions' netlist;
 - flat timing, clock insertion through the hierarchy and the Liberty check
@@ -1099,3 +1101,69 @@ levels with ``runs/base.sha256`` and must fail on a record with one hash
 altered (``tests/cases/base_altered.sha256``).
 Release 1.0 and 1.1 are rebuilt from their own commits; the head no longer
 compares with their hashes, since the base's netlists differ from theirs.
+
+Antennas inside the macros
+--------------------------
+
+Sign-off's antenna check is check_antennas on the routed database. It
+reads a partition's abstract, which has no antenna figures, and an SRAM's
+LEF, which gives only part of the SRAM's own wire, so it cannot see a gate
+behind a partition pin that the top's wires load, nor the SRAM's own metal.
+Release 1.5 passed it while three partition inputs broke the kit's ratio in
+the top's GDS (run r15-strict in ``runs/``, record "Antenna guards"). The
+flow guards those pins (:doc:`flow`, section Antenna guards), and two checks
+of the project stand in for what sign-off cannot read; the item stays open
+in ``signoff/pending`` with a reason that starts with 'tool:'.
+
+Guard check
+^^^^^^^^^^^
+
+``make LEVEL=<level> CHECK_STAGE=final antenna-guards`` (in ``make
+level-checks``) and ``make eco2-guards`` run
+``scripts/antenna/guard_check.tcl`` on a final database. It lists every
+pin of the kinds that the flow guards (SRAM inputs, partition inputs and
+the gates behind partition outputs at the top, the gates behind input ports
+in the partition; clock pins left out) and fails on any without a diode or
+tie cell on its net within 20 um of the row point nearest the pin. Its
+report is ``build/<level>/reports/final_guards.txt``. It shares the flow's
+definition of the pins (``flow/antenna.tcl``), so it shows that the flow
+did what it meant to, not that the meaning is right; the strict deck below
+measures that.
+
+Bad input: the same target runs the check again with ``CASE=unguarded``,
+which takes the diodes of the first guarded pin off the database in memory,
+and must fail.
+
+Strict antenna deck
+^^^^^^^^^^^^^^^^^^^
+
+``make antenna-strict`` writes a copy of the kit's antenna deck into
+``build/antenna/strict.drc`` with sed, and fails unless exactly four lines
+changed: a diode or driver then counts only for the layers from which it is
+joined to the gate, where the kit's deck counts any diffusion on the net.
+KLayout runs the copy on the GDS of rmf_top and of rmf_top_eco2, flattened
+with the partitions' and SRAMs' layouts, at 4 threads, in about 12 minutes
+each. ``scripts/antenna/strict_report.py`` reads the report database and
+lists each gate over a limit with its worst cumulative ratio, the cell it
+lies in (inside a partition, the partition's cell) and that cell's input
+nets, in ``build/antenna/<level>.txt``. Gates at most 10% over the kit's
+200 are listed apart as marginal, since the copy's figures can differ from
+another measure by a few percent, but they fail too. The check fails on any
+item, and on a report database that is missing, lacks the Ant.b rules or
+holds a value that it cannot parse.
+
+Bad input: ``make antenna-strict-bad`` (in CI) runs the copy on a case that
+``scripts/antenna/plate_case.py`` writes: a gate whose poly is joined to a
+40 x 40 um Metal1 plate, which must be flagged on Ant.b at every layer,
+and the same gate with an N+ diffusion contacted to its plate, which must
+not be.
+
+Not checked
+^^^^^^^^^^^
+
+The deck's figures were not compared with an independent measure beyond
+the three nets above. The partition's GDS alone is not run, since every
+gate in it is read again inside the top. The via ratios (Ant.d and Ant.f)
+and the poly and contact rules come with the deck and were not looked at
+apart.
+

@@ -57,6 +57,10 @@ foreach term [$block getBTerms] {
 }
 puts "place_global: [llength $landed] pins taken at the far edge of a block"
 
+# Place the diodes of the SRAM and block inputs (flow/antenna.tcl)
+source flow/antenna.tcl
+antenna_preplace guard_antenna_pin
+
 # Place
 set place_args [list -density $place_density -routability_driven]
 if {$place_timing_driven} {

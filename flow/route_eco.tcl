@@ -101,14 +101,8 @@ foreach line [split [sta::redirect_string_end] \n] {
 }
 
 # Find the kit's antenna diode
-set diode_name {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] eq "CORE_ANTENNACELL"} {
-      set diode_name [$master getName]
-    }
-  }
-}
+source flow/antenna.tcl
+set diode_name [[lindex [antenna_diode] 0] getName]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diodes_before [llength [get_cells -quiet -filter "ref_name == $diode_name"]]
@@ -234,6 +228,11 @@ if {$rule_misses + $timing_misses > 0} {
       incr clock_buffers
     }
   }
+
+  # Guard the gates that the repair put behind a guarded pin
+  # A buffer on a net into a block, an SRAM or from an input port is a new
+  # gate there, and gets a diode beside it (flow/antenna.tcl).
+  antenna_guard guard_antenna_eco
 
   # Legalize the new and resized cells alone
   set locked {}

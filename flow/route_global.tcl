@@ -14,63 +14,38 @@ read_mode_constraints
 sta::set_recovery_removal_checks_enabled 1
 
 # Find the kit's antenna diode
-set diode_master {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] eq "CORE_ANTENNACELL"} {
-      set diode_master $master
-    }
-  }
-}
-if {$diode_master eq ""} {
-  error "route_global: the kit has no antenna cell"
-}
-set diode_name [$diode_master getName]
-foreach mterm [$diode_master getMTerms] {
-  if {[$mterm getSigType] eq "SIGNAL"} {
-    set diode_pin [$mterm getName]
-  }
-}
+source flow/antenna.tcl
+set diode_name [[lindex [antenna_diode] 0] getName]
 
-# Protect the nets that cross a block's edge
-# A block's abstract carries no antenna figures, so the router cannot see
-# the gates and wires inside it. A diode goes beside each block input and
-# beside each gate that a block output drives.
-if {$blocks ne ""} {
-  set block [ord::get_db_block]
-  set diodes 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $blocks} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-        continue
-      }
-      set guarded {}
-      if {[$iterm isInputSignal]} {
-        lappend guarded $iterm
-      } else {
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ni $blocks} {
-            lappend guarded $load
-          }
-        }
-      }
-      foreach pin $guarded {
-        lassign [$pin getAvgXY] found x y
-        set diode [odb::dbInst_create $block $diode_master "block_antenna_$diodes"]
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        [$diode findITerm $diode_pin] connect $net
-        incr diodes
-      }
-    }
-  }
+# Guard the pins whose antennas check_antennas cannot read
+# The diodes placed before global placement beside the SRAM and block
+# inputs join their pins' nets, and a diode goes beside each such pin
+# still without one, each gate that a block output drives, and at a
+# hardened level each gate that an input port drives (flow/antenna.tcl).
+antenna_join
+if {[antenna_guard guard_antenna $antenna_shift] > 0} {
   connect_supplies
   detailed_placement
-  puts "route_global: $diodes diodes at the block pins"
+}
+
+# Guard the gates that repair puts behind a guarded pin
+# A buffer that repair inserts on a guarded net is a new gate there. The
+# shifts that a new diode makes can take another guard out of reach, so
+# the guard runs again, up to three times, until no pin is left.
+proc guard_repaired {prefix} {
+  for {set round 1} {$round <= 3} {incr round} {
+    global_route -start_incremental
+    set added [antenna_guard ${prefix}_$round $::antenna_shift]
+    if {$added > 0} {
+      connect_supplies
+      detailed_placement
+    }
+    global_route -end_incremental
+    connect_supplies
+    if {$added == 0} {
+      break
+    }
+  }
 }
 
 # Route
@@ -115,6 +90,7 @@ if {$grt_repair_timing} {
 # buffered them. Each reroute after a repair can lengthen a wire in a
 # crowded channel again, so the repair runs until the estimate shows no
 # miss, at most grt_slew_rounds times.
+guard_repaired guard_antenna_timing
 repair_antennas $diode_name -iterations $grt_antenna_iterations -ratio_margin $grt_antenna_margin
 check_placement -verbose
 connect_supplies
@@ -134,10 +110,12 @@ if {$grt_repair_timing} {
     global_route -end_incremental
   }
   connect_supplies
+  guard_repaired guard_antenna_slew
 }
 
 # Report the antennas left to the detailed route stage
 check_antennas -report_file $report_dir/route_global_antennas.txt
+antenna_guard_report $report_dir/route_global_guards.txt
 
 # Report
 estimate_parasitics -global_routing

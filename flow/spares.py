@@ -95,6 +95,11 @@ for inst in block.getInsts():
         box = inst.getBBox()
         halo = 2 * units
         obstacles.append((box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
+    elif inst.getPlacementStatus() == "FIRM":
+        # The diodes and tie cells placed before global placement beside
+        # the SRAM and block inputs stay where they are (flow/antenna.tcl)
+        box = inst.getBBox()
+        obstacles.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 for blockage in block.getBlockages():
     if not blockage.isSoft():
         box = blockage.getBBox()

@@ -73,6 +73,9 @@ step assertions_bad python3 scripts/assertions/assertions.py --case phase_gate
 # Stage margin check on its bad run
 step stage_margins_bad make stage-margins-bad
 
+# Strict antenna deck on its bad case
+step antenna_strict_bad make antenna-strict-bad
+
 # Partition through global placement, constraints, floorplan
 step flow_part make LEVEL=rmf_part check-setup check-setup-bad check-floorplan check-floorplan-bad spare-check
 step early_part make early-part

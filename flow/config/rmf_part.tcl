@@ -142,6 +142,20 @@ set cts_setup_margin 0.2
 set cts_hold_margin 0.1
 set cts_stage_margin 0.90
 
+# Antennas
+# Pins whose antennas check_antennas cannot read get a diode or tie cell
+# within the reach (um) of their nearest row point (flow/antenna.tcl): the
+# SRAM inputs, and, as a hardened level, the gates that each input port
+# drives. The SRAM inputs' diodes are placed before global placement,
+# within the given number of rows of their pins. At global routing a diode
+# may shift the cells of its row by up to antenna_shift (um) to land beside
+# its pin, and a guarded gate or a diode by up to antenna_held_shift.
+set antenna_guard_ports 1
+set antenna_guard_reach 20
+set antenna_preplace_rows 6
+set antenna_shift 10
+set antenna_held_shift 2
+
 # Global route
 # Each layer keeps the rest of its capacity after the adjustment. The
 # antenna margin is in percent of the kit's ratio limits. Global routing

@@ -180,6 +180,22 @@ set cts_setup_margin 0.2
 set cts_hold_margin 0.1
 set cts_stage_margin 0.85
 
+# Antennas
+# Pins whose antennas check_antennas cannot read get a diode or tie cell
+# within the reach (um) of their nearest row point (flow/antenna.tcl): the
+# SRAM and partition inputs, and the gates that a partition output drives.
+# The input pins' diodes are placed before global placement, within the
+# given number of rows of their pins. At global routing a diode may shift
+# the cells of its row by up to antenna_shift (um) to land beside its pin,
+# and a guarded gate or a diode by up to antenna_held_shift.
+# The top's own ports are guarded by
+# the level above, which sees the gates behind them in the hand-off LEF.
+set antenna_guard_ports 0
+set antenna_guard_reach 20
+set antenna_preplace_rows 6
+set antenna_shift 10
+set antenna_held_shift 2
+
 # Global route
 # Each layer keeps the rest of its capacity after the adjustment. The top
 # keeps more than the partition, because the 40 um channel between the
