@@ -1,27 +1,9 @@
-# Antenna guards at the pins whose antennas check_antennas cannot read
+# Antenna guards behind macro pins
 #
-# check_antennas reads a hardened block's abstract and an SRAM's LEF, and
-# neither gives the metal and gates behind the pin: OpenROAD's abstract of
-# a partition carries no antenna figures at all, and the SRAM's LEF gives
-# the gate but only part of the SRAM's own wire. A net across such an edge
-# can then break the kit's cumulative ratio (Ant.b, 200) in the GDS while
-# check_antennas passes, and antenna repair does not see it either. So
-# each such pin gets diffusion on its net beside it, joined on the first
-# metals:
-# - each input of a hardened block, and each gate that a block output
-#   drives;
-# - each input of an SRAM;
-# - at a level that is hardened itself (antenna_guard_ports), each gate
-#   that an input port drives, so that the gates behind the partition's
-#   pins are guarded from whatever metal the level above joins to them.
-#   The port pin itself has no gate, and the level above puts its own diode
-#   beside it.
-# A pin counts as guarded where a diode or a tie cell on its net lies
-# within antenna_guard_reach of the free row point nearest the pin, since
-# either puts diffusion on the net there. Clock pins and nets are left out:
-# each macro clock pin is a leaf of the clock tree, whose buffer stands
-# beside it, and a diode there broke the fanout limit of 8 of a tree
-# buffer (run guard-f).
+# check_antennas reads no metal or gate behind a partition's or an SRAM's
+# pin, so each such pin gets a diode or its own tie cell within
+# antenna_guard_reach of it (Physical flow, section Antenna guards). Clock
+# pins are left to the clock tree, whose buffer stands beside each one.
 
 source flow/rows.tcl
 

@@ -18,7 +18,10 @@ them. The ECO trials eco1-a to eco1-d ran from the working tree
 before commit 8d25ca6, which holds the stage of eco1-d; their level
 rmf_top_eco1 is the top after ECO 1. Trial base-a and the ECO 2 trials ran
 from the working tree as their records say; rmf_top_eco2 is the top after
-ECO 2, and its DRC column is the router's count on the rerouted nets. A record of each run that decided something is beside this file.
+ECO 2, and its DRC column is the router's count on the rerouted nets. The
+runs r15-part to eco2-v ran on a new machine: r15 is release 1.5 rebuilt
+there, which matched its hashes, and the guard trials ran the partition
+from the working tree as their record says. A record of each run that decided something is beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -1076,3 +1079,185 @@ ECO 2, and its DRC column is the router's count on the rerouted nets. A record o
      - 0 at sign-off
      - 5,188,249
      - :doc:`release-1.5`
+   * - r15-part
+     - ebac5b2
+     - rmf_part
+     - rebuild of release 1.5 on a new machine, extracted; final netlist and DEF equal base-part-2's
+     - +0.020
+     - 0
+     - +0.068
+     - +0.068
+     - not read
+     - 0
+     - 0 (router)
+     - not read
+     - :doc:`antenna-guards`
+   * - r15-top
+     - ebac5b2
+     - rmf_top
+     - rebuild of release 1.5, extracted, strict antenna deck (r15-strict); final netlist and DEF equal base-top-5's
+     - +0.054
+     - 0
+     - +0.072
+     - +0.072
+     - not read
+     - 0
+     - 0 (router); 12 gates over the strict deck's limit
+     - 5,188,249
+     - :doc:`antenna-guards`
+   * - r15-eco2
+     - ebac5b2
+     - rmf_top_eco2
+     - rebuild of release 1.5's ECO 2, strict antenna deck (r15-strict)
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+     - not global-routed
+     - 12 gates over the strict deck's limit
+     - 5,188,249
+     - :doc:`antenna-guards`
+   * - guard-a
+     - working tree on ebac5b2
+     - rmf_part
+     - diodes legalized at global route; stopped in timing repair
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - :doc:`antenna-guards`
+   * - guard-b
+     - working tree on ebac5b2
+     - rmf_part
+     - SRAM diodes joined before global placement; stopped after global placement
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - :doc:`antenna-guards`
+   * - guard-c
+     - working tree on ebac5b2
+     - rmf_part
+     - SRAM diodes joined at global route, ties left to placement; stopped at global route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - :doc:`antenna-guards`
+   * - guard-d
+     - working tree on ebac5b2
+     - rmf_part
+     - port-load diodes legalized, a probe on guard-c's clock tree database
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - :doc:`antenna-guards`
+   * - guard-e
+     - working tree on ebac5b2
+     - rmf_part
+     - port-load diodes placed by row shifts; global route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - :doc:`antenna-guards`
+   * - guard-g
+     - working tree on ebac5b2
+     - rmf_part
+     - guarded gates and diodes held still; global route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - :doc:`antenna-guards`
+   * - guard-h
+     - working tree on ebac5b2
+     - rmf_part
+     - guarded gates and diodes shift 2 um at most; global route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - :doc:`antenna-guards`
+   * - guard-f
+     - working tree on ebac5b2
+     - rmf_part, rmf_top
+     - clock pins guarded too; both levels to the post-route repair, extracted
+     - +0.253 (rmf_part)
+     - 0
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router); rmf_top: a tree buffer over its fanout limit
+     - not read
+     - :doc:`antenna-guards`
+   * - base-part-l
+     - dba9042
+     - rmf_part
+     - development build, extracted, guard check
+     - +0.207
+     - 0
+     - +0.067
+     - +0.067
+     - +0.186, +0.186
+     - 0
+     - 0, no antenna violation
+     - 634,455
+     - :doc:`antenna-guards`
+   * - base-top-l
+     - dba9042
+     - rmf_top
+     - development build, extracted, guard check, strict antenna deck
+     - +0.143
+     - 0
+     - +0.079
+     - +0.079
+     - +0.424, +0.148
+     - 0
+     - 0, no antenna violation
+     - 5,185,359
+     - :doc:`antenna-guards`
+   * - eco2-v
+     - dba9042
+     - rmf_top_eco2
+     - development build, metal-only ECO on base-top-l, extracted, guard check, strict antenna deck
+     - +0.143
+     - 0
+     - +0.079
+     - +0.079
+     - not read
+     - not global-routed
+     - 0, no antenna violation
+     - 5,185,359
+     - :doc:`antenna-guards`

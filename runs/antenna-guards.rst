@@ -127,6 +127,64 @@ or soon after global route once it had answered its question.
    * - base-part-l
      - guard-h, with spans within a quarter and then half of the reach
        tried before the whole, and each guard round after repair repeated
-       until it adds no diode (at most three times); the committed stages
+       until it adds no diode (at most three times); the stages of commit
+       dba9042
      - see the development build below
+
+Development build (runs base-part-l, base-top-l, eco2-v)
+--------------------------------------------------------
+
+The stages of commit dba9042 built both levels and ECO 2 from the working
+tree (``make -j3 build/rmf_top/final.gds eco2``, 8 threads; the partition's
+stages up to the clock tree were those of guard-h, whose inputs had not
+changed). Its final netlists and DEFs are the hashes of
+``runs/base.sha256`` (commit 17b33f1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rmf_part (base-part-l)
+     - rmf_top (base-top-l)
+   * - guards placed before global placement
+     - 172 diodes, 436 tie cells
+     - 444 diodes, 508 tie cells
+   * - diodes at global route: first round, after timing repair, after the
+       slew rounds
+     - 85, 5 and 0, 3 and 0 (port loads); none left to the legalizer
+     - 112 (partition output loads), 2 and 0 (SRAM inputs), 0
+   * - guarded pins after global route, unguarded
+     - 608 SRAM inputs, 86 port loads; 0
+     - 344 partition inputs, 112 partition output loads, 608 SRAM inputs; 0
+   * - global route extra rounds (GRT-0102)
+     - 7 (r15-part 4)
+     - 9 (r15-top 9)
+   * - diodes in the final database, with the antenna repair's
+     - 306
+     - 621
+   * - setup, hold (fast) after extraction (post-route repair)
+     - +0.207 ns, +0.067 ns (r15-part +0.020, +0.068)
+     - +0.143 ns, +0.079 ns (r15-top +0.054, +0.072)
+   * - post-route repair
+     - 2 cells added, 2 resized (3 slew misses)
+     - no miss, database unchanged
+   * - guard check on the final database
+     - pass, bad input fails
+     - pass; eco2-v passes too
+
+ECO 2 on the new base (eco2-v) routed its 14 touched nets and released 2
+neighbours (16 nets rerouted, against 24 on release 1.5's base), and its
+timing check found no miss (setup +0.143 ns, hold +0.079 ns).
+
+The guard check on release 1.5's rebuilt databases, with today's
+definition of the guarded pins, fails as it should: rmf_part 343 of 608
+SRAM inputs and 84 of 85 port loads unguarded; rmf_top 265 of 344
+partition inputs, 11 of 112 partition output loads and 169 of 608 SRAM
+inputs.
+
+The strict deck (``make build/antenna/rmf_top.lyrdb
+build/antenna/rmf_top_eco2.lyrdb``, 4 threads, about 12 minutes each)
+found no item on either top's GDS: no gate over 200 on any layer, the
+three partition inputs of r15-strict among them, and none of its five
+marginal gates either.
 

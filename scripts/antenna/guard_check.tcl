@@ -1,14 +1,8 @@
-# Antenna guard check of a level's database
+# Antenna guard check
 #
-# Every pin whose antenna check_antennas cannot read (flow/antenna.tcl)
-# must have a diode or tie cell on its net within antenna_guard_reach of
-# the free row point nearest the pin. The report lists each kind of pin
-# with its count and each pin without a guard, and the check fails on any.
-# With CASE=unguarded, the diodes beside one guarded pin are taken off the
-# database first (in memory only), and the check must then fail.
-#
-# Environment: LEVEL, CONFIG, DB (the database), REPORT (the report file)
-# and CASE (optional).
+# Fails on any pin that flow/antenna.tcl guards without a diode or tie cell
+# within reach. CASE=unguarded takes one pin's diodes off first, in memory.
+# Environment: LEVEL, CONFIG, DB, REPORT, CASE.
 
 source flow/setup.tcl
 read_db $::env(DB)

@@ -1,10 +1,8 @@
-"""Write the bad input of the strict antenna check.
+"""Bad input of the strict antenna deck.
 
-Generated input, not committed: one gate (GatPoly over Activ) whose poly
-is contacted and joined to a Metal1 plate, with no diffusion on the net,
-so that the cumulative Metal1 ratio is far above the kit's 200 (Ant.b),
-and a second gate, the same but with an N+ diffusion beside it on the same
-Metal1, which the strict deck must leave alone.
+Writes a gate whose poly is joined to a 40 x 40 um Metal1 plate with no
+diffusion on the net, which the deck must flag, and the same gate with an
+N+ diffusion on its plate, which it must not.
 
 Usage: python plate_case.py OUT.gds
 """

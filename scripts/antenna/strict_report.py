@@ -1,23 +1,11 @@
 """Report of the strict antenna deck on a level's GDS.
 
-The kit's antenna deck counts a net as protected once any diffusion is on
-it, however high the metal that joins that diffusion to the gate. The
-strict copy that make antenna-strict writes at run time (from the kit's
-deck, in the build folder) counts a diode or driver only for the layers
-from which it is joined to the gate, and reads the metal and gates inside
-the SRAMs and partitions, which check_antennas does not see. This script
-reads that copy's report database and lists each gate over a ratio limit
-with its ratio, the cell it lies in, and that cell's input nets, looked up
-in the level's final database and, for a gate inside a partition, in the
-partition's.
+Lists each gate over the limit with its worst cumulative ratio, its cell
+and the cell's input nets, from the final databases, and exits 1 on any
+gate or on a report database that it cannot read. Gates at most 10% over
+the limit are listed apart as marginal and fail too.
 
-Gates whose worst cumulative ratio is over the kit's 200 but at most 220
-are listed apart as marginal, since the copy's figures can differ from
-other measures by a few percent, but they fail like the rest. Exit status
-1 when the deck has any item, or when the report database is missing or
-cannot be read.
-
-Run under openroad -python:
+Usage (openroad -python):
   strict_report.py --lyrdb R.lyrdb --report R.txt [--odb TOP.odb [--block NAME=BLOCK.odb]]
 """
 

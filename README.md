@@ -425,14 +425,16 @@ is streamed with `$PYTHON_EXE`, which must have the klayout module.
 | `bash .ci/run` | the test command: everything CI checks, about 15 minutes |
 | `make -k signoff` | both levels of the base to GDS, ECO 2 in metal on the base's routed top, the sign-off command on all three, the hand-off views and the project's own checks |
 | `make eco2`, `make signoff-eco2` | ECO 2: the net search and rewire on the spare cells, the route with every other wire held, extraction, timing check and GDS in `build/rmf_top_eco2/`, and its sign-off |
-| `make eco2-checks`, `make eco2-bad` | the project's checks on the ECO top, each a target of its own (`eco2-floorplan`, `eco2-spares`, `eco2-scan`, `eco2-flat`, `eco2-insertion`, `eco2-liberty`, the last with the hand-off views), and the ECO's own checks on their bad inputs |
-| `make level-checks` | floorplan, spare, stage margin, path margin and layer RC checks of both levels' final databases |
+| `make eco2-checks`, `make eco2-bad` | the project's checks on the ECO top, each a target of its own (`eco2-floorplan`, `eco2-spares`, `eco2-guards`, `eco2-scan`, `eco2-flat`, `eco2-insertion`, `eco2-liberty`, the last with the hand-off views), and the ECO's own checks on their bad inputs |
+| `make level-checks` | floorplan, spare, antenna guard, stage margin, path margin and layer RC checks of both levels' final databases |
 | `make final` | both levels to GDS, with the partition's views and each level's layout picture |
 | `make handoff`, `make liberty-check` | the hand-off views of both levels in `build/<level>/handoff/`, and the top's Liberty against flat timing |
 | `make flat-timing`, `make clock-insertion`, `make scan-shift-top` | the project's own checks through the hierarchy, on the routed levels |
 | `make eco2-src`, `make eco2-synth`, `make eco2-function` | ECO 2's patched copy of `rtl/` and `tb/`, its synthesis, and its four-state run and LINES unit testbench |
 | `make base-check` | the base's final netlists and DEFs of both levels against `runs/base.sha256` |
 | `make LEVEL=<level> CHECK_STAGE=final spare-check` | the spare cells of a routed level: kept, tied, open, within 150 um of every cell, with their area and typical leakage |
+| `make LEVEL=<level> CHECK_STAGE=final antenna-guards`, `make eco2-guards` | every SRAM input, partition input and gate behind a partition output or input port with a diode or tie cell within 20 um, and the bad input |
+| `make antenna-strict`, `make antenna-strict-bad` | a strict copy of the kit's antenna deck on both tops' GDS, with the partitions' and SRAMs' layouts (about 12 minutes each), and on its generated bad case |
 | `make lines-wrap` | the unit testbench of LINES through its wrap, and its bad input |
 | `make LEVEL=<level> rc-correlation stage-margins path-margins` | a routed level's layer RC against extraction, its stage margins and its worst paths |
 | `make xcheck`, `make assertions` | the four-state reset simulation and the testbench with bound assertions, each with its bad input |
