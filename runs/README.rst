@@ -1261,3 +1261,42 @@ from the working tree as their record says. A record of each run that decided so
      - 0, no antenna violation
      - 5,185,359
      - :doc:`antenna-guards`
+   * - base-part-3
+     - 17b33f1
+     - rmf_part
+     - release run, extracted, sign-off
+     - +0.207
+     - 0
+     - +0.067
+     - +0.067
+     - +0.186, +0.186
+     - 0
+     - 0 at sign-off
+     - 634,455
+     - :doc:`release-1.6`
+   * - base-top-6
+     - 17b33f1
+     - rmf_top
+     - release run, extracted, sign-off
+     - +0.148
+     - 0
+     - +0.079
+     - +0.079
+     - +0.424, +0.148
+     - 0
+     - 0 at sign-off
+     - 5,185,359
+     - :doc:`release-1.6`
+   * - eco2-w
+     - 17b33f1
+     - rmf_top_eco2
+     - release run, metal-only ECO on base-top-6, extracted, sign-off
+     - +0.148
+     - 0
+     - +0.079
+     - +0.079
+     - not reported
+     - not global-routed
+     - 0 at sign-off
+     - 5,185,359
+     - :doc:`release-1.6`

@@ -23,54 +23,52 @@ levels after placement, from the first full pass, in
 
 ## Targets and results
 
-**Release 1.5 is commit 20104e8.** It is release 1.4's design with one
-change in the top's spare stage: after the groups on the grid, groups
-without the flop cover every free row that no group reaches, in the strips
-along the die's edges and the channel between the south partitions, so
-that every cell of the top lies within 150 um of a group (134.3 um at the
-farthest, against 773.5 um in release 1.4)
-([doc/plan.rst](doc/plan.rst), section Spare cells). The top is laid out
-again from the spare stage on. Everything else is release 1.4's:
-
-- The register port mend (commit 5f4495e): a request whose reg_ack a
-  clk_reg edge has seen high is not captured again, across either reset,
-  until reg_req falls, and a read acknowledged while rst_core_n falls
-  returns the register's value ([doc/interface.rst](doc/interface.rst),
-  sections Register port and Resets). The partition is unchanged, byte
-  for byte, since release 1.2.
-- The partition clock chains of release 1.4: three sg13g2_buf_8 beside
-  each partition's clock pin keep the clk_core skew through the hierarchy
-  at 0.695 ns against the specification's 0.7 ns
-  ([doc/plan.rst](doc/plan.rst), section Clock tree).
-- ECO 2: a write to ID (0x00) or LINES (0x09) is ignored and sets
-  STATUS.ADDR_ERR, and ID reads 0x524D4603. It rewires five spare gates
-  and reroutes 24 nets of the new base's routed top. No cell is added,
-  removed, resized or moved, and the partitions are not touched
-  ([doc/eco.rst](doc/eco.rst), section on the metal-only method).
+**Release 1.6 is commit 17b33f1.** It is release 1.5's design with antenna
+guards behind the macro pins. Sign-off's antenna check, check_antennas,
+reads no metal or gate behind a partition's or an SRAM's pin, and release
+1.5 passed it while three partition inputs broke the kit's ratio in the
+top's GDS (scan_in[1] of u_part3 at 549.0, cf_data[15] and cf_data[22] of
+u_part1 at 231.3 and 217.5 on Metal4, against 200; run r15-strict). Every
+SRAM input, every partition input and every gate that a partition output
+drives at the top, and every gate that an input port drives in the
+partition, now has a diode or its own tie cell within 20 um
+([doc/flow.rst](doc/flow.rst), section Antenna guards). Both levels are
+laid out again from global placement. The RTL, constraints, floorplans and
+pins are release 1.5's, and so is ECO 2, made again on the new base.
 
 The integrator takes the top's views from `build/rmf_top_eco2/handoff/`
 and the partition's from `build/rmf_part/handoff/`
 ([doc/integration.rst](doc/integration.rst)).
 
 `make -j3 -k signoff SIGNOFF_ARGS="--record -j 5"` in a clean clone of
-20104e8, with the locked limits beside it, at 8 threads, built both levels
-and ECO 2 and signed off all three in one uninterrupted run (08:27 to 09:49
+17b33f1, with the locked limits beside it, at 8 threads, built both levels
+and ECO 2 and signed off all three in one uninterrupted run (09:58 to 11:22
 UTC): `SIGNOFF PASS rmf_part` (29 passed), `SIGNOFF PASS rmf_top` (30
 passed, DRC 0) and `SIGNOFF PASS rmf_top_eco2` (31 passed, the frozen and
-equivalence checks among them) (record "Release 1.5" in
+equivalence checks among them) (record "Release 1.6" in
 [runs/](runs/README.rst), figures in `runs/signoff.csv`). Its base's final
-netlists and DEFs equal those of the development build base-top-k (`make
-base-check` against `runs/base.sha256`), and the partition's equal release
-1.2's. The figures below are those of that run: base-part-2 (rebuilt),
-base-top-5 and eco2-u. The project's checks passed in it, the spare check
-of both levels now among them, but for the one pending row below, so the
-design is still not signed off by the project's own rule. The commits
-after 20104e8 change documents, pictures and run records only.
+netlists and DEFs equal those of the development build base-part-l and
+base-top-l (`make base-check` against `runs/base.sha256`). The figures
+below are those of that run: base-part-3, base-top-6 and eco2-w. The
+project's new antenna checks pass in it: no guarded pin lacks its guard
+at either level or on the ECO top, and the strict copy of the kit's
+antenna deck finds no gate over the limit on either top's GDS.
 
-![rmf_top of release 1.5, drawn from its GDS](doc/images/rmf_top_eco2.png)
+**Release 1.6 misses the clk_core skew limit through the hierarchy:
+0.729 ns at the slow corner against 0.7 ns** (`make clock-insertion` and
+`make eco2-insertion` fail; release 1.5 read 0.695 ns). Laid out again
+around the guards fixed in its SRAM channel, a partition's own sinks now
+spread over 0.716 ns (u_part0: its SRAMs' clock pins from 2.549 ns, its
+registers to 3.265 ns). Flat timing through the hierarchy passes at every
+corner, and insertion (3.265 ns) is within its 5.1 ns. The layer RC
+correlation stays open, so the design is not signed off by the project's
+own rule. The commits after 17b33f1 change documents, comments, pictures
+and run records only.
 
-The top of release 1.5 (run eco2-u of the release run), drawn from its GDS
-by `flow/layout_image.py` (`make eco2`). The base's top (run base-top-5) is
+![rmf_top of release 1.6, drawn from its GDS](doc/images/rmf_top_eco2.png)
+
+The top of release 1.6 (run eco2-w of the release run), drawn from its GDS
+by `flow/layout_image.py` (`make eco2`). The base's top (run base-top-6) is
 in [doc/images/rmf_top_base.png](doc/images/rmf_top_base.png).
 
 | spare cells | rmf_part | rmf_top |
@@ -80,76 +78,88 @@ in [doc/images/rmf_top_base.png](doc/images/rmf_top_base.png).
 | cells | 420 | 1,006 |
 | area | 5,715.4 um2 | 12,029.5 um2 |
 | leakage, typical Liberty | 71.9 nW | 152.5 nW |
-| share of the level's other final cells | 1.69% of 24,829 | 3.80% of 26,470 |
-| farthest cell from a group (150 um) | 140.5 um, pass | 134.3 um, pass |
+| share of the level's other final cells | 1.67% of 25,124 | 3.82% of 26,355 |
+| farthest cell from a group (150 um) | 137.3 um, pass | 134.4 um, pass |
 
 A group on the grid holds an inverter, a buffer, NAND2, NOR2, AND2, OR2,
 AOI21, OAI21, a 2-to-1 multiplexer, an XOR2, a scan flop on the clk_core
 tree and in a chain, and three tie cells; a covering group holds the same
 without the flop ([doc/plan.rst](doc/plan.rst), section Spare cells). The
 figures come from `make spare-check` on each final database of the release
-run of 20104e8. The share is above the plan's 1.5%, because the 150 um
+run of 17b33f1. The share is above the plan's 1.5%, because the 150 um
 reach sets the number of groups and the mix their size.
 
-| ECO 2 | target | measured (eco2-u) |
+| ECO 2 | target | measured (eco2-w) |
 |---|---|---|
-| spare cells used | nearest group with the types needed | 5 of group spare_31 (AOI21, inverter, OR2, AND2, mux), 129.8 um from the centroid of the joined pins |
+| spare cells used | nearest group with the types needed | 5 of group spare_30 (AOI21, inverter, OR2, AND2, mux), 107.5 um from the centroid of the joined pins |
 | cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (sign-off goals pass) |
 | nets broken | | the D nets of rdata_core[0] and status_flags[4] (now spare inputs), and 11 spare inputs taken off the group's tie nets |
 | nets joined | | access, write, address 0x00 and address 0x09 terms, the two old D nets, and 5 new nets between the spare cells and the two registers |
-| nets rerouted | at most 30 | 24 by sign-off's count (the stage routed 14 touched nets and released 11 neighbours beside the new pins) |
+| nets rerouted | at most 30 | 15 by sign-off's count (the stage routed 14 touched nets and released 2 neighbours beside the new pins) |
 | layers touched | Metal1 to Metal5 and their vias | new wires on Metal1 to Metal4 (Via1 to Via3); TopVia1 to TopMetal2 unchanged |
 | frozen: ports, pins, pin order, outline, placement, clock tree, base layers, TopVia1 to TopMetal2 | unchanged, no exception | pass, 11 of 11 |
 | equivalence with the patched RTL's netlist | proved | pass, 6 of 6: 69 outputs and 3,395 registers |
 
-| timing (ns), sign-off and flat | release 1.4 (eco2-s) | base (base-part-2, base-top-5) | ECO 2 (eco2-u) |
+| timing (ns), sign-off and flat | release 1.5 (eco2-u) | base (base-part-3, base-top-6) | ECO 2 (eco2-w) |
 |---|---|---|---|
-| top, func setup slow / typ / fast | +0.079 / +1.432 / +2.160 | +0.060 / +1.439 / +2.168 | +0.058 / +1.436 / +2.168 |
-| top, func hold slow / typ / fast | +0.291 / +0.163 / +0.075 | +0.281 / +0.151 / +0.072 | +0.281 / +0.151 / +0.072 |
-| top, shift setup slow / typ / fast | +2.355 / +4.386 / +5.510 | +2.248 / +4.328 / +5.475 | +2.219 / +4.313 / +5.461 |
-| top, shift hold slow / typ / fast | +0.291 / +0.163 / +0.075 | +0.281 / +0.151 / +0.072 | +0.281 / +0.151 / +0.072 |
-| top, worst setup path (func, slow) | not read | img_ready to img_data[17] | img_ready to img_data[17] |
-| partition, func setup slow / typ / fast | the base's | +0.020 / +1.844 / +2.445 | the base's |
-| partition, func hold slow / typ / fast | the base's | +0.299 / +0.150 / +0.068 | the base's |
-| partition, shift setup slow / typ / fast | the base's | +17.066 / +18.141 / +18.742 | the base's |
-| flat, func setup slow / fast | +0.020 / +2.160 | +0.020 / +2.168 | +0.020 / +2.168 |
-| flat, func hold slow / fast | +0.291 / +0.072 | +0.281 / +0.072 | +0.281 / +0.072 |
-| flat, shift setup slow / fast | +2.355 / +5.510 | +2.248 / +5.475 | +2.219 / +5.461 |
-| flat, shift hold slow / fast | +0.291 / +0.072 | +0.281 / +0.072 | +0.281 / +0.072 |
-| flat, worst setup path (func, slow) | u_part0/u_phase.delta[0] to u_part0/phase[27] | u_part1/u_phase.delta[0] to u_part1/phase[27] | the same path in u_part0 |
-| flat, worst hold path (fast) | u_part0/spare_01_flop to u_part0/u_fft.u_bf1.delay_re[215] (SCD) | u_input.fifo[6][30] to spare_28_flop (SCD), in the top | the same path |
-| flat, paths between the levels, worst hold (fast) | into +0.225, out of +0.223 | into +0.236, out of +0.219 | into +0.233, out of +0.222 |
+| top, func setup slow / typ / fast | +0.058 / +1.436 / +2.168 | +0.148 / +1.443 / +2.157 | +0.148 / +1.443 / +2.157 |
+| top, func hold slow / typ / fast | +0.281 / +0.151 / +0.072 | +0.284 / +0.171 / +0.079 | +0.284 / +0.171 / +0.079 |
+| top, shift setup slow / typ / fast | +2.219 / +4.313 / +5.461 | +1.926 / +4.138 / +5.366 | +1.918 / +4.133 / +5.364 |
+| top, shift hold slow / typ / fast | +0.281 / +0.151 / +0.072 | +0.284 / +0.171 / +0.079 | +0.284 / +0.171 / +0.079 |
+| top, worst setup path (func, slow) | img_ready to img_data[17] | img_ready to img_data[21] | img_ready to img_data[21] |
+| partition, func setup slow / typ / fast | +0.020 / +1.844 / +2.445 | +0.207 / +1.972 / +2.495 | the base's |
+| partition, func hold slow / typ / fast | +0.299 / +0.150 / +0.068 | +0.315 / +0.145 / +0.067 | the base's |
+| partition, shift setup slow / typ / fast | +17.066 / +18.141 / +18.742 | +17.302 / +18.269 / +18.791 | the base's |
+| flat, func setup slow / fast | +0.020 / +2.168 | +0.148 / +2.157 | +0.148 / +2.157 |
+| flat, func hold slow / fast | +0.281 / +0.072 | +0.284 / +0.069 | +0.284 / +0.069 |
+| flat, shift setup slow / fast | +2.219 / +5.461 | +1.926 / +5.366 | +1.918 / +5.364 |
+| flat, shift hold slow / fast | +0.281 / +0.072 | +0.284 / +0.069 | +0.284 / +0.069 |
+| flat, worst setup path (func, slow) | u_part0/u_phase.delta[0] to u_part0/phase[27] | img_ready to img_data[21], in the top | the same path |
+| flat, worst hold path (fast) | u_input.fifo[6][30] to spare_28_flop (SCD), in the top | u_part0/focused_re[6] to u_part0/u_fft.u_bf1.delay_re[347] (D) | the same path |
+| flat, paths between the levels, worst hold (fast) | into +0.233, out of +0.222 | into +0.090, out of +0.214 | into +0.090, out of +0.214 |
 | TNS, every mode and corner | 0 | 0 | 0 |
 
 The top's and the partition's figures are sign-off's (its timing reports
-of each mode and corner) in the release run of 20104e8, and release 1.4's
-those of run eco2-s. Flat timing (`make flat-timing`, `make eco2-checks`)
-times both netlists with their parasitics at the slow and fast corners. The
-worst flat paths lie in the partition, whose setup margin is 20 ps at the
-slow corner. The worst hold path of the flat view runs from a register's
-output to the scan input of the next flop of its chain, here a spare flop.
-Between the levels flat timing is the binding figure: the partition's
-timing model gives its clock tree path as a fixed delay, and the chains'
-sharper clock slew at the partition pins shortens the partitions' own trees
-by about 0.06 ns (slow), so the top's sign-off reads partition-to-top hold
-40 to 48 ps better than flat timing does.
+of each mode and corner) in the release run of 17b33f1, and release 1.5's
+those of its release run (eco2-u, base-part-2). Flat timing (`make
+flat-timing`, `make eco2-checks`) times both netlists with their parasitics
+at the slow and fast corners. The worst flat setup path is now the top's
+img_ready input, whose budget counts from the port registers' clock, and
+the partition's own setup margin grew from 20 ps to 207 ps at the slow
+corner. Between the levels flat timing is the binding figure: the
+partition's timing model gives its clock tree path as a fixed delay, so
+the top's sign-off and the flat view read the paths into a partition
+differently, and flat timing reads hold into a partition at +0.090 ns
+(u_input.wr_addr[8] to u_part2's write address register) against +0.233
+ns in release 1.5.
 
-| clock and test | release 1.4 (eco2-s) | base (base-top-5) | ECO 2 (eco2-u) |
+| clock and test | release 1.5 (eco2-u) | base (base-top-6) | ECO 2 (eco2-w) |
 |---|---|---|---|
-| clk_core insertion / skew through the hierarchy, slow | 3.179 / 0.695 ns | 3.183 / 0.695 ns | 3.189 / 0.695 ns |
+| clk_core insertion / skew through the hierarchy, slow (limits 5.1 / 0.7 ns) | 3.189 / 0.695 ns | 3.265 / 0.729 ns, skew missed | 3.265 / 0.729 ns, skew missed |
 | scan chains: 16 through the partitions, 4 of the top's own | 706, 706, 705, 705 in each partition; 860, 860, 860, 859 | the same | the same |
 | scan shift of every chain (`make scan-shift-top`, `make eco2-checks`) | pass | pass | pass |
-| static IR drop, top | 0.091% (1.09 mV) | 0.092% (1.10 mV) | 0.091% (1.10 mV) |
-| power, top | 256.79 mW | 256.76 mW | 256.76 mW |
+| static IR drop, top | 0.091% (1.10 mV) | 0.106% (1.27 mV) | 0.106% (1.27 mV) |
+| power, top | 256.76 mW | 256.68 mW | 256.68 mW |
 | DRC, LVS | 0, clean | 0, clean | 0, clean |
+| antenna guards, strict antenna deck (`make antenna-guards eco2-guards antenna-strict`) | not run; the deck finds 12 gates over the limit on the rebuilt release (r15-strict) | pass; no gate over the limit | pass; no gate over the limit |
 
-The limits of the clock are 5.1 ns and 0.7 ns. In release 1.5 the earliest
-clk_core sink is a partition SRAM (u_part3, 2.488 ns on the base) and the
-latest a partition register (u_part1/spare_29_flop, 3.183 ns). A
-partition's own sinks spread over 0.685 ns, so the skew is that spread and
-the 10 ps between the partitions' clock pins, with 5 ps to the limit. The
-top's sinks (2.561 ns to 3.034 ns) lie 78 ps and 154 ps inside the window
-that the partitions leave.
+In release 1.6 the earliest clk_core sink is a partition SRAM (u_part3's
+u_ping.u_bank0_ram1, 2.536 ns) and the latest a partition register
+(u_part0's u_ping.captured[16], 3.265 ns). A partition's own sinks spread
+over 0.716 ns (u_part0), against 0.684 ns in release 1.5: its four SRAMs'
+clock pins lie 0.133 ns apart (0.088 ns) and its registers 0.414 ns
+(0.372 ns). The partition's clock tree was built again on a placement that
+keeps 172 diodes and 436 tie cells fixed in its SRAM channel, and no chain
+delay at the top can close a spread inside one partition that is over the
+limit. The top's sinks lie from 2.541 ns to 3.062 ns.
+
+**Release 1.5 is commit 20104e8.** Its spare stage covers the top's free
+rows with groups that hold no flop, so that every cell of the top lies
+within 150 um of a group. Its release run gave `SIGNOFF PASS` at all three
+levels with the clk_core skew through the hierarchy at 0.695 ns (record
+"Release 1.5" in [runs/](runs/README.rst)), but three partition inputs
+broke the kit's antenna ratio in its top's GDS, which sign-off did not see
+and release 1.6 mends.
 
 **Release 1.4 is commit 0168e9d.** It hung a chain of three sg13g2_buf_8
 beside each partition's clock pin (commits 22392fa and 0168e9d), which
@@ -252,7 +262,7 @@ with the locked limits beside it, rebuilt both levels from the RTL to GDS and
 the hand-off views in 1 h 31 min at 8 threads, and gave
 `SIGNOFF PASS rmf_part` and `SIGNOFF PASS rmf_top` (record "Release 1.0" in
 [runs/](runs/README.rst); `runs/signoff.csv` held its figures until
-release 1.5's run wrote its own). Every project check
+a later release run wrote its own; it now holds release 1.6's). Every project check
 passed in it but the layer RC correlation, the one pending row. The design is
 therefore not signed off by the project's own rule while that row stands.
 `runs/release-1.0.sha256` holds the hashes of its final netlists and DEFs
@@ -307,15 +317,16 @@ model, the RTL of both levels at full size, the testbench with its bound
 assertions, the constraints of both levels by mode, and the flow from
 technology setup to GDS and the hand-off views. The flow times and repairs
 the shift mode beside func from the clock tree on, covers every free row
-with spare groups, gives the spare flops far from any register a leaf
-buffer, delays the partitions' clock pins at
-the top by buffer chains of equal length, and after routing buffers a
-clock net that misses the clock slew and a driver over its capacitance
-limit. Both levels are routed to clean
-GDS and pass `signoff run` whole, in both modes at every corner. Flat
-timing, clock insertion through the hierarchy, the scan shift of both
-levels, the four-state reset simulation, the assertion run, the stage
-margins and the Liberty check pass on the routed views. Every mutant that
+with spare groups, guards every pin behind a partition's or an SRAM's edge
+with a diode or tie cell, gives the spare flops far from any register a
+leaf buffer, delays the partitions' clock pins at the top by buffer chains
+of equal length, and after routing buffers a clock net that misses the
+clock slew and a driver over its capacitance limit. Both levels are routed
+to clean GDS and pass `signoff run` whole, in both modes at every corner.
+Flat timing, the scan shift of both levels, the four-state reset
+simulation, the assertion run, the stage margins, the spare and antenna
+checks and the Liberty check pass on the routed views of release 1.6; the
+clock insertion check through the hierarchy fails on the skew (see Open). Every mutant that
 survives sign-off's draw is caught by a project check
 ([doc/verification.rst](doc/verification.rst)).
 
@@ -360,44 +371,68 @@ stage covers the free rows that no grid group reaches with groups that
 hold no flop, and `make spare-check` passes at both levels and on the ECO
 top.
 
+Release 1.6 (commit 17b33f1) closes the antenna faults behind the macro
+pins: the flow's antenna guards (`flow/antenna.tcl`), the guard check
+(`make antenna-guards`, `make eco2-guards`) and the strict copy of the
+kit's antenna deck (`make antenna-strict`), each with its bad input, and
+both pass in the release run. It reopens the clock skew through the
+hierarchy.
+
 Open, with its figure in `signoff/pending`:
 
+- The clk_core skew through the hierarchy is 0.729 ns at the slow corner
+  against 0.7 ns in release 1.6 (0.695 ns in release 1.5). A partition's
+  own sinks spread over 0.716 ns since it was laid out again around the
+  antenna guards fixed in its SRAM channel, so the fix lies in the
+  partition's clock tree: a smaller SRAM clock lead
+  (`cts_macro_clock_lead`, 0.4 ns, which the partition's 207 ps of setup
+  margin can now afford) or a tree that reaches the channel's registers
+  earlier, followed by the top's chains again. The partitions' clock pins
+  lie 9.5 ps apart in release 1.5's extraction, since the legalizer
+  scatters each chain's buffers; that figure was not read in release 1.6.
+- Sign-off's antenna check (check_antennas) cannot see the metal and gates
+  behind a partition's or an SRAM's pin, so that item stays open as a
+  'tool:' row. The project's guard check and the strict copy of the kit's
+  antenna deck stand in for it and pass in release 1.6; the strict deck
+  found release 1.5's three faults and five marginal gates (run
+  r15-strict).
 - The layer RC correlation reaches at best 40.7% (partition) and 40.2%
-  (top) against 90%, after four fits, and release 1.5 reads 32.8% and
-  38.9%. At both levels the spread follows each net's coupling to its
+  (top) against 90%, after four fits, and release 1.6 reads 32.4% and
+  41.2%. At both levels the spread follows each net's coupling to its
   neighbours, which one value per layer cannot follow, and no further fit
   is tried.
 
 Known weaknesses, not failing any check:
 
-- The clk_core skew through the hierarchy is 5 ps inside its limit
-  (0.695 ns). A partition's own sinks spread over 0.685 ns, because it
-  clocks its SRAMs 0.4 ns early, and its four copies' clock pins lie
-  9.5 ps apart in the extraction of release 1.5 (late arrival at each
-  partition's first clock buffer, slow corner; 8.4 ps in release 1.4),
-  since the legalizer scatters each chain's buffers, while the estimate
-  reads them within 1 ps. A change
-  that moves one partition's pin 5 to 6 ps against another fails the
-  limit. Fixed sites for the chains, or a smaller SRAM lead in the
-  partition (a new partition layout), would widen the margin.
+- Hold from the top into a partition reads +0.090 ns in flat timing at the
+  fast corner in release 1.6 (u_input.wr_addr[8] to u_part2's write
+  address register), against +0.233 ns in release 1.5, since the
+  partitions' registers are clocked later. The top's sign-off reads it
+  better, through the partition's timing model.
+- The guards hold one diode or tie cell per guarded pin within 20 um. The
+  flow checks that distance, not the metal layer on which the router joins
+  diode and gate; the strict deck on the GDS is what measures the
+  protection, and it runs only on the two tops.
 - The partition's timing models give the clock tree path as a fixed
   delay, so the top's flow and sign-off place the partitions' sinks about
   0.06 ns (slow) and 0.03 ns (fast) later than flat timing does, and read
   partition-to-top hold 40 to 48 ps better. Flat timing, which passes, is
   the binding figure between the levels.
-- ECO 2 reroutes eleven neighbours of its new pins on Metal1 to Metal4,
-  among them a spare flop's leaf clock net (eco2-u). A later metal-only
-  ECO near the register file will release nets there again.
+- ECO 2 reroutes neighbours of its new pins on Metal1 to Metal4 (two in
+  eco2-w, eleven in eco2-u, among them a spare flop's leaf clock net). A
+  later metal-only ECO near the register file will release nets there
+  again.
 - The partition's timing models, which the top is built from, count the
   0.025 pF port load twice on their outputs, so the top reads their
   clock-to-output up to about 0.1 ns pessimistic. The top's hand-off model
   is corrected for it.
-- The top's worst setup slack is +0.058 ns in release 1.5 (+0.079 ns in
-  release 1.4), on img_ready to img_data[17], an input whose budget counts
+- The top's worst setup slack is +0.148 ns in release 1.6 (+0.058 ns in
+  release 1.5), on img_ready to img_data[21], an input whose budget counts
   from the port registers' clock; the flow has no useful-skew step yet.
 - The covering spare groups hold no flop. Every register of the top lies
   within 136.5 um of a spare flop, but nine repair buffers in the strips
-  lie up to 778.8 um from one (base-top-k), so a fix there that needs a new
+  lay up to 778.8 um from one in release 1.5 (base-top-k; not read in
+  release 1.6), so a fix there that needs a new
   register takes a flop from a grid group that far away and a long wire.
 - The bench runs held_request and read_reset_sweep were run on the RTL
   of the base and of ECO 2 and failed on the old register port; whether
