@@ -152,15 +152,20 @@ wire at the top. The port registers of each level are clocked within 0.5 ns
 of their level's mean arrival (the limit with macros). The tables below
 assume that the two levels' means coincide. The top's tree is balanced to
 the partition's registers and then delays the partitions' clock pins
-(:doc:`plan`, section Clock tree), so the partitions' mean comes 0.140 ns
-(slow), 0.123 ns (typ) and 0.090 ns (fast) after the top's (run
-base-top-5, the means of the clock insertion check's sinks). The offset adds to the setup margin of a path into the
-partition and takes the same from a path out of it. At hold it works the
-other way: a path into the partition must cover the offset with its clock
-to output and wire, 0.090 ns at the fast corner. Flat timing reads the
-worst such path, u_input.wr_en[1]_reg to u_part1/u_ping.write_enable_reg,
-at +0.236 ns of hold at the fast corner, and the worst path out of a
-partition at +2.358 ns of setup at the slow corner (base-top-5).
+(:doc:`plan`, section Clock tree), so the partitions' mean register
+arrival comes 0.240 ns (slow), 0.194 ns (typ) and 0.143 ns (fast) after the
+top's (run base-top-6, the means of the clock insertion check's register
+sinks, and the same in eco2-w). The offset adds to the setup margin of a
+path into the partition and takes the same from a path out of it. At hold
+it works the other way: a path into the partition must cover the offset
+with its clock to output and wire, 0.143 ns at the fast corner. Flat timing
+reads the worst such path, u_input.wr_addr[8]_reg to
+u_part2/u_ping.write_address[8]_reg, at +0.090 ns of hold at the fast
+corner, and the worst path out of a partition, from
+u_part2/u_fft.u_bf1.delay_re[145]_reg to scan_out[10], at +2.059 ns of
+setup at the slow corner (base-top-6). In release 1.5 (base-top-5) the
+offset was 0.140 ns, 0.123 ns and 0.090 ns, and the worst hold path into a
+partition read +0.236 ns.
 
 The figures below are estimates at the slow corner with the 5% derate. They
 come from OpenSTA runs on model paths of kit cells, with the flow's default

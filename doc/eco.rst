@@ -15,7 +15,7 @@ below as the worked example. A metal-only ECO uses the spare cells of the
 base (:doc:`plan`, section Spare cells) and changes only wires and vias on
 the layers that the rewire needs, so the base's cells and the masks below
 and above those layers stay as they are. ECO 2 (release 1.2, made again in
-releases 1.3 to 1.5) is planned so, on the new base that took ECO 1 into
+releases 1.3 to 1.6) is planned so, on the new base that took ECO 1 into
 its RTL.
 
 All-layer ECO: ECO 1
@@ -345,12 +345,14 @@ the extracted timing below meets every check, and the script stops at
 a metal-only ECO does not have. The register file's D pins need not lie
 beside its decode: in the base of run base-top-1 the rdata_core[0] register
 stood about 190 um west of the decode gates, so whichever group served the
-decode left one wire near 200 um. In release 1.5 (run eco2-u) the change
-took the five cells of group spare_31, 129.8 um from the centroid of the
-joined pins, as in releases 1.3 and 1.4. Five of its 15 wires exceed
-150 um, the longest 215.1 um from the inverter to the D pin of
-rdata_core[0], and the extracted timing meets every check (see Timing
-repair).
+decode left one wire near 200 um. In release 1.6 (run eco2-w) the change
+took the five cells of group spare_30, 107.5 um from the centroid of the
+joined pins, where releases 1.3 to 1.5 took group spare_31. One of its 15
+wires exceeds 150 um. It runs 296.3 um from the driver of the write
+qualifier net to the AND2, 3.7 um short of ``eco_max_wire``, and the
+extracted timing meets every check (see Timing repair). The paths through
+the taken cells keep at least 2.471 ns of setup and 0.184 ns of hold
+(``reports/eco_timing.txt``).
 
 Nets broken and joined
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -374,8 +376,8 @@ Nets broken and joined
 That is 13 or 14 nets: five new outputs, the two old D nets, the two decode
 nets and the write and access nets, and the tie nets of the group whose
 loads change (two or three, as the base put the mux's data 1 input on a
-low or the high tie). Run eco2-u touched 14, with three tie nets of group
-spare_31. Neighbours that the router must move to reach the
+low or the high tie). Run eco2-w touched 14, with three tie nets of group
+spare_30. Neighbours that the router must move to reach the
 new pins are rerouted as well (see below); every other net keeps its wires
 exactly, which ``flow/eco_route.py`` checks shape by shape against the
 base.
@@ -397,7 +399,7 @@ TopVia2 and TopMetal2, with the base layers (every cell in its place,
 filler cells included).
 
 The new wires themselves stay on Metal1 to Metal4 (Metal1 to Metal4 and
-Via1 to Via3 in run eco2-u). In the second release run of release 1.2,
+Via1 to Via3 in run eco2-w). In the second release run of release 1.2,
 three released input nets of about 1,000 um each (net9840, net9846,
 net9852), rerouted up to Metal5, came back with a Metal5 bridge between
 their driver and a long Metal4 run on a NOR2 input, and broke the
@@ -426,7 +428,7 @@ detailed route stops the stage. The repair aims 30% below the kit's ratio
 (``eco_antenna_margin``), because the detailed routes run longer than the
 global ones that it reads: at 10% a released neighbour of 1,188 um read a
 Metal3 ratio of 234 against 200 on a development build of release 1.3's
-base. Run eco2-u left no antenna violation and no router violation.
+base. Run eco2-w left no antenna violation and no router violation.
 
 A spare cell's pins were free in the base, and a neighbour's Metal2 wire
 may run over them. Such a net is released from the start: every held net
@@ -435,9 +437,9 @@ a pin whose connection the change makes, is rerouted with the touched nets.
 A held net that the router reports in a violation with a rerouted net is
 released for the next round, which starts again from the DEF (a second
 global route in the same session left guides unconnected, DRT-0218), up to
-three rounds. Run eco2-u released 10 nets at the start, and 1 more after
-its first round, whose one violation lay on that held net. Its second
-round left none. The script then copies the new wires of the rerouted nets
+three rounds. Run eco2-w released 2 nets at the start (_00470_ and the
+group's own spare flop scan net, spare_30_flop_scan_q), and its first round
+left no violation. The script then copies the new wires of the rerouted nets
 into the rewired database, whose other wires were never removed, and checks
 that every other signal net has the base's shapes. No fill is redrawn,
 because the base has no metal fill (the rows hold filler cells, which
@@ -484,8 +486,8 @@ these targets:
    * - nets rerouted
      - at most 30
      - 13 or 14 touched nets and the neighbours released beside the new
-       pins: 25 in release 1.5 (run eco2-u, 14 touched and 11 released, in
-       two rounds), of which sign-off counts 24
+       pins: 16 in release 1.6 (run eco2-w, 14 touched and 2 released, in
+       one round), of which sign-off counts 15
    * - [frozen] keeps
      - ports, pins, pin order, outline, placement, clock tree and base
        layers, with no exception

@@ -618,13 +618,14 @@ pin to the band centre, 0.2 ns to the partition pins, about 1.8 ns inside a
 partition, and the top's own sinks balanced to the partition flops. The top's
 tree treats each partition clock pin as a sink with the partition's measured
 insertion, and then delays the pins so that the partitions' registers come
-0.09 ns (fast) to 0.14 ns (slow) after the top's on average, as described
-below. Port registers are clocked within 300 ps of the mean arrival (500 ps
-with macros), because the port budgets count from the mean.
+after the top's on average, as described below (in run base-top-6 by
+0.143 ns at the fast corner to 0.240 ns at the slow one). Port registers are
+clocked within 300 ps of the mean arrival (500 ps with macros), because the
+port budgets count from the mean.
 
 A partition clocks its SRAMs 0.4 ns ahead of its mean register arrival,
 because their read data take 5.4 ns. Its own sinks therefore spread over
-0.685 ns at the slow corner, and every sink of the top must fall inside
+about 0.7 ns at the slow corner, and every sink of the top must fall inside
 the window that this leaves within the skew limit: no earlier than the
 partitions' latest register less 0.7 ns, and no later than their earliest
 SRAM plus 0.7 ns. The tree builder balances the partitions' registers with
@@ -633,22 +634,41 @@ The top therefore delays each partition's clock pin by a chain of
 sg13g2_buf_8 beside the pin, of equal length at all four, lengthened until
 the estimate reads the pins ``cts_block_clock_delay`` (0.15 ns) later. The
 flow chose three buffers, which move the pins 0.24 ns later at the slow
-corner. The partitions' sinks move 0.165 ns (slow), 0.100 ns (typ) and
-0.062 ns (fast), less than the pins, because the sharper clock slew at the
-pin shortens the partition's own tree (runs base-top-3 and base-top-j,
-without and with the chains). In run base-top-5 the top's sinks lie
-from 2.561 ns to 3.034 ns at the slow corner and the partitions' from 2.488
-ns to 3.183 ns. Without the delay the partitions' sinks would lie 0.165 ns
-earlier, from 2.323 ns to 3.018 ns, and the window would end at 3.023 ns,
-11 ps before the top's latest sink. With the top's sinks where they are,
-the rule asks the partitions' sinks to move at least 0.011 ns later, and at
-most 0.243 ns, where the window's start would pass the top's earliest
-sink. The 0.165 ns of the chains lies 154 ps inside the first bound and
-78 ps inside the second. The skew is then the partitions' own spread plus
-the 10 ps between their clock pins, 0.695 ns. The four partitions
-therefore have only about 15 ps between their clock pins. A smaller SRAM
-lead in the partition would widen that margin, at the cost of its SRAM
-read paths and a new partition layout.
+corner (from 1.265 ns to 1.507 ns by the estimate of run base-top-6). The
+partitions' sinks move 0.165 ns (slow), 0.100 ns (typ) and 0.062 ns (fast),
+less than the pins, because the sharper clock slew at the pin shortens the
+partition's own tree (runs base-top-3 and base-top-j, without and with the
+chains). In release 1.5 (run base-top-5) this left the top's sinks 78 ps
+inside the window's start and 154 ps inside its end, and the skew was
+0.695 ns.
+
+Release 1.6 misses the skew limit by 29 ps. In run base-top-6 the top's
+sinks lie from 2.541 ns to 3.062 ns at the slow corner and the partitions'
+from 2.536 ns to 3.265 ns, so the skew through the hierarchy is 0.729 ns.
+The partitions alone set it. The partition was laid out again from global
+placement around the antenna guards that are placed and fixed in its SRAM
+channel before global placement (:doc:`flow`, section Antenna guards), and
+in run base-part-3 its own sinks spread over 0.716 ns, against 0.685 ns in
+release 1.5. Its four SRAM clock pins now lie 0.133 ns apart (0.088 ns)
+and its registers 0.414 ns (0.372 ns). In u_part0 the SRAMs are clocked
+from 2.549 ns to 2.682 ns and the registers from 2.851 ns to 3.265 ns. With
+the 13 ps between the partitions, from u_part3's earliest SRAM to u_part0's
+latest register, no place of the top's sinks can bring the skew under
+0.7 ns, and neither can the chains, which move the four partitions alike.
+
+The window for the top's sinks runs from 2.565 ns to 3.236 ns, and the
+top's earliest register (u_mag.x_q[0][9]_reg, 2.541 ns) falls 24 ps before
+its start. Without the delay, and if the chains still move the partitions'
+sinks by 0.165 ns (not measured on this layout), the partitions' sinks
+would lie from 2.371 ns to 3.100 ns and the window would end at 3.071 ns,
+9 ps after the top's latest sink. The rule then asks for no delay and
+allows at most 0.141 ns, so the 0.165 ns of the chains lies 24 ps beyond
+that bound. The limit can be met again only inside the partition, with an
+own spread under about 0.687 ns (0.7 ns less the 13 ps between the
+partitions), by SRAM clock pins that arrive closer together or a smaller
+SRAM lead. Either costs a new partition layout, and the smaller lead also
+costs SRAM read path slack. The chains must then be checked against the
+new window.
 
 Spare cells
 ^^^^^^^^^^^
@@ -730,11 +750,14 @@ post-route repair's clock buffers then broke hold (-0.229 ns) and the skew
 limit (0.915 ns). The partition's grid groups already cover its rows, so
 it gets no covering group. The top gets 30, in the strips along the die's
 four edges and in the channel between the south partitions: 74 groups and
-1,006 cells, 3.8% of its other final cells, and its farthest final cell
-lies 134.3 um from a group (run base-top-k). Every register of the top
-lies within 136.5 um of a spare flop, but nine repair buffers in the
-strips lie up to 778.8 um from one, so a fix there that needs a new
-register takes its flop from a grid group at that distance.
+1,006 cells, 3.8% of its 26,355 other final cells, and its farthest final
+cell (_31267_) lies 134.4 um from a group (run base-top-6, and the same on
+eco2-w). The partition's farthest final cell lies 137.3 um from a group
+(run base-part-3). In run base-top-k every register of the top lay within
+136.5 um of a spare flop, but nine repair buffers in the strips lay up to
+778.8 um from one, so a fix there that needs a new register takes its flop
+from a grid group at that distance. These distances to the spare flops
+were not measured on base-top-6.
 
 A wire of 150 um, or 212 um routed around a corner, on Metal2 has 34 fF and
 96 ohm at the slow corner with the flow's per-layer values. An
@@ -784,12 +807,12 @@ lies within 150 um of a group.
 
 A tie connection is drawn by the detailed router. In the partition's
 routed base all 90 tie nets run on Metal1, Metal2 and Metal3 with Via1 and
-Via2, and one of them also on Metal4 (``routed.def`` of the base build). An
-input tie is therefore broken by cutting a Metal2 or Metal3 wire and its
-via, and the new wire runs on Metal2 to Metal4, so a rewire itself touches
-Metal1 through Metal4 and Via1 through Via3. A neighbouring net that must
-make room is rerouted whole and can reach Metal5 and Via4; the top metals
-stay (:doc:`eco`, section Layers touched). The tie cell sits in the group beside its inputs, so that cut is a
+Via2 (``routed.def`` of run base-part-3). An earlier base build routed one
+of them also on Metal4. An input tie is therefore broken by cutting a
+Metal2 or Metal3 wire and its via, and the new wire runs on Metal2 to
+Metal4, so a rewire itself touches Metal1 through Metal4 and Via1 through
+Via3. A neighbouring net that must make room is rerouted whole and can
+reach Metal5 and Via4; the top metals stay (:doc:`eco`, section Layers touched). The tie cell sits in the group beside its inputs, so that cut is a
 few microns from the pin it frees.
 
 Budgets
