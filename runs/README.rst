@@ -1300,3 +1300,16 @@ from the working tree as their record says. A record of each run that decided so
      - 0 at sign-off
      - 5,185,359
      - :doc:`release-1.6`
+   * - lead-a
+     - working tree on effb7df, ``cts_macro_clock_lead`` 0.35 ns
+     - rmf_part, rmf_top
+     - partition from the clock tree and top, on a copy of the development build; clock insertion check
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - :doc:`release-1.6`

@@ -148,8 +148,33 @@ that placement, clocks the four SRAMs 0.133 ns apart (0.088 ns before) and
 the registers 0.414 ns apart (0.372 ns). Its setup margin grew from 20 ps
 to 207 ps, which leaves room for a smaller SRAM clock lead than the
 0.4 ns of ``cts_macro_clock_lead``. That change was not made in this
-release, and a trial with 0.35 ns was started on a copy of the
-development build (run lead-a below).
+release; trial lead-a below shows that the setting alone does not move the
+SRAMs.
+
+Trial lead-a
+------------
+
+A copy of the development build (base-part-l, base-top-l) ran the
+partition again from the clock tree with ``cts_macro_clock_lead`` at
+0.35 ns, then the top, and ``make clock-insertion`` (working tree on
+commit effb7df, 8 threads). The skew read 0.729 ns again, every region's
+figures to the picosecond as in base-top-6. The clock tree stage hangs each
+SRAM clock pin on the existing tree net whose arrival is nearest its
+target, and the same two nets won at both leads:
+
+.. code-block:: text
+
+   cts: mean register arrival 1.860 ns, SRAM clock target 1.510 ns
+   cts: u_ping.u_bank0_ram0.u_macro/A_CLK on clknet_3_3_0_clk_core_regs, 1.467 ns at the driver, 391 um away
+   cts: u_ping.u_bank0_ram1.u_macro/A_CLK on clknet_2_3_1_clk_core_regs, 1.320 ns at the driver, 210 um away
+   cts: u_ping.u_bank1_ram0.u_macro/A_CLK on clknet_3_3_0_clk_core_regs, 1.467 ns at the driver, 340 um away
+   cts: u_ping.u_bank1_ram1.u_macro/A_CLK on clknet_2_3_1_clk_core_regs, 1.320 ns at the driver, 160 um away
+
+Release 1.5 (r15-part) hung them on the same two nets (1.471 ns and
+1.330 ns, 181 um to 398 um away). The SRAMs' spread comes from those two
+nets 0.147 ns apart and their long wires, so a mend needs its own SRAM
+clock branch, or a choice among nets that weighs the wire, rather than a
+new lead.
 
 Not checked
 -----------

@@ -384,10 +384,11 @@ Open, with its figure in `signoff/pending`:
   against 0.7 ns in release 1.6 (0.695 ns in release 1.5). A partition's
   own sinks spread over 0.716 ns since it was laid out again around the
   antenna guards fixed in its SRAM channel, so the fix lies in the
-  partition's clock tree: a smaller SRAM clock lead
-  (`cts_macro_clock_lead`, 0.4 ns, which the partition's 207 ps of setup
-  margin can now afford) or a tree that reaches the channel's registers
-  earlier, followed by the top's chains again. The partitions' clock pins
+  partition's clock tree, followed by the top's chains again. A smaller
+  SRAM clock lead alone changes nothing (trial lead-a, 0.35 ns: the same
+  0.729 ns), because the stage hangs the SRAM clock pins on the same two
+  existing tree nets, 0.147 ns apart and up to 391 um away; the SRAMs need
+  a clock branch of their own, or a choice of net that weighs the wire. The partitions' clock pins
   lie 9.5 ps apart in release 1.5's extraction, since the legalizer
   scatters each chain's buffers; that figure was not read in release 1.6.
 - Sign-off's antenna check (check_antennas) cannot see the metal and gates
