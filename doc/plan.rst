@@ -667,8 +667,10 @@ that bound. The limit can be met again only inside the partition, with an
 own spread under about 0.687 ns (0.7 ns less the 13 ps between the
 partitions), by SRAM clock pins that arrive closer together or a smaller
 SRAM lead. Either costs a new partition layout, and the smaller lead also
-costs SRAM read path slack. The chains must then be checked against the
-new window.
+costs SRAM read path slack. A lead of 0.35 ns alone changed nothing (trial
+lead-a), because the clock tree stage hung the SRAM clock pins on the same
+two tree nets, 0.147 ns apart and up to 391 um from the pins. The chains
+must then be checked against the new window.
 
 Spare cells
 ^^^^^^^^^^^
