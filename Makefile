@@ -104,8 +104,8 @@ build/$(1)/reports/place.png: build/$(1)/place.odb flow/image.py
 	$$($(1)_run) STAGE=place $(OPENROAD_PYTHON) -log $$($(1)_log)/image.log flow/image.py
 
 build/$(1)/stamps/cts: build/$(1)/place.odb FORCE
-	@$(STAMP) $$@ flow/cts.tcl flow/rows.tcl flow/report.tcl $(COMMON) build/$(1)/place.odb $$($(1)_sdc) $$($(1)_rc) \
-	  $$($(1)_block_views) '$$($(1)_config)@Design,Technology,Routing,Clock tree'
+	@$(STAMP) $$@ flow/cts.tcl flow/rows.tcl flow/report.tcl flow/antenna.tcl $(COMMON) build/$(1)/place.odb \
+	  $$($(1)_sdc) $$($(1)_rc) $$($(1)_block_views) '$$($(1)_config)@Design,Technology,Routing,Clock tree,Antennas'
 build/$(1)/cts.odb: build/$(1)/stamps/cts
 	$$($(1)_run) $(OPENROAD) -log $$($(1)_log)/cts.log flow/cts.tcl
 
@@ -496,8 +496,10 @@ spare-check: build/$(LEVEL)/$(CHECK_STAGE).odb
 
 # Antenna guards of a level's final database, and the bad input
 # Every pin whose antenna check_antennas cannot read has a diode or a tie
-# cell beside it (flow/antenna.tcl). The bad input takes the diodes of one
-# guarded pin off the database, in memory, and the check must then fail.
+# cell beside it, and every clock pin of a macro its driver (flow/antenna.tcl).
+# The bad inputs take the diodes of one guarded pin off the database, or
+# move the driver of one macro clock pin away, in memory, and the check must
+# then fail.
 antenna-guards: build/$(LEVEL)/$(CHECK_STAGE).odb
 	LEVEL=$(LEVEL) CONFIG=$(CONFIG_$(LEVEL)) DB=$< REPORT=build/$(LEVEL)/reports/$(CHECK_STAGE)_guards.txt \
 	  $(OPENROAD) -log build/$(LEVEL)/logs/guard_check.log scripts/antenna/guard_check.tcl
@@ -507,6 +509,14 @@ antenna-guards: build/$(LEVEL)/$(CHECK_STAGE).odb
 	  echo "antenna-guards: the check passed with the diodes of a guarded pin taken off"; exit 1; \
 	fi
 	@echo "antenna-guards: the check failed with the diodes of a guarded pin taken off, as it must"
+	@if LEVEL=$(LEVEL) CONFIG=$(CONFIG_$(LEVEL)) DB=$< REPORT=build/$(LEVEL)/reports/$(CHECK_STAGE)_guards_far.txt \
+	    CASE=far_clock $(OPENROAD) -log build/$(LEVEL)/logs/guard_check_far.log scripts/antenna/guard_check.tcl \
+	    > /dev/null; then \
+	  echo "antenna-guards: the check passed with a macro clock pin's driver moved 100 um away"; exit 1; \
+	fi
+	@grep -q "^far driver" build/$(LEVEL)/reports/$(CHECK_STAGE)_guards_far.txt || \
+	  { echo "antenna-guards: the check with a moved clock driver failed without naming it"; exit 1; }
+	@echo "antenna-guards: the check failed with a macro clock pin's driver moved 100 um away, as it must"
 
 # Antennas on the GDS, with the metal and gates inside the macros
 # The kit's antenna deck counts a gate as protected by any diffusion on its

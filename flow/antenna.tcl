@@ -3,7 +3,8 @@
 # check_antennas reads no metal or gate behind a partition's or an SRAM's
 # pin, so each such pin gets a diode or its own tie cell within
 # antenna_guard_reach of it (Physical flow, section Antenna guards). Clock
-# pins are left to the clock tree, whose buffer stands beside each one.
+# pins are left to the clock tree, whose buffer stands beside each one;
+# the report fails a clock pin whose driver stands farther than that.
 
 source flow/rows.tcl
 
@@ -559,19 +560,76 @@ proc antenna_guard {prefix {shift 0}} {
   return $added
 }
 
+# List the clock pins of the SRAMs and hardened blocks that a clock
+# drives, each as {kind name net x y inst}
+# A clock pin that a tie cell holds (an SRAM's BIST clock) is left out.
+proc antenna_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || ![antenna_clock $net $iterm] || [antenna_tied $net]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend pins [list clock_pin "[$inst getName]/[[$iterm getMTerm] getName]" $net $x $y $inst]
+    }
+  }
+  return $pins
+}
+
+# Find the clock pins whose driver stands beyond reach, each as
+# {kind name net x y inst row_x row_y}
+# The driver's output pin counts from the pin's nearest row point, as a
+# diode does, so a leaf buffer on that row passes.
+proc antenna_clock_far {} {
+  set block [ord::get_db_block]
+  set reach [expr {$::antenna_guard_reach * [$block getDbUnitsPerMicron]}]
+  load_rows
+  set far {}
+  foreach pin [antenna_clock_pins] {
+    lassign $pin kind name net x y
+    lassign [nearest_row $x $y] row_x row_y
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found driver_x driver_y
+        lappend drivers [list $driver_x $driver_y]
+      }
+    }
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "INPUT"} {
+        lassign [$term getFirstPinLocation] found driver_x driver_y
+        lappend drivers [list $driver_x $driver_y]
+      }
+    }
+    if {[llength $drivers] != 1} {
+      error "antenna: clock pin $name has [llength $drivers] drivers"
+    }
+    lassign [lindex $drivers 0] driver_x driver_y
+    if {abs($driver_x - $row_x) + abs($driver_y - $row_y) > $reach} {
+      lappend far [concat $pin [list $row_x $row_y]]
+    }
+  }
+  return $far
+}
+
 # Write the pins that no diode guards, and return their count
 proc antenna_guard_report {file} {
   set totals {}
-  foreach kind {block_input block_load sram_input port_load} {
+  foreach kind {block_input block_load sram_input port_load clock_pin} {
     dict set totals $kind 0
   }
-  foreach pin [antenna_guard_pins] {
+  foreach pin [concat [antenna_guard_pins] [antenna_clock_pins]] {
     dict incr totals [lindex $pin 0]
   }
-  set unguarded [antenna_unguarded]
+  set unguarded [concat [antenna_unguarded] [antenna_clock_far]]
   set handle [open $file w]
   puts $handle "Antenna guards: pins that need a diode or tie cell within $::antenna_guard_reach um\
-    of their nearest row point"
+    of their nearest row point, and macro clock pins that need their driver as near"
   puts $handle ""
   dict for {kind total} $totals {
     set missing [llength [lsearch -all -index 0 $unguarded $kind]]
@@ -580,7 +638,11 @@ proc antenna_guard_report {file} {
   puts $handle ""
   foreach pin $unguarded {
     lassign $pin kind name net
-    puts $handle [format "unguarded %-12s %s (net %s)" $kind $name [$net getName]]
+    if {$kind eq "clock_pin"} {
+      puts $handle [format "far driver %-12s %s (net %s)" $kind $name [$net getName]]
+    } else {
+      puts $handle [format "unguarded %-12s %s (net %s)" $kind $name [$net getName]]
+    }
   }
   close $handle
   return [llength $unguarded]

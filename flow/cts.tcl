@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/report.tcl
+source flow/antenna.tcl
 read_db $build_dir/place.odb
 load_scenes
 load_dont_use
@@ -269,6 +270,7 @@ proc best_candidate {candidates target} {
 }
 
 set far_flops {}
+set macro_pins {}
 foreach entry $early_pins {
   lassign $entry iterm old_net lead kind
   set target [expr {$mean_arrival - $lead}]
@@ -315,6 +317,109 @@ foreach entry $early_pins {
     [[$iterm getMTerm] getName] [$net getName] $arrival $distance]
   if {$buffered} {
     lappend far_flops [list $net $pin [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]]
+  }
+  if {$kind eq "sram"} {
+    lappend macro_pins [list $iterm $net $pin $target $candidates [nearest_row $pin_x $pin_y]]
+  }
+}
+
+# Give each SRAM clock pin a leaf buffer of its own beside it
+# The tree nets near the SRAMs are few, and the one nearest an SRAM's
+# target can stand a few hundred microns from its pin (160 to 391 um in
+# the partition). A buffer on the row nearest the pin takes that wire on
+# its input and keeps the pin's own net short. Once the buffer stands, its
+# input moves to the tree net whose arrival, with the buffer's delay as
+# the estimate reads it and the wire at cts_macro_wire_delay, is nearest
+# the target, so that each pin lands on it.
+
+# The tree net whose arrival, with the wire to the buffer at
+# cts_macro_wire_delay, is nearest the target; the wire counts once more at
+# that rate, so that of two nets that reach the target alike the nearer
+# wins (without it a net 1 mm away won, trial sram-buf-b)
+proc macro_candidate {candidates target} {
+  set best {}
+  set best_cost {}
+  foreach candidate $candidates {
+    lassign $candidate net arrival distance
+    set wire [expr {$::cts_macro_wire_delay * $distance}]
+    set cost [expr {abs($arrival + $wire - $target) + $wire}]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+estimate_parasitics -placement
+set macro_buffers {}
+foreach entry $macro_pins {
+  lassign $entry iterm net pin target candidates location
+  lassign $location x y
+  insert_buffer -buffer_cell $cts_macro_clock_buffer -net [$net getName] -load_pins [list $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clkbuf_macro_[llength $macro_buffers] -net_name clknet_macro_[llength $macro_buffers]
+  set buffer NULL
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isOutputSignal]} {
+      set buffer [$load getInst]
+    }
+  }
+  lappend macro_buffers [list $buffer $pin $target $candidates $location]
+}
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+  lassign $entry buffer pin target candidates
+  set input [$buffer findITerm A]
+  set old_net [$input getNet]
+  set input [sta::find_pin [$buffer getName]/A]
+  set delay [expr {[get_property $pin arrival_max_rise] - [get_property $input arrival_max_rise]}]
+  lassign [macro_candidate $candidates [expr {$target - $delay}]] net arrival distance
+  if {$net ne $old_net} {
+    disconnect_pin [sta::find_net [$old_net getName]] $input
+    connect_pin [sta::find_net [$net getName]] $input
+  }
+  puts [format "cts: %s before %s on %s, %.3f ns at the driver, %.0f um away, %.3f ns to the pin" \
+    [$buffer getName] [get_full_name $pin] [$net getName] $arrival $distance $delay]
+}
+
+# Put each buffer on the free span nearest its pin and fix it there
+# The rows beside the SRAM pins hold the antenna guards, fixed before
+# global placement, and the legalizer had pushed one buffer 28.7 um from its
+# pin's row point (development build base-part-m1). The cells of a row shift
+# aside by up to antenna_shift, as for a diode (flow/antenna.tcl). The
+# span is sought for the buffer's centre, so the point is offset by the
+# output pin's place in the cell, and within the reach less a row, so that
+# the output pin itself lands within the reach that the guard check reads.
+set offsets {}
+foreach entry $macro_buffers {
+  set buffer [lindex $entry 0]
+  set box [$buffer getBBox]
+  lassign [[$buffer findITerm X] getAvgXY] found x y
+  lappend offsets [expr {$x - ([$box xMin] + [$box xMax]) / 2}]
+  $buffer setPlacementStatus UNPLACED
+}
+antenna_row_index
+set guard_reach $antenna_guard_reach
+set antenna_guard_reach [expr {$guard_reach - $tech(row_height)}]
+foreach entry $macro_buffers offset $offsets {
+  lassign $entry buffer pin target candidates location
+  lassign $location x y
+  if {![antenna_place_near $buffer [expr {$x - $offset}] $y [expr {round($antenna_shift * $dbu)}]]} {
+    error "cts: no free span within $antenna_guard_reach um of [get_full_name $pin]"
+  }
+  $buffer setPlacementStatus FIRM
+}
+set antenna_guard_reach $guard_reach
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+  lassign $entry buffer pin target candidates location
+  lassign [[$buffer findITerm X] getAvgXY] found x y
+  set distance [expr {(abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])) / double($dbu)}]
+  puts [format "cts: %s at %.3f ns, target %.3f ns, its buffer %.1f um from the pin's row point" \
+    [get_full_name $pin] [get_property $pin arrival_max_rise] $target $distance]
+  if {$distance > $antenna_guard_reach} {
+    error "cts: the buffer of [get_full_name $pin] stands beyond $antenna_guard_reach um"
   }
 }
 

@@ -120,6 +120,13 @@ set cts_branch_buffer_distance 10
 set cts_extra_args {-dont_use_dummy_load}
 set cts_early_macros {RM_IHPSG13_1P_256x32_c2_bm_bist}
 set cts_macro_clock_lead 0.4
+# Each SRAM clock pin gets a leaf buffer of this cell on the row nearest
+# it (Physical flow, section Clock tree).
+set cts_macro_clock_buffer sg13g2_buf_8
+# The wire from a tree net's driver to that buffer, in ns per um, read off
+# the partition's estimate: 0.025 ns at 160 to 210 um, 0.04 ns at 339 um
+# (trial sram-buf-a).
+set cts_macro_wire_delay 0.00012
 # A spare flop hangs on the tree net whose arrival is nearest the mean
 # register arrival; one farther than the clock reach from that net's driver
 # gets a leaf buffer beside it, whose delay at the slow corner is taken off

@@ -145,6 +145,13 @@ set cts_branch_buffer_distance 10
 set cts_extra_args {-dont_use_dummy_load}
 set cts_early_macros {RM_IHPSG13_2P_256x32_c2_bm_bist}
 set cts_macro_clock_lead 0.2
+# Each SRAM clock pin gets a leaf buffer of this cell on the row nearest
+# it (Physical flow, section Clock tree).
+set cts_macro_clock_buffer sg13g2_buf_8
+# The wire from a tree net's driver to that buffer, in ns per um, read off
+# the partition's estimate: 0.025 ns at 160 to 210 um, 0.04 ns at 339 um
+# (trial sram-buf-a).
+set cts_macro_wire_delay 0.00012
 # A spare flop hangs on the tree net whose arrival is nearest the mean
 # register arrival; one farther than the clock reach from that net's driver
 # gets a leaf buffer beside it, whose delay at the slow corner is taken off
@@ -162,16 +169,23 @@ set cts_spare_buffer_delay 0.12
 set cts_spare_builder_buffer 1
 # Each partition's clock pin gets a chain of buffers, lengthened until the
 # estimate reads the pin this much later at the slow corner, and then
-# every chain is made as long as the longest. A partition's own sinks
-# spread over 0.685 ns, and the chain moves their window (2.30 to 3.01 ns
-# in release 1.3) over the top's registers, SRAMs and spare flops (2.57 to
-# 3.05 ns). Three buffers came of it, 0.240 ns later at the pin by the
-# estimate and in the extraction (run base-top-j). The partitions' sinks
-# moved 0.165 ns, since the sharper slew at the pin shortens the
-# partition's own tree by 0.06 ns. The pins must lie within the given
-# spread by the estimate, since the partitions have only about 15 ps of
-# the skew limit between them.
-set cts_block_clock_delay 0.15
+# every chain is made as long as the longest. Every top sink must lie
+# within 0.7 ns of every partition sink. A partition's own sinks spread
+# over 0.59 ns at the slow corner (SRAMs from 1.363 ns, registers to
+# 1.950 ns from its pin, run base-part-m), and the top's registers over
+# about 0.46 ns, so the chain must put the partitions' sinks neither so
+# late that their latest register ends more than 0.7 ns after the top's
+# earliest sink, nor so early that their SRAMs lead the top's latest sink
+# by more. Three buffers (0.15 ns) had put the partitions' registers 24 ps
+# beyond the first bound with the SRAMs hung on far tree nets (record
+# "Clock skew through the hierarchy"); they put the sinks 0.165 ns later
+# than no chain. A chain of one, which sharpens the clock slew at the pin
+# and so shortens the partition's own tree, puts them about 0.2 ns
+# earlier than three (run base-top-m1). A delay of 0.01 ns asks for that
+# one buffer. The pins must lie within the given spread by the estimate,
+# since the partitions have only about 15 ps of the skew limit between
+# them.
+set cts_block_clock_delay 0.01
 set cts_block_clock_buffer sg13g2_buf_8
 set cts_block_clock_spread 0.010
 set cts_slew_margin 50
