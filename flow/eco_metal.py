@@ -345,8 +345,11 @@ for entry in config.list("eco_edits"):
         chain.append((label, [flowconfig.split(pair) for pair in flowconfig.split(connections)]))
     edits.append({"register": inst, "pin": iterm, "old_net": iterm.getNet(), "chain": chain})
 
-# Spare cells: the groups by distance from the centroid of the pins that
-# the change joins
+# Spare cells: the groups by their distance to the farthest pin that the
+# change joins
+# Ranked from the centroid instead, the group beside the registers took a
+# term whose driver stood 382 um away, beyond eco_max_wire, where one
+# between the pins serves them all.
 joined = []
 for edit in edits:
     joined.append(point_of(edit["pin"]))
@@ -359,7 +362,7 @@ spares = json.load(open(config["eco_spares"]))
 groups = []
 for group in spares["groups"]:
     x, y = (value * dbu for value in group["centre_um"])
-    groups.append((math.hypot(x - centroid[0], y - centroid[1]), group["name"]))
+    groups.append((max(math.hypot(x - point[0], y - point[1]) for point in joined), group["name"]))
 groups.sort()
 used = set()
 report.append(f"centroid of the joined pins: ({centroid[0] / dbu:.1f}, {centroid[1] / dbu:.1f}) um")
@@ -406,7 +409,7 @@ def connect(iterm, net):
 
 new_nets = []
 taken = []
-report.append("Spare cells taken (distance of the group from the centroid of the joined pins)")
+report.append("Spare cells taken (distance of the group from the farthest joined pin)")
 for edit in edits:
     register = edit["register"]
     outputs = {}

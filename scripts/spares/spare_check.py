@@ -97,6 +97,9 @@ def chain_only(net, depth=0):
     for other in net.getITerms():
         if other.isOutputSignal():
             continue
+        # An antenna diode that the router put on the chain is no load
+        if other.getInst().getMaster().getType() == "CORE_ANTENNACELL":
+            continue
         if other.getMTerm().getName() in ("SCD", "D") and other.getInst().getName().startswith("scan_lockup"):
             continue
         if other.getMTerm().getName() == "SCD":
