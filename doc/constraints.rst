@@ -145,27 +145,25 @@ shifted through them, and the figures only need to hold at 40 ns.
 Partition budgets
 -----------------
 
-Every partition port is registered on the partition side, and the top drives
-and receives it from a register too. A boundary path therefore runs from a
-register at one level to a register at the other, with up to about 1.6 mm of
-wire at the top. The port registers of each level are clocked within 0.5 ns
-of their level's mean arrival (the limit with macros). The tables below
-assume that the two levels' means coincide. The top's tree is balanced to
-the partition's registers and then delays the partitions' clock pins
-(:doc:`plan`, section Clock tree), so the partitions' mean register
-arrival comes 0.240 ns (slow), 0.194 ns (typ) and 0.143 ns (fast) after the
-top's (run base-top-6, the means of the clock insertion check's register
-sinks, and the same in eco2-w). The offset adds to the setup margin of a
-path into the partition and takes the same from a path out of it. At hold
-it works the other way: a path into the partition must cover the offset
-with its clock to output and wire, 0.143 ns at the fast corner. Flat timing
-reads the worst such path, u_input.wr_addr[8]_reg to
-u_part2/u_ping.write_address[8]_reg, at +0.090 ns of hold at the fast
-corner, and the worst path out of a partition, from
-u_part2/u_fft.u_bf1.delay_re[145]_reg to scan_out[10], at +2.059 ns of
-setup at the slow corner (base-top-6). In release 1.5 (base-top-5) the
-offset was 0.140 ns, 0.123 ns and 0.090 ns, and the worst hold path into a
-partition read +0.236 ns.
+Every partition port is registered on the partition side, and the top
+drives and receives it from a register too. A boundary path therefore runs
+from a register at one level to a register at the other, with up to about
+1.6 mm of wire at the top. The port registers of each level are clocked
+within 0.5 ns of their level's mean arrival (the limit with macros). The
+tables below assume that the two levels' means coincide. The top's tree is
+balanced to the partition's registers and then delays the partitions' clock
+pins (:doc:`plan`, section Clock tree), so the partitions' mean register
+arrival comes 0.022 ns (slow), 0.058 ns (typ) and 0.050 ns (fast) after the
+top's (run eco2-y, the means of the clock insertion check's clk_core
+register sinks, spare flops included, and the same in base-top-7). The
+offset adds to the setup margin of a path into the partition and takes the
+same from a path out of it. At hold it works the other way: a path into the
+partition must cover the offset with its clock to output and wire, 0.050 ns
+at the fast corner. Flat timing of eco2-y reads the worst such path,
+u_input.wr_addr[6]_reg to u_part3/u_ping.write_address[6]_reg, at +0.154 ns
+of hold at the fast corner, and the worst path out of a partition, from
+u_part2/u_fft.u_bf1.delay_re[145]_reg to scan_out[10], at +2.341 ns of
+setup at the slow corner.
 
 The figures below are estimates at the slow corner with the 5% derate. They
 come from OpenSTA runs on model paths of kit cells, with the flow's default

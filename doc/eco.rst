@@ -15,7 +15,7 @@ below as the worked example. A metal-only ECO uses the spare cells of the
 base (:doc:`plan`, section Spare cells) and changes only wires and vias on
 the layers that the rewire needs, so the base's cells and the masks below
 and above those layers stay as they are. ECO 2 (release 1.2, made again in
-releases 1.3 to 1.6) is planned so, on the new base that took ECO 1 into
+releases 1.3 to 1.7) is planned so, on the new base that took ECO 1 into
 its RTL.
 
 All-layer ECO: ECO 1
@@ -331,28 +331,66 @@ instead, and the script stops with a message.
 Spare cells taken
 ^^^^^^^^^^^^^^^^^
 
-The script takes the centroid of the pins that the change joins (the two D
-pins and the nets that it reuses) and queries the spare groups by distance
-from it, nearest first. Each gate of the change takes the nearest unused
-spare cell of its type. Every group has one cell of each type, so a change
-of five distinct types fits one group, and a change that needs two of a
-type spills into the next group. The script reports the straight length of every wire that the change
+The script measures the distance from the centre of each spare group to
+every pin that the change joins (the two D pins and the drivers of the nets
+that it reuses), and queries the groups by the largest of these distances,
+nearest first. Ranked by their distance from the centroid of the joined
+pins instead, the group beside the registers can take a term whose driver
+stands beyond ``eco_max_wire``, while a group between the pins serves them
+all (record "Release 1.7" in ``runs/``). Each gate of the change takes the
+nearest unused spare cell of its type. Every group has one cell of each
+type, so a change of five distinct types fits one group, and a change that
+needs two of a type spills into the next group.
+
+The script reports the straight length of every wire that the change
 joins, from each source net's driver to the spare gate and from the gate to
 its loads. The plan's wire budget (:doc:`plan`, section Spare cells) holds
-a wire of 150 um unbuffered on a clk_core path; a longer one stands only if
+a wire of 150 um unbuffered on a clk_core path. A longer one stands only if
 the extracted timing below meets every check, and the script stops at
 300 um (``eco_max_wire``), beyond which the change would need repeaters that
 a metal-only ECO does not have. The register file's D pins need not lie
-beside its decode: in the base of run base-top-1 the rdata_core[0] register
+beside its decode. In the base of run base-top-1 the rdata_core[0] register
 stood about 190 um west of the decode gates, so whichever group served the
-decode left one wire near 200 um. In release 1.6 (run eco2-w) the change
-took the five cells of group spare_30, 107.5 um from the centroid of the
-joined pins, where releases 1.3 to 1.5 took group spare_31. One of its 15
-wires exceeds 150 um. It runs 296.3 um from the driver of the write
-qualifier net to the AND2, 3.7 um short of ``eco_max_wire``, and the
-extracted timing meets every check (see Timing repair). The paths through
-the taken cells keep at least 2.471 ns of setup and 0.184 ns of hold
-(``reports/eco_timing.txt``).
+decode left one wire near 200 um.
+
+In release 1.7 (run eco2-y, on base-top-7) the change took the five cells
+of group spare_31, whose centre lies 212.4 um from the farthest joined pin.
+Six of its 15 wires exceed 150 um, and the longest runs 213.9 um from the
+inverter to the D pin of rdata_core[0] (``reports/eco.txt``):
+
+.. code-block:: text
+
+   spare_31_a21oi/A2 to _25422_/Y: 205.2 um
+   spare_31_a21oi/B1 to _25662_/Y: 200.6 um
+   spare_31_inv/Y to u_regs.rdata_core\[0\]_reg/D: 213.9 um
+   spare_31_or2/B to _25438_/Y: 211.5 um
+   spare_31_or2/A to _25422_/Y: 205.8 um
+   spare_31_and2/B to _25180_/Y: 161.5 um
+   6 of 15 wires exceed the reach of 150 um
+
+The extracted timing meets every check (see Timing repair). The paths
+through the taken cells keep at least 3.065 ns of setup (from
+u_regs.req_seen_reg through the AOI21 and the inverter to
+rdata_core[0]) and 0.411 ns of hold (``reports/eco_timing.txt``).
+
+.. list-table:: Worst paths through the taken cells, run eco2-y
+   :header-rows: 1
+
+   * - cell
+     - setup, slow corner (ns)
+     - hold, fast corner (ns)
+   * - spare_31_a21oi, spare_31_inv
+     - +3.065 (clk_core), +3.196 (maximum delay from addr_capture)
+     - +0.411
+   * - spare_31_or2
+     - +3.879 (maximum delay from addr_capture)
+     - none, its inputs come from the clk_reg crossing, whose hold is cut
+   * - spare_31_and2
+     - +3.879 (maximum delay), +4.612 (clk_core)
+     - +0.413
+   * - spare_31_mux2
+     - +3.314 (maximum delay), +3.250 (clk_core)
+     - +0.413
 
 Nets broken and joined
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -376,8 +414,8 @@ Nets broken and joined
 That is 13 or 14 nets: five new outputs, the two old D nets, the two decode
 nets and the write and access nets, and the tie nets of the group whose
 loads change (two or three, as the base put the mux's data 1 input on a
-low or the high tie). Run eco2-w touched 14, with three tie nets of group
-spare_30. Neighbours that the router must move to reach the
+low or the high tie). Run eco2-y touched 14, with three tie nets of group
+spare_31. Neighbours that the router must move to reach the
 new pins are rerouted as well (see below); every other net keeps its wires
 exactly, which ``flow/eco_route.py`` checks shape by shape against the
 base.
@@ -399,7 +437,7 @@ TopVia2 and TopMetal2, with the base layers (every cell in its place,
 filler cells included).
 
 The new wires themselves stay on Metal1 to Metal4 (Metal1 to Metal4 and
-Via1 to Via3 in run eco2-w). In the second release run of release 1.2,
+Via1 to Via3 in run eco2-y). In the second release run of release 1.2,
 three released input nets of about 1,000 um each (net9840, net9846,
 net9852), rerouted up to Metal5, came back with a Metal5 bridge between
 their driver and a long Metal4 run on a NOR2 input, and broke the
@@ -428,7 +466,7 @@ detailed route stops the stage. The repair aims 30% below the kit's ratio
 (``eco_antenna_margin``), because the detailed routes run longer than the
 global ones that it reads: at 10% a released neighbour of 1,188 um read a
 Metal3 ratio of 234 against 200 on a development build of release 1.3's
-base. Run eco2-w left no antenna violation and no router violation.
+base. Run eco2-y left no antenna violation and no router violation.
 
 A spare cell's pins were free in the base, and a neighbour's Metal2 wire
 may run over them. Such a net is released from the start: every held net
@@ -437,11 +475,17 @@ a pin whose connection the change makes, is rerouted with the touched nets.
 A held net that the router reports in a violation with a rerouted net is
 released for the next round, which starts again from the DEF (a second
 global route in the same session left guides unconnected, DRT-0218), up to
-three rounds. Run eco2-w released 2 nets at the start (_00470_ and the
-group's own spare flop scan net, spare_30_flop_scan_q), and its first round
-left no violation. The script then copies the new wires of the rerouted nets
-into the rewired database, whose other wires were never removed, and checks
-that every other signal net has the base's shapes. No fill is redrawn,
+three rounds. Run eco2-y released 10 nets at the start. Its first and
+second rounds each left 2 violations with held nets, which released 2 more
+nets each, and its third round, the last that the script allows, left none.
+Of its 28 rerouted nets, 14 are touched and 14 released
+(``reports/eco_route.txt``). One released net is a clock net of the top,
+clknet_6_52_0_clk_core_regs (352.9 um), and the 26 registers behind it
+arrive up to 18 ps later than in base-top-7 in the clock insertion check,
+while no other sink moves by more than 2.4 ps. The script then copies the
+new wires of the rerouted nets into the rewired database, whose other wires
+were never removed, and checks that every other signal net has the base's
+shapes. No fill is redrawn,
 because the base has no metal fill (the rows hold filler cells, which
 stay).
 
@@ -486,13 +530,22 @@ these targets:
    * - nets rerouted
      - at most 30
      - 13 or 14 touched nets and the neighbours released beside the new
-       pins: 16 in release 1.6 (run eco2-w, 14 touched and 2 released, in
-       one round), of which sign-off counts 15
+       pins: 28 in release 1.7 (run eco2-y, 14 touched and 14 released, in
+       three rounds), and sign-off counts 28
    * - [frozen] keeps
      - ports, pins, pin order, outline, placement, clock tree and base
        layers, with no exception
      - the start is the base's routed top; only wires and vias on Metal1 to
        Metal5 change
+
+The sign-off of run eco2-y passed its 31 checks. The [frozen] check found
+no change in ports, pins, pin order, outline, placement, clock tree, base
+layers or TopVia1 to TopMetal2, and the goals read 0 cells added, removed,
+resized or moved and 28 nets rerouted against the limit of 30. The
+equivalence check proved the rewired netlist equal to the synthesized
+netlist of the patched RTL in its 69 outputs, in the next state, clock and
+reset of all 3,395 registers and in the 972 macro inputs. It compares with
+scan_en = 0 and leaves the 20 scan outputs out.
 
 Limits of the metal-only method
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -456,42 +456,59 @@ flops behind the clock gates, six sg13g2_buf_16 deep in the partition. That
 is the wrong way round for the SRAMs: their read data take 5.4 ns and their
 inputs need about 1 ns of hold at the slow corner, so an early SRAM clock
 helps both. The stage therefore takes the SRAM clock pins off their nets
-before the tree is built (``cts_early_macros``) and afterwards hangs each on
-the buffered net of its own clock, ahead of any clock gate, whose driver
-arrives closest to the mean register arrival less ``cts_macro_clock_lead``
-(0.4 ns) and that still drives fewer than 8 pins. In the partition this
-took the hold repair from 263 to 182 delay cells. The partitions at the top
-stay sinks of the tree builder, which balances them by the clock tree path of
-their timing model. The tree builder puts each root buffer among its sinks,
+before the tree is built (``cts_early_macros``) and afterwards gives each
+pin a leaf buffer of its own (``cts_macro_clock_buffer``, sg13g2_buf_8) on
+the row nearest it. The buffer hangs on the buffered net of its own clock,
+ahead of any clock gate and still driving fewer than 8 pins, whose arrival
+at the slow corner, plus the buffer's delay as the estimate reads it and
+the wire to the buffer at ``cts_macro_wire_delay`` (0.12 ps/um), lies
+nearest the mean register arrival less ``cts_macro_clock_lead`` (0.4 ns in
+the partition, 0.2 ns at the top). The wire counts once more at that rate
+in the choice, so that of two nets that reach the target alike the nearer
+wins. The tree nets near the SRAMs are few: the partition's four buffers
+hang on nets whose drivers stand 160 to 390 um from their pins, and the
+top's four on nets 35 to 96 um away (runs base-part-4 and base-top-7), so
+the long wire drives one buffer input while the SRAM's clock pin is a leaf
+whose buffer stands beside it. The buffer then goes on the free span
+nearest the pin's row point, found as for a diode (section Antenna guards)
+and aimed so that its output pin lands within ``antenna_guard_reach`` less
+one row, and is fixed there; the stage stops if a buffer lands farther.
+The legalizer alone had pushed one 28.7 um away (run base-part-m1). The SRAM pins then arrive
+within 28 ps of each other in the partition after extraction
+(base-part-4). An early SRAM clock took the partition's hold repair from
+263 to 182 delay cells (record "Clock tree of the partition"). The
+partitions at the top stay sinks of the tree builder, which balances them
+by the clock tree path of their timing model. The tree builder puts each root buffer among its sinks,
 which at the top is a millimetre from the clock pin with a partition in
 between, so that the driver outside the block would see the whole wire
 (1.14 ns of slew on clk_core in a trial). A root buffer whose straight line
 to its pin crosses a block therefore moves to the row nearest the pin.
 
-A partition's own clock sinks spread over 0.685 ns at the slow corner,
+A partition's own clock sinks spread over about 0.6 ns at the slow corner,
 because it clocks its SRAMs early, so at the top the other sinks must fit
 in the window that leaves within the skew limit (:doc:`plan`, section
 Clock tree). The stage therefore hangs a chain of
 ``cts_block_clock_buffer`` (sg13g2_buf_8) beside each clock pin of a block
 and lengthens it until the estimate reads the pin ``cts_block_clock_delay``
-(0.15 ns) later than the tree builder left it. The first buffer of every
-chain goes in before any delay is measured, because it takes the block's
-pin load (129 fF in the partition's timing model) off the tree net that
-all four partitions share, and that net then gets faster. Measured one pin
-at a time, a single buffer read up to 0.215 ns, but with all four in place
-it moved the pins only 0.04 ns (run base-top-i). Every chain then gets the
-length of the longest, since one buffer is worth about 0.1 ns and the
-partitions have only about 15 ps of the skew limit between them, and the
-stage stops when the estimated pin arrivals lie more than
-``cts_block_clock_spread`` (10 ps) apart. Three buffers a pin moved the
-pins 0.240 ns at the slow corner, in the estimate and in the extraction
-alike (base-top-j), but the partitions' sinks only 0.165 ns: the chain
-sharpens the clock slew at the pin from 0.28 ns to 0.12 ns, which shortens
-the partition's own tree by 0.06 ns. In base-top-i the same effect moved
-the sinks 0.024 ns earlier. The partition's timing model gives its clock
-tree path as a fixed delay, so the top's stages and sign-off place the
-partitions' sinks that much later than flat timing does, and flat timing is
-the binding figure for the paths between the levels. The buffers are named
+(0.01 ns) later than the tree builder left it, which gives one buffer a
+pin. The first buffer of every chain goes in before any delay is measured,
+because it takes the block's pin load (129 fF in the partition's timing
+model) off the tree net that all four partitions share, and that net then
+gets faster. Measured one pin at a time, a single buffer read up to
+0.215 ns, but with all four in place it moved the pins only 0.04 ns (run
+base-top-i). Every chain then gets the length of the longest, since one
+buffer is worth about 0.1 ns and the partitions have only about 15 ps of
+the skew limit between them, and the stage stops when the estimated pin
+arrivals lie more than ``cts_block_clock_spread`` (10 ps) apart. Three
+buffers a pin moved the pins 0.240 ns at the slow corner, in the estimate
+and in the extraction alike (base-top-j), but the partitions' sinks only
+0.165 ns: the chain sharpens the clock slew at the pin from 0.28 ns to
+0.12 ns, which shortens the partition's own tree by 0.06 ns. A single
+buffer keeps that sharper slew and moves the pins about 0.045 ns. The
+partition's timing model gives its clock tree path as a fixed delay, so
+the top's stages and sign-off place the partitions' sinks that much later
+than flat timing does, and flat timing is the binding figure for the paths
+between the levels. The buffers are named
 ``clkbuf_block_`` with a number.
 
 The spare flops (:doc:`plan`, section Spare cells) come off their net as
@@ -686,10 +703,15 @@ diffusion on its net beside it:
 
 A pin counts as guarded where a diode or tie cell on its net lies within
 ``antenna_guard_reach`` (20 um) of the free row point nearest the pin.
-Clock pins and clock nets are left out: each macro clock pin is a leaf of
-the tree, whose buffer stands beside it, and the diodes of an SRAM's two
-clock pins gave a tree buffer 9 loads against the fanout limit of 8 (trial
-guard-f). The partition's input port pins get no diode of their own, since
+Clock pins and clock nets get no diode: each SRAM clock pin is a leaf of
+the tree whose own buffer stands on the row nearest it (section Clock
+tree), each partition clock pin at the top the last buffer of its chain,
+and the diodes of an SRAM's two clock pins gave a tree buffer 9 loads
+against the fanout limit of 8 (trial guard-f). The guard check measures
+the clock pins instead: the driver of each must stand within the same
+reach. The SRAMs' BIST clock pins, which tie cells hold, are neither
+guarded nor measured by it (:doc:`verification`, section Antennas inside
+the macros). The partition's input port pins get no diode of their own, since
 no gate stands at the pin and the top puts its diode beside the partition's
 input. The top's own ports are left to the level above, whose router reads
 the gates behind them in the hand-off LEF's antenna figures.
@@ -726,8 +748,11 @@ Two checks measure the result:
   ``make eco2-guards`` on the ECO's top) runs
   ``scripts/antenna/guard_check.tcl`` on the final database. It writes
   ``reports/final_guards.txt`` and fails on any guarded pin without a
-  guard. Its bad input takes the diodes of one guarded pin off the database
-  in memory, and the check must then fail.
+  guard, and on any clock pin of an SRAM or partition whose driver stands
+  beyond the reach. Its two bad inputs, in memory, take the diodes of one
+  guarded pin off the database and move the driver of one macro clock pin
+  100 um away, and the check must fail on each, on the latter naming the
+  pin.
 - ``make antenna-strict`` runs a strict copy of the kit's antenna deck on
   the GDS of rmf_top and of rmf_top_eco2, with the SRAMs' and partitions'
   layouts merged in. The kit's deck counts a gate as protected once any

@@ -618,59 +618,31 @@ pin to the band centre, 0.2 ns to the partition pins, about 1.8 ns inside a
 partition, and the top's own sinks balanced to the partition flops. The top's
 tree treats each partition clock pin as a sink with the partition's measured
 insertion, and then delays the pins so that the partitions' registers come
-after the top's on average, as described below (in run base-top-6 by
-0.143 ns at the fast corner to 0.240 ns at the slow one). Port registers are
-clocked within 300 ps of the mean arrival (500 ps with macros), because the
-port budgets count from the mean.
+after the top's on average, as described below (in run base-top-7 by
+0.022 ns at the slow corner, 0.058 ns at the typical and 0.050 ns at the
+fast). Port registers are clocked within 300 ps of the mean arrival
+(500 ps with macros), because the port budgets count from the mean.
 
 A partition clocks its SRAMs 0.4 ns ahead of its mean register arrival,
-because their read data take 5.4 ns. Its own sinks therefore spread over
-about 0.7 ns at the slow corner, and every sink of the top must fall inside
-the window that this leaves within the skew limit: no earlier than the
-partitions' latest register less 0.7 ns, and no later than their earliest
-SRAM plus 0.7 ns. The tree builder balances the partitions' registers with
-the top's, which puts the window's end among the top's latest registers.
-The top therefore delays each partition's clock pin by a chain of
-sg13g2_buf_8 beside the pin, of equal length at all four, lengthened until
-the estimate reads the pins ``cts_block_clock_delay`` (0.15 ns) later. The
-flow chose three buffers, which move the pins 0.24 ns later at the slow
-corner (from 1.265 ns to 1.507 ns by the estimate of run base-top-6). The
-partitions' sinks move 0.165 ns (slow), 0.100 ns (typ) and 0.062 ns (fast),
-less than the pins, because the sharper clock slew at the pin shortens the
-partition's own tree (runs base-top-3 and base-top-j, without and with the
-chains). In release 1.5 (run base-top-5) this left the top's sinks 78 ps
-inside the window's start and 154 ps inside its end, and the skew was
-0.695 ns.
+because their read data take 5.4 ns, and gives each SRAM clock pin a leaf
+buffer of its own beside it (:doc:`flow`, section Clock tree). Its own
+sinks therefore spread over about 0.6 ns at the slow corner, and every
+sink of the top must fall inside the window that this leaves within the
+skew limit: no earlier than the partitions' latest register less 0.7 ns,
+and no later than their earliest SRAM plus 0.7 ns. The top delays each
+partition's clock pin by a chain of sg13g2_buf_8 beside the pin, of equal
+length at all four, lengthened until the estimate reads the pins
+``cts_block_clock_delay`` (0.01 ns) later, which gives one buffer a pin
+(the estimate of run base-top-7 reads the pins at 1.268 to 1.273 ns
+before it and at 1.313 ns after).
 
-Release 1.6 misses the skew limit by 29 ps. In run base-top-6 the top's
-sinks lie from 2.541 ns to 3.062 ns at the slow corner and the partitions'
-from 2.536 ns to 3.265 ns, so the skew through the hierarchy is 0.729 ns.
-The partitions alone set it. The partition was laid out again from global
-placement around the antenna guards that are placed and fixed in its SRAM
-channel before global placement (:doc:`flow`, section Antenna guards), and
-in run base-part-3 its own sinks spread over 0.716 ns, against 0.685 ns in
-release 1.5. Its four SRAM clock pins now lie 0.133 ns apart (0.088 ns)
-and its registers 0.414 ns (0.372 ns). In u_part0 the SRAMs are clocked
-from 2.549 ns to 2.682 ns and the registers from 2.851 ns to 3.265 ns. With
-the 13 ps between the partitions, from u_part3's earliest SRAM to u_part0's
-latest register, no place of the top's sinks can bring the skew under
-0.7 ns, and neither can the chains, which move the four partitions alike.
-
-The window for the top's sinks runs from 2.565 ns to 3.236 ns, and the
-top's earliest register (u_mag.x_q[0][9]_reg, 2.541 ns) falls 24 ps before
-its start. Without the delay, and if the chains still move the partitions'
-sinks by 0.165 ns (not measured on this layout), the partitions' sinks
-would lie from 2.371 ns to 3.100 ns and the window would end at 3.071 ns,
-9 ps after the top's latest sink. The rule then asks for no delay and
-allows at most 0.141 ns, so the 0.165 ns of the chains lies 24 ps beyond
-that bound. The limit can be met again only inside the partition, with an
-own spread under about 0.687 ns (0.7 ns less the 13 ps between the
-partitions), by SRAM clock pins that arrive closer together or a smaller
-SRAM lead. Either costs a new partition layout, and the smaller lead also
-costs SRAM read path slack. A lead of 0.35 ns alone changed nothing (trial
-lead-a), because the clock tree stage hung the SRAM clock pins on the same
-two tree nets, 0.147 ns apart and up to 391 um from the pins. The chains
-must then be checked against the new window.
+In run base-top-7 at the slow corner the partitions' SRAM clock pins lie
+from 2.446 ns to 2.476 ns and their registers from 2.632 ns to 3.037 ns,
+so the window for the top's sinks runs from 2.337 ns to
+3.146 ns. The top's sinks lie from 2.573 ns to 3.017 ns, 0.236 ns inside
+the window's start and 0.129 ns inside its end, and the skew through the
+hierarchy, 0.591 ns, is the partitions' own spread (from u_part3's
+earliest SRAM to u_part0's latest register).
 
 Spare cells
 ^^^^^^^^^^^

@@ -1124,15 +1124,25 @@ level-checks``) and ``make eco2-guards`` run
 pin of the kinds that the flow guards (SRAM inputs, partition inputs and
 the gates behind partition outputs at the top, the gates behind input ports
 in the partition; clock pins left out) and fails on any without a diode or
-tie cell on its net within 20 um of the row point nearest the pin. Its
-report is ``build/<level>/reports/final_guards.txt``. It shares the flow's
+tie cell on its net within 20 um of the row point nearest the pin. It also
+lists every clock pin of an SRAM or partition that a clock drives, and
+fails on any whose driver's output pin stands farther than the same 20 um
+from that row point, since the flow gives those pins no diode on the
+grounds that their buffer stands beside them. Its report is
+``build/<level>/reports/final_guards.txt``. It shares the flow's
 definition of the pins (``flow/antenna.tcl``), so it shows that the flow
 did what it meant to, not that the meaning is right; the strict deck below
 measures that.
 
-Bad input: the same target runs the check again with ``CASE=unguarded``,
+Bad inputs: the same target runs the check again with ``CASE=unguarded``,
 which takes the diodes of the first guarded pin off the database in memory,
-and must fail.
+and must fail, and with ``CASE=far_clock``, which moves the driver of the
+first macro clock pin 100 um away in memory, and must fail with that pin
+in its report. On release 1.6's final databases the clock rule fails four
+of the partition's four macro clock pins (base-part-3: the SRAMs, whose
+drivers stood 160 to 391 um away) and six of the top's eight (base-top-6:
+the two-port SRAMs' four, whose drivers stood 43 to 180 um away, and the
+clock pins of u_part0 and u_part1).
 
 Strict antenna deck
 ^^^^^^^^^^^^^^^^^^^
@@ -1160,6 +1170,14 @@ not be.
 
 Not checked
 ^^^^^^^^^^^
+
+The SRAMs' BIST clock pins (A_BIST_CLK in the partition), which tie cells
+hold low, are clock pins to the flow and therefore neither guarded nor
+measured by the guard check. In release 1.6's partition two of the four
+ties stood beyond 20 um of their pins. Only the strict deck
+reads them. Guarding them as tied inputs moved the partition's global
+placement enough that its global route overflowed (trial bist-tie, record
+"Clock skew through the hierarchy"), so they were left as they are.
 
 The deck's figures were not compared with an independent measure beyond
 the three nets above. The partition's GDS alone is not run, since every

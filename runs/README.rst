@@ -21,7 +21,13 @@ from the working tree as their records say; rmf_top_eco2 is the top after
 ECO 2, and its DRC column is the router's count on the rerouted nets. The
 runs r15-part to eco2-v ran on a new machine: r15 is release 1.5 rebuilt
 there, which matched its hashes, and the guard trials ran the partition
-from the working tree as their record says. A record of each run that decided something is beside this file.
+from the working tree as their record says. The trials sram-buf-a to
+bist-tie and the development builds base-part-m1 and base-top-m1 ran from
+the working tree on 072545e, and base-part-m and base-top-m are the
+development build of commit c2034e3, as their record says. The release run
+of release 1.7 built base-part-4 and base-top-7 in a clean clone of commit
+c2034e3, and made eco2-y on base-top-7 after the clone was moved to commit
+ddad7b0, which changes no input of a base stage. A record of each run that decided something is beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -1313,3 +1319,159 @@ from the working tree as their record says. A record of each run that decided so
      - not read
      - not read
      - :doc:`release-1.6`
+   * - sram-buf-a
+     - working tree on 072545e
+     - rmf_part
+     - clock tree stage alone, on a copy of base-part-3's placed database; SRAM leaf buffers at their row points, net chosen with the distance weight
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - :doc:`clock-skew`
+   * - sram-buf-b
+     - working tree on 072545e
+     - rmf_part
+     - clock tree stage alone, on a copy of base-part-3's placed database; the wire to each SRAM leaf buffer counted as delay
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - :doc:`clock-skew`
+   * - sram-buf-c
+     - working tree on 072545e
+     - rmf_part
+     - clock tree stage alone, on a copy of base-part-3's placed database; the wire counted once more in the choice of net
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - :doc:`clock-skew`
+   * - sram-buf-d
+     - working tree on 072545e
+     - rmf_part
+     - clock tree stage alone, on a copy of base-part-3's placed database; as sram-buf-c, each buffer placed beside its pin and fixed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - :doc:`clock-skew`
+   * - bist-tie
+     - working tree on 072545e
+     - rmf_part
+     - BIST clock ties placed as tied inputs; from global placement, stopped at global route
+     - +0.232
+     - 0
+     - +0.086
+     - +0.086
+     - +0.245, +0.245
+     - 110
+     - not routed
+     - not read
+     - :doc:`clock-skew`
+   * - base-part-m1
+     - working tree on 072545e
+     - rmf_part
+     - development build from global placement, extracted, clock insertion check, flat timing; the guard check failed on one SRAM clock pin
+     - +0.279
+     - 0
+     - +0.045
+     - +0.045
+     - +0.188, +0.188
+     - 0
+     - 0, no antenna violation
+     - 634,662
+     - :doc:`clock-skew`
+   * - base-top-m1
+     - working tree on 072545e
+     - rmf_top
+     - development build from placement, extracted, clock insertion check, flat timing, guard check
+     - +0.144
+     - 0
+     - +0.089
+     - +0.089
+     - +0.423, +0.319
+     - 0
+     - 0, no antenna violation
+     - 5,186,894
+     - :doc:`clock-skew`
+   * - base-part-m
+     - c2034e3
+     - rmf_part
+     - development build from global placement, extracted, guard check, clock insertion check
+     - +0.276
+     - 0
+     - +0.074
+     - +0.074
+     - +0.192, +0.192
+     - 0
+     - 0, no antenna violation
+     - 634,642
+     - :doc:`clock-skew`
+   * - base-top-m
+     - c2034e3
+     - rmf_top
+     - development build from placement, extracted, guard check, clock insertion check
+     - +0.150
+     - 0
+     - +0.080
+     - +0.080
+     - +0.227, +0.310
+     - 0
+     - 0, no antenna violation
+     - 5,186,974
+     - :doc:`clock-skew`
+   * - base-part-4
+     - c2034e3
+     - rmf_part
+     - release run, extracted, sign-off
+     - +0.276
+     - 0
+     - +0.074
+     - +0.074
+     - +0.190, +0.190
+     - 0
+     - 0 at sign-off
+     - 634,642
+     - :doc:`release-1.7`
+   * - base-top-7
+     - c2034e3
+     - rmf_top
+     - release run, extracted, sign-off; the spare check of c2034e3 failed on spare_00_flop, that of ddad7b0 passes
+     - +0.150
+     - 0
+     - +0.080
+     - +0.080
+     - +0.227, +0.317
+     - 0
+     - 0 at sign-off
+     - 5,186,974
+     - :doc:`release-1.7`
+   * - eco2-y
+     - ddad7b0
+     - rmf_top_eco2
+     - release run continued at ddad7b0, metal-only ECO on base-top-7, extracted, sign-off
+     - +0.150
+     - 0
+     - +0.080
+     - +0.080
+     - +0.227, +0.318
+     - not global-routed
+     - 0 at sign-off
+     - 5,186,974
+     - :doc:`release-1.7`

@@ -23,52 +23,48 @@ levels after placement, from the first full pass, in
 
 ## Targets and results
 
-**Release 1.6 is commit 17b33f1.** It is release 1.5's design with antenna
-guards behind the macro pins. Sign-off's antenna check, check_antennas,
-reads no metal or gate behind a partition's or an SRAM's pin, and release
-1.5 passed it while three partition inputs broke the kit's ratio in the
-top's GDS (scan_in[1] of u_part3 at 549.0, cf_data[15] and cf_data[22] of
-u_part1 at 231.3 and 217.5 on Metal4, against 200; run r15-strict). Every
-SRAM input, every partition input and every gate that a partition output
-drives at the top, and every gate that an input port drives in the
-partition, now has a diode or its own tie cell within 20 um
-([doc/flow.rst](doc/flow.rst), section Antenna guards). Both levels are
-laid out again from global placement. The RTL, constraints, floorplans and
-pins are release 1.5's, and so is ECO 2, made again on the new base.
+**Release 1.7 is commit ddad7b0.** It is release 1.6's design with a
+clock tree stage that gives each SRAM clock pin a leaf buffer of its own,
+placed and fixed beside the pin, and a single buffer in front of each
+partition's clock pin at the top (commit c2034e3,
+[doc/flow.rst](doc/flow.rst), section Clock tree). Release 1.6 missed the
+clk_core skew limit through the hierarchy at 0.729 ns, because the
+partition hung its SRAM clock pins on tree nets up to 391 um away. Release
+1.7 reads 0.591 ns at the slow corner against 0.7 ns. Commit ddad7b0 then
+mended two scripts that no stage of the base reads: ECO 2 ranks the spare
+groups by their farthest joined pin, and the spare check no longer counts
+an antenna diode on a scan chain as a load. The RTL, constraints,
+floorplans, pins and antenna guards are release 1.6's. Both levels are laid
+out again from the clock tree on, and ECO 2 is made again on the new base.
 
 The integrator takes the top's views from `build/rmf_top_eco2/handoff/`
 and the partition's from `build/rmf_part/handoff/`
 ([doc/integration.rst](doc/integration.rst)).
 
 `make -j3 -k signoff SIGNOFF_ARGS="--record -j 5"` in a clean clone of
-17b33f1, with the locked limits beside it, at 8 threads, built both levels
-and ECO 2 and signed off all three in one uninterrupted run (09:58 to 11:22
-UTC): `SIGNOFF PASS rmf_part` (29 passed), `SIGNOFF PASS rmf_top` (30
-passed, DRC 0) and `SIGNOFF PASS rmf_top_eco2` (31 passed, the frozen and
-equivalence checks among them) (record "Release 1.6" in
-[runs/](runs/README.rst), figures in `runs/signoff.csv`). Its base's final
-netlists and DEFs equal those of the development build base-part-l and
-base-top-l (`make base-check` against `runs/base.sha256`). The figures
-below are those of that run: base-part-3, base-top-6 and eco2-w. The
-project's new antenna checks pass in it: no guarded pin lacks its guard
-at either level or on the ECO top, and the strict copy of the kit's
-antenna deck finds no gate over the limit on either top's GDS.
-
-**Release 1.6 misses the clk_core skew limit through the hierarchy:
-0.729 ns at the slow corner against 0.7 ns** (`make clock-insertion` and
-`make eco2-insertion` fail; release 1.5 read 0.695 ns). Laid out again
-around the guards fixed in its SRAM channel, a partition's own sinks now
-spread over 0.716 ns (u_part0: its SRAMs' clock pins from 2.549 ns, its
-registers to 3.265 ns). Flat timing through the hierarchy passes at every
-corner, and insertion (3.265 ns) is within its 5.1 ns. The layer RC
+c2034e3, with the locked limits beside it, at 8 threads, built both levels
+from an empty folder (16:17 to 17:44 UTC) and gave `SIGNOFF PASS rmf_part`
+(29 passed) and `SIGNOFF PASS rmf_top` (30 passed, DRC 0). Its base's
+final netlists and DEFs equal those of the development build base-part-m
+and base-top-m (`make base-check` against `runs/base.sha256`). In that run
+ECO 2 stopped at its choice of spare cells (a wire of 382 um, beyond its
+300 um) and the top's spare check failed on two antenna diodes, which
+commit ddad7b0 mends. The same clone, moved to ddad7b0, then ran `make
+-k signoff-eco2 eco2-checks antenna-strict level-checks`, which redid ECO 2
+and every check on it and nothing of the base: `SIGNOFF PASS rmf_top_eco2` (31 passed, the frozen and equivalence checks among them, 28 nets rerouted against at most 30), and every check on the ECO top passed (record
+"Release 1.7" in [runs/](runs/README.rst), figures in `runs/signoff.csv`).
+The figures below are those of base-part-4, base-top-7 and eco2-y. Flat
+timing, the clock insertion check (insertion 3.037 ns, skew 0.591 ns), the
+antenna guard checks, with every SRAM and partition clock pin's driver
+within 20 um, and the strict antenna deck pass on them. The layer RC
 correlation stays open, so the design is not signed off by the project's
-own rule. The commits after 17b33f1 change documents, comments, pictures
+own rule. The commits after ddad7b0 change documents, comments, pictures
 and run records only.
 
-![rmf_top of release 1.6, drawn from its GDS](doc/images/rmf_top_eco2.png)
+![rmf_top of release 1.7, drawn from its GDS](doc/images/rmf_top_eco2.png)
 
-The top of release 1.6 (run eco2-w of the release run), drawn from its GDS
-by `flow/layout_image.py` (`make eco2`). The base's top (run base-top-6) is
+The top of release 1.7 (run eco2-y of the release run), drawn from its GDS
+by `flow/layout_image.py` (`make eco2`). The base's top (run base-top-7) is
 in [doc/images/rmf_top_base.png](doc/images/rmf_top_base.png).
 
 | spare cells | rmf_part | rmf_top |
@@ -78,7 +74,7 @@ in [doc/images/rmf_top_base.png](doc/images/rmf_top_base.png).
 | cells | 420 | 1,006 |
 | area | 5,715.4 um2 | 12,029.5 um2 |
 | leakage, typical Liberty | 71.9 nW | 152.5 nW |
-| share of the level's other final cells | 1.67% of 25,124 | 3.82% of 26,355 |
+| share of the level's other final cells | 1.67% of 25,136 | 3.80% of 26,469 |
 | farthest cell from a group (150 um) | 137.3 um, pass | 134.4 um, pass |
 
 A group on the grid holds an inverter, a buffer, NAND2, NOR2, AND2, OR2,
@@ -86,72 +82,79 @@ AOI21, OAI21, a 2-to-1 multiplexer, an XOR2, a scan flop on the clk_core
 tree and in a chain, and three tie cells; a covering group holds the same
 without the flop ([doc/plan.rst](doc/plan.rst), section Spare cells). The
 figures come from `make spare-check` on each final database of the release
-run of 17b33f1. The share is above the plan's 1.5%, because the 150 um
+run (base-part-4 and base-top-7, the top's read by the check of ddad7b0). The share is above the plan's 1.5%, because the 150 um
 reach sets the number of groups and the mix their size.
 
-| ECO 2 | target | measured (eco2-w) |
+| ECO 2 | target | measured (eco2-y) |
 |---|---|---|
-| spare cells used | nearest group with the types needed | 5 of group spare_30 (AOI21, inverter, OR2, AND2, mux), 107.5 um from the centroid of the joined pins |
+| spare cells used | the group nearest the farthest joined pin, with the types needed | 5 of group spare_31 (AOI21, inverter, OR2, AND2, mux), 212.4 um from the farthest joined pin; longest wire 213.9 um |
 | cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (sign-off goals pass) |
-| nets broken | | the D nets of rdata_core[0] and status_flags[4] (now spare inputs), and 11 spare inputs taken off the group's tie nets |
+| nets broken | | the D nets of rdata_core[0] and status_flags[4] (now spare inputs), and the spare inputs taken off the group's tie nets |
 | nets joined | | access, write, address 0x00 and address 0x09 terms, the two old D nets, and 5 new nets between the spare cells and the two registers |
-| nets rerouted | at most 30 | 15 by sign-off's count (the stage routed 14 touched nets and released 2 neighbours beside the new pins) |
+| nets rerouted | at most 30 | 28 by sign-off's count (the stage routed 14 touched nets and released 14 neighbours, one of them the clock net clknet_6_52_0_clk_core_regs) |
 | layers touched | Metal1 to Metal5 and their vias | new wires on Metal1 to Metal4 (Via1 to Via3); TopVia1 to TopMetal2 unchanged |
 | frozen: ports, pins, pin order, outline, placement, clock tree, base layers, TopVia1 to TopMetal2 | unchanged, no exception | pass, 11 of 11 |
 | equivalence with the patched RTL's netlist | proved | pass, 6 of 6: 69 outputs and 3,395 registers |
 
-| timing (ns), sign-off and flat | release 1.5 (eco2-u) | base (base-part-3, base-top-6) | ECO 2 (eco2-w) |
+| timing (ns), sign-off and flat | release 1.6 (base-part-3, eco2-w) | base (base-part-4, base-top-7) | ECO 2 (eco2-y) |
 |---|---|---|---|
-| top, func setup slow / typ / fast | +0.058 / +1.436 / +2.168 | +0.148 / +1.443 / +2.157 | +0.148 / +1.443 / +2.157 |
-| top, func hold slow / typ / fast | +0.281 / +0.151 / +0.072 | +0.284 / +0.171 / +0.079 | +0.284 / +0.171 / +0.079 |
-| top, shift setup slow / typ / fast | +2.219 / +4.313 / +5.461 | +1.926 / +4.138 / +5.366 | +1.918 / +4.133 / +5.364 |
-| top, shift hold slow / typ / fast | +0.281 / +0.151 / +0.072 | +0.284 / +0.171 / +0.079 | +0.284 / +0.171 / +0.079 |
-| top, worst setup path (func, slow) | img_ready to img_data[17] | img_ready to img_data[21] | img_ready to img_data[21] |
-| partition, func setup slow / typ / fast | +0.020 / +1.844 / +2.445 | +0.207 / +1.972 / +2.495 | the base's |
-| partition, func hold slow / typ / fast | +0.299 / +0.150 / +0.068 | +0.315 / +0.145 / +0.067 | the base's |
-| partition, shift setup slow / typ / fast | +17.066 / +18.141 / +18.742 | +17.302 / +18.269 / +18.791 | the base's |
-| flat, func setup slow / fast | +0.020 / +2.168 | +0.148 / +2.157 | +0.148 / +2.157 |
-| flat, func hold slow / fast | +0.281 / +0.072 | +0.284 / +0.069 | +0.284 / +0.069 |
-| flat, shift setup slow / fast | +2.219 / +5.461 | +1.926 / +5.366 | +1.918 / +5.364 |
-| flat, shift hold slow / fast | +0.281 / +0.072 | +0.284 / +0.069 | +0.284 / +0.069 |
-| flat, worst setup path (func, slow) | u_part0/u_phase.delta[0] to u_part0/phase[27] | img_ready to img_data[21], in the top | the same path |
-| flat, worst hold path (fast) | u_input.fifo[6][30] to spare_28_flop (SCD), in the top | u_part0/focused_re[6] to u_part0/u_fft.u_bf1.delay_re[347] (D) | the same path |
-| flat, paths between the levels, worst hold (fast) | into +0.233, out of +0.222 | into +0.090, out of +0.214 | into +0.090, out of +0.214 |
+| top, func setup slow / typ / fast | +0.148 / +1.443 / +2.157 | +0.150 / +1.434 / +2.162 | +0.150 / +1.433 / +2.163 |
+| top, func hold slow / typ / fast | +0.284 / +0.171 / +0.079 | +0.290 / +0.167 / +0.080 | +0.290 / +0.165 / +0.080 |
+| top, shift setup slow / typ / fast | +1.918 / +4.133 / +5.364 | +2.657 / +4.522 / +5.565 | +2.661 / +4.524 / +5.566 |
+| top, shift hold slow / typ / fast | +0.284 / +0.171 / +0.079 | +0.290 / +0.167 / +0.080 | +0.290 / +0.165 / +0.080 |
+| partition, func setup slow / typ / fast | +0.207 / +1.972 / +2.495 | +0.276 / +1.939 / +2.477 | the base's |
+| partition, func hold slow / typ / fast | +0.315 / +0.145 / +0.067 | +0.310 / +0.165 / +0.074 | the base's |
+| partition, shift setup slow / typ / fast | +17.302 / +18.269 / +18.791 | +17.243 / +18.236 / +18.773 | the base's |
+| flat, func setup slow / fast | +0.148 / +2.157 | +0.150 / +2.162 | +0.150 / +2.163 |
+| flat, func hold slow / fast | +0.284 / +0.069 | +0.290 / +0.077 | +0.290 / +0.077 |
+| flat, shift setup slow / fast | +1.918 / +5.364 | +2.657 / +5.565 | +2.661 / +5.566 |
+| flat, shift hold slow / fast | +0.284 / +0.069 | +0.290 / +0.077 | +0.290 / +0.077 |
+| flat, worst setup path (func, slow) | img_ready to img_data[21], in the top | u_coef.part_q[32] to cf_data[20], in the top | the same path |
+| flat, worst hold path (fast) | u_part0/focused_re[6] to u_part0/u_fft.u_bf1.delay_re[347] (D) | u_part0/u_fft.u_tw1.product_ac[8] to u_part0/u_fft.u_tw1.product_ac[7] (SCD) | the same path |
+| flat, paths between the levels, worst hold (fast) | into +0.090, out of +0.214 | into +0.154, out of +0.126 | into +0.154, out of +0.114 |
 | TNS, every mode and corner | 0 | 0 | 0 |
 
 The top's and the partition's figures are sign-off's (its timing reports
-of each mode and corner) in the release run of 17b33f1, and release 1.5's
-those of its release run (eco2-u, base-part-2). Flat timing (`make
-flat-timing`, `make eco2-checks`) times both netlists with their parasitics
-at the slow and fast corners. The worst flat setup path is now the top's
-img_ready input, whose budget counts from the port registers' clock, and
-the partition's own setup margin grew from 20 ps to 207 ps at the slow
-corner. Between the levels flat timing is the binding figure: the
-partition's timing model gives its clock tree path as a fixed delay, so
-the top's sign-off and the flat view read the paths into a partition
-differently, and flat timing reads hold into a partition at +0.090 ns
-(u_input.wr_addr[8] to u_part2's write address register) against +0.233
-ns in release 1.5.
+of each mode and corner) in the release run, and release 1.6's those of
+its release run. Flat timing (`make flat-timing`, `make eco2-checks`)
+times both netlists with their parasitics at the slow and fast corners.
+Between the levels flat timing is the binding figure: the partition's
+timing model gives its clock tree path as a fixed delay, so the top's
+sign-off and the flat view read the paths into a partition differently.
+With one chain buffer in place of three, the partitions' registers are
+clocked about 0.2 ns earlier against the top's, so hold into a partition
+improved from +0.090 ns to +0.154 ns and hold out of one fell from
++0.214 ns to +0.126 ns on the base and +0.114 ns on the ECO top (u_part1's
+bm_re[1] to u_accum.in_re[12]).
 
-| clock and test | release 1.5 (eco2-u) | base (base-top-6) | ECO 2 (eco2-w) |
+| clock and test | release 1.6 (eco2-w) | base (base-top-7) | ECO 2 (eco2-y) |
 |---|---|---|---|
-| clk_core insertion / skew through the hierarchy, slow (limits 5.1 / 0.7 ns) | 3.189 / 0.695 ns | 3.265 / 0.729 ns, skew missed | 3.265 / 0.729 ns, skew missed |
+| clk_core insertion / skew through the hierarchy, slow (limits 5.1 / 0.7 ns) | 3.265 / 0.729 ns, skew missed | 3.037 / 0.591 ns | 3.037 / 0.591 ns |
+| clk_core skew through the hierarchy, typ / fast | 0.531 / 0.384 ns | 0.403 / 0.287 ns | 0.403 / 0.287 ns |
 | scan chains: 16 through the partitions, 4 of the top's own | 706, 706, 705, 705 in each partition; 860, 860, 860, 859 | the same | the same |
 | scan shift of every chain (`make scan-shift-top`, `make eco2-checks`) | pass | pass | pass |
-| static IR drop, top | 0.091% (1.10 mV) | 0.106% (1.27 mV) | 0.106% (1.27 mV) |
-| power, top | 256.76 mW | 256.68 mW | 256.68 mW |
+| static IR drop, top | 0.106% (1.27 mV) | 0.085% (1.02 mV) | 0.085% (1.02 mV) |
+| power, top | 256.68 mW | 256.86 mW | 256.86 mW |
 | DRC, LVS | 0, clean | 0, clean | 0, clean |
-| antenna guards, strict antenna deck (`make antenna-guards eco2-guards antenna-strict`) | not run; the deck finds 12 gates over the limit on the rebuilt release (r15-strict) | pass; no gate over the limit | pass; no gate over the limit |
+| antenna guards, strict antenna deck (`make antenna-guards eco2-guards antenna-strict`) | pass (clock pins not measured); no gate over the limit | pass, with every macro clock pin's driver within 20 um; no gate over the limit | pass, with every macro clock pin's driver within 20 um; no gate over the limit |
 
-In release 1.6 the earliest clk_core sink is a partition SRAM (u_part3's
-u_ping.u_bank0_ram1, 2.536 ns) and the latest a partition register
-(u_part0's u_ping.captured[16], 3.265 ns). A partition's own sinks spread
-over 0.716 ns (u_part0), against 0.684 ns in release 1.5: its four SRAMs'
-clock pins lie 0.133 ns apart (0.088 ns) and its registers 0.414 ns
-(0.372 ns). The partition's clock tree was built again on a placement that
-keeps 172 diodes and 436 tie cells fixed in its SRAM channel, and no chain
-delay at the top can close a spread inside one partition that is over the
-limit. The top's sinks lie from 2.541 ns to 3.062 ns.
+In release 1.7 the earliest clk_core sink is a partition SRAM (u_part3's
+u_ping.u_bank1_ram0, 2.446 ns) and the latest a partition register
+(u_part0's u_ping.captured[16], 3.037 ns). A partition's own sinks spread
+over 0.589 ns (u_part0: its SRAMs from 2.448 ns, its registers to
+3.037 ns), against 0.716 ns in release 1.6, and its four SRAM clock pins
+lie 28 ps apart (0.133 ns). The top's sinks lie from 2.573 ns to
+3.017 ns, inside the window that the partitions' sinks leave
+([doc/plan.rst](doc/plan.rst), section Clock tree).
+
+**Release 1.6 is commit 17b33f1.** It put antenna guards behind the macro
+pins, so that every SRAM input, every partition input and every gate that
+a partition output drives at the top, and every gate that an input port
+drives in the partition, has a diode or its own tie cell within 20 um.
+Its release run gave `SIGNOFF PASS` at all three levels and the project's
+antenna checks passed (record "Release 1.6" in [runs/](runs/README.rst)),
+but its clk_core skew through the hierarchy read 0.729 ns against 0.7 ns,
+which release 1.7 mends.
 
 **Release 1.5 is commit 20104e8.** Its spare stage covers the top's free
 rows with groups that hold no flop, so that every cell of the top lies
@@ -262,7 +265,7 @@ with the locked limits beside it, rebuilt both levels from the RTL to GDS and
 the hand-off views in 1 h 31 min at 8 threads, and gave
 `SIGNOFF PASS rmf_part` and `SIGNOFF PASS rmf_top` (record "Release 1.0" in
 [runs/](runs/README.rst); `runs/signoff.csv` held its figures until
-a later release run wrote its own; it now holds release 1.6's). Every project check
+a later release run wrote its own; it now holds release 1.7's). Every project check
 passed in it but the layer RC correlation, the one pending row. The design is
 therefore not signed off by the project's own rule while that row stands.
 `runs/release-1.0.sha256` holds the hashes of its final netlists and DEFs
@@ -318,16 +321,16 @@ assertions, the constraints of both levels by mode, and the flow from
 technology setup to GDS and the hand-off views. The flow times and repairs
 the shift mode beside func from the clock tree on, covers every free row
 with spare groups, guards every pin behind a partition's or an SRAM's edge
-with a diode or tie cell, gives the spare flops far from any register a
-leaf buffer, delays the partitions' clock pins at the top by buffer chains
-of equal length, and after routing buffers a clock net that misses the
+with a diode or tie cell, gives each SRAM clock pin and each spare flop far
+from any register a leaf buffer, delays the partitions' clock pins at the
+top by buffer chains of equal length, and after routing buffers a clock net that misses the
 clock slew and a driver over its capacitance limit. Both levels are routed
 to clean GDS and pass `signoff run` whole, in both modes at every corner.
 Flat timing, the scan shift of both levels, the four-state reset
 simulation, the assertion run, the stage margins, the spare and antenna
-checks and the Liberty check pass on the routed views of release 1.6; the
-clock insertion check through the hierarchy fails on the skew (see Open). Every mutant that
-survives sign-off's draw is caught by a project check
+checks, the clock insertion check through the hierarchy and the Liberty
+check pass on the routed views of release 1.7. Every mutant that survives
+sign-off's draw is caught by a project check
 ([doc/verification.rst](doc/verification.rst)).
 
 Release 1.1 (commit 8d25ca6) closes ECO 1: its patches in `eco/`, the ECO stage
@@ -378,62 +381,74 @@ kit's antenna deck (`make antenna-strict`), each with its bad input, and
 both pass in the release run. It reopens the clock skew through the
 hierarchy.
 
+Release 1.7 (commit ddad7b0) closes the clock skew through the hierarchy
+again: the clock tree stage gives each SRAM clock pin a leaf buffer of its
+own, placed and fixed beside the pin, the top's partition clock chains are
+one buffer long, and the guard check fails a macro clock pin whose driver
+stands beyond 20 um, with a second bad input (commit c2034e3). ECO 2 ranks
+the spare groups by their farthest joined pin, and the spare check passes
+antenna diodes on a scan chain (commit ddad7b0). `make clock-insertion`
+and `make eco2-insertion` pass in the release run.
+
 Open, with its figure in `signoff/pending`:
 
-- The clk_core skew through the hierarchy is 0.729 ns at the slow corner
-  against 0.7 ns in release 1.6 (0.695 ns in release 1.5). A partition's
-  own sinks spread over 0.716 ns since it was laid out again around the
-  antenna guards fixed in its SRAM channel, so the fix lies in the
-  partition's clock tree, followed by the top's chains again. A smaller
-  SRAM clock lead alone changes nothing (trial lead-a, 0.35 ns: the same
-  0.729 ns), because the stage hangs the SRAM clock pins on the same two
-  existing tree nets, 0.147 ns apart and up to 391 um away; the SRAMs need
-  a clock branch of their own, or a choice of net that weighs the wire. The partitions' clock pins
-  lie 9.5 ps apart in release 1.5's extraction, since the legalizer
-  scatters each chain's buffers; that figure was not read in release 1.6.
 - Sign-off's antenna check (check_antennas) cannot see the metal and gates
   behind a partition's or an SRAM's pin, so that item stays open as a
   'tool:' row. The project's guard check and the strict copy of the kit's
-  antenna deck stand in for it and pass in release 1.6; the strict deck
+  antenna deck stand in for it and pass in release 1.7; the strict deck
   found release 1.5's three faults and five marginal gates (run
-  r15-strict).
+  r15-strict). The help of signoff 1.6d, read again for release 1.7, still
+  says that the check sees of a macro only what its LEF states.
 - The layer RC correlation reaches at best 40.7% (partition) and 40.2%
-  (top) against 90%, after four fits, and release 1.6 reads 32.4% and
+  (top) against 90%, after four fits, and release 1.7 reads 32.4% and
   41.2%. At both levels the spread follows each net's coupling to its
   neighbours, which one value per layer cannot follow, and no further fit
   is tried.
 
 Known weaknesses, not failing any check:
 
-- Hold from the top into a partition reads +0.090 ns in flat timing at the
-  fast corner in release 1.6 (u_input.wr_addr[8] to u_part2's write
-  address register), against +0.233 ns in release 1.5, since the
-  partitions' registers are clocked later. The top's sign-off reads it
-  better, through the partition's timing model.
+- Hold out of a partition reads +0.114 ns in flat timing at the fast
+  corner on release 1.7's ECO top, eco2-y (+0.126 ns on its base;
+  u_part1's bm_re[1] to u_accum.in_re[12]), against +0.214 ns in release
+  1.6, since the partitions' registers are now
+  clocked about 0.2 ns earlier against the top's; hold into a partition
+  rose from +0.090 ns to +0.154 ns.
 - The guards hold one diode or tie cell per guarded pin within 20 um. The
   flow checks that distance, not the metal layer on which the router joins
   diode and gate; the strict deck on the GDS is what measures the
   protection, and it runs only on the two tops.
+- The SRAMs' BIST clock pins, which tie cells hold low, count as clock pins,
+  so they are neither guarded nor measured by the guard check, and two of
+  the partition's four ties stood beyond 20 um in release 1.6. Guarding
+  them changed the partition's global placement enough that its global
+  route overflowed (trial bist-tie, record "Clock skew through the
+  hierarchy"). Only the strict deck reads them.
+- The partition's gated clock branches in the SRAM channel end up to
+  0.16 ns later after extraction than the tree stage's estimate put them
+  (u_ping.g_capture[3] is the latest branch), because the estimate reads
+  their long wires low. The skew through the hierarchy is the partitions'
+  own spread from their SRAMs to that branch.
 - The partition's timing models give the clock tree path as a fixed
   delay, so the top's flow and sign-off place the partitions' sinks about
   0.06 ns (slow) and 0.03 ns (fast) later than flat timing does, and read
   partition-to-top hold 40 to 48 ps better. Flat timing, which passes, is
   the binding figure between the levels.
-- ECO 2 reroutes neighbours of its new pins on Metal1 to Metal4 (two in
-  eco2-w, eleven in eco2-u, among them a spare flop's leaf clock net). A
-  later metal-only ECO near the register file will release nets there
-  again.
+- ECO 2 reroutes neighbours of its new pins on Metal1 to Metal4 (fourteen
+  in eco2-y, among them the tree net clknet_6_52_0_clk_core_regs and a
+  spare flop's scan net; two in eco2-w). Its longest wires now run about
+  210 um, so a later metal-only ECO near the register file will release
+  nets there again.
 - The partition's timing models, which the top is built from, count the
   0.025 pF port load twice on their outputs, so the top reads their
   clock-to-output up to about 0.1 ns pessimistic. The top's hand-off model
   is corrected for it.
-- The top's worst setup slack is +0.148 ns in release 1.6 (+0.058 ns in
-  release 1.5), on img_ready to img_data[21], an input whose budget counts
-  from the port registers' clock; the flow has no useful-skew step yet.
+- The top's worst setup slack is +0.150 ns in release 1.7 (+0.148 ns in
+  release 1.6), on u_coef.part_q[32] to the partition port register
+  cf_data[20]; the flow has no useful-skew step yet.
 - The covering spare groups hold no flop. Every register of the top lies
   within 136.5 um of a spare flop, but nine repair buffers in the strips
   lay up to 778.8 um from one in release 1.5 (base-top-k; not read in
-  release 1.6), so a fix there that needs a new
+  releases 1.6 and 1.7), so a fix there that needs a new
   register takes a flop from a grid group that far away and a long wire.
 - The bench runs held_request and read_reset_sweep were run on the RTL
   of the base and of ECO 2 and failed on the old register port; whether
@@ -469,7 +484,7 @@ is streamed with `$PYTHON_EXE`, which must have the klayout module.
 | `make eco2-src`, `make eco2-synth`, `make eco2-function` | ECO 2's patched copy of `rtl/` and `tb/`, its synthesis, and its four-state run and LINES unit testbench |
 | `make base-check` | the base's final netlists and DEFs of both levels against `runs/base.sha256` |
 | `make LEVEL=<level> CHECK_STAGE=final spare-check` | the spare cells of a routed level: kept, tied, open, within 150 um of every cell, with their area and typical leakage |
-| `make LEVEL=<level> CHECK_STAGE=final antenna-guards`, `make eco2-guards` | every SRAM input, partition input and gate behind a partition output or input port with a diode or tie cell within 20 um, and the bad input |
+| `make LEVEL=<level> CHECK_STAGE=final antenna-guards`, `make eco2-guards` | every SRAM input, partition input and gate behind a partition output or input port with a diode or tie cell within 20 um, every SRAM and partition clock pin with its driver within 20 um, and the two bad inputs |
 | `make antenna-strict`, `make antenna-strict-bad` | a strict copy of the kit's antenna deck on both tops' GDS, with the partitions' and SRAMs' layouts (about 12 minutes each), and on its generated bad case |
 | `make lines-wrap` | the unit testbench of LINES through its wrap, and its bad input |
 | `make LEVEL=<level> rc-correlation stage-margins path-margins` | a routed level's layer RC against extraction, its stage margins and its worst paths |
